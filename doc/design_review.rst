@@ -1,0 +1,138 @@
+=========================================
+Clogher-ODM Design Review Findings
+=========================================
+
+1 Findings
+==========
+
+The plan was reviewed by reading, against the requirements, before design work started, and a second
+reading of the plan added DR-15 to DR-18. Each finding below gives the failing case, its severity, the fix
+now in the specification (or the reason for none) and the test or run that covers it. A finding is marked
+"not yet covered" until that test or run has been carried out on the design as it stands.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Pilots every 8 carriers alias a path at a delay of 40 samples (450 degrees between pilots read as 90),
+       so carrier 8c+5 is estimated at -0.71 of its true gain.
+     - Serious
+     - Pilots every 4 carriers (64 pilots). The linear interpolation first chosen with it is itself
+       insufficient (DR-15).
+     - COVER-DR1
+   * - DR-2
+     - With null, pilot, null clusters a null hears 0.108 of the pilot and 0.139 of the data carrier beside
+       it at a residual of 1/8, so the neighbor gain is wrong by more than its size.
+     - Serious
+     - Clusters of null, null, pilot, null, null every 16 carriers. Inner nulls give the neighbor ratios,
+       outer nulls the noise term, whose leakage bias is stated.
+     - COVER-DR2
+   * - DR-3
+     - Overlap-add before the trial rotation leaves a tail sample 135 degrees off its head at an offset of
+       3/8, which no trial rotation removes.
+     - Serious
+     - Ingress rotates each tail sample by the previous block's offset before adding it. The first block
+       after a core reset is added unrotated.
+     - COVER-DR3
+   * - DR-4
+     - The Newton step needs a subtraction between its two products, so the reciprocal is ready in cycle
+       8, not 7.
+     - Minor
+     - Loop table corrected with two margin cycles.
+     - COVER-DR4
+   * - DR-5
+     - The A1 pivot guard from 1x spare cells takes 2.3 to 3 ns at the slow corner against 1.5 ns reserved.
+     - Serious
+     - At least 3 ns of slow-corner slack from the pivot register to the normalizer in A0, and a guard group
+       of 16 muxes and 12 gates within 40 um.
+     - COVER-DR5
+   * - DR-6
+     - The pivot register holds a real pivot in one cycle of ten, so an unqualified guard flag sets the
+       sticky bit in idle cycles.
+     - Serious
+     - A0 keeps a valid strobe register beside the pivot register. The A1 flag is the strobe and the test.
+     - COVER-DR6
+   * - DR-7
+     - A pivot subtraction of -40,000 wraps to +25,536 in 16 bits and passes the sign test.
+     - Serious
+     - The subtraction saturates to 16 bits and keeps the sign.
+     - COVER-DR7
+   * - DR-8
+     - Clearing both toggles on one domain's reset, after an odd number of accesses, shows the other side a
+       toggle and replays the held access.
+     - Serious
+     - Each side clears its toggle, synchronizer stages and edge detector on its own reset or its copy of
+       the other reset, and decodes nothing while either is asserted.
+     - COVER-DR8
+   * - DR-9
+     - A hydrophone that sends 319 beats leaves ingress waiting for a 320th while the next block holds the
+       stream, so the stream deadlocks.
+     - Serious
+     - Each frame ends at its TLAST, short frames are padded, extra beats dropped, a sticky framing error
+       set. Hand-over at hydrophone 3's TLAST.
+     - COVER-DR9
+   * - DR-10
+     - The acknowledge and irq cross through separate synchronizers, so irq can fall one hclk cycle after a
+       clearing write completes.
+     - Minor
+     - A STATUS write completes one hclk cycle after its acknowledge is seen.
+     - COVER-DR10
+   * - DR-11
+     - The lane band would hold 86% of its area in cells while the ingress band holds 18%.
+     - Serious
+     - Ingress band 110 um, lane band 320 um (about 57%).
+     - COVER-DR11
+   * - DR-12
+     - An 80 um spare grid over 1.95 mm2 needs 304 to 360 clusters, against 1,000 spare cells planned.
+     - Serious
+     - About 360 clusters and 2,500 spare cells, distance taken in a straight line.
+     - COVER-DR12
+   * - DR-13
+     - With the SRAMs clocked 0.6 ns early a directly driven data bit still misses the 1.0 ns slow-corner
+       hold by 0.1 to 0.2 ns.
+     - Minor
+     - Hold buffers on SRAM data inputs. Masks are tied.
+     - COVER-DR13
+   * - DR-14
+     - A carry-save array multiplier takes about 8.6 ns at the slow corner.
+     - Minor
+     - Radix-4 Booth trees, one multiplier per stage.
+     - COVER-DR14
+   * - DR-15
+     - Linear interpolation between pilots 4 carriers apart cannot follow the stated 32-sample delay spread.
+       A single path at delay 32 gives pilot gains of +1 and -1 on either side of carrier 2, which is then
+       estimated as 0 against a true gain of -j. At delay 16 the midpoint has the wrong sign.
+     - Serious
+     - Pilot gains are rotated by j^i to centre the delay window, interpolated with a multi-tap real filter
+       and rotated back. Neighbor gains are taken as ratios to the source carrier's direct gain, pooled over
+       the block.
+     - COVER-DR15
+   * - DR-16
+     - A core reset while hydrophone 2 of a whole-arrival block arrives lets the remaining beats of block k
+       be paired with hydrophones 0 and 1 of block k+1, and every later block stays mispaired without a
+       further framing error.
+     - Serious
+     - Hydrophone 0 starts and hydrophone 3's TLAST ends every block. A block that starts with another
+       hydrophone is discarded through hydrophone 3's TLAST with a framing error.
+     - COVER-DR16
+   * - DR-17
+     - With the offset drifting from 1/8 to 3/8 and the main path at delay 32, the tail rotated for 1/8
+       raises the null energy of the correct trial above that of the old one, so the search keeps 1/8 in
+       every block.
+     - Serious
+     - The four trial transforms replace buffer samples 0 to 63 by zero. The final transform uses the full
+       buffer.
+     - COVER-DR17
+   * - DR-18
+     - The copy of one domain's reset, asserted asynchronously in the running domain, can clear an edge
+       detector while a register samples its strobe (a partly loaded REG value), or cut an ERROR response.
+     - Serious
+     - Each domain synchronizes both edges of the other domain's reset. Request and acknowledge toggles
+       cross through one stage more than the reset copy. Held address and data carry no reset.
+     - COVER-DR18

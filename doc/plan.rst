@@ -1,0 +1,168 @@
+==============================================
+Clogher-ODM Demodulator Specification
+==============================================
+
+1 Design
+========
+
+Clogher-ODM is the acoustic OFDM demodulator of the subsea modem SoC. It takes zero-padded blocks of 256
+carriers from four hydrophones, finds the block's Doppler offset among four trial values, transforms the
+four buffers, estimates each hydrophone's direct and neighbor channel gains, and solves the banded
+normal equations of all four hydrophones together. Equalized symbols leave with a reliability on a 48-bit
+stream to the decoder. The block is hardened flat as ``clogher_odm`` in IHP SG13G2 with ten SRAMs, at
+140 MHz on ``core_clk``, with a 50 MHz AHB-Lite slave on ``hclk``.
+
+The block also carries the SoC's 144-bit link from west to east in two register stages, which belong to
+the core clock, to scan and to the floorplan, but have no function in the demodulator.
+
+The main figures follow.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Value
+     - Note
+   * - Core clock
+     - 140 MHz
+     - 7.142 ns at the slow corner (1.08 V, 125 C)
+   * - AHB clock
+     - 50 MHz
+     - asynchronous to the core clock
+   * - Scan shift clock
+     - 25 MHz
+     - both clock ports, mode ``shift``
+   * - Carriers per block
+     - 256
+     - 64 pilots, 64 nulls, 128 data
+   * - Samples per hydrophone and block
+     - 320
+     - 256 and a 64-sample tail
+   * - Channel delay spread
+     - 32 samples
+     - stated limit of the estimator
+   * - Trial offsets
+     - -3/8, -1/8, +1/8, +3/8
+     - of the carrier spacing
+   * - Block period
+     - at most 18,000 cycles
+     - sustained, neither stream stalled
+   * - FFT lanes
+     - 2
+     - ``FFT_LANES``, see section 5
+
+2 Carrier Map
+=============
+
+The carrier map is fixed. Carrier k = 16m + c (m = 0 to 15) is a pilot when c is 0, 4, 8 or 12, a null
+when c is 6, 7, 9 or 10, and a data carrier otherwise. Pilot i sits on carrier 4i and carries P s_i, where
+s_i is +1 when bit i of ``PILOT_SIGNS`` = 64'hA3C5_9E2B_71D4_0F68 is 0 and -1 when it is 1. The sign
+sequence keeps the pilots from adding up in time every 64 samples.
+
+Every 16 carriers the pilot on carrier 16m+8 is the centre of a cluster of null, null, pilot, null, null.
+The inner nulls 16m+7 and 16m+9 hear that pilot through the neighbor leak of a residual offset, and give
+the neighbor ratios. The outer nulls 16m+6 and 16m+10 give the noise term. All 64 nulls give the Doppler
+metric.
+
+The channel limit is a delay spread of 32 samples. Pilots 4 carriers apart sample the channel's frequency
+response at a spacing that resolves delays up to 64 samples, so the limit leaves a factor of two for the
+interpolator (section 7).
+
+3 Units
+=======
+
+The block is built from the units below. Cell counts are those of the first synthesis and are given in
+the run records.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``odm_ahb_bridge``
+     - AHB-Lite slave on ``hclk``, request and acknowledge toggle crossing, ``irq``
+   * - ``odm_csr``
+     - control and status registers in the core domain
+   * - ``odm_ingress``
+     - sample stream, tail rotation, overlap-add, framing
+   * - ``odm_sequencer``
+     - block phases, buffer ownership, best-offset choice, unit clock enables
+   * - ``odm_fft``
+     - two radix-2 lanes with a fused rotation and radix-4 pass, null energy, estimator service
+   * - ``odm_phase_rom``
+     - sine and cosine table for twiddles and trial rotations
+   * - ``odm_estimator``
+     - pilot gains, neighbor ratios, noise term, interpolation, normal matrix
+   * - ``odm_ldl``
+     - banded factorization loop, reciprocal, forward and back substitution
+   * - ``odm_egress``
+     - data-carrier selection and the symbol stream
+   * - ``odm_link``
+     - two 144-bit register stages of the SoC link
+   * - ``odm_sram_*``, ``odm_clock_gate``, ``odm_sync``, ``odm_reset_sync``
+     - wrappers around the kit's SRAMs, clock gate and synchronizer flip-flops
+
+Every multiplier is an 18 x 18 signed multiplier alone in a pipeline stage, registered at both ends and
+mapped as a radix-4 Booth tree, because one multiplier nearly fills the period at the slow corner. Adds
+and rounding go in the stage after it. The estimator has no multipliers of its own and borrows the eight
+real multipliers of the two FFT lanes, which are idle while it runs.
+
+The twiddle and rotation products use a table and a general multiplier. In the terms of the reference
+document "High-level Intellectual Property Obfuscation via Decoy Constants" (section "Time-Multiplexed
+Constant Multiplication"), this is the multiplexed-constant (mux-mul) architecture. It was chosen because
+128 twiddles and 2,048 rotation phases are too many constants for a shared shift-and-add network to be
+smaller. The tail rotation in ingress multiplies by one of four constants (plus or minus one, plus or
+minus j, over the square root of two) and uses shift and add.
+
+4 Memories
+==========
+
+Ten SRAMs of the kit are used, each behind a wrapper that registers the read data beside the macro, so
+the read latency is two cycles. The slow-corner clock-to-output of 5.25 ns leaves too little of the period
+for logic after the macro. BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1 and the bit
+masks to all ones.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 14 38 20 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``hb0`` to ``hb3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - hydrophone buffers (time samples)
+   * - ``fb0`` to ``fb3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - FFT banks, then the spectra read by the estimator
+   * - ``nm0``, ``nm1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - normal matrix, then the factors
+
+The spectra stay in the FFT banks after the final transform and the estimator reads them there. The
+hydrophone buffers are therefore free as soon as the final transform's first pass has read them, and the
+next block's ingress overlaps the rest of the final transform and the estimator.
+
+.. include:: plan/schedule.rst
+
+.. include:: plan/ingress.rst
+
+.. include:: plan/fft.rst
+
+.. include:: plan/estimator.rst
+
+.. include:: plan/ldl.rst
+
+.. include:: plan/clocking.rst
+
+.. include:: plan/floorplan.rst
+
+.. include:: plan/model.rst
+
+.. include:: plan/verification.rst

@@ -1,0 +1,197 @@
+Sample Ingress (odm_ingress)
+============================
+
+1 Function
+----------
+
+Ingress receives the sample stream and builds one 256-word block per
+hydrophone in the hydrophone buffers ``hb0`` to ``hb3``. A frame is the
+sequence of beats of one hydrophone (``s_axis_tid``) within a block, and
+beat ``n`` is its ``n``-th accepted beat. Beats 0 to 255 are written to
+buffer word ``n``. Beats 256 to 319 form the tail. A tail beat is rotated by
+the offset that the search chose for the previous block and is then added to
+word ``n - 256`` with saturation. When hydrophone 3's TLAST has been
+processed and every write has been performed, ``block_done`` pulses and the
+buffers belong to the transform until the sequencer raises ``enable`` again.
+
+Hydrophones may be interleaved in any order within a block, or each may
+arrive whole in the order 0, 1, 2, 3. Hydrophone 0 opens every block and
+hydrophone 3's TLAST closes it.
+
+2 Ports
+-------
+
+The ports are listed below. All are synchronous to ``clk``, and every output
+is driven directly by a flop.
+
+================== ===== ===== =====================================================
+Port               Dir   Width Description
+================== ===== ===== =====================================================
+``clk``            in    1     core clock
+``rst_n``          in    1     asynchronous reset, active low
+``s_axis_tdata``   in    32    ``{Q, I}``, 16-bit two's complement each
+``s_axis_tid``     in    2     hydrophone
+``s_axis_tlast``   in    1     last beat of the hydrophone's frame
+``s_axis_tvalid``  in    1     beat valid
+``s_axis_tready``  out   1     beat accepted when high with ``s_axis_tvalid``
+``enable``         in    1     ingress may open a new block
+``prev_offset``    in    2     trial index chosen for the previous block
+``prev_valid``     in    1     ``prev_offset`` holds a choice made since reset
+``hb_en``          out   4     buffer request, buffer 0 in bit 0
+``hb_we``          out   4     buffer write
+``hb_addr``        out   32    four 8-bit word addresses
+``hb_wdata``       out   128   four ``{Q, I}`` words
+``hb_rdata``       in    128   four ``{Q, I}`` words from the wrappers
+``block_done``     out   1     pulse, the block is complete and every write performed
+``framing_error``  out   1     pulse, once for each framing event of table 3
+================== ===== ===== =====================================================
+
+3 Tail Rotation and Overlap-Add
+-------------------------------
+
+A tail sample ``(I, Q)`` is multiplied by ``exp(-j*2*pi*eps)``, which for the
+four trial offsets is one of the constants ``(+-1 +-j)/sqrt(2)``. The sum or
+difference of ``I`` and ``Q`` is formed exactly in 18 bits and then scaled by
+``181/256`` with rounding half up. With ``u`` the exact term of the table
+below, the rotated component is
+
+    ``r = floor((181 * u + 128) / 256)``
+
+which the RTL forms as ``(5 * u) * 36 + u + 128`` followed by an arithmetic
+shift right by 8. The result lies within +-46,341 and is kept in 17 bits.
+The terms for each ``prev_offset`` are given in the following table.
+
+=============== ======= ================= ====================
+``prev_offset`` eps     real term ``u``   imaginary term ``u``
+=============== ======= ================= ====================
+0               -3/8    ``-I - Q``        ``I - Q``
+1               -1/8    ``I - Q``         ``I + Q``
+2               +1/8    ``I + Q``         ``Q - I``
+3               +3/8    ``Q - I``         ``-I - Q``
+=============== ======= ================= ====================
+
+While ``prev_valid`` is low (the first block after a core reset) the tail is
+added unrotated, ``r = I`` and ``r = Q``. The buffer word becomes
+``saturate16(head + r)`` per component, where ``saturate16`` clips to
+-32,768 and 32,767. ``model/ingress.py`` gives the same arithmetic bit for
+bit.
+
+4 Pipeline and Throughput
+-------------------------
+
+Accepted beats enter a two-entry buffer, so ``s_axis_tready`` comes from a
+flop and the stream runs at one beat per cycle while nothing stalls. A beat
+leaves this buffer when it is issued. The table below gives the edges at
+which a tail beat issued at edge ``t`` uses its buffer port.
+
+======= ===========================================================
+Edge    Action
+======= ===========================================================
+t       beat issued, read request registered, sample held in stage 1
+t+1     macro performs the read, stage 2 holds ``u``
+t+2     wrapper registers the read data, stage 3 holds ``r``
+t+3     sum saturated and registered as the write request
+t+4     macro performs the write
+======= ===========================================================
+
+A head beat issued at ``t`` is written at edge ``t+1``. The write of a tail
+beat takes the port three edges after its read, so a tail beat of the same
+hydrophone is held in the cycle in which it would be issued three edges
+after another one. Tail beats of one hydrophone therefore pass in groups of
+three followed by three idle cycles, which is one beat every two cycles on
+average. Beats of other hydrophones are issued meanwhile. Interleaved
+arrival (0, 1, 2, 3, 0, ...) never stalls, and whole arrival costs 128
+cycles per tail.
+
+Two tail beats never touch the same word in one block, because beat
+``256 + m`` is the only tail beat that adds to word ``m`` and beats past the
+320th are dropped. A word is read by its tail beat at least 256 cycles after
+its head write. The first beat of a new block is issued only when no tail
+write is pending, so a late write of a dropped block cannot overwrite the
+new block.
+
+The cycle counts measured in the unit testbench are given in the following
+table, from the first accepted beat to ``block_done``.
+
+==================================== ========
+Arrival                              Cycles
+==================================== ========
+interleaved 0, 1, 2, 3               1,286
+interleaved in random order          1,372
+each hydrophone whole, 0 to 3        1,538
+==================================== ========
+
+5 Framing
+---------
+
+Every framing event raises one ``framing_error`` pulse. Several events found
+on the same beat give a single pulse. The cases and their outcomes are given
+in the following table.
+
+=================================================== ============================================= ======
+Case                                                Outcome                                       Pulse
+=================================================== ============================================= ======
+frame of exactly 320 beats with TLAST on beat 319   normal                                        no
+TLAST before beat 319 (short frame)                 missing head words written as zero at once,   yes
+                                                    missing tail beats add nothing
+beat 320 (321st beat) without TLAST before          beat dropped, and every later beat of the     yes
+                                                    frame until its TLAST
+hydrophone without TLAST when hydrophone 3's        frame ended and padded as a short frame,      yes
+TLAST arrives                                       block handed over
+first beat of a block not from hydrophone 0         every beat dropped through hydrophone 3's     yes
+                                                    TLAST, no ``block_done``
+beat from a hydrophone that already ended its       every beat dropped through hydrophone 3's     yes
+frame in this block                                 TLAST, no ``block_done``
+hydrophone with no beat in the block                256 words written as zero                     yes
+=================================================== ============================================= ======
+
+Padding writes zero to words ``L`` to 255 of a frame of ``L < 256`` beats,
+one word per cycle, as soon as the frame ends. A block is handed over only
+after every pad write.
+
+6 Enable, Hand-Over and Reset
+-----------------------------
+
+``enable`` is sampled only to open a block. Once the first beat of a block
+is accepted the block runs to hydrophone 3's TLAST, because the sequencer
+does not take the buffers back before ``block_done``. Clearing CTRL.ENABLE
+therefore lets the block in progress complete. After hydrophone 3's TLAST
+is accepted, ``s_axis_tready`` stays low until the block is dropped, or
+until it is handed over and ``enable`` has been seen low. ``s_axis_tready``
+is also low during reset and while ``enable`` is low with no block open.
+No beat of the next block can enter while a block is being closed.
+
+``prev_offset`` is sampled for each tail beat. The sequencer changes it only
+when it hands the buffers back, so it is constant over a block.
+
+A core reset clears the framing state and ``prev_valid`` and loses every
+beat held inside. Beats that the source sends after the reset are framed
+afresh, so the rest of an interrupted frame opens a block with a wrong first
+hydrophone (dropped through hydrophone 3's TLAST) or, if it is
+hydrophone 0's, a block of short frames that is handed over with a framing
+error. Hydrophones of two different blocks are never paired.
+
+7 Implementation
+----------------
+
+The figures of a unit synthesis with Yosys and ABC at the slow corner
+(1.08 V, 125 C, ``abc -D 6500``) and an OpenSTA check at 7.142 ns with
+0.215 ns uncertainty are given in the following table. Ports have 2.5 ns
+of external delay, except ``hb_rdata`` which has 1.0 ns because it comes
+from the wrapper register. Wire load and placement are not included.
+
+============================ ==============
+Figure                       Value
+============================ ==============
+cells                        2,923
+flip-flops                   426
+worst setup slack            0.59 ns
+worst path                   ``hb_rdata`` through the overlap adder and saturation to ``hb_wdata``
+============================ ==============
+
+The unit testbench (``tests/unit/ingress/run.sh``) compares every handed-over
+buffer word and the order of ``framing_error`` and ``block_done`` with
+``model/ingress.py``. It reads the buffers back through the SRAM wrappers
+with the kit's macro model. Each case of ``tests/cases/unit_ingress`` runs
+at full rate, with 35% random ``s_axis_tvalid`` gaps, and with ENABLE
+cleared at random inside blocks.

@@ -1,0 +1,428 @@
+// ----------------------------------------------------------------------
+// odm_ingress.sv
+// Sample stream framing, tail rotation and overlap-add
+// ----------------------------------------------------------------------
+
+module odm_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [31:0]  s_axis_tdata,
+  input  logic [1:0]   s_axis_tid,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         enable,
+  input  logic [1:0]   prev_offset,
+  input  logic         prev_valid,
+  output logic [3:0]   hb_en,
+  output logic [3:0]   hb_we,
+  output logic [31:0]  hb_addr,
+  output logic [127:0] hb_wdata,
+  input  logic [127:0] hb_rdata,
+  output logic         block_done,
+  output logic         framing_error
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    BLOCK,
+    DISCARD,
+    CLOSE,
+    HANDED
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+
+  // ====================================================================
+  // Input buffer
+  // ====================================================================
+
+  logic        tready_q;
+  logic        closed;
+  logic        head_valid;
+  logic        spare_valid;
+  logic [34:0] head_beat;
+  logic [34:0] spare_beat;
+  logic        accept;
+  logic        pop;
+  logic        head_take_input;
+  logic        head_take_spare;
+  logic        head_valid_next;
+  logic        spare_valid_next;
+  logic        reopen;
+  logic        closed_next;
+  logic        started_next;
+
+  assign s_axis_tready = tready_q;
+  assign accept = s_axis_tvalid & tready_q;
+
+  assign head_take_input = accept & (~head_valid | (pop & ~spare_valid));
+  assign head_take_spare = pop & spare_valid;
+  assign head_valid_next = (head_valid & ~pop) | head_take_spare | head_take_input;
+  assign spare_valid_next = (spare_valid & ~pop) | (accept & ~head_take_input);
+
+  // Input closes at the block's last TLAST, so no beat of the next block
+  // enters until this one is handed over or dropped.
+  assign closed_next = reopen ? 1'b0 : (closed | (accept & s_axis_tlast & (s_axis_tid == 2'd3)));
+  assign started_next = (state_next == BLOCK) | (state_next == DISCARD) | head_valid_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tready_q <= 1'b0;
+      closed <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      tready_q <= ~closed_next & ~spare_valid_next & (enable | started_next);
+      closed <= closed_next;
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take_spare) begin
+      head_beat <= spare_beat;
+    end else if (head_take_input) begin
+      head_beat <= {s_axis_tlast, s_axis_tid, s_axis_tdata};
+    end
+    if (accept & ~head_take_input) begin
+      spare_beat <= {s_axis_tlast, s_axis_tid, s_axis_tdata};
+    end
+  end
+
+  // ====================================================================
+  // Framing
+  // ====================================================================
+
+  logic [8:0]  count [4];
+  logic [3:0]  ended;
+  logic [3:0]  pad_active;
+
+  logic        head_last;
+  logic [1:0]  head_tid;
+  logic [31:0] head_data;
+  logic [8:0]  beat_index;
+  logic        head_ended;
+  logic        block_end;
+  logic        in_frame;
+  logic        frame_beat;
+  logic        store_head;
+  logic        store_tail;
+  logic        wrong_first;
+  logic        repeat_beat;
+  logic        overflow;
+  logic        short_frame;
+  logic        missing_last;
+  logic        beat_error;
+  logic        pipe_empty;
+  logic        tail_blocked;
+  logic        drained;
+
+  logic        s1_valid;
+  logic        s2_valid;
+  logic        s3_valid;
+  logic [1:0]  s3_tid;
+
+  assign head_last = head_beat[34];
+  assign head_tid = head_beat[33:32];
+  assign head_data = head_beat[31:0];
+  assign beat_index = count[head_tid];
+  assign head_ended = ended[head_tid];
+  assign block_end = head_last & (head_tid == 2'd3);
+
+  // beat classes
+  assign in_frame = (state == BLOCK) | ((state == IDLE) & (head_tid == 2'd0));
+  assign frame_beat = in_frame & ~head_ended;
+  assign store_head = frame_beat & ~beat_index[8];
+  assign store_tail = frame_beat & beat_index[8] & (beat_index < 9'd320);
+
+  // framing errors
+  assign wrong_first = (state == IDLE) & (head_tid != 2'd0);
+  assign repeat_beat = (state == BLOCK) & head_ended;
+  assign overflow = frame_beat & (beat_index == 9'd320);
+  assign short_frame = frame_beat & head_last & (beat_index < 9'd319);
+  assign missing_last = frame_beat & block_end & ~(&ended[2:0]);
+  assign beat_error = wrong_first | repeat_beat | overflow | short_frame | missing_last;
+
+  // Hold a tail beat while its buffer's read-modify-write from three
+  // cycles earlier takes the port, since that write lands on the same edge
+  // as this beat's read would.
+  assign pipe_empty = ~s1_valid & ~s2_valid & ~s3_valid;
+  assign tail_blocked = store_tail & s3_valid & (s3_tid == head_tid);
+
+  always_comb begin
+    pop = 1'b0;
+    case (state)
+      IDLE:    pop = head_valid & pipe_empty;
+      BLOCK:   pop = head_valid & ~tail_blocked;
+      DISCARD: pop = head_valid;
+      default: pop = 1'b0;
+    endcase
+  end
+
+  assign reopen = (pop & block_end & (state_next == IDLE)) | ((state == HANDED) & ~enable);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (pop & wrong_first) begin
+          state_next = block_end ? IDLE : DISCARD;
+        end else if (pop) begin
+          state_next = BLOCK;
+        end
+      end
+      BLOCK: begin
+        if (pop & repeat_beat) begin
+          state_next = block_end ? IDLE : DISCARD;
+        end else if (pop & block_end) begin
+          state_next = CLOSE;
+        end
+      end
+      DISCARD: begin
+        if (pop & block_end) begin
+          state_next = IDLE;
+        end
+      end
+      CLOSE: begin
+        if (drained) begin
+          state_next = HANDED;
+        end
+      end
+      default: begin
+        if (~enable) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Padding reuses a frame's beat count as the address of the next zero
+  // word, so a short frame is finished in 256 - count cycles.
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      pad_active[h] = (((state == BLOCK) & ended[h]) | (state == CLOSE)) & ~count[h][8];
+    end
+  end
+
+  assign drained = pipe_empty & ~(|pad_active) & ~(|hb_en);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ended <= 4'b0000;
+      block_done <= 1'b0;
+      framing_error <= 1'b0;
+      for (int h = 0; h < 4; h++) begin
+        count[h] <= 9'd0;
+      end
+    end else begin
+      state <= state_next;
+      block_done <= (state == CLOSE) & drained;
+      framing_error <= pop & beat_error;
+      for (int h = 0; h < 4; h++) begin
+        if (state_next == IDLE) begin
+          count[h] <= 9'd0;
+          ended[h] <= 1'b0;
+        end else if (pad_active[h]) begin
+          count[h] <= count[h] + 9'd1;
+        end else if (pop & frame_beat & (head_tid == 2'(h))) begin
+          if (beat_index <= 9'd320) begin
+            count[h] <= beat_index + 9'd1;
+          end
+          if (head_last) begin
+            ended[h] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ====================================================================
+  // Tail rotation
+  // ====================================================================
+
+  logic               issue_tail;
+  logic [1:0]         s1_tid;
+  logic [5:0]         s1_word;
+  logic               s1_rotate;
+  logic [1:0]         s1_offset;
+  logic signed [15:0] s1_i;
+  logic signed [15:0] s1_q;
+
+  logic [1:0]         s2_tid;
+  logic [5:0]         s2_word;
+  logic               s2_rotate;
+  logic signed [17:0] s2_re;
+  logic signed [17:0] s2_im;
+
+  logic [5:0]         s3_word;
+  logic [3:0]         s3_select;
+  logic signed [16:0] s3_re;
+  logic signed [16:0] s3_im;
+
+  logic signed [17:0] tail_sum;
+  logic signed [17:0] tail_difference;
+  logic signed [17:0] rotated_re;
+  logic signed [17:0] rotated_im;
+  logic signed [20:0] re_times_five;
+  logic signed [20:0] im_times_five;
+  logic signed [25:0] re_scaled;
+  logic signed [25:0] im_scaled;
+
+  assign issue_tail = pop & store_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_tail;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  // sum and difference of I and Q
+  assign tail_sum = 18'(s1_i) + 18'(s1_q);
+  assign tail_difference = 18'(s1_i) - 18'(s1_q);
+
+  // multiply by (+-1 +-j)
+  always_comb begin
+    rotated_re = 18'(s1_i);
+    rotated_im = 18'(s1_q);
+    if (s1_rotate) begin
+      case (s1_offset)
+        2'd0: begin
+          rotated_re = -tail_sum;
+          rotated_im = tail_difference;
+        end
+        2'd1: begin
+          rotated_re = tail_difference;
+          rotated_im = tail_sum;
+        end
+        2'd2: begin
+          rotated_re = tail_sum;
+          rotated_im = -tail_difference;
+        end
+        default: begin
+          rotated_re = -tail_difference;
+          rotated_im = -tail_sum;
+        end
+      endcase
+    end
+  end
+
+  // 181/256 as (5 * 36 + 1) / 256, rounded half up
+  assign re_times_five = 21'(s2_re) + (21'(s2_re) <<< 2);
+  assign im_times_five = 21'(s2_im) + (21'(s2_im) <<< 2);
+  assign re_scaled = (26'(re_times_five) <<< 5) + (26'(re_times_five) <<< 2) + 26'(s2_re) + 26'sd128;
+  assign im_scaled = (26'(im_times_five) <<< 5) + (26'(im_times_five) <<< 2) + 26'(s2_im) + 26'sd128;
+
+  always_ff @(posedge clk) begin
+    if (issue_tail) begin
+      s1_tid <= head_tid;
+      s1_word <= beat_index[5:0];
+      s1_rotate <= prev_valid;
+      s1_offset <= prev_offset;
+      s1_i <= head_data[15:0];
+      s1_q <= head_data[31:16];
+    end
+
+    if (s1_valid) begin
+      s2_tid <= s1_tid;
+      s2_word <= s1_word;
+      s2_rotate <= s1_rotate;
+      s2_re <= rotated_re;
+      s2_im <= rotated_im;
+    end
+
+    if (s2_valid) begin
+      s3_tid <= s2_tid;
+      s3_select <= 4'b0001 << s2_tid;
+      s3_word <= s2_word;
+      s3_re <= s2_rotate ? re_scaled[24:8] : s2_re[16:0];
+      s3_im <= s2_rotate ? im_scaled[24:8] : s2_im[16:0];
+    end
+  end
+
+  // ====================================================================
+  // Overlap-add and buffer ports
+  // ====================================================================
+
+  logic [31:0]        head_word;
+  logic signed [17:0] add_re;
+  logic signed [17:0] add_im;
+  logic signed [15:0] overlap_re;
+  logic signed [15:0] overlap_im;
+  logic [3:0]         complete;
+  logic [3:0]         issue;
+
+  // one-hot select keeps the decode off the adder path
+  always_comb begin
+    head_word = 32'd0;
+    for (int h = 0; h < 4; h++) begin
+      head_word = head_word | (hb_rdata[32*h +: 32] & {32{s3_select[h]}});
+    end
+  end
+
+  assign add_re = 18'($signed(head_word[15:0])) + 18'(s3_re);
+  assign add_im = 18'($signed(head_word[31:16])) + 18'(s3_im);
+
+  // saturate to 16 bits
+  always_comb begin
+    overlap_re = add_re[15:0];
+    if (add_re > 18'sd32767) begin
+      overlap_re = 16'sh7fff;
+    end else if (add_re < -18'sd32768) begin
+      overlap_re = 16'sh8000;
+    end
+
+    overlap_im = add_im[15:0];
+    if (add_im > 18'sd32767) begin
+      overlap_im = 16'sh7fff;
+    end else if (add_im < -18'sd32768) begin
+      overlap_im = 16'sh8000;
+    end
+  end
+
+  // One source per buffer and cycle: a completing tail write, an issued
+  // beat or a pad write. The framing rules keep them apart.
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      complete[h] = s3_valid & (s3_tid == 2'(h));
+      issue[h] = pop & (store_head | store_tail) & (head_tid == 2'(h));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hb_en <= 4'b0000;
+      hb_we <= 4'b0000;
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        hb_en[h] <= complete[h] | issue[h] | pad_active[h];
+        hb_we[h] <= complete[h] | (issue[h] & store_head) | pad_active[h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (complete[h]) begin
+        hb_addr[8*h +: 8] <= {2'b00, s3_word};
+        hb_wdata[32*h +: 32] <= {overlap_im, overlap_re};
+      end else if (issue[h]) begin
+        hb_addr[8*h +: 8] <= beat_index[7:0];
+        hb_wdata[32*h +: 32] <= head_data;
+      end else if (pad_active[h]) begin
+        hb_addr[8*h +: 8] <= count[h][7:0];
+        hb_wdata[32*h +: 32] <= 32'd0;
+      end
+    end
+  end
+
+endmodule
