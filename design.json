@@ -14,7 +14,9 @@
     "rtl/odm_sequencer.sv",
     "rtl/odm_ingress.sv",
     "rtl/odm_phase_rom.sv",
+    "rtl/odm_fft_lane.sv",
     "rtl/odm_fft.sv",
+    "rtl/odm_estimator_divider.sv",
     "rtl/odm_estimator.sv",
     "rtl/odm_ldl.sv",
     "rtl/odm_egress.sv",

@@ -6,7 +6,8 @@ Clogher-ODM Design Review Findings
 ==========
 
 The plan was reviewed by reading, against the requirements, before design work started, and a second
-reading of the plan added DR-15 to DR-18. Each finding below gives the failing case, its severity, the fix
+reading of the plan added DR-15 to DR-18. The specification that followed changed the plan (section 4 of the
+specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. Each finding below gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that covers it. A finding is marked
 "not yet covered" until that test or run has been carried out on the design as it stands.
 
@@ -136,3 +137,68 @@ now in the specification (or the reason for none) and the test or run that cover
      - Each domain synchronizes both edges of the other domain's reset. Request and acknowledge toggles
        cross through one stage more than the reset copy. Held address and data carry no reset.
      - COVER-DR18
+   * - DR-19
+     - The estimator of block k+2 may start once the solver has released the normal-matrix memories for block k, although block k+1's matrix still waits for its factorization behind a stalled symbol stream, and then overwrites it.
+     - Serious
+     - A flag set at the estimator's start and cleared when the solver releases the memories. The estimator starts only with it clear, so backpressure stalls the estimator, then the search and ingress.
+     - COVER-DR19
+   * - DR-20
+     - An interleave order that ends an index with hydrophone 2 after hydrophone 3 closes the block early and drops every second block.
+     - Serious
+     - Hydrophone 3's TLAST is the last beat of every block. A beat of the block after it is a framing fault.
+     - COVER-DR20
+   * - DR-21
+     - A framing fault on hydrophone 3 (no TLAST, or a short frame in interleaved order) also drops the following good block.
+     - Serious
+     - A beat from hydrophone 0 whose frame has already ended closes the open block as if hydrophone 3's TLAST had come, and opens the next block.
+     - COVER-DR21
+   * - DR-22
+     - An AHB transfer in the first two hclk cycles after hresetn rises is answered OKAY and lost, because the bridge is still held by its reset synchronizer.
+     - Serious
+     - The bridge is released directly by hresetn, which AHB-Lite deasserts synchronously to hclk. Its release is timed as a synchronous input.
+     - COVER-DR22
+   * - DR-23
+     - A transfer whose acknowledge was detected just before the bridge's copy of the core reset asserts completes OKAY, though the register is reset.
+     - Minor
+     - Specified as the outcome: the write completes and is undone by the reset.
+     - COVER-DR23
+   * - DR-24
+     - The reset-length margin and the irq latency were stated too optimistically.
+     - Minor
+     - Figures corrected in the interface specification.
+     - COVER-DR24
+   * - DR-25
+     - Nothing held REG for the solver, which read it on every carrier, so a write during a factorization split one block between two values.
+     - Minor
+     - The solver loads REG when its factorization starts.
+     - COVER-DR25
+   * - DR-26
+     - A REG value of 32,768 or more reads as a negative pivot when the A1 guard substitutes it.
+     - Minor
+     - REG is 15 bits in A0. Bit 15 reads 0.
+     - COVER-DR26
+   * - DR-27
+     - The empty-stage fallback of the factorization loop needed five products in one cycle.
+     - Minor
+     - The fallback moves one product to the cycle it frees.
+     - COVER-DR27
+   * - DR-28
+     - The schedule's cycle figures disagreed with the units' own figures.
+     - Minor
+     - Schedule figures taken from the units.
+     - COVER-DR28
+   * - DR-29
+     - One FFT lane cannot hold four frames in the parity bank map, and its estimator on four multipliers would need about 29,900 cycles per block.
+     - Minor
+     - FFT_LANES is fixed at 2.
+     - COVER-DR29
+   * - DR-30
+     - The spectra are no longer written back to the hydrophone buffers, which the requirements describe.
+     - Minor
+     - Kept: the estimator reads the FFT banks, so the next block's ingress overlaps the final transform and the estimator.
+     - COVER-DR30
+   * - DR-31
+     - STATUS.BUSY was defined differently in two places.
+     - Minor
+     - One definition, from the sequencer.
+     - COVER-DR31

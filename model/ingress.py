@@ -84,14 +84,26 @@ class Ingress:
         self.state = "idle"
         return error, [list(buffer) for buffer in self.buffers]
 
+    def closes_on(self, tid):
+        """A beat of hydrophone 0 after its TLAST ends the open or discarded
+        block as hydrophone 3's TLAST would."""
+        return self.state in ("block", "discard") and tid == 0 and self.ended[0]
+
     def push(self, tid, last, i, q):
         events = []
         block_end = tid == LAST_HYDROPHONE and last
+
+        if self.closes_on(tid):
+            if self.state == "block":
+                _, buffers = self._hand_over()
+                events += ["error", ("block", buffers)]
+            self.state = "idle"
 
         if self.state == "idle":
             if tid != 0:
                 events.append("error")
                 if not block_end:
+                    self._start_block()
                     self.state = "discard"
                 return events
             self._start_block()
@@ -99,6 +111,8 @@ class Ingress:
         if self.state == "discard":
             if block_end:
                 self.state = "idle"
+            elif last:
+                self.ended[tid] = True
             return events
 
         if self.ended[tid]:
@@ -154,6 +168,11 @@ def run(beats, chosen_offsets=(), resets=()):
             if block_start is not None:
                 dropped.append((block_start, position - 1))
             unit.reset()
+            block_start = None
+
+        if unit.closes_on(tid):
+            if unit.state == "discard":
+                dropped.append((block_start, position - 1))
             block_start = None
 
         if block_start is None:

@@ -46,20 +46,12 @@ module clogher_odm (
   // ====================================================================
 
   logic core_rst_n_sync;
-  logic hrst_n_sync;
 
   odm_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n_sync)
-  );
-
-  odm_reset_sync u_ahb_reset_sync (
-    .clk       (hclk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (hrst_n_sync)
   );
 
   // ====================================================================
@@ -85,7 +77,7 @@ module clogher_odm (
 
   odm_ahb_bridge u_ahb_bridge (
     .hclk            (hclk),
-    .hrst_n          (hrst_n_sync),
+    .hrst_n          (hresetn),
     .core_rst_n_core (core_rst_n_sync),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
@@ -111,7 +103,7 @@ module clogher_odm (
   odm_csr u_csr (
     .clk               (core_clk),
     .rst_n             (core_rst_n_sync),
-    .hrst_n_hclk       (hrst_n_sync),
+    .hrst_n_hclk       (hresetn),
     .req_toggle        (req_toggle),
     .req_addr          (req_addr),
     .req_write         (req_write),

@@ -51,6 +51,7 @@ module odm_ingress (
   logic        head_valid_next;
   logic        spare_valid_next;
   logic        reopen;
+  logic        close_early;
   logic        closed_next;
   logic        started_next;
 
@@ -63,8 +64,10 @@ module odm_ingress (
   assign spare_valid_next = (spare_valid & ~pop) | (accept & ~head_take_input);
 
   // Input closes at the block's last TLAST, so no beat of the next block
-  // enters until this one is handed over or dropped.
-  assign closed_next = reopen ? 1'b0 : (closed | (accept & s_axis_tlast & (s_axis_tid == 2'd3)));
+  // enters until this one is handed over or dropped. A block closed by a
+  // hydrophone 0 beat keeps the input closed until that beat opens the
+  // next block, because it must wait for enable after the hand-over.
+  assign closed_next = reopen ? 1'b0 : (closed | (accept & s_axis_tlast & (s_axis_tid == 2'd3)) | close_early);
   assign started_next = (state_next == BLOCK) | (state_next == DISCARD) | head_valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,6 +115,7 @@ module odm_ingress (
   logic        store_tail;
   logic        wrong_first;
   logic        repeat_beat;
+  logic        restart;
   logic        overflow;
   logic        short_frame;
   logic        missing_last;
@@ -138,6 +142,11 @@ module odm_ingress (
   assign store_head = frame_beat & ~beat_index[8];
   assign store_tail = frame_beat & beat_index[8] & (beat_index < 9'd320);
 
+  // A hydrophone 0 beat after its TLAST ends the block as if hydrophone
+  // 3's TLAST had come, and stays in the buffer to open the next block.
+  assign restart = head_valid & (head_tid == 2'd0) & ended[0] & ((state == BLOCK) | (state == DISCARD));
+  assign close_early = restart & (state == BLOCK);
+
   // framing errors
   assign wrong_first = (state == IDLE) & (head_tid != 2'd0);
   assign repeat_beat = (state == BLOCK) & head_ended;
@@ -155,14 +164,16 @@ module odm_ingress (
   always_comb begin
     pop = 1'b0;
     case (state)
-      IDLE:    pop = head_valid & pipe_empty;
-      BLOCK:   pop = head_valid & ~tail_blocked;
-      DISCARD: pop = head_valid;
+      IDLE:    pop = head_valid & pipe_empty & (enable | ~closed);
+      BLOCK:   pop = head_valid & ~tail_blocked & ~restart;
+      DISCARD: pop = head_valid & ~restart;
       default: pop = 1'b0;
     endcase
   end
 
-  assign reopen = (pop & block_end & (state_next == IDLE)) | ((state == HANDED) & ~enable);
+  assign reopen = (pop & block_end & (state_next == IDLE))
+                | ((state == HANDED) & ~enable & ~head_valid)
+                | ((state == IDLE) & pop & closed);
 
   always_comb begin
     state_next = state;
@@ -175,14 +186,16 @@ module odm_ingress (
         end
       end
       BLOCK: begin
-        if (pop & repeat_beat) begin
+        if (restart) begin
+          state_next = CLOSE;
+        end else if (pop & repeat_beat) begin
           state_next = block_end ? IDLE : DISCARD;
         end else if (pop & block_end) begin
           state_next = CLOSE;
         end
       end
       DISCARD: begin
-        if (pop & block_end) begin
+        if (restart | (pop & block_end)) begin
           state_next = IDLE;
         end
       end
@@ -221,18 +234,20 @@ module odm_ingress (
     end else begin
       state <= state_next;
       block_done <= (state == CLOSE) & drained;
-      framing_error <= pop & beat_error;
+      framing_error <= (pop & beat_error) | close_early;
       for (int h = 0; h < 4; h++) begin
         if (state_next == IDLE) begin
           count[h] <= 9'd0;
           ended[h] <= 1'b0;
-        end else if (pad_active[h]) begin
-          count[h] <= count[h] + 9'd1;
-        end else if (pop & frame_beat & (head_tid == 2'(h))) begin
-          if (beat_index <= 9'd320) begin
+        end else begin
+          if (pad_active[h]) begin
+            count[h] <= count[h] + 9'd1;
+          end else if (pop & frame_beat & (head_tid == 2'(h)) & (beat_index <= 9'd320)) begin
             count[h] <= beat_index + 9'd1;
           end
-          if (head_last) begin
+
+          // a discarded block still tracks TLAST for the rule above
+          if (pop & head_last & (head_tid == 2'(h)) & (frame_beat | (state == DISCARD))) begin
             ended[h] <= 1'b1;
           end
         end

@@ -54,6 +54,7 @@ module odm_sequencer (
   logic [1:0]  best_index;
 
   logic        ldl_pending;
+  logic        nm_full;
 
   // ====================================================================
   // Offset search
@@ -65,7 +66,6 @@ module odm_sequencer (
   logic        search_start;
   logic        trial_next;
   logic        final_start;
-  logic        nm_free;
   logic        est_launch;
   logic        ldl_launch;
 
@@ -78,8 +78,7 @@ module odm_sequencer (
   assign trial_next = trial_complete & (trial != 2'd3);
   assign final_start = trial_complete & (trial == 2'd3);
 
-  assign nm_free = ~nm_owner_ldl & ~ldl_pending;
-  assign est_launch = (engine == EST_WAIT) & nm_free;
+  assign est_launch = (engine == EST_WAIT) & ~nm_full;
   assign ldl_launch = ldl_pending & ~ldl_busy;
 
   always_comb begin
@@ -101,7 +100,7 @@ module odm_sequencer (
         end
       end
       EST_WAIT: begin
-        if (nm_free) begin
+        if (~nm_full) begin
           engine_next = EST;
         end
       end
@@ -184,6 +183,7 @@ module odm_sequencer (
       est_start <= 1'b0;
       ldl_start <= 1'b0;
       ldl_pending <= 1'b0;
+      nm_full <= 1'b0;
       nm_owner_ldl <= 1'b0;
     end else begin
       hb_owner_fft <= hb_owner_fft_next;
@@ -201,6 +201,10 @@ module odm_sequencer (
       est_start <= est_launch;
       ldl_start <= ldl_launch;
       ldl_pending <= ((engine == EST) & est_done) | (ldl_pending & ~ldl_launch);
+
+      // The matrix stays in nm0 and nm1 from est_start until the solver
+      // frees it, however long the symbol stream holds the solver.
+      nm_full <= est_launch | (nm_full & ~ldl_nm_free);
       nm_owner_ldl <= nm_owner_ldl_next;
     end
   end
@@ -219,7 +223,7 @@ module odm_sequencer (
       fft_clk_en <= (engine_next == TRIAL) | (engine_next == FINAL) | (engine_next == EST) | fft_busy;
       est_clk_en <= (engine_next == EST) | est_busy;
       ldl_clk_en <= nm_owner_ldl_next | ldl_busy;
-      busy <= block_ready | hb_owner_fft | (engine != ENGINE_IDLE) | ldl_pending | nm_owner_ldl | fft_busy | est_busy | ldl_busy;
+      busy <= block_ready | hb_owner_fft | (engine != ENGINE_IDLE) | nm_full | fft_busy | est_busy | ldl_busy;
     end
   end
 

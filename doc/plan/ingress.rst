@@ -14,9 +14,13 @@ word ``n - 256`` with saturation. When hydrophone 3's TLAST has been
 processed and every write has been performed, ``block_done`` pulses and the
 buffers belong to the transform until the sequencer raises ``enable`` again.
 
-Hydrophones may be interleaved in any order within a block, or each may
-arrive whole in the order 0, 1, 2, 3. Hydrophone 0 opens every block and
-hydrophone 3's TLAST closes it.
+Hydrophone 0 opens every block, and hydrophone 3's TLAST is the last beat
+of every block. The hydrophones may arrive interleaved, one beat of each per
+sample index, or each may arrive whole in the order 0, 1, 2, 3. The order
+within a sample index can change from index to index, provided hydrophone 0
+comes first at index 0 and hydrophone 3 comes last at index 319. A beat of
+the same block that follows hydrophone 3's TLAST is a framing fault (table
+of section 5), because ingress takes it as the first beat of the next block.
 
 2 Ports
 -------
@@ -100,7 +104,11 @@ hydrophone is held in the cycle in which it would be issued three edges
 after another one. Tail beats of one hydrophone therefore pass in groups of
 three followed by three idle cycles, which is one beat every two cycles on
 average. Beats of other hydrophones are issued meanwhile. Interleaved
-arrival (0, 1, 2, 3, 0, ...) never stalls, and whole arrival costs 128
+arrival in the same order at every sample index never stalls, because two
+tail beats of one hydrophone are then at least four cycles apart. When the
+order changes between indices, a tail beat that follows the previous tail
+beat of its hydrophone by exactly three cycles is held for one cycle (order
+1, 0, 2, 3 followed by 0, 1, 2, 3 is an example). Whole arrival costs 128
 cycles per tail.
 
 Two tail beats never touch the same word in one block, because beat
@@ -117,7 +125,7 @@ table, from the first accepted beat to ``block_done``.
 Arrival                              Cycles
 ==================================== ========
 interleaved 0, 1, 2, 3               1,286
-interleaved in random order          1,372
+interleaved, random order per index  1,328
 each hydrophone whole, 0 to 3        1,538
 ==================================== ========
 
@@ -138,16 +146,30 @@ beat 320 (321st beat) without TLAST before          beat dropped, and every late
                                                     frame until its TLAST
 hydrophone without TLAST when hydrophone 3's        frame ended and padded as a short frame,      yes
 TLAST arrives                                       block handed over
+beat from hydrophone 0 after its TLAST in an open   block closed as at hydrophone 3's TLAST       yes
+block                                               (padded, handed over), the beat opens the
+                                                    next block
 first beat of a block not from hydrophone 0         every beat dropped through hydrophone 3's     yes
                                                     TLAST, no ``block_done``
-beat from a hydrophone that already ended its       every beat dropped through hydrophone 3's     yes
+beat from hydrophone 1 or 2 that already ended its  every beat dropped through hydrophone 3's     yes
 frame in this block                                 TLAST, no ``block_done``
+beat from hydrophone 0 after its TLAST in a         drop ends, the beat opens the next block      no
+dropped block
 hydrophone with no beat in the block                256 words written as zero                     yes
 =================================================== ============================================= ======
 
 Padding writes zero to words ``L`` to 255 of a frame of ``L < 256`` beats,
 one word per cycle, as soon as the frame ends. A block is handed over only
 after every pad write.
+
+The hydrophone 0 rule keeps a lost TLAST of hydrophone 3 from costing the
+next block. When hydrophone 3 sends its frame without TLAST, the first beat
+of the next block closes the open one. When hydrophone 3 ends one beat early
+in interleaved arrival, beat 319 of hydrophones 0 to 2 forms a block of
+one-beat frames, which is handed over with a framing error when beat 0 of
+the real next block arrives. In both cases the next good block is received
+intact. A dropped block keeps track of hydrophone 0's TLAST for the same
+reason.
 
 6 Enable, Hand-Over and Reset
 -----------------------------
@@ -160,6 +182,11 @@ is accepted, ``s_axis_tready`` stays low until the block is dropped, or
 until it is handed over and ``enable`` has been seen low. ``s_axis_tready``
 is also low during reset and while ``enable`` is low with no block open.
 No beat of the next block can enter while a block is being closed.
+
+A block closed by a hydrophone 0 beat keeps that beat, and possibly one more,
+in the input buffer. ``s_axis_tready`` then stays low until the hand-over is
+complete and ``enable`` has returned high, and the held beat opens the next
+block.
 
 ``prev_offset`` is sampled for each tail beat. The sequencer changes it only
 when it hands the buffers back, so it is constant over a block.
@@ -183,15 +210,22 @@ from the wrapper register. Wire load and placement are not included.
 ============================ ==============
 Figure                       Value
 ============================ ==============
-cells                        2,923
+cells                        2,936
 flip-flops                   426
-worst setup slack            0.59 ns
-worst path                   ``hb_rdata`` through the overlap adder and saturation to ``hb_wdata``
+worst setup slack            0.44 ns (``enable`` through ``pop`` to a frame count)
+register to register slack   0.69 ns
 ============================ ==============
+
+The worst path starts at ``enable``, which leaves a sequencer flop, so the
+2.5 ns of external delay is pessimistic. Most of its delay is the unbuffered
+fan-out of ``pop``, which placement will buffer.
 
 The unit testbench (``tests/unit/ingress/run.sh``) compares every handed-over
 buffer word and the order of ``framing_error`` and ``block_done`` with
 ``model/ingress.py``. It reads the buffers back through the SRAM wrappers
 with the kit's macro model. Each case of ``tests/cases/unit_ingress`` runs
 at full rate, with 35% random ``s_axis_tvalid`` gaps, and with ENABLE
-cleared at random inside blocks.
+cleared at random inside blocks. The cases ``unclosed`` (hydrophone 3
+without TLAST) and ``short_last`` (interleaved, 319 beats of hydrophone 3)
+end with a good block, and the generator checks that the model hands it
+over exactly as if it had been sent alone.

@@ -22,14 +22,18 @@ A block passes through the following phases:
    the buffers go back to ingress, ``prev_offset`` takes the chosen offset
    and ``prev_valid`` is set, so ingress can receive the next block.
 4. At the final ``fft_done`` the estimator starts as soon as the
-   normal-matrix memories are free, which is when no factorization has run
-   since reset or ``ldl_nm_free`` has been seen since the last ``ldl_start``.
+   normal-matrix memories hold no matrix, which is when the internal flag
+   ``nm_full`` is low. ``nm_full`` is set with ``est_start`` and cleared
+   by ``ldl_nm_free``, so it covers the estimator run, the wait for the
+   factorization and the factorization's reads.
 5. At ``est_done`` the block waits for the factorization to be idle
    (``ldl_busy`` low) and then ``ldl_start`` pulses. ``nm_owner_ldl`` is high
    from ``ldl_start`` until ``ldl_nm_free``.
 
 The next block's search starts when its ingress is done and the engine is
-idle, that is after the previous block's ``est_done``.
+idle, that is after the previous block's ``est_done``. A block whose
+estimator waits for ``nm_full`` keeps the engine busy, so the search of the
+block after it waits as well.
 
 2 Ports
 -------
@@ -94,41 +98,59 @@ The engine spends 14 cycles of every block on hand-offs (3 + 4 x 2 + 3).
 --------------
 
 The engine sets the block period, since ingress and the factorization
-overlap it. The budget for two transform lanes is given in the following
-table.
+overlap it. The budget is taken from the unit figures, which count from the
+edge that samples a start, and is given in the following table.
 
 ================================================= =========
 Phase on the engine                               Cycles
 ================================================= =========
-Search, four trial transforms of 2,172            8,688
-Final transform                                   2,110
-Estimator                                         4,900
+Search, four trial transforms of 2,129            8,516
+Final transform                                   2,058
+Estimator                                         4,602
 Hand-offs                                         14
-Block period                                      15,712
+Block period                                      15,190
 ================================================= =========
 
-The period is 2,288 cycles (13%) below the specification's limit of 18,000.
-It is measured in a sustained stream from the first sample of one block to
-the first sample of the next.
+The period is 2,810 cycles (16%) below the limit of 18,000. It is measured
+in a sustained stream from the first sample of one block to the first
+sample of the next.
+
+The transform has exactly two lanes (``FFT_LANES`` = 2). One lane cannot
+hold four frames, because the bank address ``{f, p[7:1]}`` of the parity
+bank map has room for two frames per lane. The estimator on the four
+multipliers of one lane would also need at least 34 cycles per iteration
+for its 133 products, which is 8,806 cycles for 259 iterations. The
+period would then be about 4 x 4,241 + 4,106 + 8,806 + 14 = 29,890
+cycles, well above 18,000.
 
 5 Overlap
 ---------
 
 Ingress of block ``k+1`` starts when the final transform of block ``k``
-has read the buffers, which is after its first pass (512 reads per lane plus
-the fill, about 520 cycles). The final transform then runs for about 1,590
-cycles more and the estimator for 4,900, so ingress has about 6,490 cycles.
-It needs 1,286 cycles for interleaved arrival and 1,538 for whole arrival, so
-it is hidden with about 5,000 cycles to spare. A source that delivers a
-block within that window never lengthens the period.
+has read the buffers, at ``src_done`` 515 cycles after its start. The final
+transform then runs for 1,543 cycles more and the estimator for 4,602, so
+ingress has about 6,150 cycles before the engine could take the next block.
+It needs 1,286 cycles when the hydrophones come in a fixed order at every
+sample index, 1,328 in the random orders of the unit testbench and 1,538
+when each hydrophone arrives whole. A source that delivers a block within
+that window never lengthens the period.
 
-The factorization of block ``k`` starts at its ``est_done`` and needs about
-3,400 cycles, of which the memories are held for the factorization loop
-(about 2,600 cycles). The estimator of block ``k+1`` is due 10,800 cycles
-later (search and final transform), so it never waits unless the symbol
-stream stalls the factorization for longer than that. In that case the
-estimator waits, then the next search, then ingress, which is the order in
-which backpressure spreads.
+The factorization of block ``k`` starts 3 cycles after its ``est_done`` and
+runs for 3,341 cycles to its last ``sym_valid``. It holds the memories
+until the back substitution has read carrier 255 and ``nm_free`` pulses,
+about 3,335 cycles after its start. The estimator of block ``k+1`` is due
+about 10,588 cycles after ``est_done`` of block ``k`` (search, final
+transform and hand-offs), so it never waits unless the symbol stream holds
+the factorization for about 7,250 cycles or more before carrier 255 is
+read.
+
+Backpressure then spreads in a fixed order. The estimator of block ``k+1``
+waits for ``nm_full``, the search of block ``k+2`` waits for the engine,
+and ingress of block ``k+3`` waits for the buffers. Note that ``nm_free``
+alone does not release the memories. When the stream stalls after
+``nm_free``, block ``k+1`` may run its estimator, but its matrix then
+stays in the memories until its own ``ldl_start`` and ``nm_free``, and no
+later estimator can start over it.
 
 6 Clock Enables
 ---------------
@@ -172,15 +194,17 @@ table.
 ============================ ==============
 Figure                       Value
 ============================ ==============
-cells                        365
-flip-flops                   70
-worst setup slack            0.82 ns (``null_energy`` through the 40-bit compare)
-register to register slack   1.53 ns
+cells                        344
+flip-flops                   71
+worst setup slack            2.29 ns (``null_energy`` through the 40-bit compare)
+register to register slack   3.01 ns
 ============================ ==============
 
 The unit testbench (``tests/unit/sequencer/run.sh``) replaces every other
 unit by a stand-in with random latencies. It checks the trial order, the
 chosen offset against ``model/sequencer.py`` over 40 searches with ties and
-extreme energies, buffer and memory ownership, the clock enables, that
+extreme energies, buffer and memory ownership, that no ``est_start``
+comes while a matrix waits for the solver (also with the symbol stream held
+for 3,000 cycles after ``nm_free``), the clock enables, that
 ``prev_offset`` stays constant while ingress receives, the overlap of
 ingress with the estimator, ENABLE cleared, and a reset inside a block.

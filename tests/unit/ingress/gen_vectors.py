@@ -45,18 +45,23 @@ def whole(rng, lengths=(320, 320, 320, 320), lasts=(True, True, True, True), ord
     return beats
 
 
-def interleaved(rng, shuffle=False, full_scale=True):
-    frames = [frame(rng, tid, full_scale=full_scale) for tid in range(4)]
-    if not shuffle:
-        return [frames[tid][n] for n in range(320) for tid in range(4)]
+def interleaved(rng, shuffle=False, full_scale=True, lengths=(320, 320, 320, 320)):
+    frames = [frame(rng, tid, lengths[tid], full_scale=full_scale) for tid in range(4)]
+    beats = []
+    for n in range(max(lengths)):
+        order = [0, 1, 2, 3]
+        if shuffle:
+            rng.shuffle(order)
 
-    # hydrophone 0 opens the block and hydrophone 3's TLAST closes it
-    beats = [frames[0].pop(0)]
-    closing = frames[3].pop()
-    while any(frames):
-        tid = rng.choice([t for t in range(4) if frames[t]])
-        beats.append(frames[tid].pop(0))
-    return beats + [closing]
+        # hydrophone 0 opens the block and hydrophone 3's TLAST closes it
+        if n == 0:
+            order.remove(0)
+            order.insert(0, 0)
+        if n == 319:
+            order.remove(3)
+            order.append(3)
+        beats += [frames[tid][n] for tid in order if n < lengths[tid]]
+    return beats
 
 
 # ----------------------------------------------------------------------
@@ -125,6 +130,37 @@ def case_random(rng):
     return beats, offsets, [], "six blocks of random framing"
 
 
+def case_unclosed(rng):
+    beats = interleaved(rng) + whole(rng, lasts=(True, True, True, False))
+    return beats, whole(rng), [2, 1, 3], "good, hydrophone 3 without TLAST, good"
+
+
+def case_short_last(rng):
+    beats = interleaved(rng) + interleaved(rng, lengths=(320, 320, 320, 319))
+    return beats, interleaved(rng), [1, 3, 0, 2], "good, interleaved with 319 beats of hydrophone 3, good"
+
+
+def check_intact(result, good, first_good):
+    """The good block after a framing fault must come out as if sent alone."""
+    block = result["blocks"][-1]
+    unit = ingress.Ingress()
+    if block["prev_valid"]:
+        unit.set_prev(block["prev_offset"])
+    alone = []
+    for tid, last, i, q in good:
+        alone += unit.push(tid, last, i, q)
+    assert alone == [("block", block["buffers"])], "good block after a fault differs"
+    assert result["events"][-1][0] == "done"
+    assert all(position <= first_good for kind, position in result["events"] if kind == "error")
+
+
+def closing_case(build):
+    def run(rng):
+        beats, good, offsets, description = build(rng)
+        return beats + good, offsets, [], description, (good, len(beats))
+    return run
+
+
 CASE_LIST = [
     ("interleaved", case_interleaved),
     ("shuffled", case_shuffled),
@@ -132,6 +168,8 @@ CASE_LIST = [
     ("framing", case_framing),
     ("reset", case_reset),
     ("random", case_random),
+    ("unclosed", closing_case(case_unclosed)),
+    ("short_last", closing_case(case_short_last)),
 ]
 
 
@@ -186,8 +224,10 @@ def write_case(name, beats, offsets, resets, description):
 def main():
     for index, (name, build) in enumerate(CASE_LIST):
         rng = random.Random(1000 + index)
-        beats, offsets, resets, description = build(rng)
+        beats, offsets, resets, description, *good = build(rng)
         result = write_case(name, beats, offsets, resets, description)
+        if good:
+            check_intact(result, *good[0])
         print("%-12s beats %5d  blocks %d  errors %d" % (
             name, len(beats), len(result["blocks"]),
             sum(1 for kind, _ in result["events"] if kind == "error")))

@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ing/sequencer"
+build="$root/build/ing2/sequencer"
 here="$root/tests/unit/sequencer"
 cd "$root"
 
@@ -20,9 +20,9 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH \
   > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
-# normal, matrix held long, ENABLE cleared, reset mid-block
+# normal, matrix held long, symbols stalled, ENABLE cleared, reset mid-block
 failed=0
-for run in "+verilator+seed+1" "+slow_ldl=1" "+pause_at=3000" "+reset_at=2500 +verilator+seed+5"; do
+for run in "+verilator+seed+1" "+slow_ldl=1" "+stall_ldl=3000" "+pause_at=3000" "+reset_at=2500 +verilator+seed+5"; do
   log="$build/$(echo "$run" | tr -dc 'a-z0-9').log"
   # shellcheck disable=SC2086
   "$build/obj/tb_odm_sequencer" $run > "$log" 2>&1 || true

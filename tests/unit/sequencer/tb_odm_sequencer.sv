@@ -17,6 +17,7 @@ module tb_odm_sequencer;
   logic [39:0] energies [SEARCHES * 4];
   logic [3:0]  choices [SEARCHES];
   int          slow_ldl;
+  int          stall_ldl;
   int          reset_at;
   int          pause_at;
 
@@ -25,6 +26,9 @@ module tb_odm_sequencer;
     $readmemh("tests/cases/unit_sequencer/choices.mem", choices);
     if (!$value$plusargs("slow_ldl=%d", slow_ldl)) begin
       slow_ldl = 0;
+    end
+    if (!$value$plusargs("stall_ldl=%d", stall_ldl)) begin
+      stall_ldl = 0;
     end
     if (!$value$plusargs("reset_at=%d", reset_at)) begin
       reset_at = -1;
@@ -212,6 +216,7 @@ module tb_odm_sequencer;
   int  ldl_runs = 0;
   int  overlap_cycles = 0;
   logic ldl_holds_nm = 1'b0;
+  logic matrix_waiting = 1'b0;
 
   always @(posedge clk) begin
     est_done <= 1'b0;
@@ -220,6 +225,7 @@ module tb_odm_sequencer;
       est_busy <= 1'b0;
       ldl_busy <= 1'b0;
       ldl_holds_nm <= 1'b0;
+      matrix_waiting <= 1'b0;
     end else begin
       if ((est_start || est_busy) && !(est_clk_en && fft_clk_en)) begin
         fail("estimator running with its clock or the transform clock gated");
@@ -235,6 +241,10 @@ module tb_odm_sequencer;
         if (est_busy || fft_busy || ldl_holds_nm || nm_owner_ldl) begin
           fail("est_start while the transform runs or the factorization holds the matrix");
         end
+        if (matrix_waiting) begin
+          fail("est_start overwrites a matrix that the solver has not freed");
+        end
+        matrix_waiting <= 1'b1;
         est_busy <= 1'b1;
         est_left <= $urandom_range(160, 40);
       end else if (est_busy) begin
@@ -257,11 +267,18 @@ module tb_odm_sequencer;
         ldl_holds_nm <= 1'b1;
         ldl_left <= slow_ldl != 0 ? 1500 : $urandom_range(300, 80);
         ldl_free_at <= $urandom_range(60, 10);
+
+        // symbol stream held long after the matrix is freed
+        if (stall_ldl != 0) begin
+          ldl_left <= stall_ldl;
+          ldl_free_at <= stall_ldl - $urandom_range(60, 20);
+        end
       end else if (ldl_busy) begin
         ldl_left <= ldl_left - 1;
         if (ldl_holds_nm && ldl_left == ldl_free_at) begin
           ldl_nm_free <= 1'b1;
           ldl_holds_nm <= 1'b0;
+          matrix_waiting <= 1'b0;
         end
         if (ldl_left == 1) begin
           ldl_busy <= 1'b0;

@@ -1,0 +1,174 @@
+===================
+Clocks and Resets
+===================
+
+1. Clocks
+=========
+
+The block has two asynchronous clocks, listed in the table below. Each SDC
+clock is named after its port.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Frequency
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 140 MHz
+     - 7.142 ns
+     - Streams, link, datapath, SRAMs, control and status registers
+   * - ``hclk``
+     - 50 MHz
+     - 20 ns
+     - AHB-Lite bridge and ``irq`` register
+   * - test clock
+     - 25 MHz
+     - 40 ns
+     - Both clock ports in ``shift`` mode
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The
+``hclk`` side keeps its logic next to the ports. Every AHB input goes to a
+register through at most a few gates, and every AHB output and ``irq`` comes
+straight from a register, because 9 ns of the 20 ns period is spent outside
+the block.
+
+2. Clock Gates
+==============
+
+Every clock gate is an instance of ``odm_clock_gate``, which wraps the kit
+cell ``sg13g2_slgcp_1`` (latch on the low phase, ``GCLK`` = ``CLK`` AND the
+latched ``GATE`` OR ``SCE``). The top gates three unit clocks by activity, as
+the following table shows. The enables come from flip-flops of the sequencer
+on ``core_clk``.
+
+.. list-table:: Gated clocks
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Clock
+     - Enable
+     - Loads
+   * - ``fft_clk``
+     - ``fft_clk_en``
+     - Transform lanes, phase table and the FFT banks ``fb0`` to ``fb3``
+   * - ``est_clk``
+     - ``est_clk_en``
+     - Estimator
+   * - ``ldl_clk``
+     - ``ldl_clk_en``
+     - Factorization and substitution
+
+``scan_en`` drives ``SCE`` of every gate, so every flip-flop shifts in
+``shift`` mode. The gated clocks are timed as part of ``core_clk``.
+
+3. Resets
+=========
+
+``core_rst_n`` passes through an ``odm_reset_sync`` on ``core_clk``. It is
+asserted asynchronously and released after two rising edges of
+``core_clk``. With ``test_mode`` high the synchronizer is bypassed, so the
+reset pin controls the core flip-flops directly during scan.
+
+``hresetn`` has no synchronizer and resets the ``hclk`` flip-flops of the
+bridge directly, so a transfer sampled at the first ``hclk`` edge after the
+release is taken. AHB-Lite allows ``hresetn`` to assert asynchronously and
+deasserts it synchronously after a rising edge of ``hclk`` (AMBA AHB Protocol
+Specification, section "Clock and reset"), and the system must drive it
+that way. Its release is timed as a synchronous input from the AHB system,
+with an input delay on ``hclk`` and recovery and removal checks at every
+``hclk`` flip-flop it resets. The core side sees ``hresetn`` only through
+its two-stage copy.
+
+Data pipelines and held crossing registers carry no reset. Control
+flip-flops use the reset of their domain.
+
+4. Crossings
+============
+
+Every crossing goes through ``odm_sync``, a chain of flip-flops with nothing
+between the stages. The crossings are listed in the next table.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 25 15 10 50
+
+   * - Signal
+     - Direction
+     - Stages
+     - Scheme
+   * - ``req_toggle``
+     - AHB to core
+     - 3
+     - Toggle synchronizer. ``req_addr``, ``req_write`` and ``req_wdata`` are held while the toggle crosses
+   * - ``ack_toggle``
+     - core to AHB
+     - 3
+     - Toggle synchronizer. ``ack_rdata`` and ``ack_error`` are held while the toggle crosses
+   * - ``hresetn``
+     - AHB to core
+     - 2
+     - Level synchronizer without reset, both edges synchronized
+   * - internal core reset
+     - core to AHB
+     - 2
+     - Level synchronizer without reset, both edges synchronized
+   * - ``irq_core``
+     - core to AHB
+     - 2
+     - Level synchronizer, followed by the ``irq`` register
+
+An access takes one toggle in each direction. The held registers change only
+while no toggle is in flight, so they are sampled stable on the other side.
+Each side clears its toggle, its three-stage synchronizer and its edge
+detector while its own reset or its copy of the other reset is asserted.
+The reset copies have one stage fewer than the toggles, so a copy is seen no
+later than a toggle change launched at the same time, even when one first
+stage resolves a cycle late. The copies themselves have no reset. They keep
+tracking the other domain during a reset of their own and are valid in the
+first cycle after it.
+
+5. Minimum Reset Length
+=======================
+
+Both resets must be held for at least 80 ns, which is four ``hclk`` periods.
+The binding case is a core reset while an access is in flight. The bridge
+must clear its request toggle before the core side leaves reset, or the core
+would take the old toggle level as a new request. The time budget is derived
+in the table below.
+
+.. list-table:: Core reset budget
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Worst case
+   * - Core reset reaches the first stage of the bridge copy
+     - 20.0 ns
+   * - Second stage of the copy
+     - 20.0 ns
+   * - First stage resolving one cycle late
+     - 20.0 ns
+   * - Total until the request toggle is cleared (asynchronously by the copy)
+     - 60.0 ns
+   * - Earliest core release (second ``core_clk`` edge, the first right after 80 ns)
+     - 87.1 ns
+   * - Margin
+     - 27.1 ns
+
+For ``hresetn`` the core copy and the clearing take at most four
+``core_clk`` periods (28.6 ns), while the bridge stays in reset for the
+whole reset length. Either reset alone, or both together, therefore leaves
+every toggle and synchronizer stage clear when the bridge and the core start
+again.
+
+6. SRAM Clocking
+================
+
+The SRAM wrappers register the macro read data in the wrapper, so the read
+latency is two cycles. The SRAM clock pins are placed higher in the clock
+tree than the registers, so the SRAMs are clocked about 0.6 ns early at the
+slow corner. This covers most of the SRAM input hold requirement. The data
+inputs still get hold buffers, and the bit masks are tied high.

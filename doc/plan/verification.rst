@@ -1,0 +1,292 @@
+Verification (odm_tb)
+=====================
+
+1 Testbench
+-----------
+
+The top-level testbench ``odm_tb`` (``tb/odm_tb.sv``) holds ``clogher_odm``
+once, as ``dut``, and drives it only through its ports. Verilator builds it
+with ``--binary --timing``, and every run starts from the project root. The
+testbench is written from the interface specification and the vectors of
+the bit-exact model. It does not look inside the design.
+
+``core_clk`` takes its period from ``+period_ns``. ``hclk`` runs at 20 ns
+with a start phase between 0.37 and 19.63 ns drawn from the seed, so the two
+clocks meet at a different phase in every seed. ``scan_en``, ``test_mode``
+and ``scan_in`` are held at 0. Every random choice comes from one xorshift
+generator seeded by ``+seed``, so a run repeats exactly.
+
+A run is selected by the plusargs in the following table.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``, ``cases``, ``backpressure``, ``ahb``, ``reset_core``, ``reset_ahb`` or ``reset_both``
+   * - ``+case=LIST``
+     - Case folders under ``tests/cases``, separated by commas. ``cases`` runs them in turn with a core reset between them
+   * - ``+blocks=N``
+     - Use only the first N blocks of the case (0 uses all)
+   * - ``+seed=N``
+     - Seed of the random choices, 1 by default
+   * - ``+period_ns=T``
+     - ``core_clk`` period in ns
+
+2 Vectors
+---------
+
+Each case folder holds ``stream_in.mem``, ``symbols_out.mem``,
+``counts.mem`` and ``offsets.mem`` in the format of the model section, and
+the testbench reads them with ``$readmemh``. Before a run the testbench cuts
+the input into blocks at every TLAST of hydrophone 3 and applies the framing
+rules of the interface specification to each block. This gives the blocks
+that are handed over, the blocks that are dropped and the blocks that set
+FRAMING_ERROR. The result must agree with ``counts.mem`` and with the
+number of lines of ``offsets.mem`` and ``symbols_out.mem``, otherwise the
+run fails before it starts. A beat with a reserved bit set also fails the
+run.
+
+3 Checks
+--------
+
+The checks in the following table run in every cycle of every run.
+
+.. list-table:: Continuous checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Symbol scoreboard
+     - Every accepted ``m_axis`` beat equals the next line of ``symbols_out.mem``, TLAST included. No beat beyond the expected count
+   * - Symbol stream hold
+     - While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tvalid`` hold
+   * - Core reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``core_rst_n`` is asserted
+   * - Link
+     - ``link_out`` equals ``link_in`` of two ``core_clk`` edges earlier. ``link_in`` is random in every cycle and the check runs through every reset
+   * - ERROR response
+     - ``ahb_hresp`` high with ``ahb_hreadyout`` low is followed by both high, never by anything else, and never appears alone
+   * - IDLE transfer
+     - An IDLE transfer with ``ahb_hsel`` high gets a zero-wait OKAY
+   * - ``irq`` in AHB reset
+     - ``irq`` is low at every ``hclk`` edge while ``hresetn`` is asserted
+   * - Watchdog
+     - A run ends with a failure when it exceeds its cycle budget, or when neither stream moves for 60,000 cycles (150,000 with a stalling sink)
+
+The AHB-Lite master is pipelined. It presents the next address phase in the
+cycle in which the previous transfer completes and holds both phases
+through wait states. A second slave on the same bus takes transfers with
+``ahb_hsel`` low and its own wait states, so the address phase of a transfer
+to the design waits with ``ahb_hready`` low. Outside transfers the master
+drives IDLE with random ``ahb_hsel``, address and direction, and
+``ahb_hwdata`` is random outside write data phases.
+
+Register values are compared with a model of the register map. In the
+stream runs STATUS is read at every block boundary. OFFSET and OFFSET_VALID
+must give the offset of the last handed-over block from ``offsets.mem``,
+and FRAMING_ERROR must match the framing rules for the block just received.
+The bit is then cleared, and the source waits for that before it sends the
+next block.
+
+4 Runs
+------
+
+The runs listed in the following table form the plusargs list of the
+design. The review findings are those of the design review.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Plusargs
+     - Checks
+     - Covers
+   * - ``+test=workload +case=workload``
+     - Four blocks back to back, hydrophones interleaved, both streams never stalled. Prints ``FIGURE block_cycles``
+     - Block period, activity for power
+   * - ``+test=cases +case=basic,delay32,residual``
+     - Single path, delay spread of 32 samples, residual offset of 1/8
+     - DR-1, DR-15, DR-2
+   * - ``+test=cases +case=offset38``
+     - Four blocks at an offset of 3/8, tail rotation from the second block
+     - DR-3
+   * - ``+test=cases +case=drift``
+     - Offset drifting from 1/8 to 3/8 with a path at delay 32, chosen offsets read back
+     - DR-17
+   * - ``+test=cases +case=whole,hot``
+     - Hydrophones sent whole, input 8 dB above nominal
+     - Sample stream rules, DR-7
+   * - ``+test=cases +case=framing,framing_tlast``
+     - 319 and 321 beats, a missing TLAST, a block opened by hydrophone 1, each followed by a good block
+     - DR-9, DR-16
+   * - ``+test=cases +case=illcond``
+     - Indefinite normal matrix whose pivot subtraction overflows both ways
+     - DR-7
+   * - ``+test=backpressure +case=offset38 +seed=2``
+     - Random sink stalls of 1,000 to 4,000 cycles and one hold of 60,000 cycles, in which at most two more blocks may enter and the sample stream must then stop
+     - Symbol stream rules
+   * - ``+test=ahb +case=workload +blocks=2``
+     - Every register, wait states, ERROR responses, pipelined and interleaved transfers, write-one-to-clear, ``irq``, a set swept across a clear, ENABLE cleared during a block
+     - DR-10, register rules
+   * - ``+test=reset_core +case=whole +seed=3``
+     - Core reset in mid-traffic with hydrophone 2 of a whole block half received, swept core reset, random start
+     - DR-8, DR-16, DR-18
+   * - ``+test=reset_ahb +case=workload +blocks=2 +seed=4``
+     - ``hresetn`` swept while blocks run, swept again against a held STATUS clear, random start
+     - DR-8, DR-18
+   * - ``+test=reset_both +case=workload +blocks=2 +seed=5``
+     - Both resets swept, random start
+     - DR-8
+
+4.1 AHB run
+^^^^^^^^^^^
+
+Every register is read after reset and written with five patterns. Unused
+bits must read 0, REG keeps bits 14:0, and writes to ID, BLOCKS and the live
+STATUS fields are ignored. Unmapped word addresses and every ``ahb_hsize``
+other than 2 must give ERROR, and a refused write must leave the register
+unchanged. At 140 MHz the wait states must be those of the interface
+specification (6 or 7 for a register access, 7 or 8 for a write to STATUS or
+IRQ_EN and for an unmapped address, 2 for a wrong size, the first ERROR
+cycle counted as one). 24 bursts of up to six pipelined transfers mix reads,
+writes, refused accesses, IDLE transfers and transfers to the second slave,
+which addresses CTRL and REG with ``ahb_hsel`` low.
+
+FRAMING_ERROR is set by a block that starts with hydrophone 1. ``irq`` must
+follow IRQ_EN in the ``hclk`` cycle after the IRQ_EN write completes, and
+must be low in the cycle after the STATUS clear completes. A W1C write of
+zero, or of BLOCK_DONE alone, must keep the bit.
+
+To see a hardware set meet a clear, the set is swept from 0 to 47 core
+cycles after the address phase of the clearing write. The bit must read 0
+for early sets and 1 for late sets, with exactly one step between them. On
+the current design the step lies between 2 and 3 core cycles.
+
+The run then streams two blocks. BUSY must be set once the first block is
+handed over. ENABLE is cleared after its last beat, the block must still
+complete, and no beat of the second block may be taken for 3,000 cycles.
+``irq`` must rise by the fifth ``hclk`` edge after BLOCK_DONE is set. ENABLE
+is then set again and the second block must demodulate.
+
+4.2 Reset runs
+^^^^^^^^^^^^^^
+
+Every reset lasts exactly the 80 ns minimum, except a release of ``hresetn``,
+which is made on the first ``hclk`` edge at or after 80 ns as AHB-Lite
+requires. In a sweep the reset is asserted at 2(n + 3) points of a register
+write spaced by half an ``hclk`` period, with a random fraction added at two
+points in three. n is the measured access length in ``hclk`` cycles (9 on
+the current design). Each point runs twice, after an even and after an odd
+number of completed accesses since the last reset. The outcome expected at
+each point is given in the following table.
+
+.. list-table:: Reset outcomes
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Interrupted write
+     - Afterwards
+   * - ``core_rst_n``
+     - REG write. OKAY only when completed within 5 ``hclk`` periods of the assertion, else ERROR
+     - First access (address phase in the first ``hclk`` cycle) gives ERROR or the reset value. Every register reads its reset value, so REG = 0x0040 shows that no write was replayed
+   * - ``hresetn``
+     - STATUS clear of FRAMING_ERROR, abandoned with the master. A framing error is set during the reset
+     - First access, sampled at the first edge after the release, gives OKAY and FRAMING_ERROR = 1, so the held clear was not replayed. Every register keeps its value
+   * - Both
+     - REG write, abandoned with the master
+     - As for ``core_rst_n``
+
+In ``reset_core`` the mid-traffic reset falls while block 0 sends symbols,
+hydrophone 2 of block 1 is half received (hydrophones sent whole) and an
+IRQ_EN write is in flight. The source then sends the rest of block 1, which
+must be dropped with FRAMING_ERROR and give no symbol, and then the whole
+case, which must demodulate exactly. In ``reset_ahb`` the sweep runs while
+blocks stream, and every symbol must still match. Each reset run ends with
+a random start: random stream gaps, sink stalls and register reads for a
+random 500 to 30,000 cycles, then the reset, after which ``irq`` must fall
+within five ``hclk`` edges of a core reset and the case must demodulate
+from its first block.
+
+5 Results
+---------
+
+The results on the current design are given in the following table. The
+times are the simulation CPU times of the Verilator build (14 s to build).
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Run
+     - Time (s)
+     - Result
+   * - ``workload``
+     - 0.12
+     - Pass, ``block_cycles`` 15,195
+   * - ``cases basic,delay32,residual``
+     - 0.26
+     - Pass
+   * - ``cases offset38``
+     - 0.13
+     - Pass
+   * - ``cases drift``
+     - 0.12
+     - Pass
+   * - ``cases whole,hot``
+     - 0.19
+     - Pass
+   * - ``cases framing,framing_tlast``
+     - 0.23
+     - Pass
+   * - ``cases illcond``
+     - 0.09
+     - Pass
+   * - ``backpressure``
+     - 0.19
+     - Pass
+   * - ``ahb``
+     - 0.12
+     - Pass
+   * - ``reset_core``
+     - 0.20
+     - Pass
+   * - ``reset_ahb``
+     - 0.14
+     - Pass
+   * - ``reset_both``
+     - 0.11
+     - Pass
+
+``block_cycles`` is counted from the first accepted beat of one block to
+the first accepted beat of the next. The largest period from the second to
+the third block onwards is printed, since the first period has no earlier
+block to wait for. All runs together reach 98.4 % of the RTL lines and
+97.7 % of its branches.
+
+6 Limits
+--------
+
+The testbench sees only the ports, so the points below are not checked or
+are checked only in part.
+
+- A set and a clear of a STATUS bit in the same core cycle cannot be aimed
+  at from the ports. The sweep shows that no set is lost and that the
+  outcome steps once, but not which side wins in the shared cycle.
+- All vectors use REG = 0x0040. A different REG value changes the symbols,
+  and no vectors exist for it, so REG is only read back.
+- The rise of ``irq`` is timed against its bound only for BLOCK_DONE, whose
+  set time is visible at the ports. For FRAMING_ERROR the rise is only
+  required within 12 ``hclk`` edges.
+- BUSY is checked as set during a block and clear when idle, not cycle by
+  cycle.
+- The wait-state counts are checked only at a core period within 1 % of
+  7.142 ns.
+- The loop timing of the factorization (DR-4) is seen only through the
+  block period. The A1 pivot guard and its STATUS bit (DR-5, DR-6) have no
+  run in A0.
+- SRAM timing follows the kit's functional models without delays.

@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Flow settings of the demodulator block by stage
+# ----------------------------------------------------------------------
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = clogher_odm
+export DESIGN_NICKNAME = clogher_odm
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+STDCELL_LIB_DIR = $(PLATFORM_HOME)/$(PLATFORM)/lib
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where the clock is closed
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS   = slow fast
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/clogher_odm.func.sdc
+export SYNTH_ARGS             = -booth
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export SYNTH_HIERARCHICAL     = 0
+
+# The phase table (512 x 33) and the small register arrays are meant to
+# become gates and flops, so the inferred-memory guard is raised above them.
+export SYNTH_MEMORY_MAX_BITS  = 32768
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Core 2329.92 x 1164.24 um (308 rows) on the row grid of the die
+export DIE_AREA  = 0 0 2350.08 1186.92
+export CORE_AREA = 10.08 11.34 2340.00 1175.58
+
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES  = 0
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.78
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+# Registers that the A1 changes touch: the pivot of the factorization
+# loop gets the guard group, the STATUS sticky bits get a cluster.
+export SPARE_GUARD_REGISTER  = u_ldl.pivot\\*
+export SPARE_STATUS_REGISTER = u_csr.sticky*
+export SPARE_GRID_UM         = 76

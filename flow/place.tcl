@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Spare clusters and scan chains after global placement
+# ----------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+source $flow_dir/spares.tcl
+source $flow_dir/scan_chains.tcl

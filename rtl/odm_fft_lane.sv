@@ -1,0 +1,309 @@
+// ----------------------------------------------------------------------
+// odm_fft_lane.sv
+// One FFT lane: multipliers, radix-4 and butterfly
+// ----------------------------------------------------------------------
+
+module odm_fft_lane (
+  input  logic                clk,
+
+  // hydrophone buffers and banks of the lane
+  input  logic [31:0]         hb_frame0,
+  input  logic [31:0]         hb_frame1,
+  input  logic [31:0]         even_a_rdata,
+  input  logic [31:0]         odd_a_rdata,
+  input  logic [31:0]         even_b_rdata,
+  input  logic [31:0]         odd_b_rdata,
+  output logic [31:0]         read_frame0,
+  output logic [31:0]         read_frame1,
+
+  // shared rotation factor
+  input  logic signed [17:0]  cosine,
+  input  logic signed [17:0]  sine,
+
+  // operand stage
+  input  logic                operand_load,
+  input  logic [1:0]          operand_kind,
+  input  logic                operand_frame,
+  input  logic                operand_zero,
+  input  logic                read_parity,
+  input  logic                est_load,
+  input  logic [71:0]         est_a,
+  input  logic [71:0]         est_b,
+  output logic [143:0]        est_p,
+
+  // sum and butterfly stages
+  input  logic                base_rotate,
+  input  logic                base_increment,
+  input  logic                base_shift,
+  input  logic                butterfly_load,
+  input  logic                clip_shift,
+  input  logic                sum_invert,
+  input  logic                pair_load,
+  input  logic                quad_load,
+  input  logic                right_invert_re,
+  input  logic                right_invert_im,
+  output logic [31:0]         wdata_even,
+  output logic [31:0]         wdata_odd
+);
+
+  localparam logic [1:0] KIND_ROTATE    = 2'd1;
+  localparam logic [1:0] KIND_NULLS     = 2'd3;
+
+  // ====================================================================
+  // Read selection
+  // ====================================================================
+
+  // A carrier holds both frames at one address pair of the bank of its parity
+  assign read_frame0 = read_parity ? odd_a_rdata : even_a_rdata;
+  assign read_frame1 = read_parity ? odd_b_rdata : even_b_rdata;
+
+  // Point p of a butterfly sits in the bank of its parity, point q in the other
+  logic [31:0] hb_sample;
+  logic [31:0] point_p;
+  logic [31:0] point_q;
+  logic [31:0] data_word;
+
+  assign hb_sample = operand_zero ? 32'd0 : (operand_frame ? hb_frame1 : hb_frame0);
+  assign point_p   = read_parity ? odd_a_rdata : even_a_rdata;
+  assign point_q   = read_parity ? even_a_rdata : odd_a_rdata;
+  assign data_word = (operand_kind == KIND_ROTATE) ? hb_sample : point_q;
+
+  // ====================================================================
+  // Operand registers
+  // ====================================================================
+
+  logic signed [17:0] operand_a [4];
+  logic signed [17:0] operand_b [4];
+  logic signed [15:0] point_re_e4;
+  logic signed [15:0] point_im_e4;
+  logic signed [15:0] point_re_e5;
+  logic signed [15:0] point_im_e5;
+
+  always_ff @(posedge clk) begin
+    if (operand_load && operand_kind == KIND_NULLS) begin
+      operand_a[0] <= 18'(signed'(read_frame0[15:0]));
+      operand_a[1] <= 18'(signed'(read_frame0[31:16]));
+      operand_a[2] <= 18'(signed'(read_frame1[15:0]));
+      operand_a[3] <= 18'(signed'(read_frame1[31:16]));
+      operand_b[0] <= 18'(signed'(read_frame0[15:0]));
+      operand_b[1] <= 18'(signed'(read_frame0[31:16]));
+      operand_b[2] <= 18'(signed'(read_frame1[15:0]));
+      operand_b[3] <= 18'(signed'(read_frame1[31:16]));
+    end else if (operand_load) begin
+      operand_a[0] <= 18'(signed'(data_word[15:0]));
+      operand_a[1] <= 18'(signed'(data_word[31:16]));
+      operand_a[2] <= 18'(signed'(data_word[15:0]));
+      operand_a[3] <= 18'(signed'(data_word[31:16]));
+      operand_b[0] <= cosine;
+      operand_b[1] <= sine;
+      operand_b[2] <= sine;
+      operand_b[3] <= cosine;
+    end else if (est_load) begin
+      operand_a[0] <= est_a[17:0];
+      operand_a[1] <= est_a[35:18];
+      operand_a[2] <= est_a[53:36];
+      operand_a[3] <= est_a[71:54];
+      operand_b[0] <= est_b[17:0];
+      operand_b[1] <= est_b[35:18];
+      operand_b[2] <= est_b[53:36];
+      operand_b[3] <= est_b[71:54];
+    end
+  end
+
+  // Point p waits for the product of point q
+  always_ff @(posedge clk) begin
+    point_re_e4 <= point_p[15:0];
+    point_im_e4 <= point_p[31:16];
+    point_re_e5 <= point_re_e4;
+    point_im_e5 <= point_im_e4;
+  end
+
+  // ====================================================================
+  // Multipliers
+  // ====================================================================
+
+  logic signed [35:0] product [4];
+  logic signed [21:0] sum_re;
+  logic signed [21:0] sum_im;
+
+  for (genvar m = 0; m < 4; m++) begin : g_mul
+    odm_mul #(
+      .WIDTH_A (18),
+      .WIDTH_B (18)
+    ) u_mul (
+      .clk (clk),
+      .a   (operand_a[m]),
+      .b   (operand_b[m]),
+      .p   (product[m])
+    );
+    assign est_p[36*m +: 36] = product[m];
+  end
+
+  // ====================================================================
+  // Complex sum and butterfly base
+  // ====================================================================
+
+  // Products are floored to 1/16 of an output LSB before the sum, which
+  // keeps every later adder within 24 bits. The sum is stored inverted
+  // when the even bank takes base - t, with the subtract flag beside it.
+  logic signed [21:0] product_re;
+  logic signed [21:0] product_im;
+  logic               even_subtract;
+
+  assign product_re = product[0][33:12] - product[1][33:12];
+  assign product_im = product[2][33:12] + product[3][33:12];
+
+  always_ff @(posedge clk) begin
+    sum_re        <= product_re ^ {22{sum_invert}};
+    sum_im        <= product_im ^ {22{sum_invert}};
+    even_subtract <= sum_invert;
+  end
+
+  // The base is point p with half an output LSB added, or in the rotation
+  // pass the previous rotated sample, with half an LSB for the first pair.
+  logic signed [19:0] base_high_re;
+  logic signed [19:0] base_high_im;
+  logic [3:0]         base_low_re;
+  logic [3:0]         base_low_im;
+  logic signed [23:0] base_re;
+  logic signed [23:0] base_im;
+
+  assign base_high_re = base_rotate ? 20'(signed'(sum_re[21:4])) : 20'(point_re_e5);
+  assign base_high_im = base_rotate ? 20'(signed'(sum_im[21:4])) : 20'(point_im_e5);
+  assign base_low_re  = base_rotate ? sum_re[3:0] : (base_shift ? 4'b0000 : 4'b1000);
+  assign base_low_im  = base_rotate ? sum_im[3:0] : (base_shift ? 4'b0000 : 4'b1000);
+
+  always_ff @(posedge clk) begin
+    base_re <= {base_high_re + 20'(base_increment), base_low_re};
+    base_im <= {base_high_im + 20'(base_increment), base_low_im};
+  end
+
+  // ====================================================================
+  // Butterfly
+  // ====================================================================
+
+  function automatic logic [15:0] clip(input logic signed [23:0] value, input logic shift);
+    logic high_ok;
+    logic low_ok;
+    high_ok = (value[23:20] == 4'b0000) || (value[23:20] == 4'b1111);
+    low_ok  = (value[23:19] == 5'b00000) || (value[23:19] == 5'b11111);
+    if (shift && high_ok)
+      return value[20:5];
+    if (!shift && low_ok)
+      return value[19:4];
+    return value[23] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // The extra LSB carries the increment of a subtraction, whose operand
+  // arrives inverted, so the bank choice costs no multiplexer after the
+  // carry chain.
+  function automatic logic signed [23:0] add_carry(input logic signed [23:0] a, input logic signed [23:0] b,
+                                                   input logic carry);
+    logic [24:0] total;
+    total = {a, 1'b1} + {b, carry};
+    return total[24:1];
+  endfunction
+
+  // Point p takes base + t in the bank of its parity, point q takes
+  // base - t in the other one. In the rotation pass even holds the sum.
+  logic signed [23:0] even_re;
+  logic signed [23:0] even_im;
+  logic signed [23:0] odd_re;
+  logic signed [23:0] odd_im;
+
+  assign even_re = add_carry(base_re, 24'(sum_re), even_subtract);
+  assign even_im = add_carry(base_im, 24'(sum_im), even_subtract);
+  assign odd_re  = add_carry(base_re, ~24'(sum_re), !even_subtract);
+  assign odd_im  = add_carry(base_im, ~24'(sum_im), !even_subtract);
+
+  // ====================================================================
+  // Radix-4 second level
+  // ====================================================================
+
+  // Samples arrive as r0, r2, r1, r3 of a group. The butterfly adders form
+  // the pairs r0 + r2, r0 - r2 and r1 + r3, r1 - r3; the second level then
+  // gives outputs 0 and 2 in one cycle and 1 and 3 (times -j) in the next.
+  logic signed [23:0] pair_sum_re;
+  logic signed [23:0] pair_sum_im;
+  logic signed [23:0] pair_diff_re;
+  logic signed [23:0] pair_diff_im;
+  logic signed [23:0] quad_diff_re;
+  logic signed [23:0] quad_diff_im;
+  logic signed [23:0] left_re;
+  logic signed [23:0] left_im;
+  logic signed [23:0] right_re;
+  logic signed [23:0] right_im;
+  logic               right_subtract_re;
+  logic               right_subtract_im;
+
+  always_ff @(posedge clk) begin
+    if (pair_load) begin
+      pair_sum_re  <= even_re;
+      pair_sum_im  <= even_im;
+      pair_diff_re <= odd_re;
+      pair_diff_im <= odd_im;
+    end
+  end
+
+  // Second-level operands come straight from registers, the right one
+  // inverted where the even bank takes the difference. Outputs 0 and 3 go
+  // to the bank of the group's parity, 2 and 1 to the other one.
+  always_ff @(posedge clk) begin
+    if (quad_load) begin
+      left_re      <= pair_sum_re;
+      left_im      <= pair_sum_im;
+      right_re     <= even_re ^ {24{right_invert_re}};
+      right_im     <= even_im ^ {24{right_invert_im}};
+      quad_diff_re <= odd_re;
+      quad_diff_im <= odd_im;
+    end else begin
+      left_re  <= pair_diff_re;
+      left_im  <= pair_diff_im;
+      right_re <= quad_diff_im ^ {24{right_invert_re}};
+      right_im <= quad_diff_re ^ {24{right_invert_im}};
+    end
+    right_subtract_re <= right_invert_re;
+    right_subtract_im <= right_invert_im;
+  end
+
+  logic signed [23:0] level2_even_re;
+  logic signed [23:0] level2_even_im;
+  logic signed [23:0] level2_odd_re;
+  logic signed [23:0] level2_odd_im;
+
+  assign level2_even_re = add_carry(left_re, right_re, right_subtract_re);
+  assign level2_even_im = add_carry(left_im, right_im, right_subtract_im);
+  assign level2_odd_re  = add_carry(left_re, ~right_re, !right_subtract_re);
+  assign level2_odd_im  = add_carry(left_im, ~right_im, !right_subtract_im);
+
+  // ====================================================================
+  // Write data
+  // ====================================================================
+
+  // Full-width results are registered before the clip, so the carry chains
+  // and the saturation each have a stage of their own.
+  logic signed [23:0] result_even_re;
+  logic signed [23:0] result_even_im;
+  logic signed [23:0] result_odd_re;
+  logic signed [23:0] result_odd_im;
+
+  always_ff @(posedge clk) begin
+    if (butterfly_load) begin
+      result_even_re <= even_re;
+      result_even_im <= even_im;
+      result_odd_re  <= odd_re;
+      result_odd_im  <= odd_im;
+    end else begin
+      result_even_re <= level2_even_re;
+      result_even_im <= level2_even_im;
+      result_odd_re  <= level2_odd_re;
+      result_odd_im  <= level2_odd_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wdata_even <= {clip(result_even_im, clip_shift), clip(result_even_re, clip_shift)};
+    wdata_odd  <= {clip(result_odd_im, clip_shift), clip(result_odd_re, clip_shift)};
+  end
+
+endmodule

@@ -1,0 +1,826 @@
+// ----------------------------------------------------------------------
+// odm_ldl.sv
+// Banded LDL factorization and substitution
+// ----------------------------------------------------------------------
+
+module odm_ldl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  output logic        busy,
+  output logic        nm_free,
+  input  logic [15:0] reg_value,
+
+  output logic        nm0_en,
+  output logic        nm0_we,
+  output logic [7:0]  nm0_addr,
+  output logic [63:0] nm0_wdata,
+  input  logic [63:0] nm0_rdata,
+  output logic        nm1_en,
+  output logic        nm1_we,
+  output logic [7:0]  nm1_addr,
+  output logic [63:0] nm1_wdata,
+  input  logic [63:0] nm1_rdata,
+
+  output logic        sym_valid,
+  input  logic        sym_ready,
+  output logic [7:0]  sym_carrier,
+  output logic [47:0] sym_data,
+  output logic        sym_last
+);
+
+  // ====================================================================
+  // Helpers
+  // ====================================================================
+
+  // Seed i is the reciprocal of the middle of its interval, 1.0 = 2^10
+  function automatic logic [1279:0] build_seeds();
+    logic [1279:0] table_value;
+    for (int i = 0; i < 128; i++) begin
+      table_value[10 * i +: 10] = 10'((((1 << 19) / (257 + 2 * i)) + 1) >> 1);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [1279:0] SEEDS = build_seeds();
+
+  // Saturation tests the bits above the result for a copy of the sign, so it
+  // needs no carry chain.
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    if (&value[39:15] || ~|value[39:15]) begin
+      return value[15:0];
+    end
+    return {value[39], {15{!value[39]}}};
+  endfunction
+
+  function automatic logic signed [17:0] sat18(input logic signed [39:0] value);
+    if (&value[39:17] || ~|value[39:17]) begin
+      return value[17:0];
+    end
+    return {value[39], {17{!value[39]}}};
+  endfunction
+
+  // Round half up and saturate, with 'early' the shift less one. The
+  // increment covers only the bits that are kept, and the bits above them are
+  // tested for a copy of the sign, so the carry chain stays short.
+  function automatic logic signed [15:0] round_sat16(input logic signed [35:0] value,
+                                                     input logic [4:0] early);
+    logic signed [35:0] shifted;
+    logic [17:0]        low;
+    logic [18:0]        high;
+    shifted = value >>> early;
+    low = {1'b0, shifted[16:0]} + 18'd1;
+    high = shifted[35:17];
+    if (low[17]) begin
+      return &high ? 16'sd0 : {high[18], {15{!high[18]}}};
+    end
+    if (&{high, low[16]} || ~|{high, low[16]}) begin
+      return low[16:1];
+    end
+    return {high[18], {15{!high[18]}}};
+  endfunction
+
+  function automatic logic signed [19:0] round_sat20(input logic signed [35:0] value,
+                                                     input logic [4:0] early);
+    logic signed [35:0] shifted;
+    logic [21:0]        low;
+    logic [14:0]        high;
+    shifted = value >>> early;
+    low = {1'b0, shifted[20:0]} + 22'd1;
+    high = shifted[35:21];
+    if (low[21]) begin
+      return &high ? 20'sd0 : {high[14], {19{!high[14]}}};
+    end
+    if (&{high, low[20]} || ~|{high, low[20]}) begin
+      return low[20:1];
+    end
+    return {high[14], {19{!high[14]}}};
+  endfunction
+
+  // ====================================================================
+  // Sequencing
+  // ====================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PROLOGUE,
+    FACTOR,
+    EPILOGUE,
+    BACK,
+    DRAIN
+  } state_t;
+
+  state_t            state;
+  logic [3:0]        step;
+  logic [7:0]        carrier;
+  logic signed [9:0] window;
+  logic              first;
+  logic              out_free;
+  logic              back_advance;
+
+  assign out_free = !sym_valid || sym_ready;
+  assign back_advance = state == BACK && step == 4'd0 && (out_free || window < 10'sd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      step <= '0;
+      carrier <= '0;
+      window <= '0;
+      first <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= PROLOGUE;
+            step <= 4'd1;
+            busy <= 1'b1;
+          end
+        end
+
+        PROLOGUE: begin
+          step <= step + 4'd1;
+          if (step == 4'd4) begin
+            state <= FACTOR;
+            step <= 4'd1;
+            carrier <= 8'd255;
+            first <= 1'b1;
+          end
+        end
+
+        FACTOR: begin
+          step <= step + 4'd1;
+          if (step == 4'd2) begin
+            first <= 1'b0;
+          end
+          if (step == 4'd10) begin
+            step <= 4'd1;
+            carrier <= carrier - 8'd1;
+            if (carrier == 8'd0) begin
+              state <= EPILOGUE;
+            end
+          end
+        end
+
+        EPILOGUE: begin
+          step <= step + 4'd1;
+          if (step == 4'd2) begin
+            state <= BACK;
+            step <= 4'd0;
+            window <= -10'sd2;
+          end
+        end
+
+        BACK: begin
+          if (step == 4'd0) begin
+            if (back_advance) begin
+              step <= 4'd1;
+              if (window == 10'sd256) begin
+                state <= DRAIN;
+              end
+            end
+          end else if (step == 4'd2) begin
+            step <= 4'd0;
+            window <= window + 10'sd1;
+          end else begin
+            step <= step + 4'd1;
+          end
+        end
+
+        DRAIN: begin
+          if (sym_valid && sym_ready) begin
+            state <= IDLE;
+            busy <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Cycle strobes of the factorization loop
+  logic factor_cycle_1;
+  logic factor_cycle_2;
+  logic factor_cycle_3;
+  logic factor_cycle_4;
+  logic factor_cycle_5;
+  logic factor_cycle_6;
+  logic factor_cycle_7;
+  logic factor_cycle_8;
+  logic factor_cycle_9;
+  logic factor_cycle_10;
+  logic tail_cycle_1;
+  logic tail_cycle_2;
+  logic load_first_operands;
+
+  assign factor_cycle_1 = state == FACTOR && step == 4'd1;
+  assign factor_cycle_2 = state == FACTOR && step == 4'd2;
+  assign factor_cycle_3 = state == FACTOR && step == 4'd3;
+  assign factor_cycle_4 = state == FACTOR && step == 4'd4;
+  assign factor_cycle_5 = state == FACTOR && step == 4'd5;
+  assign factor_cycle_6 = state == FACTOR && step == 4'd6;
+  assign factor_cycle_7 = state == FACTOR && step == 4'd7;
+  assign factor_cycle_8 = state == FACTOR && step == 4'd8;
+  assign factor_cycle_9 = state == FACTOR && step == 4'd9;
+  assign factor_cycle_10 = state == FACTOR && step == 4'd10;
+  assign tail_cycle_1 = state == EPILOGUE && step == 4'd1;
+  assign tail_cycle_2 = state == EPILOGUE && step == 4'd2;
+  assign load_first_operands = factor_cycle_10 || (state == PROLOGUE && step == 4'd4);
+
+  logic back_cycle_1;
+  logic back_cycle_2;
+  logic window_in_range;
+
+  assign back_cycle_1 = state == BACK && step == 4'd1;
+  assign back_cycle_2 = state == BACK && step == 4'd2;
+  assign window_in_range = window >= 10'sd0;
+
+  // ====================================================================
+  // Multipliers
+  // ====================================================================
+
+  logic signed [17:0] mul_a [4];
+  logic signed [17:0] mul_b [4];
+  logic signed [35:0] product [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_mul
+    odm_mul #(
+      .WIDTH_A (18),
+      .WIDTH_B (18)
+    ) u_mul (
+      .clk (clk),
+      .a   (mul_a[i]),
+      .b   (mul_b[i]),
+      .p   (product[i])
+    );
+  end
+
+  // Every sum of products below is written as one expression, so synthesis
+  // builds a carry-save tree with a single carry chain.
+  logic signed [36:0] p0;
+  logic signed [36:0] p1;
+  logic signed [36:0] p2;
+  logic signed [36:0] p3;
+
+  assign p0 = 37'(product[0]);
+  assign p1 = 37'(product[1]);
+  assign p2 = 37'(product[2]);
+  assign p3 = 37'(product[3]);
+
+  // ====================================================================
+  // Carried state
+  // ====================================================================
+
+  logic signed [15:0] u1_i;
+  logic signed [15:0] u1_q;
+  logic signed [15:0] u2_i;
+  logic signed [15:0] u2_q;
+  logic signed [15:0] u2_old_i;
+  logic signed [15:0] u2_old_q;
+  logic signed [17:0] n_i;
+  logic signed [17:0] n_q;
+  logic signed [17:0] w_a_i;
+  logic signed [17:0] w_a_q;
+  logic signed [17:0] w_b_i;
+  logic signed [17:0] w_b_q;
+  logic signed [15:0] z_a_i;
+  logic signed [15:0] z_a_q;
+  logic signed [15:0] z_b_i;
+  logic signed [15:0] z_b_q;
+  logic signed [15:0] e_i;
+  logic signed [15:0] e_q;
+  logic signed [33:0] diagonal_term;
+  logic signed [15:0] pivot;
+  // The strobe has no load in A0. It is kept because the A1 pivot guard
+  // qualifies its flag with it, using spare cells only.
+  (* keep *) logic    pivot_valid;
+  logic [15:0]        magnitude;
+  logic               negative;
+  logic [3:0]         norm_shift;
+  logic signed [17:0] recip;
+  logic [3:0]         recip_shift;
+  logic [4:0]         u_shift;
+  logic [4:0]         y_shift;
+  logic [35:0]        energy;
+  logic [16:0]        energy_mantissa;
+  logic [4:0]         energy_exponent;
+  logic [4:0]         leak_shift;
+  logic               leak_clamp;
+  logic signed [36:0] partial_w_i;
+  logic signed [36:0] partial_w_q;
+
+  // Memory fields
+  logic [15:0]        rd_diagonal;
+  logic signed [15:0] rd_b_i;
+  logic signed [15:0] rd_b_q;
+  logic signed [15:0] rd_c_i;
+  logic signed [15:0] rd_c_q;
+  logic signed [15:0] rd_z_i;
+  logic signed [15:0] rd_z_q;
+
+  assign rd_diagonal = nm0_rdata[15:0];
+  assign rd_b_i = nm0_rdata[47:32];
+  assign rd_b_q = nm0_rdata[63:48];
+  assign rd_c_i = nm1_rdata[15:0];
+  assign rd_c_q = nm1_rdata[31:16];
+  assign rd_z_i = nm1_rdata[47:32];
+  assign rd_z_q = nm1_rdata[63:48];
+
+  // ====================================================================
+  // Pivot and reciprocal
+  // ====================================================================
+
+  // Leak term of cycle 2
+  logic signed [37:0] leak_scaled;
+  logic signed [37:0] leak;
+  logic signed [38:0] pivot_full;
+
+  assign leak_scaled = (38'(product[0]) <<< 2) >>> leak_shift;
+  assign leak = leak_clamp ? (product[0][35] ? -38'sd1 <<< 36 : 38'sd1 <<< 36) : leak_scaled;
+  assign pivot_full = 39'(diagonal_term) - 39'(leak);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_valid <= 1'b0;
+    end else begin
+      pivot_valid <= factor_cycle_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_2) begin
+      pivot <= sat16(40'(pivot_full >>> 14));
+    end
+  end
+
+  // Normalizer, cycle 3
+  logic [15:0] pivot_magnitude;
+  logic [3:0]  leading_zeros;
+
+  assign pivot_magnitude = pivot[15] ? 16'(-pivot) : pivot;
+
+  always_comb begin
+    leading_zeros = 4'd15;
+    for (int i = 1; i < 16; i++) begin
+      if (pivot_magnitude[i]) begin
+        leading_zeros = 4'(15 - i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_3) begin
+      magnitude <= pivot_magnitude;
+      negative <= pivot[15];
+      norm_shift <= leading_zeros;
+    end
+  end
+
+  // Seed, cycle 4
+  logic [15:0] mantissa;
+  logic [9:0]  seed;
+
+  assign mantissa = (magnitude << norm_shift) | 16'h8000;
+  assign seed = SEEDS[10 * mantissa[14:8] +: 10];
+
+  // Newton step, cycles 6 and 8
+  logic [26:0] newton_error_full;
+  logic [17:0] newton_error;
+  logic [16:0] quotient;
+
+  assign newton_error_full = 27'h4000000 - product[0][26:0] + 27'd256;
+  assign newton_error = 18'(newton_error_full >> 9);
+  assign quotient = 17'((product[0][27:0] + 28'd512) >> 10);
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      recip <= '0;
+      recip_shift <= '0;
+      u_shift <= 5'd16;
+      y_shift <= 5'd17;
+    end else if (factor_cycle_8) begin
+      recip <= negative ? -18'($signed({1'b0, quotient})) : 18'($signed({1'b0, quotient}));
+      recip_shift <= norm_shift;
+      u_shift <= 5'd16 - 5'(norm_shift);
+      y_shift <= 5'd17 - 5'(norm_shift);
+    end
+  end
+
+  // ====================================================================
+  // Energy of n, cycles 8 and 9
+  // ====================================================================
+
+  logic [5:0] energy_top;
+
+  always_comb begin
+    energy_top = '0;
+    for (int i = 0; i < 36; i++) begin
+      if (energy[i]) begin
+        energy_top = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_8) begin
+      energy <= 36'(product[1]) + 36'(product[2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      energy_mantissa <= '0;
+      energy_exponent <= '0;
+    end else if (factor_cycle_9) begin
+      if (energy_top > 6'd16) begin
+        energy_mantissa <= 17'(energy >> (energy_top - 6'd16));
+        energy_exponent <= 5'(energy_top - 6'd16);
+      end else begin
+        energy_mantissa <= energy[16:0];
+        energy_exponent <= '0;
+      end
+    end
+  end
+
+  // Shift of the next leak term: right by 19 - (t + s) after a left shift by 2
+  logic [5:0] exponent_sum;
+
+  assign exponent_sum = 6'(energy_exponent) + 6'(recip_shift);
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      leak_shift <= 5'd19;
+      leak_clamp <= 1'b0;
+    end else if (factor_cycle_10) begin
+      leak_clamp <= exponent_sum > 6'd19;
+      leak_shift <= 5'(6'd19 - exponent_sum);
+    end
+  end
+
+  // ====================================================================
+  // Factor products
+  // ====================================================================
+
+  // U1 and U2 of the previous carrier, cycle 1
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      u1_i <= '0;
+      u1_q <= '0;
+      u2_i <= '0;
+      u2_q <= '0;
+      u2_old_i <= '0;
+      u2_old_q <= '0;
+    end else if ((factor_cycle_1 && !first) || tail_cycle_1) begin
+      u1_i <= round_sat16(product[0], u_shift);
+      u1_q <= round_sat16(product[1], u_shift);
+      u2_i <= round_sat16(product[2], u_shift);
+      u2_q <= round_sat16(product[3], u_shift);
+      u2_old_i <= u2_i;
+      u2_old_q <= u2_q;
+    end
+  end
+
+  // n, cycles 4 and 5
+  logic signed [36:0] n_product_i;
+  logic signed [36:0] n_product_q;
+  logic signed [36:0] n_sum_i;
+  logic signed [36:0] n_sum_q;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
+
+  assign b_i = carrier == 8'd0 ? 16'sd0 : rd_b_i;
+  assign b_q = carrier == 8'd0 ? 16'sd0 : rd_b_q;
+  assign n_sum_i = 37'($signed({b_i, 14'h2000})) - n_product_i;
+  assign n_sum_q = 37'($signed({b_q, 14'h2000})) - n_product_q;
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_4) begin
+      n_product_i <= p0 + p1;
+      n_product_q <= p2 - p3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      n_i <= '0;
+      n_q <= '0;
+    end else if (factor_cycle_5) begin
+      n_i <= sat18(40'(n_sum_i >>> 14));
+      n_q <= sat18(40'(n_sum_q >>> 14));
+    end
+  end
+
+  // w, cycles 5 and 9
+  logic signed [36:0] w_sum_i;
+  logic signed [36:0] w_sum_q;
+
+  assign w_sum_i = partial_w_i - p0 + p1;
+  assign w_sum_q = partial_w_q - p2 - p3;
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_5) begin
+      partial_w_i <= 37'($signed({z_b_i, 15'h2000})) - p0 + p1;
+      partial_w_q <= 37'($signed({z_b_q, 15'h2000})) - p2 - p3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      w_a_i <= '0;
+      w_a_q <= '0;
+      w_b_i <= '0;
+      w_b_q <= '0;
+    end else if (factor_cycle_9) begin
+      w_a_i <= sat18(40'(w_sum_i >>> 14));
+      w_a_q <= sat18(40'(w_sum_q >>> 14));
+      w_b_i <= w_a_i;
+      w_b_q <= w_a_q;
+    end
+  end
+
+  // z and M_(j,j+2) from the memory, held for later carriers
+  always_ff @(posedge clk) begin
+    if (state == PROLOGUE && step == 4'd3) begin
+      z_b_i <= rd_z_i;
+      z_b_q <= rd_z_q;
+    end else if (state == PROLOGUE && step == 4'd4) begin
+      z_a_i <= rd_z_i;
+      z_a_q <= rd_z_q;
+    end else if (factor_cycle_9) begin
+      z_a_i <= rd_z_i;
+      z_a_q <= rd_z_q;
+      z_b_i <= z_a_i;
+      z_b_q <= z_a_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      e_i <= '0;
+      e_q <= '0;
+    end else if (factor_cycle_9) begin
+      e_i <= rd_c_i;
+      e_q <= rd_c_q;
+    end
+  end
+
+  // Diagonal with REG, less |M_(j,j+2)|^2 r_(j+2)
+  // REG of this block
+  // A write of REG during a factorization takes effect from the next block.
+  logic [15:0] reg_held;
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      reg_held <= reg_value;
+    end
+  end
+
+  logic [16:0]        diagonal_sum;
+  logic signed [33:0] diagonal_scaled;
+
+  assign diagonal_sum = 17'(rd_diagonal) + 17'(reg_held);
+  assign diagonal_scaled = $signed({3'b0, diagonal_sum, 14'h2000});
+
+  logic signed [33:0] leak_far;
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_10) begin
+      leak_far <= 34'(p2) + 34'(p3);
+    end
+  end
+
+  // The memory still holds the word of the previous carrier in cycle 1
+  always_ff @(posedge clk) begin
+    if (state == PROLOGUE && step == 4'd3) begin
+      diagonal_term <= diagonal_scaled;
+    end else if (factor_cycle_1 && !first) begin
+      diagonal_term <= diagonal_scaled - leak_far;
+    end
+  end
+
+  // y of the previous carrier, cycle 2
+  logic signed [19:0] y_i;
+  logic signed [19:0] y_q;
+
+  assign y_i = round_sat20(product[1], y_shift);
+  assign y_q = round_sat20(product[2], y_shift);
+
+  // ====================================================================
+  // Back substitution
+  // ====================================================================
+
+  logic signed [15:0] u1_back_i;
+  logic signed [15:0] u1_back_q;
+  logic signed [19:0] y_back_i;
+  logic signed [19:0] y_back_q;
+  logic signed [15:0] pivot_next;
+  logic signed [15:0] pivot_out;
+  logic signed [36:0] back_sum_i;
+  logic signed [36:0] back_sum_q;
+  logic signed [17:0] x1_i;
+  logic signed [17:0] x1_q;
+
+  always_ff @(posedge clk) begin
+    if (back_cycle_1) begin
+      u1_back_i <= nm0_rdata[47:32];
+      u1_back_q <= nm0_rdata[63:48];
+      y_back_i <= nm1_rdata[19:0];
+      y_back_q <= nm1_rdata[39:20];
+      pivot_next <= nm1_rdata[55:40];
+      pivot_out <= pivot_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance) begin
+      back_sum_i <= 37'($signed({y_back_i, 14'h2000})) - p0 - p1;
+      back_sum_q <= 37'($signed({y_back_q, 14'h2000})) - p2 + p3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_cycle_2) begin
+      x1_i <= window_in_range ? sat18(40'((back_sum_i - p0 - p1) >>> 14)) : 18'sd0;
+      x1_q <= window_in_range ? sat18(40'((back_sum_q - p2 + p3) >>> 14)) : 18'sd0;
+    end
+  end
+
+  // ====================================================================
+  // Multiplier operands
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (load_first_operands) begin
+      mul_a[0] <= 18'($signed({1'b0, energy_mantissa}));
+      mul_b[0] <= recip;
+      mul_a[1] <= w_a_i;
+      mul_b[1] <= recip;
+      mul_a[2] <= w_a_q;
+      mul_b[2] <= recip;
+    end else if (factor_cycle_2) begin
+      mul_a[0] <= 18'(u2_i);
+      mul_b[0] <= n_i;
+      mul_a[1] <= 18'(u2_q);
+      mul_b[1] <= n_q;
+      mul_a[2] <= 18'(u2_q);
+      mul_b[2] <= n_i;
+      mul_a[3] <= 18'(u2_i);
+      mul_b[3] <= n_q;
+    end else if (factor_cycle_3) begin
+      mul_a[0] <= 18'(u1_i);
+      mul_b[0] <= w_a_i;
+      mul_a[1] <= 18'(u1_q);
+      mul_b[1] <= w_a_q;
+      mul_a[2] <= 18'(u1_i);
+      mul_b[2] <= w_a_q;
+      mul_a[3] <= 18'(u1_q);
+      mul_b[3] <= w_a_i;
+    end else if (factor_cycle_4) begin
+      mul_a[0] <= 18'($signed({8'd0, seed}));
+      mul_b[0] <= 18'($signed({2'd0, mantissa}));
+    end else if (factor_cycle_6) begin
+      mul_b[0] <= newton_error;
+      mul_a[1] <= n_i;
+      mul_b[1] <= n_i;
+      mul_a[2] <= n_q;
+      mul_b[2] <= n_q;
+    end else if (factor_cycle_7) begin
+      mul_a[0] <= 18'(u2_old_i);
+      mul_b[0] <= w_b_i;
+      mul_a[1] <= 18'(u2_old_q);
+      mul_b[1] <= w_b_q;
+      mul_a[2] <= 18'(u2_old_i);
+      mul_b[2] <= w_b_q;
+      mul_a[3] <= 18'(u2_old_q);
+      mul_b[3] <= w_b_i;
+    end else if (factor_cycle_8) begin
+      mul_a[2] <= 18'(e_i);
+      mul_b[2] <= 18'(u2_i);
+      mul_a[3] <= 18'(e_q);
+      mul_b[3] <= 18'(u2_q);
+    end else if (factor_cycle_9) begin
+      mul_a[0] <= n_i;
+      mul_b[0] <= recip;
+      mul_a[1] <= n_q;
+      mul_b[1] <= recip;
+      mul_a[2] <= carrier < 8'd2 ? 18'sd0 : 18'(rd_c_i);
+      mul_b[2] <= recip;
+      mul_a[3] <= carrier < 8'd2 ? 18'sd0 : 18'(rd_c_q);
+      mul_b[3] <= recip;
+    end else if (back_advance) begin
+      mul_a[0] <= 18'(u1_back_i);
+      mul_b[0] <= x1_i;
+      mul_a[1] <= 18'(u1_back_q);
+      mul_b[1] <= x1_q;
+      mul_a[2] <= 18'(u1_back_i);
+      mul_b[2] <= x1_q;
+      mul_a[3] <= 18'(u1_back_q);
+      mul_b[3] <= x1_i;
+    end else if (back_cycle_1) begin
+      mul_a[0] <= 18'($signed(nm0_rdata[15:0]));
+      mul_b[0] <= x1_i;
+      mul_a[1] <= 18'($signed(nm0_rdata[31:16]));
+      mul_b[1] <= x1_q;
+      mul_a[2] <= 18'($signed(nm0_rdata[15:0]));
+      mul_b[2] <= x1_q;
+      mul_a[3] <= 18'($signed(nm0_rdata[31:16]));
+      mul_b[3] <= x1_i;
+    end
+  end
+
+  // ====================================================================
+  // Memory requests
+  // ====================================================================
+
+  logic signed [9:0] back_read;
+
+  assign back_read = window + 10'sd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nm0_en <= 1'b0;
+      nm0_we <= 1'b0;
+      nm1_en <= 1'b0;
+      nm1_we <= 1'b0;
+    end else begin
+      nm0_en <= 1'b0;
+      nm0_we <= 1'b0;
+      nm1_en <= 1'b0;
+      nm1_we <= 1'b0;
+      if (start && state == IDLE) begin
+        nm0_en <= 1'b1;
+        nm1_en <= 1'b1;
+      end else if (state == PROLOGUE && step == 4'd1) begin
+        nm1_en <= 1'b1;
+      end else if (load_first_operands) begin
+        nm0_en <= state == PROLOGUE || carrier >= 8'd2;
+        nm1_en <= state == PROLOGUE || carrier >= 8'd3;
+      end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
+        nm0_en <= 1'b1;
+        nm0_we <= 1'b1;
+        nm1_en <= 1'b1;
+        nm1_we <= 1'b1;
+      end else if (back_advance && back_read >= 10'sd0 && back_read <= 10'sd255) begin
+        nm0_en <= 1'b1;
+        nm1_en <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      nm0_addr <= 8'd255;
+      nm1_addr <= 8'd255;
+    end else if (state == PROLOGUE && step == 4'd1) begin
+      nm1_addr <= 8'd254;
+    end else if (load_first_operands) begin
+      nm0_addr <= state == PROLOGUE ? 8'd254 : carrier - 8'd2;
+      nm1_addr <= state == PROLOGUE ? 8'd253 : carrier - 8'd3;
+    end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
+      nm0_addr <= tail_cycle_2 ? 8'd0 : carrier + 8'd1;
+      nm1_addr <= tail_cycle_2 ? 8'd0 : carrier + 8'd1;
+      nm0_wdata <= {u1_q, u1_i, u2_q, u2_i};
+      nm1_wdata <= {8'd0, pivot, y_q, y_i};
+    end else if (back_advance) begin
+      nm0_addr <= back_read[7:0];
+      nm1_addr <= back_read[7:0];
+    end
+  end
+
+  // ====================================================================
+  // Symbol output
+  // ====================================================================
+
+  logic signed [15:0] x_out_i;
+  logic signed [15:0] x_out_q;
+
+  assign x_out_i = sat16(40'((19'(x1_i) + 19'sd2) >>> 2));
+  assign x_out_q = sat16(40'((19'(x1_q) + 19'sd2) >>> 2));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      nm_free <= 1'b0;
+    end else begin
+      nm_free <= back_cycle_1 && window == 10'sd254;
+      if (back_advance && window >= 10'sd1) begin
+        sym_valid <= 1'b1;
+      end else if (sym_ready) begin
+        sym_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && window >= 10'sd1) begin
+      sym_carrier <= 8'(window - 10'sd1);
+      sym_data <= {pivot_out, x_out_q, x_out_i};
+      sym_last <= window == 10'sd256;
+    end
+  end
+
+endmodule
