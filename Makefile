@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_VARIANT=base \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place check-floorplan early cts route finish signoff
+.PHONY: synth floorplan place check-floorplan timing early cts route finish signoff
 .PHONY: clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------
@@ -39,6 +39,10 @@ check-floorplan: place
 	openroad -exit -no_init -threads $(NUM_CORES) \
 	  -log $(REPORTS)/check_floorplan.log flow/check_floorplan.tcl \
 	  || { echo "check-floorplan: FAIL"; exit 1; }
+
+timing: place
+	openroad -exit -no_init -threads $(NUM_CORES) \
+	  -log $(REPORTS)/timing_place.log flow/timing.tcl
 
 early: place
 	signoff run signoff/clogher_odm.toml --early $(RESULTS)/3_place.odb --out build/flow/early

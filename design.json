@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=cases +case=basic,delay32,residual",
+      "+test=cases +case=offset38",
+      "+test=cases +case=drift",
+      "+test=cases +case=whole,hot",
+      "+test=cases +case=framing,framing_tlast",
+      "+test=cases +case=illcond",
+      "+test=backpressure +case=offset38 +seed=2",
+      "+test=ahb +case=workload +blocks=2",
+      "+test=reset_core +case=whole +seed=3",
+      "+test=reset_ahb +case=workload +blocks=2 +seed=4",
+      "+test=reset_both +case=workload +blocks=2 +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

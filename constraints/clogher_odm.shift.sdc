@@ -53,8 +53,8 @@ set_input_delay  {*}$scan_edge -min 0.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_edge -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.0  [get_ports {scan_out[*]}]
 
-# Functional pins keep the functional budgets against the test clock,
-# so the tester can sample every output at the same point.
+# Functional pins get the same budget as the scan pins, so every port
+# path is constrained while the flops shift.
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tvalid m_axis_tready link_in[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set functional_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid link_out[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
 set_input_delay  {*}$scan_edge -max 10.0 $functional_inputs

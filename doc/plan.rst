@@ -104,8 +104,9 @@ the run records.
    * - ``odm_sram_*``, ``odm_clock_gate``, ``odm_sync``, ``odm_reset_sync``
      - wrappers around the kit's SRAMs, clock gate and synchronizer flip-flops
 
-Every multiplier is an 18 x 18 signed multiplier alone in a pipeline stage, registered at both ends and
-mapped as a radix-4 Booth tree, because one multiplier nearly fills the period at the slow corner. Adds
+Every multiplier is an 18 x 18 signed radix-4 Booth tree alone in a pipeline stage, registered at both
+ends as carry-save sum and carry vectors, because the tree and its final adder together exceed the period
+at the slow corner. Adds
 and rounding go in the stage after it. The estimator has no multipliers of its own and borrows the eight
 real multipliers of the two FFT lanes, which are idle while it runs.
 

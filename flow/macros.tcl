@@ -62,13 +62,13 @@ dict for {wrapper inst} $placed {
 }
 
 # Narrow channels between neighbours in one strip carry wires, not
-# cells: the placer would fill them and crowd their mouths.
+# cells. Cells there would crowd the channel mouths and lie out of reach
+# of the spare grid.
 foreach {west east} {hb0 hb1 hb2 hb3 fb0 fb2 fb1 fb3} {
   set west_box [[dict get $placed $west] getBBox]
   set east_box [[dict get $placed $east] getBBox]
-  set channel [odb::dbBlockage_create $block \
-    [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
-  $channel setSoft
+  odb::dbBlockage_create $block \
+    [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
 }
 
 # ======================================================================

@@ -308,7 +308,8 @@ module clogher_odm (
   logic         est_mul_en;
   logic [143:0] est_mul_a;
   logic [143:0] est_mul_b;
-  logic [287:0] est_mul_p;
+  logic [335:0] est_mul_sum;
+  logic [335:0] est_mul_carry;
 
   odm_fft u_fft (
     .clk            (fft_clk),
@@ -340,7 +341,8 @@ module clogher_odm (
     .est_mul_en     (est_mul_en),
     .est_mul_a      (est_mul_a),
     .est_mul_b      (est_mul_b),
-    .est_mul_p      (est_mul_p)
+    .est_mul_sum    (est_mul_sum),
+    .est_mul_carry  (est_mul_carry)
   );
 
   odm_sram_dp256x32 fb0 (
@@ -426,7 +428,8 @@ module clogher_odm (
     .mul_en     (est_mul_en),
     .mul_a      (est_mul_a),
     .mul_b      (est_mul_b),
-    .mul_p      (est_mul_p),
+    .mul_sum    (est_mul_sum),
+    .mul_carry  (est_mul_carry),
     .nm0_en     (est_nm0_en),
     .nm0_we     (est_nm0_we),
     .nm0_addr   (est_nm0_addr),

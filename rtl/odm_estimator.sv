@@ -15,7 +15,8 @@ module odm_estimator (
   output logic         mul_en,
   output logic [143:0] mul_a,
   output logic [143:0] mul_b,
-  input  logic [287:0] mul_p,
+  input  logic [335:0] mul_sum,
+  input  logic [335:0] mul_carry,
   output logic         nm0_en,
   output logic         nm0_we,
   output logic [7:0]   nm0_addr,
@@ -774,17 +775,19 @@ module odm_estimator (
   // Product tree
   // ----------------------------------------------------------------------
 
-  logic signed [35:0] product [8];
+  logic [36:0] product_sum [8];
+  logic [36:0] product_carry [8];
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      product[n] = mul_p[36*n +: 36];
+      product_sum[n]   = mul_sum[42*n +: 37];
+      product_carry[n] = mul_carry[42*n +: 37];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      level1[n] <= 37'(product[2*n]) + 37'(product[2*n + 1]);
+      level1[n] <= product_sum[2*n] + product_carry[2*n] + product_sum[2*n + 1] + product_carry[2*n + 1];
     end
     level2[0] <= 38'(level1[0]) + 38'(level1[1]);
     level2[1] <= 38'(level1[2]) + 38'(level1[3]);

@@ -36,7 +36,8 @@ module odm_fft (
   input  logic         est_mul_en,
   input  logic [143:0] est_mul_a,
   input  logic [143:0] est_mul_b,
-  output logic [287:0] est_mul_p
+  output logic [335:0] est_mul_sum,
+  output logic [335:0] est_mul_carry
 );
 
   localparam logic [1:0] KIND_ROTATE    = 2'd1;
@@ -466,7 +467,8 @@ module odm_fft (
       .est_load          (est_load),
       .est_a             (est_mul_a[72*l +: 72]),
       .est_b             (est_mul_b[72*l +: 72]),
-      .est_p             (est_mul_p[144*l +: 144]),
+      .est_sum           (est_mul_sum[168*l +: 168]),
+      .est_carry         (est_mul_carry[168*l +: 168]),
       .base_rotate       (base_rotate_e5),
       .base_increment    (base_increment_e5),
       .base_shift        (pipe[5].shift),
@@ -486,9 +488,10 @@ module odm_fft (
   // Null energy
   // ====================================================================
 
-  // The eight squares of a null carrier go into a carry-save accumulator,
-  // so no stage holds a carry chain longer than 21 bits. The sum and carry
-  // words are resolved in two halves after the last null carrier.
+  // The eight squares of a null carrier arrive as sum and carry vectors and
+  // go into a carry-save accumulator, so no stage holds a carry chain longer
+  // than 21 bits. The accumulator is resolved in two halves after the last
+  // null carrier.
   function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
     logic [39:0] sum;
     logic [39:0] carry;
@@ -497,12 +500,13 @@ module odm_fft (
     return {carry, sum};
   endfunction
 
-  logic [39:0] square [8];
-  logic [39:0] level1 [6];
-  logic [39:0] level2 [4];
-  logic [39:0] level3 [2];
-  logic [39:0] level4 [2];
-  logic [39:0] level5 [2];
+  logic [39:0] square [16];
+  logic [39:0] level1 [12];
+  logic [39:0] level2 [8];
+  logic [39:0] level3 [6];
+  logic [39:0] level4 [4];
+  logic [39:0] level5 [3];
+  logic [39:0] level6 [2];
   logic [39:0] null_sum;
   logic [39:0] null_carry;
   logic [20:0] null_low;
@@ -510,17 +514,29 @@ module odm_fft (
   logic        null_last_e7;
 
   for (genvar m = 0; m < 8; m++) begin : g_square
-    assign square[m] = {9'd0, est_mul_p[36*m +: 31]};
+    assign square[2*m]   = est_mul_sum[42*m +: 40];
+    assign square[2*m+1] = est_mul_carry[42*m +: 40];
   end
 
-  assign {level1[1], level1[0]} = compress(square[0], square[1], square[2]);
-  assign {level1[3], level1[2]} = compress(square[3], square[4], square[5]);
-  assign {level1[5], level1[4]} = compress(square[6], square[7], null_sum);
-  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
-  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
-  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level2[3]);
-  assign {level5[1], level5[0]} = compress(level4[0], level4[1], null_carry);
+  assign {level1[1], level1[0]}   = compress(square[0], square[1], square[2]);
+  assign {level1[3], level1[2]}   = compress(square[3], square[4], square[5]);
+  assign {level1[5], level1[4]}   = compress(square[6], square[7], square[8]);
+  assign {level1[7], level1[6]}   = compress(square[9], square[10], square[11]);
+  assign {level1[9], level1[8]}   = compress(square[12], square[13], square[14]);
+  assign {level1[11], level1[10]} = compress(square[15], null_sum, null_carry);
+  assign {level2[1], level2[0]}   = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]}   = compress(level1[3], level1[4], level1[5]);
+  assign {level2[5], level2[4]}   = compress(level1[6], level1[7], level1[8]);
+  assign {level2[7], level2[6]}   = compress(level1[9], level1[10], level1[11]);
+  assign {level3[1], level3[0]}   = compress(level2[0], level2[1], level2[2]);
+  assign {level3[3], level3[2]}   = compress(level2[3], level2[4], level2[5]);
+  assign level3[4]                = level2[6];
+  assign level3[5]                = level2[7];
+  assign {level4[1], level4[0]}   = compress(level3[0], level3[1], level3[2]);
+  assign {level4[3], level4[2]}   = compress(level3[3], level3[4], level3[5]);
+  assign {level5[1], level5[0]}   = compress(level4[0], level4[1], level4[2]);
+  assign level5[2]                = level4[3];
+  assign {level6[1], level6[0]}   = compress(level5[0], level5[1], level5[2]);
 
   assign nulls_e5     = pipe_valid[5] && pipe[5].kind == KIND_NULLS;
   assign null_last_e7 = pipe_valid[7] && pipe[7].kind == KIND_NULLS && pipe[7].last;
@@ -533,8 +549,8 @@ module odm_fft (
       null_sum   <= '0;
       null_carry <= '0;
     end else if (nulls_e5) begin
-      null_sum   <= level5[0];
-      null_carry <= level5[1];
+      null_sum   <= level6[0];
+      null_carry <= level6[1];
     end
   end
 

@@ -29,7 +29,8 @@ module odm_fft_lane (
   input  logic                est_load,
   input  logic [71:0]         est_a,
   input  logic [71:0]         est_b,
-  output logic [143:0]        est_p,
+  output logic [167:0]        est_sum,
+  output logic [167:0]        est_carry,
 
   // sum and butterfly stages
   input  logic                base_rotate,
@@ -122,7 +123,8 @@ module odm_fft_lane (
   // Multipliers
   // ====================================================================
 
-  logic signed [35:0] product [4];
+  logic [41:0]        product_sum [4];
+  logic [41:0]        product_carry [4];
   logic signed [21:0] sum_re;
   logic signed [21:0] sum_im;
 
@@ -131,12 +133,14 @@ module odm_fft_lane (
       .WIDTH_A (18),
       .WIDTH_B (18)
     ) u_mul (
-      .clk (clk),
-      .a   (operand_a[m]),
-      .b   (operand_b[m]),
-      .p   (product[m])
+      .clk     (clk),
+      .a       (operand_a[m]),
+      .b       (operand_b[m]),
+      .p_sum   (product_sum[m]),
+      .p_carry (product_carry[m])
     );
-    assign est_p[36*m +: 36] = product[m];
+    assign est_sum[42*m +: 42]   = product_sum[m];
+    assign est_carry[42*m +: 42] = product_carry[m];
   end
 
   // ====================================================================
@@ -148,10 +152,22 @@ module odm_fft_lane (
   // when the even bank takes base - t, with the subtract flag beside it.
   logic signed [21:0] product_re;
   logic signed [21:0] product_im;
+  logic [3:0]         low_carry;
   logic               even_subtract;
 
-  assign product_re = product[0][33:12] - product[1][33:12];
-  assign product_im = product[2][33:12] + product[3][33:12];
+  // Each product is floored on its own, so the carry out of its low 12 bits
+  // enters the sum as a separate term.
+  for (genvar m = 0; m < 4; m++) begin : g_low
+    logic [12:0] low_sum;
+
+    assign low_sum      = {1'b0, product_sum[m][11:0]} + {1'b0, product_carry[m][11:0]};
+    assign low_carry[m] = low_sum[12];
+  end
+
+  assign product_re = product_sum[0][33:12] + product_carry[0][33:12] + 22'(low_carry[0])
+                    - product_sum[1][33:12] - product_carry[1][33:12] - 22'(low_carry[1]);
+  assign product_im = product_sum[2][33:12] + product_carry[2][33:12] + 22'(low_carry[2])
+                    + product_sum[3][33:12] + product_carry[3][33:12] + 22'(low_carry[3]);
 
   always_ff @(posedge clk) begin
     sum_re        <= product_re ^ {22{sum_invert}};

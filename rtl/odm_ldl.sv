@@ -245,31 +245,47 @@ module odm_ldl (
 
   logic signed [17:0] mul_a [4];
   logic signed [17:0] mul_b [4];
-  logic signed [35:0] product [4];
+  logic [41:0]        product_sum [4];
+  logic [41:0]        product_carry [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_mul
     odm_mul #(
       .WIDTH_A (18),
       .WIDTH_B (18)
     ) u_mul (
-      .clk (clk),
-      .a   (mul_a[i]),
-      .b   (mul_b[i]),
-      .p   (product[i])
+      .clk     (clk),
+      .a       (mul_a[i]),
+      .b       (mul_b[i]),
+      .p_sum   (product_sum[i]),
+      .p_carry (product_carry[i])
     );
   end
 
-  // Every sum of products below is written as one expression, so synthesis
-  // builds a carry-save tree with a single carry chain.
-  logic signed [36:0] p0;
-  logic signed [36:0] p1;
-  logic signed [36:0] p2;
-  logic signed [36:0] p3;
+  // Every sum of products below is written as one expression of the sum and
+  // carry slices, so synthesis builds one carry-save tree with a single carry
+  // chain. Products that are shifted or rounded alone are resolved first.
+  logic [36:0]        s0;
+  logic [36:0]        s1;
+  logic [36:0]        s2;
+  logic [36:0]        s3;
+  logic [36:0]        c0;
+  logic [36:0]        c1;
+  logic [36:0]        c2;
+  logic [36:0]        c3;
+  logic signed [35:0] product [4];
 
-  assign p0 = 37'(product[0]);
-  assign p1 = 37'(product[1]);
-  assign p2 = 37'(product[2]);
-  assign p3 = 37'(product[3]);
+  assign s0 = product_sum[0][36:0];
+  assign s1 = product_sum[1][36:0];
+  assign s2 = product_sum[2][36:0];
+  assign s3 = product_sum[3][36:0];
+  assign c0 = product_carry[0][36:0];
+  assign c1 = product_carry[1][36:0];
+  assign c2 = product_carry[2][36:0];
+  assign c3 = product_carry[3][36:0];
+
+  for (genvar i = 0; i < 4; i++) begin : g_product
+    assign product[i] = product_sum[i][35:0] + product_carry[i][35:0];
+  end
 
   // ====================================================================
   // Carried state
@@ -392,9 +408,12 @@ module odm_ldl (
   logic [17:0] newton_error;
   logic [16:0] quotient;
 
-  assign newton_error_full = 27'h4000000 - product[0][26:0] + 27'd256;
+  logic [27:0] quotient_full;
+
+  assign newton_error_full = 27'h4000100 - s0[26:0] - c0[26:0];
   assign newton_error = 18'(newton_error_full >> 9);
-  assign quotient = 17'((product[0][27:0] + 28'd512) >> 10);
+  assign quotient_full = s0[27:0] + c0[27:0] + 28'd512;
+  assign quotient = 17'(quotient_full >> 10);
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
@@ -427,7 +446,7 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (factor_cycle_8) begin
-      energy <= 36'(product[1]) + 36'(product[2]);
+      energy <= s1[35:0] + c1[35:0] + s2[35:0] + c2[35:0];
     end
   end
 
@@ -499,8 +518,8 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (factor_cycle_4) begin
-      n_product_i <= p0 + p1;
-      n_product_q <= p2 - p3;
+      n_product_i <= s0 + c0 + s1 + c1;
+      n_product_q <= s2 + c2 - s3 - c3;
     end
   end
 
@@ -518,13 +537,13 @@ module odm_ldl (
   logic signed [36:0] w_sum_i;
   logic signed [36:0] w_sum_q;
 
-  assign w_sum_i = partial_w_i - p0 + p1;
-  assign w_sum_q = partial_w_q - p2 - p3;
+  assign w_sum_i = partial_w_i - s0 - c0 + s1 + c1;
+  assign w_sum_q = partial_w_q - s2 - c2 - s3 - c3;
 
   always_ff @(posedge clk) begin
     if (factor_cycle_5) begin
-      partial_w_i <= 37'($signed({z_b_i, 15'h2000})) - p0 + p1;
-      partial_w_q <= 37'($signed({z_b_q, 15'h2000})) - p2 - p3;
+      partial_w_i <= 37'($signed({z_b_i, 15'h2000})) - s0 - c0 + s1 + c1;
+      partial_w_q <= 37'($signed({z_b_q, 15'h2000})) - s2 - c2 - s3 - c3;
     end
   end
 
@@ -589,7 +608,7 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (factor_cycle_10) begin
-      leak_far <= 34'(p2) + 34'(p3);
+      leak_far <= s2[33:0] + c2[33:0] + s3[33:0] + c3[33:0];
     end
   end
 
@@ -637,15 +656,23 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (back_advance) begin
-      back_sum_i <= 37'($signed({y_back_i, 14'h2000})) - p0 - p1;
-      back_sum_q <= 37'($signed({y_back_q, 14'h2000})) - p2 + p3;
+      back_sum_i <= 37'($signed({y_back_i, 14'h2000})) - s0 - c0 - s1 - c1;
+      back_sum_q <= 37'($signed({y_back_q, 14'h2000})) - s2 - c2 + s3 + c3;
     end
   end
 
+  logic signed [39:0] x_sum_i;
+  logic signed [39:0] x_sum_q;
+
+  assign x_sum_i = 40'(back_sum_i) - product_sum[0][39:0] - product_carry[0][39:0]
+                 - product_sum[1][39:0] - product_carry[1][39:0];
+  assign x_sum_q = 40'(back_sum_q) - product_sum[2][39:0] - product_carry[2][39:0]
+                 + product_sum[3][39:0] + product_carry[3][39:0];
+
   always_ff @(posedge clk) begin
     if (back_cycle_2) begin
-      x1_i <= window_in_range ? sat18(40'((back_sum_i - p0 - p1) >>> 14)) : 18'sd0;
-      x1_q <= window_in_range ? sat18(40'((back_sum_q - p2 + p3) >>> 14)) : 18'sd0;
+      x1_i <= window_in_range ? sat18(x_sum_i >>> 14) : 18'sd0;
+      x1_q <= window_in_range ? sat18(x_sum_q >>> 14) : 18'sd0;
     end
   end
 

@@ -56,16 +56,17 @@ worst, because they were put on the core reset net after global placement.
    =====================  =========  ==========  ==================================
 
 The following table gives the totals before and after the changes that
-followed (run place_02).
+followed (run place_02, which also picked up new RTL of the units).
 
 .. table:: Before and after
 
    ====================  ==========  ==========
    Figure                place_01    place_02
    ====================  ==========  ==========
-   Setup WNS (ns)        -4.78       see README
-   Setup TNS (ns)        -424.7      see README
-   Hold WNS, fast (ns)   -0.66       see README
+   Setup WNS (ns)        -4.78       -1.86
+   Setup TNS (ns)        -424.7      -183.9
+   Hold WNS, fast (ns)   -0.66       -0.65
+   Utilization           85.2%       84.4%
    ====================  ==========  ==========
 
 The grid spare flops now have RESET_B tied high and only the STATUS

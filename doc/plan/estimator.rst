@@ -53,7 +53,8 @@ Port            Dir   Width  Description
 ``mul_en``      out   1      multiplier operands valid
 ``mul_a``       out   144    eight 18-bit operands, multiplier 0 in the low bits
 ``mul_b``       out   144    eight 18-bit operands
-``mul_p``       in    288    eight 36-bit products
+``mul_sum``     in    336    eight 42-bit sum vectors of the products
+``mul_carry``   in    336    eight 42-bit carry vectors of the products
 ``nm0_en``      out   1      ``nm0`` request, asserted only with ``nm0_we``
 ``nm0_we``      out   1      ``nm0`` write
 ``nm0_addr``    out   8      carrier ``k``
@@ -68,8 +69,11 @@ Port            Dir   Width  Description
 
 A read request held in ``rd_*`` and sampled by the FFT at edge ``t`` returns
 data that the estimator samples at edge ``t+3``. Operands sampled at edge
-``t`` return products that the estimator samples at edge ``t+2``. The
-estimator never reads ``nm0`` or ``nm1``.
+``t`` return sum and carry vectors that the estimator samples at edge
+``t+2``. A product is only defined as the sum of its two vectors modulo
+2^42, so the first level of the product tree adds bits 36 to 0 of the four
+vectors of a product pair in one 37-bit sum. The estimator never reads
+``nm0`` or ``nm1``.
 
 3 Fixed-Point Formats
 ---------------------

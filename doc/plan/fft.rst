@@ -64,7 +64,8 @@ Port                Dir   Width  Description
 ``est_mul_en``      in    1      multiplier operands valid
 ``est_mul_a``       in    144    eight 18-bit operands, multiplier 0 in the low bits
 ``est_mul_b``       in    144    eight 18-bit operands
-``est_mul_p``       out   288    eight 36-bit products
+``est_mul_sum``     out   336    eight 42-bit sum vectors of the products
+``est_mul_carry``   out   336    eight 42-bit carry vectors of the products
 =================== ===== ====== ================================================
 
 A second ``start`` while ``busy`` is high is ignored. The buffers may be
@@ -218,10 +219,11 @@ on ``est_rd_en`` and ``est_rd_carrier`` and sampled at edge ``t`` reads both
 frames of the carrier from the bank of its parity in each lane (port A for
 frame 0, port B for frame 1), and ``est_rd_data`` is valid to be sampled at
 edge ``t+3``. Operands on ``est_mul_a`` and ``est_mul_b`` sampled with
-``est_mul_en`` at edge ``t`` give ``est_mul_p`` to be sampled at edge
-``t+2``. Multiplier ``i`` is lane ``i div 4``, and its product is the full
-36-bit signed product of the two 18-bit operands. A request per cycle can
-be made on each service. Requests while ``busy`` is high are ignored.
+``est_mul_en`` at edge ``t`` give ``est_mul_sum`` and ``est_mul_carry`` to
+be sampled at edge ``t+2``. Multiplier ``i`` is lane ``i div 4``. Its sum
+and carry vectors add to the signed product of the two 18-bit operands
+modulo 2^42, and neither vector is meaningful alone. A request per cycle
+can be made on each service. Requests while ``busy`` is high are ignored.
 
 8 Memory Use
 ------------
@@ -301,3 +303,19 @@ worst paths outside the multipliers run from the sum register through a
 24-bit adder into the radix-4 registers. The 18 x 18 multiplier alone
 exceeds the period at the slow corner, and the unit does not close timing
 until that stage is shortened.
+
+The multipliers therefore stop at the carry-save tree and register sum and
+carry vectors of 42 bits. The lane sum adds the bits 33 to 12 of all eight
+vectors of a butterfly with the carry out of each product's low 12 bits,
+which keeps the per-product floor exact. The null energy takes all sixteen
+vectors into its carry-save accumulator. The following table gives the
+estimate with ``abc -D 6000``, before fanout buffering, 0.415 ns setup
+uncertainty (scan multiplexer included) and 5 % derate.
+
+=========================================== ============ ============
+Figure                                      Full product Carry-save
+=========================================== ============ ============
+Cells, without tie cells                    20,442       23,886
+Multiplier stage slack (ns)                 -4.17        +1.34
+Slack of the stage after the product (ns)   +0.73        +0.03
+=========================================== ============ ============

@@ -84,8 +84,8 @@ sample stream pins enter through the 302 um gap between hb1 and hb2.
 A hard placement blockage of 10 um surrounds every SRAM, for its pin
 escapes and its supply vias. The channels between neighbours in one strip
 (40.32 um between hb0 and hb1 and between hb2 and hb3, 80.4 um between fb0
-and fb2 and between fb1 and fb3) carry a soft blockage, so global
-placement leaves them to the wires that run through them. The gap of
+and fb2 and between fb1 and fb3) are blocked for cells as well, so they carry
+only the wires that run through them and need no spare cells. The gap of
 200 um between nm0 and nm1 stays open for the symbol stream logic.
 
 7.4 Pins

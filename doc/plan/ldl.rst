@@ -21,7 +21,11 @@ and ``r_j = 1 / D_j`` the recurrences are::
 Entries beyond carriers 0 and 255 are zero. ``M``, ``z`` and ``REG`` share
 one unit, so ``x`` is the normalised symbol, sent as ``round(4096 x)``.
 
-The unit has four 18 x 18 multipliers (``odm_mul``). Below, ``U1_j`` stands
+The unit has four 18 x 18 multipliers (``odm_mul``), whose products leave
+as sum and carry vectors. Every sum of products adds slices of these
+vectors in one expression of its own width, and a product that is shifted
+or rounded alone (``U1``, ``U2``, ``y`` and the leak term) is first resolved
+by a 36-bit adder in the stage that uses it. Below, ``U1_j`` stands
 for ``U_(j-1,j)``, ``U2_j`` for ``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``,
 ``c_j`` for ``M_(j-2,j)`` and ``A_j`` for ``M_jj``. Note that
 ``|M_(j,j+2)|^2 r_(j+2)`` is formed as ``Re(conj(c_(j+2)) U2_(j+2))``.

@@ -216,7 +216,8 @@ from its first block.
 ---------
 
 The results on the current design are given in the following table. The
-times are the simulation CPU times of the Verilator build (14 s to build).
+times are simulation CPU times of the Verilator build, 12.3 s for all
+runs together.
 
 .. list-table:: Results
    :header-rows: 1
@@ -226,47 +227,47 @@ times are the simulation CPU times of the Verilator build (14 s to build).
      - Time (s)
      - Result
    * - ``workload``
-     - 0.12
+     - 0.84
      - Pass, ``block_cycles`` 15,195
    * - ``cases basic,delay32,residual``
-     - 0.26
+     - 1.61
      - Pass
    * - ``cases offset38``
-     - 0.13
+     - 0.85
      - Pass
    * - ``cases drift``
-     - 0.12
+     - 0.86
      - Pass
    * - ``cases whole,hot``
-     - 0.19
+     - 0.91
      - Pass
    * - ``cases framing,framing_tlast``
-     - 0.23
+     - 1.57
      - Pass
    * - ``cases illcond``
-     - 0.09
+     - 0.44
      - Pass
    * - ``backpressure``
-     - 0.19
+     - 1.24
      - Pass
    * - ``ahb``
-     - 0.12
+     - 0.57
      - Pass
    * - ``reset_core``
-     - 0.20
+     - 1.54
      - Pass
    * - ``reset_ahb``
-     - 0.14
+     - 1.06
      - Pass
    * - ``reset_both``
-     - 0.11
+     - 0.79
      - Pass
 
 ``block_cycles`` is counted from the first accepted beat of one block to
 the first accepted beat of the next. The largest period from the second to
 the third block onwards is printed, since the first period has no earlier
 block to wait for. All runs together reach 98.4 % of the RTL lines and
-97.7 % of its branches.
+97.3 % of its branches.
 
 6 Limits
 --------

@@ -25,7 +25,8 @@ module tb_odm_estimator;
   logic         mul_en;
   logic [143:0] mul_a;
   logic [143:0] mul_b;
-  logic [287:0] mul_p;
+  logic [335:0] mul_sum;
+  logic [335:0] mul_carry;
   logic         nm0_en;
   logic         nm0_we;
   logic [7:0]   nm0_addr;
@@ -47,7 +48,8 @@ module tb_odm_estimator;
     .mul_en     (mul_en),
     .mul_a      (mul_a),
     .mul_b      (mul_b),
-    .mul_p      (mul_p),
+    .mul_sum    (mul_sum),
+    .mul_carry  (mul_carry),
     .nm0_en     (nm0_en),
     .nm0_we     (nm0_we),
     .nm0_addr   (nm0_addr),
@@ -119,9 +121,10 @@ module tb_odm_estimator;
   for (genvar n = 0; n < 8; n++) begin : g_multiplier
     odm_mul #(.WIDTH_A(18), .WIDTH_B(18)) u_mul (
       .clk (clk),
-      .a   (held_a[18*n +: 18]),
-      .b   (held_b[18*n +: 18]),
-      .p   (mul_p[36*n +: 36])
+      .a       (held_a[18*n +: 18]),
+      .b       (held_b[18*n +: 18]),
+      .p_sum   (mul_sum[42*n +: 42]),
+      .p_carry (mul_carry[42*n +: 42])
     );
   end
 

@@ -53,7 +53,8 @@ module odm_fft_tb;
   logic         est_mul_en = 1'b0;
   logic [143:0] est_mul_a = '0;
   logic [143:0] est_mul_b = '0;
-  logic [287:0] est_mul_p;
+  logic [335:0] est_mul_sum;
+  logic [335:0] est_mul_carry;
 
   odm_fft dut (
     .clk            (clk),
@@ -85,7 +86,8 @@ module odm_fft_tb;
     .est_mul_en     (est_mul_en),
     .est_mul_a      (est_mul_a),
     .est_mul_b      (est_mul_b),
-    .est_mul_p      (est_mul_p)
+    .est_mul_sum    (est_mul_sum),
+    .est_mul_carry  (est_mul_carry)
   );
 
   // Buffers are filled by the bench through their own port, as ingress does
@@ -290,7 +292,8 @@ module odm_fft_tb;
   task automatic check_multipliers(int count);
     logic signed [17:0] a_history [3][8];
     logic signed [17:0] b_history [3][8];
-    logic signed [35:0] expected;
+    logic signed [41:0] expected;
+    logic signed [41:0] product;
     logic [143:0]       a_word;
     logic [143:0]       b_word;
 
@@ -315,10 +318,10 @@ module odm_fft_tb;
       @(negedge clk);
       if (c >= 2) begin
         for (int m = 0; m < 8; m++) begin
-          expected = a_history[(c - 2) % 3][m] * b_history[(c - 2) % 3][m];
-          if (est_mul_p[36*m +: 36] !== expected)
-            fail($sformatf("multiplier %0d: %0d, expected %0d", m, $signed(est_mul_p[36*m +: 36]),
-                           expected));
+          expected = 42'(a_history[(c - 2) % 3][m]) * 42'(b_history[(c - 2) % 3][m]);
+          product  = est_mul_sum[42*m +: 42] + est_mul_carry[42*m +: 42];
+          if (product !== expected)
+            fail($sformatf("multiplier %0d: %0d, expected %0d", m, product, expected));
         end
       end
     end

@@ -1,0 +1,26 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Implementation runs of the demodulator block
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run starts from a clean build with ``make place`` (6 threads) and is
+timed at the slow corner for setup and the fast corner for hold, with
+placement parasitics, ideal clocks, 5% derate and the functional
+constraints. No run has reached the clock tree, so DRC counts do not
+exist yet. The table lists each run.
+
+.. table:: Runs
+
+   ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
+   Run         Stage        WNS (ns)  TNS (ns)   Hold (ns)   Overflow    DRC    Area (mm2)     Record
+   ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
+   place_01    placement    -4.78     -424.7     -0.66       0.099       n/a    2.311 (85.2%)  place_01.rst
+   place_02    placement    -1.86     -183.9     -0.65       0.100       n/a    2.289 (84.4%)  place_02.rst, place_02.png
+   ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
+
+Area is the design area with the SRAMs, with its share of the core in
+parentheses. Overflow is the final global placement overflow.
