@@ -108,11 +108,16 @@ set_output_delay {*}$ahb_edge -min 0.0 [get_ports {scan_out[15]}]
 set_max_delay 3.5 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# hresetn is asynchronous. It clears the bridge directly and reaches the
-# core only through the two-stage copy in the control registers. The
-# bound matches the AHB input budget.
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is released synchronously to hclk by the AHB system and clears
+# the bridge directly, so its release is an hclk input with the AHB
+# budget and recovery and removal are timed at the bridge.
+set_input_delay {*}$ahb_edge -max 9.0 [get_ports hresetn]
+set_input_delay {*}$ahb_edge -min 0.0 [get_ports hresetn]
+
+# The core sees hresetn only through the two-stage copy in the control
+# registers, which resolves its level. Only a bound is kept there.
+set_max_delay 3.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_csr.u_hclk_reset_sync.*/D}]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_csr.u_hclk_reset_sync.*/D}]
 
 # ======================================================================
 # Crossings between core_clk and hclk

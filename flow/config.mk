@@ -54,9 +54,10 @@ export SYNTH_MEMORY_MAX_BITS  = 32768
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Core 2329.92 x 1164.24 um (308 rows) on the row grid of the die
-export DIE_AREA  = 0 0 2350.08 1186.92
-export CORE_AREA = 10.08 11.34 2340.00 1175.58
+# Core 2759.04 x 1379.70 um (5,748 sites, 365 rows) on the row grid of
+# the die, from a 50% starting utilization (doc/plan/floorplan.rst)
+export DIE_AREA  = 0 0 2779.20 1402.38
+export CORE_AREA = 10.08 11.34 2769.12 1391.04
 
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
@@ -72,7 +73,7 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.78
+export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl

@@ -11,18 +11,17 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 # Lower-left corner in core coordinates (um) and orientation of each
 # wrapper's macro. R0 faces the pins south, MX faces them north.
 set macro_places {
-  hb0 {  140.16 1043.28 R0 }
-  hb1 {  597.12 1043.28 R0 }
-  hb2 { 1316.16 1043.28 R0 }
-  hb3 { 1773.12 1043.28 R0 }
-  fb0 {  422.40  797.58 R0 }
-  fb2 { 1205.28  797.58 R0 }
-  fb1 {  422.40  340.20 MX }
-  fb3 { 1205.28  340.20 MX }
-  nm0 {  259.68    0.00 MX }
-  nm1 { 1244.16    0.00 MX }
+  hb0 {  325.92 1258.74 R0 }
+  hb1 {  782.88 1258.74 R0 }
+  hb2 { 1559.52 1258.74 R0 }
+  hb3 { 2016.48 1258.74 R0 }
+  fb0 {  636.48  975.24 R0 }
+  fb2 { 1419.84  975.24 R0 }
+  fb1 {  636.48  415.80 MX }
+  fb3 { 1419.84  415.80 MX }
+  nm0 {  494.88    0.00 MX }
+  nm1 { 1479.36    0.00 MX }
 }
-
 # ======================================================================
 # Placement
 # ======================================================================
@@ -68,7 +67,8 @@ foreach {west east} {hb0 hb1 hb2 hb3 fb0 fb2 fb1 fb3} {
   set west_box [[dict get $placed $west] getBBox]
   set east_box [[dict get $placed $east] getBBox]
   odb::dbBlockage_create $block \
-    [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+    [$west_box xMax] [expr {[$west_box yMin] - $keep_out}] \
+    [$east_box xMin] [expr {[$west_box yMax] + $keep_out}]
 }
 
 # ======================================================================

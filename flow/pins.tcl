@@ -66,11 +66,11 @@ proc place_along {edge pins start end} {
 
 # AHB-Lite, its clock and reset, west of hb0 beside the bridge
 set ahb_pins [bus_bits $block {hclk hresetn ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_haddr ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata}]
-place_along north $ahb_pins 16.32 138.24
+place_along north $ahb_pins 20.16 240.00
 
 # Sample stream, core clock and reset in the gap between hb1 and hb2
 set sample_pins [bus_bits $block {core_clk core_rst_n s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tid s_axis_tdata}]
-place_along north $sample_pins 1116.48 1232.64
+place_along north $sample_pins 1330.08 1449.12
 
 # ======================================================================
 # South edge
@@ -78,7 +78,7 @@ place_along north $sample_pins 1116.48 1232.64
 
 # Symbol stream and interrupt in the gap between nm0 and nm1
 set symbol_pins [bus_bits $block {m_axis_tvalid m_axis_tready m_axis_tlast irq m_axis_tdata}]
-place_along south $symbol_pins 1084.32 1230.72
+place_along south $symbol_pins 1310.40 1468.80
 
 # Scan pins in the west and east columns, chain 15 (hclk) westmost
 set west_scan {scan_en test_mode scan_in[15] scan_out[15]}
@@ -89,13 +89,13 @@ set east_scan {}
 foreach chain {7 8 9 10 11 12 13 14} {
   lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_along south $west_scan 30.24 250.08
-place_along south $east_scan 2070.72 2320.32
+place_along south $west_scan 36.00 296.16
+place_along south $east_scan 2448.00 2743.68
 
 # ======================================================================
 # West and east edges
 # ======================================================================
 
 # SoC link, bit 0 at the south end on both sides
-place_along west [bus_bits $block {link_in}]  30.24 1154.16
-place_along east [bus_bits $block {link_out}] 30.24 1154.16
+place_along west [bus_bits $block {link_in}]  35.70 1364.16
+place_along east [bus_bits $block {link_out}] 35.70 1364.16

@@ -178,15 +178,21 @@ proc blocked {x y} {
   return 0
 }
 
-# A grid point inside a keep-out moves to the nearest free point up to
-# half a pitch away, so rows beside an SRAM stay covered.
-set pitch [ord::microns_to_dbu $::env(SPARE_GRID_UM)]
-set step  [ord::microns_to_dbu 4]
+# The grid is stretched to a whole number of pitches across the core, so
+# the outer clusters sit half a pitch from the edges and the corners stay
+# within reach. A grid point inside a keep-out moves to the nearest free
+# point up to half a pitch away, so rows beside an SRAM stay covered.
+set pitch    [ord::microns_to_dbu $::env(SPARE_GRID_UM)]
+set columns  [expr {int(ceil(double([$::core dx]) / $pitch))}]
+set rows     [expr {int(ceil(double([$::core dy]) / $pitch))}]
+set pitch_x  [expr {[$::core dx] / $columns}]
+set pitch_y  [expr {[$::core dy] / $rows}]
+set step     [ord::microns_to_dbu 4]
 set clusters 0
-set column 0
-for {set x [expr {[$::core xMin] + $pitch / 2}]} {$x < [$::core xMax]} {incr x $pitch} {
-  set row 0
-  for {set y [expr {[$::core yMin] + $pitch / 2}]} {$y < [$::core yMax]} {incr y $pitch} {
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {[$::core xMin] + $pitch_x / 2 + $column * $pitch_x}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {[$::core yMin] + $pitch_y / 2 + $row * $pitch_y}]
     set spot {}
     for {set shift 0} {$shift <= $pitch / 2 && ![llength $spot]} {incr shift $step} {
       foreach {dx dy} [list 0 [expr {-$shift}] 0 $shift [expr {-$shift}] 0 $shift 0] {
@@ -200,9 +206,7 @@ for {set x [expr {[$::core xMin] + $pitch / 2}]} {$x < [$::core xMax]} {incr x $
       make_cluster $block [format "spare_c%02d_r%02d" $column $row] {*}$spot 0
       incr clusters
     }
-    incr row
   }
-  incr column
 }
 
 # ======================================================================

@@ -93,6 +93,16 @@ module odm_estimator (
   localparam int FAMILY_C1      = 6;
   localparam int FAMILY_C2      = 7;
 
+  // one-hot destinations of the result stage
+  localparam int TARGET_ENERGY    = 0;
+  localparam int TARGET_CROSS1_RE = 1;
+  localparam int TARGET_CROSS1_IM = 2;
+  localparam int TARGET_CROSS2_RE = 3;
+  localparam int TARGET_CROSS2_IM = 4;
+  localparam int TARGET_MATCH_RE  = 5;
+  localparam int TARGET_MATCH_IM  = 6;
+  localparam int TARGET_SCALE     = 7;
+
   typedef enum logic [3:0] {
     READ_NONE,
     READ_GAIN0,
@@ -142,12 +152,6 @@ module odm_estimator (
     return (value + (40'sd1 <<< (shift - 1))) >>> shift;
   endfunction
 
-  function automatic logic signed [39:0] shift_round(input logic signed [39:0] value, input int shift);
-    logic signed [39:0] shifted;
-    shifted = value >>> shift;
-    return value[shift - 1] ? shifted + 40'sd1 : shifted;
-  endfunction
-
   function automatic logic signed [13:0] tap(input logic [1:0] phase, input logic [1:0] index);
     case ({phase, index})
       4'b00_01: return 14'sd4096;
@@ -182,11 +186,13 @@ module odm_estimator (
   logic [7:0] read_carrier_next;
   read_tag_t  read_tag_next;
   logic       write_next;
+  logic       divide_load_next;
+  logic       divide_capture_next;
   logic       divide_load;
   logic       divide_capture;
 
   op_t        op_issue;
-  op_t        op_stage [1:6];
+  op_t        op_stage [1:7];
 
   logic [7:0] family_next;
   logic [1:0] pair_source_next;
@@ -200,7 +206,12 @@ module odm_estimator (
   logic [3:0] issue_negative_re;
   logic [3:0] issue_negative_im;
   logic [3:0] issue_rotation;
-  read_tag_t  read_stage [1:4];
+  read_tag_t  read_stage [1:3];
+  logic [2:0] read_gain;
+  logic [3:0] read_pilot;
+  logic       read_pilot_shift;
+  logic       read_spectrum_shift;
+  logic       read_spectrum_zero;
 
   // ----------------------------------------------------------------------
   // Data registers
@@ -294,8 +305,8 @@ module odm_estimator (
     read_carrier_next = 8'd0;
     read_tag_next     = READ_NONE;
     write_next        = 1'b0;
-    divide_load       = 1'b0;
-    divide_capture    = 1'b0;
+    divide_load_next    = 1'b0;
+    divide_capture_next = 1'b0;
 
     case (phase)
       PHASE_PRE: begin
@@ -323,8 +334,8 @@ module odm_estimator (
       end
 
       PHASE_DIVIDE: begin
-        divide_load    = step == 5'd2 && division != 3'd4;
-        divide_capture = step == 5'd2 && division != 3'd0;
+        divide_load_next    = step == 5'd2 && division != 3'd4;
+        divide_capture_next = step == 5'd2 && division != 3'd0;
         if (division == 3'd0 && step <= 5'd3) begin
           read_next         = 1'b1;
           read_carrier_next = step[1:0] == 2'd0 ? 8'd252 : {4'd0, step[1:0] - 2'd1, 2'd0};
@@ -335,8 +346,8 @@ module odm_estimator (
       PHASE_CONST: begin
         case (step[2:0])
           3'd0:    op_next.code = OP_RATIOS;
-          3'd1:    op_next.code = OP_C1;
-          3'd5:    op_next.code = OP_C2;
+          3'd2:    op_next.code = OP_C1;
+          3'd6:    op_next.code = OP_C2;
           default: op_next.code = OP_NONE;
         endcase
       end
@@ -429,7 +440,7 @@ module odm_estimator (
           end else begin
             step <= step + 5'd1;
           end
-          if (division == 3'd4 && step == 5'd2) begin
+          if (division == 3'd4 && step == 5'd3) begin
             phase <= PHASE_CONST;
             step  <= '0;
           end
@@ -437,7 +448,7 @@ module odm_estimator (
 
         PHASE_CONST: begin
           step <= step + 5'd1;
-          if (step == 5'd5) begin
+          if (step == 5'd6) begin
             phase     <= PHASE_MAIN;
             step      <= '0;
             iteration <= '0;
@@ -475,20 +486,29 @@ module odm_estimator (
       mul_en     <= 1'b0;
       write      <= 1'b0;
       row        <= '0;
+      divide_load    <= 1'b0;
+      divide_capture <= 1'b0;
       op_issue          <= '{code: OP_NONE, hydrophone: 2'd0, zero: 1'b0};
       issue_valid       <= 1'b0;
       issue_family      <= '0;
       issue_pair_source <= '0;
       issue_pair_cross  <= 1'b0;
-      for (int s = 1; s <= 6; s++) begin
+      for (int s = 1; s <= 7; s++) begin
         op_stage[s] <= '{code: OP_NONE, hydrophone: 2'd0, zero: 1'b0};
       end
-      for (int s = 1; s <= 4; s++) begin
+      for (int s = 1; s <= 3; s++) begin
         read_stage[s] <= READ_NONE;
       end
+      read_gain           <= '0;
+      read_pilot          <= '0;
+      read_pilot_shift    <= 1'b0;
+      read_spectrum_shift <= 1'b0;
+      read_spectrum_zero  <= 1'b0;
     end else begin
       rd_en  <= read_next;
       mul_en <= issue_valid;
+      divide_load    <= divide_load_next;
+      divide_capture <= divide_capture_next;
       write  <= write_next;
       if (read_next) begin
         rd_carrier <= read_carrier_next;
@@ -502,13 +522,23 @@ module odm_estimator (
       issue_pair_source <= pair_source_next;
       issue_pair_cross  <= pair_cross_next;
       op_stage[1] <= op_issue;
-      for (int s = 2; s <= 6; s++) begin
+      for (int s = 2; s <= 7; s++) begin
         op_stage[s] <= op_stage[s-1];
       end
       read_stage[1] <= read_tag_next;
-      for (int s = 2; s <= 4; s++) begin
+      for (int s = 2; s <= 3; s++) begin
         read_stage[s] <= read_stage[s-1];
       end
+      read_gain[0]        <= read_stage[3] == READ_GAIN0;
+      read_gain[1]        <= read_stage[3] == READ_GAIN1;
+      read_gain[2]        <= read_stage[3] == READ_GAIN2;
+      read_pilot[0]       <= read_stage[3] == READ_PILOT0;
+      read_pilot[1]       <= read_stage[3] == READ_PILOT1;
+      read_pilot[2]       <= read_stage[3] == READ_PILOT2;
+      read_pilot[3]       <= read_stage[3] == READ_PILOT3;
+      read_pilot_shift    <= read_stage[3] == READ_PILOT_SHIFT;
+      read_spectrum_shift <= read_stage[3] == READ_SPECTRUM_SHIFT || read_stage[3] == READ_ZERO_SHIFT;
+      read_spectrum_zero  <= read_stage[3] == READ_ZERO_SHIFT;
     end
   end
 
@@ -641,7 +671,7 @@ module odm_estimator (
       operand_b[n] = '0;
     end
 
-    unique case (1'b1)
+    unique0 case (1'b1)
       issue_family[FAMILY_INTERP]: begin
         for (int m = 0; m < 4; m++) begin
           operand_a[m]     = issue_negative_re[m] ? -18'(slot_tap[m]) : 18'(slot_tap[m]);
@@ -751,7 +781,7 @@ module odm_estimator (
       end
 
       // energy, correlations and matched filter
-      default: begin
+      issue_family[FAMILY_PAIR]: begin
         for (int h = 0; h < 4; h++) begin
           operand_a[h]     = 18'(gain_re[0][h]);
           operand_a[h + 4] = 18'(gain_im[0][h]);
@@ -778,19 +808,71 @@ module odm_estimator (
   logic [36:0] product_sum [8];
   logic [36:0] product_carry [8];
 
-  always_comb begin
+  // The vectors are registered before any logic because their flops sit in
+  // the FFT lanes, far from this unit. Only the 37 low bits are kept.
+  always_ff @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
-      product_sum[n]   = mul_sum[42*n +: 37];
-      product_carry[n] = mul_carry[42*n +: 37];
+      product_sum[n]   <= mul_sum[42*n +: 37];
+      product_carry[n] <= mul_carry[42*n +: 37];
     end
+  end
+
+  // Rounding constants
+  // Half an LSB of the later shift is added in the tree, so the result
+  // stages only shift. A pair that also feeds a level-2 result gets none.
+  logic [36:0] pair_half [4];
+  logic [37:0] sum_half_re;
+  logic [37:0] sum_half_im;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      pair_half[n] <= '0;
+    end
+    case (op_stage[3].code)
+      OP_SCALE1, OP_C1, OP_C2: begin
+        for (int n = 0; n < 4; n++) begin
+          pair_half[n] <= 37'd1 << 15;
+        end
+      end
+      OP_SCALE2: begin
+        pair_half[0] <= 37'd1 << 15;
+        pair_half[1] <= 37'd1 << 14;
+        pair_half[2] <= 37'd1 << 15;
+      end
+      OP_RATIOS: begin
+        pair_half[2] <= 37'd1 << 15;
+        pair_half[3] <= 37'd1 << 15;
+      end
+      default: begin
+      end
+    endcase
+
+    // The spectrum term of the combined spectra and 1.0 of the scale
+    // (2^15 at bit 32, ahead of its shift by 17) join the rounding constant.
+    sum_half_im <= '0;
+    case (op_stage[4].code)
+      OP_NOISE, OP_DEN, OP_NUM_B_RE, OP_NUM_B_IM, OP_NUM_A_RE, OP_NUM_A_IM, OP_SCALE1, OP_SCALE2, OP_C1, OP_C2: begin
+        sum_half_re <= '0;
+      end
+      OP_INTERP: begin
+        sum_half_re <= 38'd1 << 11;
+        sum_half_im <= 38'd1 << 11;
+      end
+      OP_COMBINE: begin
+        sum_half_re <= {{6{spectrum_re[1][op_stage[4].hydrophone][15]}}, spectrum_re[1][op_stage[4].hydrophone], 16'h8000};
+        sum_half_im <= {{6{spectrum_im[1][op_stage[4].hydrophone][15]}}, spectrum_im[1][op_stage[4].hydrophone], 16'h8000};
+      end
+      OP_RATIOS: sum_half_re <= (38'd1 << 32) + (38'd1 << 16);
+      default:   sum_half_re <= 38'd1 << 10;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      level1[n] <= product_sum[2*n] + product_carry[2*n] + product_sum[2*n + 1] + product_carry[2*n + 1];
+      level1[n] <= product_sum[2*n] + product_carry[2*n] + product_sum[2*n + 1] + product_carry[2*n + 1] + pair_half[n];
     end
-    level2[0] <= 38'(level1[0]) + 38'(level1[1]);
-    level2[1] <= 38'(level1[2]) + 38'(level1[3]);
+    level2[0] <= 38'(level1[0]) + 38'(level1[1]) + sum_half_re;
+    level2[1] <= 38'(level1[2]) + 38'(level1[3]) + sum_half_im;
   end
 
   // ----------------------------------------------------------------------
@@ -799,18 +881,17 @@ module odm_estimator (
 
   op_t pair_op;
 
-  assign pair_op = op_stage[4];
+  assign pair_op = op_stage[5];
 
   logic signed [39:0] pair_round [4];
   logic signed [39:0] diagonal_sum;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      pair_round[n] = round_shift(40'(level1[n]), 16);
+      pair_round[n] = 40'(level1[n]) >>> 16;
     end
-    diagonal_sum = round_shift(40'(level1[1]), 15);
+    diagonal_sum = 40'(level1[1]) >>> 15;
   end
-
 
   // ----------------------------------------------------------------------
   // Results from quad and full sums
@@ -818,89 +899,95 @@ module odm_estimator (
 
   // Controls of the sum stage are decoded one stage early to keep the
   // decode off the adder path.
-  typedef enum logic [2:0] {
-    SECOND_ZERO,
-    SECOND_ADD,
-    SECOND_SUBTRACT,
-    SECOND_SPECTRUM,
-    SECOND_SCALE
-  } second_t;
-
-  op_t        sum_op;
-  second_t    second_select;
-  logic [5:0] accumulate_select;
-  logic [1:0] result_shift;
+  logic               second_add;
+  logic               second_subtract;
+  logic [5:0]         accumulate_select;
+  logic signed [39:0] accumulator;
+  logic               shift_16;
+  logic               shift_17;
+  logic [7:0]         result_target;
+  logic [3:0]         combine_target;
+  logic [3:0]         interp_target;
 
   always_ff @(posedge clk) begin
-    case (op_stage[4].code)
-      OP_NUM_B_IM, OP_NUM_A_IM, OP_CROSS1_IM, OP_CROSS2_IM, OP_MATCH_IM: second_select <= SECOND_SUBTRACT;
-      OP_INTERP:  second_select <= SECOND_ZERO;
-      OP_COMBINE: second_select <= SECOND_SPECTRUM;
-      OP_RATIOS:  second_select <= SECOND_SCALE;
-      default:    second_select <= SECOND_ADD;
-    endcase
-
+    second_add      <= 1'b0;
+    second_subtract <= 1'b0;
     case (op_stage[5].code)
-      OP_INTERP:  result_shift <= 2'd1;
-      OP_COMBINE: result_shift <= 2'd2;
-      OP_RATIOS:  result_shift <= 2'd3;
-      default:    result_shift <= 2'd0;
+      OP_NUM_B_IM, OP_NUM_A_IM, OP_CROSS1_IM, OP_CROSS2_IM, OP_MATCH_IM: second_subtract <= 1'b1;
+      OP_INTERP, OP_COMBINE, OP_RATIOS: begin
+      end
+      default: second_add <= 1'b1;
     endcase
 
+    result_target <= '0;
+    case (op_stage[6].code)
+      OP_ENERGY:    result_target[TARGET_ENERGY]    <= 1'b1;
+      OP_CROSS1_RE: result_target[TARGET_CROSS1_RE] <= 1'b1;
+      OP_CROSS1_IM: result_target[TARGET_CROSS1_IM] <= 1'b1;
+      OP_CROSS2_RE: result_target[TARGET_CROSS2_RE] <= 1'b1;
+      OP_CROSS2_IM: result_target[TARGET_CROSS2_IM] <= 1'b1;
+      OP_MATCH_RE:  result_target[TARGET_MATCH_RE]  <= 1'b1;
+      OP_MATCH_IM:  result_target[TARGET_MATCH_IM]  <= 1'b1;
+      OP_RATIOS:    result_target[TARGET_SCALE]     <= 1'b1;
+      default: begin
+      end
+    endcase
+
+    for (int h = 0; h < 4; h++) begin
+      combine_target[h] <= op_stage[6].code == OP_COMBINE && op_stage[6].hydrophone == 2'(h);
+      interp_target[h]  <= op_stage[6].code == OP_INTERP && op_stage[6].hydrophone == 2'(h);
+    end
+
+    shift_16 <= op_stage[6].code == OP_COMBINE;
+    shift_17 <= op_stage[6].code == OP_RATIOS;
+
+    // The shared accumulator is read one cycle before its update, which is
+    // safe because these five sums are updated once in seven cycles. The
+    // noise sum is updated in two consecutive cycles and has its own adder.
     accumulate_select <= '0;
-    case (op_stage[5].code)
-      OP_NOISE:    accumulate_select <= 6'b000001;
-      OP_DEN:      accumulate_select <= 6'b000010;
-      OP_NUM_B_RE: accumulate_select <= 6'b000100;
-      OP_NUM_B_IM: accumulate_select <= 6'b001000;
-      OP_NUM_A_RE: accumulate_select <= 6'b010000;
-      OP_NUM_A_IM: accumulate_select <= 6'b100000;
+    case (op_stage[6].code)
+      OP_NOISE: accumulate_select <= 6'b000001;
+      OP_DEN: begin
+        accumulate_select <= 6'b000010;
+        accumulator       <= den;
+      end
+      OP_NUM_B_RE: begin
+        accumulate_select <= 6'b000100;
+        accumulator       <= num_b_re;
+      end
+      OP_NUM_B_IM: begin
+        accumulate_select <= 6'b001000;
+        accumulator       <= num_b_im;
+      end
+      OP_NUM_A_RE: begin
+        accumulate_select <= 6'b010000;
+        accumulator       <= num_a_re;
+      end
+      OP_NUM_A_IM: begin
+        accumulate_select <= 6'b100000;
+        accumulator       <= num_a_im;
+      end
       default: begin
       end
     endcase
   end
 
-  assign sum_op = op_stage[5];
-
-  logic signed [39:0] second_re;
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
 
-  // 1.0 of the scale (2^15) is added at bit 32, ahead of its shift by 17.
   always_comb begin
-    case (second_select)
-      SECOND_ZERO:     second_re = '0;
-      SECOND_SPECTRUM: second_re = 40'(spectrum_re[1][sum_op.hydrophone]) <<< 16;
-      SECOND_SCALE:    second_re = 40'sh1_0000_0000;
-      default:         second_re = 40'(level2[1]);
-    endcase
-
-    if (second_select == SECOND_SUBTRACT) begin
+    if (second_subtract) begin
       sum_re = 40'(level2[0]) - 40'(level2[1]);
+    end else if (second_add) begin
+      sum_re = 40'(level2[0]) + 40'(level2[1]);
     end else begin
-      sum_re = 40'(level2[0]) + second_re;
+      sum_re = 40'(level2[0]);
     end
-
-    if (second_select == SECOND_SPECTRUM) begin
-      sum_im = 40'(level2[1]) + (40'(spectrum_im[1][sum_op.hydrophone]) <<< 16);
-    end else begin
-      sum_im = 40'(level2[1]);
-    end
+    sum_im = 40'(level2[1]);
   end
 
   logic signed [39:0] value_re;
   logic signed [39:0] value_im;
-  logic signed [39:0] accumulator;
-
-  always_comb begin
-    accumulator = '0;
-    if (accumulate_select[0]) accumulator = accumulator | noise;
-    if (accumulate_select[1]) accumulator = accumulator | den;
-    if (accumulate_select[2]) accumulator = accumulator | num_b_re;
-    if (accumulate_select[3]) accumulator = accumulator | num_b_im;
-    if (accumulate_select[4]) accumulator = accumulator | num_a_re;
-    if (accumulate_select[5]) accumulator = accumulator | num_a_im;
-  end
 
   always_ff @(posedge clk) begin
     value_re <= sum_re;
@@ -914,7 +1001,7 @@ module odm_estimator (
       num_b_im <= '0;
       noise    <= '0;
     end else begin
-      if (accumulate_select[0]) noise    <= accumulator + value_re;
+      if (accumulate_select[0]) noise    <= noise + value_re;
       if (accumulate_select[1]) den      <= accumulator + value_re;
       if (accumulate_select[2]) num_b_re <= accumulator + value_re;
       if (accumulate_select[3]) num_b_im <= accumulator + value_re;
@@ -929,29 +1016,51 @@ module odm_estimator (
   logic signed [17:0] limited_re;
   logic signed [17:0] limited_im;
 
-  assign result_op = op_stage[6];
+  assign result_op = op_stage[7];
 
-  // Rounding adds the bit below the shift
+  // Every shift is limited in parallel and then selected. Gains take the
+  // shift by 12 without limiting, the combined spectra the shift by 16.
+  logic signed [17:0] limited_11;
+  logic signed [17:0] limited_16;
+  logic signed [17:0] limited_17;
+
   always_comb begin
-    case (result_shift)
-      2'd1:    result_re = shift_round(value_re, 12);
-      2'd2:    result_re = shift_round(value_re, 16);
-      2'd3:    result_re = shift_round(value_re, 17);
-      default: result_re = shift_round(value_re, 11);
-    endcase
-    if (result_shift == 2'd1) begin
-      result_im = shift_round(value_im, 12);
+    result_re  = value_re >>> 12;
+    result_im  = value_im >>> 12;
+    limited_11 = sat18(value_re >>> 11);
+    limited_16 = sat18(value_re >>> 16);
+    limited_17 = sat18(value_re >>> 17);
+    limited_im = sat18(value_im >>> 16);
+
+    if (shift_16) begin
+      limited_re = limited_16;
+    end else if (shift_17) begin
+      limited_re = limited_17;
     end else begin
-      result_im = shift_round(value_im, 16);
+      limited_re = limited_11;
     end
-    limited_re = sat18(result_re);
-    limited_im = sat18(result_im);
+  end
+
+  logic signed [18:0] c1_sum_re;
+  logic signed [18:0] c1_sum_im;
+
+  // Negated copies
+  // They follow their sources one cycle later and are first used well
+  // after the last change, so no enable is needed.
+  always_ff @(posedge clk) begin
+    rho_a_im_neg <= -rho_a_im;
+    rho_b_im_neg <= -rho_b_im;
+    c1_im_neg    <= -c1_im;
+    c2_im_neg    <= -c2_im;
   end
 
   always_ff @(posedge clk) begin
-    if (phase == PHASE_CONST && step == 5'd0) begin
-      c1_re <= sat_const(40'(rho_b_re) + 40'(rho_a_re));
-      c1_im <= sat_const(40'(rho_b_im) - 40'(rho_a_im));
+    c1_sum_re <= 19'(rho_b_re) + 19'(rho_a_re);
+    c1_sum_im <= 19'(rho_b_im) - 19'(rho_a_im);
+
+    if (phase == PHASE_CONST && step == 5'd1) begin
+      c1_re <= sat_const(40'(c1_sum_re));
+      c1_im <= sat_const(40'(c1_sum_im));
     end
 
     case (pair_op.code)
@@ -962,12 +1071,10 @@ module odm_estimator (
       OP_C1: begin
         c1_re     <= sat_const(pair_round[0]);
         c1_im     <= sat_const(pair_round[1]);
-        c1_im_neg <= -sat_const(pair_round[1]);
       end
       OP_C2: begin
         c2_re     <= sat_const(pair_round[0]);
         c2_im     <= sat_const(pair_round[1]);
-        c2_im_neg <= -sat_const(pair_round[1]);
       end
       OP_SCALE1: begin
         m1_re <= sat16(pair_round[0]);
@@ -991,22 +1098,20 @@ module odm_estimator (
     endcase
 
     // Energy and scale are never negative, so sat18 only limits them above.
-    case (result_op.code)
-      OP_ENERGY:    energy    <= limited_re;
-      OP_CROSS1_RE: cross1_re <= limited_re;
-      OP_CROSS1_IM: cross1_im <= limited_re;
-      OP_CROSS2_RE: cross2_re <= limited_re;
-      OP_CROSS2_IM: cross2_im <= limited_re;
-      OP_MATCH_RE:  match_re  <= limited_re;
-      OP_MATCH_IM:  match_im  <= limited_re;
-      OP_RATIOS:    scale     <= limited_re;
-      default: begin
-      end
-    endcase
+    if (result_target[TARGET_ENERGY])    energy    <= limited_re;
+    if (result_target[TARGET_CROSS1_RE]) cross1_re <= limited_re;
+    if (result_target[TARGET_CROSS1_IM]) cross1_im <= limited_re;
+    if (result_target[TARGET_CROSS2_RE]) cross2_re <= limited_re;
+    if (result_target[TARGET_CROSS2_IM]) cross2_im <= limited_re;
+    if (result_target[TARGET_MATCH_RE])  match_re  <= limited_re;
+    if (result_target[TARGET_MATCH_IM])  match_im  <= limited_re;
+    if (result_target[TARGET_SCALE])     scale     <= limited_re;
 
-    if (result_op.code == OP_COMBINE) begin
-      combined_re[result_op.hydrophone] <= limited_re;
-      combined_im[result_op.hydrophone] <= limited_im;
+    for (int h = 0; h < 4; h++) begin
+      if (combine_target[h]) begin
+        combined_re[h] <= limited_re;
+        combined_im[h] <= limited_im;
+      end
     end
   end
 
@@ -1025,28 +1130,20 @@ module odm_estimator (
       end
     end
 
-    if (result_op.code == OP_INTERP) begin
-      gain_re[2][result_op.hydrophone] <= result_op.zero ? 17'sd0 : result_re[16:0];
-      gain_im[2][result_op.hydrophone] <= result_op.zero ? 17'sd0 : result_im[16:0];
+    for (int h = 0; h < 4; h++) begin
+      if (interp_target[h]) begin
+        gain_re[2][h] <= result_op.zero ? 17'sd0 : result_re[16:0];
+        gain_im[2][h] <= result_op.zero ? 17'sd0 : result_im[16:0];
+      end
     end
 
-    for (int h = 0; h < 4; h++) begin
-      case (read_stage[4])
-        READ_GAIN0: begin
-          gain_re[0][h] <= 17'(signed'(rd_data[32*h +: 16]));
-          gain_im[0][h] <= 17'(signed'(rd_data[32*h + 16 +: 16]));
+    for (int n = 0; n < 3; n++) begin
+      if (read_gain[n]) begin
+        for (int h = 0; h < 4; h++) begin
+          gain_re[n][h] <= 17'(signed'(rd_data[32*h +: 16]));
+          gain_im[n][h] <= 17'(signed'(rd_data[32*h + 16 +: 16]));
         end
-        READ_GAIN1: begin
-          gain_re[1][h] <= 17'(signed'(rd_data[32*h +: 16]));
-          gain_im[1][h] <= 17'(signed'(rd_data[32*h + 16 +: 16]));
-        end
-        READ_GAIN2: begin
-          gain_re[2][h] <= 17'(signed'(rd_data[32*h +: 16]));
-          gain_im[2][h] <= 17'(signed'(rd_data[32*h + 16 +: 16]));
-        end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
@@ -1054,40 +1151,35 @@ module odm_estimator (
   // Pilot and spectrum windows
   // ----------------------------------------------------------------------
 
-  logic [1:0] pilot_slot;
-
-  assign pilot_slot = 2'(read_stage[4] - READ_PILOT0);
-
   always_ff @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
-      case (read_stage[4])
-        READ_PILOT0, READ_PILOT1, READ_PILOT2, READ_PILOT3: begin
-          pilot_re[pilot_slot][h] <= rd_data[32*h +: 16];
-          pilot_im[pilot_slot][h] <= rd_data[32*h + 16 +: 16];
+      for (int m = 0; m < 4; m++) begin
+        if (read_pilot[m]) begin
+          pilot_re[m][h] <= rd_data[32*h +: 16];
+          pilot_im[m][h] <= rd_data[32*h + 16 +: 16];
         end
-        READ_PILOT_SHIFT: begin
-          for (int m = 0; m < 3; m++) begin
-            pilot_re[m][h] <= pilot_re[m + 1][h];
-            pilot_im[m][h] <= pilot_im[m + 1][h];
-          end
-          pilot_re[3][h] <= rd_data[32*h +: 16];
-          pilot_im[3][h] <= rd_data[32*h + 16 +: 16];
+      end
+
+      if (read_pilot_shift) begin
+        for (int m = 0; m < 3; m++) begin
+          pilot_re[m][h] <= pilot_re[m + 1][h];
+          pilot_im[m][h] <= pilot_im[m + 1][h];
         end
-        default: begin
-        end
-      endcase
+        pilot_re[3][h] <= rd_data[32*h +: 16];
+        pilot_im[3][h] <= rd_data[32*h + 16 +: 16];
+      end
 
       // Carrier -1 must read as zero in the first row, so the entry slot is
       // cleared before the main pass.
       if (phase == PHASE_CONST) begin
         spectrum_re[2][h] <= '0;
         spectrum_im[2][h] <= '0;
-      end else if (read_stage[4] == READ_SPECTRUM_SHIFT || read_stage[4] == READ_ZERO_SHIFT) begin
+      end else if (read_spectrum_shift) begin
         spectrum_re[0][h] <= spectrum_re[1][h];
         spectrum_im[0][h] <= spectrum_im[1][h];
         spectrum_re[1][h] <= spectrum_re[2][h];
         spectrum_im[1][h] <= spectrum_im[2][h];
-        if (read_stage[4] == READ_ZERO_SHIFT) begin
+        if (read_spectrum_zero) begin
           spectrum_re[2][h] <= '0;
           spectrum_im[2][h] <= '0;
         end else begin
@@ -1130,15 +1222,9 @@ module odm_estimator (
     if (divide_capture) begin
       case (division)
         3'd1: rho_b_re <= quotient;
-        3'd2: begin
-          rho_b_im     <= quotient;
-          rho_b_im_neg <= -quotient;
-        end
+        3'd2: rho_b_im <= quotient;
         3'd3: rho_a_re <= quotient;
-        default: begin
-          rho_a_im     <= quotient;
-          rho_a_im_neg <= -quotient;
-        end
+        default: rho_a_im <= quotient;
       endcase
     end
 

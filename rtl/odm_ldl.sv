@@ -151,7 +151,7 @@ module odm_ldl (
 
         FACTOR: begin
           step <= step + 4'd1;
-          if (step == 4'd2) begin
+          if (step == 4'd3) begin
             first <= 1'b0;
           end
           if (step == 4'd10) begin
@@ -213,7 +213,6 @@ module odm_ldl (
   logic factor_cycle_8;
   logic factor_cycle_9;
   logic factor_cycle_10;
-  logic tail_cycle_1;
   logic tail_cycle_2;
   logic load_first_operands;
 
@@ -227,15 +226,16 @@ module odm_ldl (
   assign factor_cycle_8 = state == FACTOR && step == 4'd8;
   assign factor_cycle_9 = state == FACTOR && step == 4'd9;
   assign factor_cycle_10 = state == FACTOR && step == 4'd10;
-  assign tail_cycle_1 = state == EPILOGUE && step == 4'd1;
   assign tail_cycle_2 = state == EPILOGUE && step == 4'd2;
   assign load_first_operands = factor_cycle_10 || (state == PROLOGUE && step == 4'd4);
 
   logic back_cycle_1;
   logic back_cycle_2;
+  logic tail_write;
   logic window_in_range;
 
   assign back_cycle_1 = state == BACK && step == 4'd1;
+  assign tail_write = state == BACK && step == 4'd0 && window == -10'sd2;
   assign back_cycle_2 = state == BACK && step == 4'd2;
   assign window_in_range = window >= 10'sd0;
 
@@ -285,6 +285,17 @@ module odm_ldl (
 
   for (genvar i = 0; i < 4; i++) begin : g_product
     assign product[i] = product_sum[i][35:0] + product_carry[i][35:0];
+  end
+
+  // Resolved products, one cycle later
+  // U1, U2 and y are shifted and rounded from this copy, so the carry chain
+  // and the variable shift fall in different cycles.
+  logic signed [35:0] product_held [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_held
+    always_ff @(posedge clk) begin
+      product_held[i] <= product[i];
+    end
   end
 
   // ====================================================================
@@ -484,7 +495,21 @@ module odm_ldl (
   // Factor products
   // ====================================================================
 
-  // U1 and U2 of the previous carrier, cycle 1
+  // U1 and U2 of the previous carrier, cycle 2
+  logic signed [15:0] u1_next_i;
+  logic signed [15:0] u1_next_q;
+  logic signed [15:0] u2_next_i;
+  logic signed [15:0] u2_next_q;
+  logic signed [17:0] u2_load_i;
+  logic signed [17:0] u2_load_q;
+
+  assign u1_next_i = round_sat16(product_held[0], u_shift);
+  assign u1_next_q = round_sat16(product_held[1], u_shift);
+  assign u2_next_i = round_sat16(product_held[2], u_shift);
+  assign u2_next_q = round_sat16(product_held[3], u_shift);
+  assign u2_load_i = first ? 18'sd0 : 18'(u2_next_i);
+  assign u2_load_q = first ? 18'sd0 : 18'(u2_next_q);
+
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       u1_i <= '0;
@@ -493,11 +518,11 @@ module odm_ldl (
       u2_q <= '0;
       u2_old_i <= '0;
       u2_old_q <= '0;
-    end else if ((factor_cycle_1 && !first) || tail_cycle_1) begin
-      u1_i <= round_sat16(product[0], u_shift);
-      u1_q <= round_sat16(product[1], u_shift);
-      u2_i <= round_sat16(product[2], u_shift);
-      u2_q <= round_sat16(product[3], u_shift);
+    end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
+      u1_i <= u1_next_i;
+      u1_q <= u1_next_q;
+      u2_i <= u2_next_i;
+      u2_q <= u2_next_q;
       u2_old_i <= u2_i;
       u2_old_q <= u2_q;
     end
@@ -621,12 +646,12 @@ module odm_ldl (
     end
   end
 
-  // y of the previous carrier, cycle 2
+  // y of the previous carrier, cycle 3
   logic signed [19:0] y_i;
   logic signed [19:0] y_q;
 
-  assign y_i = round_sat20(product[1], y_shift);
-  assign y_q = round_sat20(product[2], y_shift);
+  assign y_i = round_sat20(product_held[1], y_shift);
+  assign y_q = round_sat20(product_held[2], y_shift);
 
   // ====================================================================
   // Back substitution
@@ -689,13 +714,13 @@ module odm_ldl (
       mul_a[2] <= w_a_q;
       mul_b[2] <= recip;
     end else if (factor_cycle_2) begin
-      mul_a[0] <= 18'(u2_i);
+      mul_a[0] <= u2_load_i;
       mul_b[0] <= n_i;
-      mul_a[1] <= 18'(u2_q);
+      mul_a[1] <= u2_load_q;
       mul_b[1] <= n_q;
-      mul_a[2] <= 18'(u2_q);
+      mul_a[2] <= u2_load_q;
       mul_b[2] <= n_i;
-      mul_a[3] <= 18'(u2_i);
+      mul_a[3] <= u2_load_i;
       mul_b[3] <= n_q;
     end else if (factor_cycle_3) begin
       mul_a[0] <= 18'(u1_i);
@@ -786,19 +811,25 @@ module odm_ldl (
       end else if (load_first_operands) begin
         nm0_en <= state == PROLOGUE || carrier >= 8'd2;
         nm1_en <= state == PROLOGUE || carrier >= 8'd3;
-      end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
+      end else if ((factor_cycle_3 && !first) || tail_write) begin
         nm0_en <= 1'b1;
         nm0_we <= 1'b1;
         nm1_en <= 1'b1;
         nm1_we <= 1'b1;
-      end else if (back_advance && back_read >= 10'sd0 && back_read <= 10'sd255) begin
+      end else if (back_cycle_1 && back_read >= 10'sd0 && back_read <= 10'sd255) begin
         nm0_en <= 1'b1;
         nm1_en <= 1'b1;
       end
     end
   end
 
+  // The pivot register moves on at the end of cycle 2, one cycle before the
+  // write request, so D of the written carrier is taken here.
   always_ff @(posedge clk) begin
+    if (factor_cycle_2 || tail_cycle_2) begin
+      nm1_wdata[55:40] <= pivot;
+    end
+
     if (start && state == IDLE) begin
       nm0_addr <= 8'd255;
       nm1_addr <= 8'd255;
@@ -807,12 +838,13 @@ module odm_ldl (
     end else if (load_first_operands) begin
       nm0_addr <= state == PROLOGUE ? 8'd254 : carrier - 8'd2;
       nm1_addr <= state == PROLOGUE ? 8'd253 : carrier - 8'd3;
-    end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
-      nm0_addr <= tail_cycle_2 ? 8'd0 : carrier + 8'd1;
-      nm1_addr <= tail_cycle_2 ? 8'd0 : carrier + 8'd1;
+    end else if ((factor_cycle_3 && !first) || tail_write) begin
+      nm0_addr <= tail_write ? 8'd0 : carrier + 8'd1;
+      nm1_addr <= tail_write ? 8'd0 : carrier + 8'd1;
       nm0_wdata <= {u1_q, u1_i, u2_q, u2_i};
-      nm1_wdata <= {8'd0, pivot, y_q, y_i};
-    end else if (back_advance) begin
+      nm1_wdata[63:56] <= 8'd0;
+      nm1_wdata[39:0] <= {y_q, y_i};
+    end else if (back_cycle_1) begin
       nm0_addr <= back_read[7:0];
       nm1_addr <= back_read[7:0];
     end

@@ -20,6 +20,7 @@ exist yet. The table lists each run.
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
    place_01    placement    -4.78     -424.7     -0.66       0.099       n/a    2.311 (85.2%)  place_01.rst
    place_02    placement    -1.86     -183.9     -0.65       0.100       n/a    2.289 (84.4%)  place_02.rst, place_02.png
+   place_03    placement    -1.21     -96.3      -0.66       0.100       n/a    2.314 (85.3%)  place_02.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

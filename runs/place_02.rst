@@ -44,3 +44,11 @@ port entries for irq, the scan ports, the clock and reset pins and the
 shift mode were added to a scratch copy of the configuration. Without
 them it failed sdc (no budget for those ports) and exceptions (the
 removed AHB reset crossing matched no path).
+
+Run place_03 repeated the floorplan and placement on a later synthesis
+(150,103 cells with 78,275 ABC buffers) with hard channel blockages. Its
+worst setup slack is -1.21 ns on the same estimator path. The spare check
+still fails at (1765.28, 1173.69), a sliver of the top row 20 um wide
+between the keep-outs of hb2 and hb3 and above the channel blockage,
+which ends at the macro edge. The channel blockage must span the
+keep-out height as well. That change was not run.

@@ -70,10 +70,12 @@ Port            Dir   Width  Description
 A read request held in ``rd_*`` and sampled by the FFT at edge ``t`` returns
 data that the estimator samples at edge ``t+3``. Operands sampled at edge
 ``t`` return sum and carry vectors that the estimator samples at edge
-``t+2``. A product is only defined as the sum of its two vectors modulo
-2^42, so the first level of the product tree adds bits 36 to 0 of the four
-vectors of a product pair in one 37-bit sum. The estimator never reads
-``nm0`` or ``nm1``.
+``t+2``. The vectors are registered as they enter, before any logic,
+because the flops that drive them are placed in the FFT lanes. Only bits 36
+to 0 are kept. A product is only defined as the sum of its two vectors
+modulo 2^42, so the first level of the product tree adds the four vectors of
+a product pair in one 37-bit sum. The estimator never reads ``nm0`` or
+``nm1``.
 
 3 Fixed-Point Formats
 ---------------------
@@ -214,15 +216,24 @@ residual offset of 0 the bias is below the measurement noise.
 6 Schedule
 ----------
 
-Every multiplier cycle issues one operation of eight products. The products
-are summed in a fixed tree, pairs first (``L1``), then fours (``L2``), then
-all eight (``L3``, with the upper four added or subtracted). An operation
-takes its result from ``L1``, ``L2`` or ``L3``. An operation is decided in
-cycle ``c``, its operands are selected in cycle ``c+1`` and registered on
-``mul_a`` and ``mul_b`` for cycle ``c+2``. A result rounded from ``L1`` can
-be used by an operation decided in cycle ``c+5``, and a result from ``L2`` or
-``L3`` (which takes one more stage for the add and one for the shift and
-saturation) by an operation decided in cycle ``c+7``.
+Every multiplier cycle issues one operation of eight products. The
+incoming vectors are registered, and the products are then summed in a
+fixed tree, pairs first (``L1``), then fours (``L2``), then all eight
+(``L3``, with the upper four added or subtracted). An operation takes its
+result from ``L1``, ``L2`` or ``L3``. The half LSB of every rounding is
+added inside the tree, in ``L1`` for results taken from pairs and in ``L2``
+for the others, so the result stages only shift and saturate. The spectrum
+term of ``W`` and the 1.0 of ``s`` join the constant of ``L2``.
+
+An operation is decided in cycle ``c``, its operands are selected in cycle
+``c+1`` and registered on ``mul_a`` and ``mul_b`` for cycle ``c+2``. A
+result rounded from ``L1`` can be used by an operation decided in cycle
+``c+6``, and a result from ``L2`` or ``L3`` (which takes one more
+stage for the add and one for the shift and saturation) by an operation
+decided in cycle ``c+8``. The divider is loaded in the fourth cycle of each
+ratio component, after the last correlation sum has settled. The block
+constants take seven cycles. ``s`` and the unrotated ``c2`` are decided in
+the first, ``c1r`` in the third and ``c2r`` in the seventh.
 
 The pre-pass reads five carriers of each cluster (``16m+6``, ``+10``, ``+8``,
 ``+7``, ``+9``) and issues seven operations on them, one cluster every seven
@@ -266,10 +277,10 @@ The cycle counts are given below, counted from the first cycle after
 Phase                          Cycles
 ============================== =========
 Pre-pass                       119
-Divider and pilot window       79
-Block constants                6
+Divider and pilot window       80
+Block constants                7
 Main pass and last write       4,403
-Total, ``start`` to ``done``   4,607
+Total, ``start`` to ``done``   4,609
 ============================== =========
 
 The total is the number of edges from the one that samples ``start`` to the
@@ -323,8 +334,9 @@ error exceeds 0.06.
 9 Implementation
 ----------------
 
-The registers of the RTL are listed below. They add up to 3,023 bits, of
-which synthesis keeps 3,013 (a few bits are constant).
+The registers of the RTL are listed below. They add up to 3,948 bits, of
+which synthesis keeps 3,750 (most bits of the rounding constants are
+constant).
 
 ================================================ ===========
 Registers                                        Bits
@@ -333,28 +345,40 @@ pilot window (4 pilots, 4 hydrophones)           512
 spectrum window (3 carriers)                     384
 gain window (3 carriers)                         408
 operand registers (``mul_a``, ``mul_b``)         288
-product tree and sum stage                       304
-pre-pass accumulators, divider and ``noiseM``    357
-combined spectra, row sums, constants, results   615
-control and tags                                 155
+product vectors (``mul_sum``, ``mul_carry``)     592
+product tree, rounding constants, sum stage      528
+pre-pass accumulators, divider and ``noiseM``    397
+combined spectra, row sums, constants, results   653
+control and tags                                 186
 ================================================ ===========
 
-The figures below come from a synthesis of the unit alone at the slow corner
-(1.08 V, 125 C), then global placement at 50 % utilization with buffering
-and sizing, with 5 % late derate and 0.215 ns of uncertainty. They are
-estimates without clock tree or routing. The mapping that names the adder
-structure (``map -D 6500`` followed by buffering and sizing) closes the
-clock, while ABC's default delay script with the same target builds
-40-bit adders near 8 ns deep.
+The figures below come from the block's own synthesis settings applied to
+the unit alone (ABC area script, Kogge-Stone adders, 7.142 ns target), then
+global placement at 50 % utilization and ``repair_design``, which buffers
+but does not size. Timing is at the slow corner (1.08 V, 125 C) with 5 %
+late derate and 0.415 ns of uncertainty, which holds 0.2 ns for the scan
+flop. The product vectors arrive with 2.0 ns of input delay and the other
+inputs with 1.0 ns. Without sizing, every net of high fanout becomes a chain
+of ``buf_1`` cells, so the slack is pessimistic against a placed and sized
+block.
 
-========================================= ========== =============== ============
-Mapping                                   Cells      Area (um2)      Worst slack
-========================================= ========== =============== ============
-``abc -D 6500`` (default script)          15,561     274,454         -4.36 ns
-``map -D 6500``, buffering and sizing     20,204     311,184 placed  -0.09 ns
-========================================= ========== =============== ============
+================================ ============= =============
+Figure                           Registered    Unregistered
+                                 vectors       vectors
+================================ ============= =============
+Cells after synthesis            23,408        23,575
+Cell area (um2)                  358,221       324,757
+Flops                            3,750         3,013
+Worst slack                      -1.98 ns      -4.79 ns
+Total negative slack             -142.6 ns     -2,023.5 ns
+Failing endpoints                240           1,292
+Product inputs to first flop     +4.22 ns      -0.72 ns
+================================ ============= =============
 
-About 500 endpoints lie within 0.4 ns of the limit, so the worst stages use
-about 6.7 ns including derate. They are the rounding and saturation stage of
-the sums, the accumulators, the rounding of the pair sums, the operand
-multiplexers and the divider step.
+Two stages still fail. The operand multiplexer (``issue_family`` and
+``op_issue`` to ``mul_a`` and ``mul_b``) misses by up to 1.98 ns, almost all
+of it in the buffer trees of the family and hydrophone selects, which fan
+out to 288 operand bits. The divider step (``remainder`` to ``remainder``,
+a 41-bit subtraction and a four-way select) misses by 1.14 ns. The
+selection of the spectrum term for ``L2`` misses by 0.62 ns and the pilot
+shift enable by 0.25 ns.

@@ -23,9 +23,11 @@ one unit, so ``x`` is the normalised symbol, sent as ``round(4096 x)``.
 
 The unit has four 18 x 18 multipliers (``odm_mul``), whose products leave
 as sum and carry vectors. Every sum of products adds slices of these
-vectors in one expression of its own width, and a product that is shifted
-or rounded alone (``U1``, ``U2``, ``y`` and the leak term) is first resolved
-by a 36-bit adder in the stage that uses it. Below, ``U1_j`` stands
+vectors in one expression of its own width. A product that is shifted or
+rounded alone is first resolved by a 36-bit adder. For the leak term this
+adder is in the stage that uses it. For ``U1``, ``U2`` and ``y`` the four
+resolved products are registered every cycle, and the variable shift,
+rounding and saturation follow one cycle later. Below, ``U1_j`` stands
 for ``U_(j-1,j)``, ``U2_j`` for ``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``,
 ``c_j`` for ``M_(j-2,j)`` and ``A_j`` for ``M_jj``. Note that
 ``|M_(j,j+2)|^2 r_(j+2)`` is formed as ``Re(conj(c_(j+2)) U2_(j+2))``.
@@ -154,10 +156,15 @@ adder column names the results registered at the end of the cycle.
 ===== ====================================== ==========================================
 Cycle Multipliers                            Adders and registers
 ===== ====================================== ==========================================
-1     ``Nm_(j+1) Rs_(j+1)``, ``w_(j+1) Rs``  ``U1_(j+1)``, ``U2_(j+1)``, ``AR_j``
-2     none                                   ``D_j`` and its valid strobe, ``y_(j+1)``,
-                                             write request of carrier ``j+1``
-3     ``U2_(j+1) conj(n_(j+1))``             ``abs(D_j)``, leading zeros ``s_j``
+1     ``Nm_(j+1) Rs_(j+1)``, ``w_(j+1) Rs``  ``AR_j``, resolved ``n_(j+1) Rs``,
+                                             ``c_(j+1) Rs``
+2     none                                   ``D_j`` and its valid strobe,
+                                             ``U1_(j+1)``, ``U2_(j+1)``,
+                                             ``D_(j+1)`` into the write data,
+                                             resolved ``w_(j+1) Rs``
+3     ``U2_(j+1) conj(n_(j+1))``             ``abs(D_j)``, leading zeros ``s_j``,
+                                             ``y_(j+1)``, write request of
+                                             carrier ``j+1``
 4     ``U1_(j+1) w_(j+1)``                   product sum of ``n_j``, ``Dn`` and seed
                                              ``S`` (multiplier operands)
 5     ``Dn S``                               ``n_j``, first half of ``w_j``
@@ -168,7 +175,9 @@ Cycle Multipliers                            Adders and registers
 10    ``n_j Rs_j``, ``c_j Rs_j``             ``t_j + s_j``, ``Pb_(j-1)``
 ===== ====================================== ==========================================
 
-25 of the 40 multiplier slots are used.
+25 of the 40 multiplier slots are used. ``U2_(j+1)`` is loaded into the
+multipliers at the end of cycle 2 from the same logic that loads its
+register.
 
 The ``D_j`` register holds a pivot for the ten cycles of the next carrier,
 and its valid strobe is high in cycle 3 only. The strobe has no load in A0
@@ -177,7 +186,7 @@ register to the normalizer (cycle 3) is a conditional negation and a
 leading-zero count. It must keep at least 3 ns of slack at the slow corner,
 because revision A1 places the pivot guard there: a zero and sign test on
 ``D_j``, qualified by the strobe, that selects ``REG`` in place of ``D_j``.
-Trial synthesis gives 3.6 ns on this path. If layout cannot hold 3 ns, an
+Trial synthesis gives 3.1 ns on this path. If layout cannot hold 3 ns, an
 empty register stage is placed after ``D_j``. The reciprocal then ends in
 cycle 9, and the products of cycle 10, which use it, must move to a later
 slot.
@@ -187,18 +196,20 @@ The memories are read once per carrier. The request for ``nm0[j-1]`` and
 from cycle 3 until the next request returns. ``b_j`` and ``A_(j-1)`` come
 from ``nm0[j-1]``, and ``c_j`` and ``z_(j-2)`` from ``nm1[j-2]``. ``z`` is
 held two carriers and ``c`` one. The factors of carrier ``j+1`` are written
-in cycle 3 of carrier ``j``. A word is therefore always written after its
-last read.
+in cycle 4 of carrier ``j``. A word is therefore always written after its
+last read. The factors of carrier 0 are requested in the first cycle of the
+back substitution, which presents no read.
 
 6 Back Substitution
 -------------------
 
 The back substitution takes three cycles per carrier. In the first cycle the
-solver loads ``conj(U1_j)`` and ``x_(j-1)`` into the multipliers, presents
-the read of carrier ``j+2`` and loads the output register with carrier
-``j-1``. In the second it multiplies and loads ``conj(U2_(j+1)) x_(j-1)``,
-which belongs to the next carrier. In the third it adds and registers
-``x_j``. The loop-carried path is the product of ``x_(j-1)`` followed by one
+solver loads ``conj(U1_j)`` and ``x_(j-1)`` into the multipliers and loads
+the output register with carrier ``j-1``. In the second it multiplies,
+loads ``conj(U2_(j+1)) x_(j-1)``, which belongs to the next carrier, and
+presents the read of carrier ``j+2``. In the third it adds and registers
+``x_j``. The read data are taken in the second cycle of the next carrier,
+which is the earliest edge at which they are valid. The loop-carried path is the product of ``x_(j-1)`` followed by one
 add, round and saturate.
 
 The first cycle waits while the output register holds a symbol that is not
@@ -234,7 +245,7 @@ Event                                            Edge
 Read requests of the prologue presented          1, 2
 First pivot (carrier 255) registered             6
 Pivot of carrier ``j`` registered                ``6 + 10 (255 - j)``
-Factors of carrier 0 written                     2,567
+Factors of carrier 0 written                     2,568
 ``nm_free`` registered                           3,336
 Carrier 0 loaded into the output register        2,576
 Carrier 255 loaded into the output register      3,341

@@ -107,7 +107,7 @@ Wrong first     the block opens with hydrophone 1 (order 1, 2, 0, 3)
 
 The cases below are written to ``tests/cases`` by
 ``python3 model/gen_cases.py`` (all cases, or the names given). The run takes
-about 3 s. Case ``n`` of the list uses seed ``1 + 100n``. The generator also
+about 4 s. Case ``n`` of the list uses seed ``1 + 100n``. The generator also
 fails when a chosen trial offset differs from the expected one, when an
 overflow case does not overflow, or when an input clips.
 

@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/est/unit"
+build="${UNIT_BUILD:-$root/build/est/unit}"
 here="$root/tests/unit/estimator"
 cd "$root"
 

@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ldl/unit"
+build="${LDL_BUILD:-$root/build/ldl}/unit"
 here="$root/tests/unit/ldl"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cd "$root"

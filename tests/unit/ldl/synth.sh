@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ldl/synth"
+build="${LDL_BUILD:-$root/build/ldl}/synth"
 liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 mkdir -p "$build"
 cd "$root"
@@ -57,7 +57,7 @@ fi
 
 # Scan flops are not mapped here, so their mux (about 0.2 ns) is added to the
 # 0.215 ns setup uncertainty. Fanout is buffered by repair_design without
-# placement, so wire load is not counted.
+# placement, so wire load is not counted, and paths must keep 0.3 ns for it.
 lef="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef"
 cat > "$build/sta.tcl" <<TCL
 read_lef $lef/sg13g2_tech.lef
@@ -71,7 +71,7 @@ create_clock -name core_clk -period 7.142 [get_ports clk]
 set_clock_uncertainty -setup 0.415 [get_clocks core_clk]
 set_timing_derate -late 1.05
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay 0 -clock core_clk \$inputs
+set_input_delay 1.0 -clock core_clk \$inputs
 set_output_delay 0 -clock core_clk [all_outputs]
 set_load 0.01 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 \$inputs
@@ -79,7 +79,6 @@ set_max_fanout 12 [current_design]
 set_dont_use [get_lib_cells *tie*]
 
 repair_design
-repair_timing -setup -repair_tns 100
 
 report_checks -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -digits 3 -format end
 report_checks -path_delay max -digits 3 -fields {net fanout}
