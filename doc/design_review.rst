@@ -26,85 +26,85 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - Pilots every 4 carriers (64 pilots). The linear interpolation first chosen with it is itself
        insufficient (DR-15).
-     - COVER-DR1
+     - Model study 1 and bench run ``cases`` on case delay32
    * - DR-2
      - With null, pilot, null clusters a null hears 0.108 of the pilot and 0.139 of the data carrier beside
        it at a residual of 1/8, so the neighbor gain is wrong by more than its size.
      - Serious
      - Clusters of null, null, pilot, null, null every 16 carriers. Inner nulls give the neighbor ratios,
        outer nulls the noise term, whose leakage bias is stated.
-     - COVER-DR2
+     - Estimator unit study of the ratio error at residual 0 and 1/8, and bench case residual
    * - DR-3
      - Overlap-add before the trial rotation leaves a tail sample 135 degrees off its head at an offset of
        3/8, which no trial rotation removes.
      - Serious
      - Ingress rotates each tail sample by the previous block's offset before adding it. The first block
        after a core reset is added unrotated.
-     - COVER-DR3
+     - Bench case offset38 and model study 3
    * - DR-4
      - The Newton step needs a subtraction between its two products, so the reciprocal is ready in cycle
        8, not 7.
      - Minor
      - Loop table corrected with two margin cycles.
-     - COVER-DR4
+     - Solver unit bench, which checks a pivot strobe every 10 cycles
    * - DR-5
      - The A1 pivot guard from 1x spare cells takes 2.3 to 3 ns at the slow corner against 1.5 ns reserved.
      - Serious
      - At least 3 ns of slow-corner slack from the pivot register to the normalizer in A0, and a guard group
        of 16 muxes and 12 gates within 40 um.
-     - COVER-DR5
+     - Not yet covered. Unit synthesis gives +3.1 ns from the pivot register to the normalizer; no sign-off timing yet
    * - DR-6
      - The pivot register holds a real pivot in one cycle of ten, so an unqualified guard flag sets the
        sticky bit in idle cycles.
      - Serious
      - A0 keeps a valid strobe register beside the pivot register. The A1 flag is the strobe and the test.
-     - COVER-DR6
+     - Not yet covered. A0 keeps the strobe register; the A1 bench case is not written
    * - DR-7
      - A pivot subtraction of -40,000 wraps to +25,536 in 16 bits and passes the sign test.
      - Serious
      - The subtraction saturates to 16 bits and keeps the sign.
-     - COVER-DR7
+     - Solver unit case wrap40k (pivot held at -32,768) and bench case illcond
    * - DR-8
      - Clearing both toggles on one domain's reset, after an odd number of accesses, shows the other side a
        toggle and replays the held access.
      - Serious
      - Each side clears its toggle, synchronizer stages and edge detector on its own reset or its copy of
        the other reset, and decodes nothing while either is asserted.
-     - COVER-DR8
+     - Control unit bench (312 reset trials in every cycle of a transfer, odd and even counts) and bench runs reset_core, reset_ahb and reset_both
    * - DR-9
      - A hydrophone that sends 319 beats leaves ingress waiting for a 320th while the next block holds the
        stream, so the stream deadlocks.
      - Serious
      - Each frame ends at its TLAST, short frames are padded, extra beats dropped, a sticky framing error
        set. Hand-over at hydrophone 3's TLAST.
-     - COVER-DR9
+     - Bench cases framing and framing_tlast, and the ingress unit framing cases
    * - DR-10
      - The acknowledge and irq cross through separate synchronizers, so irq can fall one hclk cycle after a
        clearing write completes.
      - Minor
      - A STATUS write completes one hclk cycle after its acknowledge is seen.
-     - COVER-DR10
+     - Control unit bench irq check and bench run ``ahb``
    * - DR-11
      - The lane band would hold 86% of its area in cells while the ingress band holds 18%.
      - Serious
      - Ingress band 110 um, lane band 320 um (about 57%).
-     - COVER-DR11
+     - Partly: placed density of run place_05. Global route not run yet
    * - DR-12
      - An 80 um spare grid over 1.95 mm2 needs 304 to 360 clusters, against 1,000 spare cells planned.
      - Serious
      - About 360 clusters and 2,500 spare cells, distance taken in a straight line.
-     - COVER-DR12
+     - Floorplan check spare_count and spare_reach on the placed database of run place_05. Not yet on a final database
    * - DR-13
      - With the SRAMs clocked 0.6 ns early a directly driven data bit still misses the 1.0 ns slow-corner
        hold by 0.1 to 0.2 ns.
      - Minor
      - Hold buffers on SRAM data inputs. Masks are tied.
-     - COVER-DR13
+     - Not yet covered. No clock tree yet
    * - DR-14
      - A carry-save array multiplier takes about 8.6 ns at the slow corner.
      - Minor
      - Radix-4 Booth trees, one multiplier per stage.
-     - COVER-DR14
+     - Run place_04: the multiplier stage meets at placement. The adders after it do not yet
    * - DR-15
      - Linear interpolation between pilots 4 carriers apart cannot follow the stated 32-sample delay spread.
        A single path at delay 32 gives pilot gains of +1 and -1 on either side of carrier 2, which is then
@@ -113,7 +113,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - Pilot gains are rotated by j^i to centre the delay window, interpolated with a multi-tap real filter
        and rotated back. Neighbor gains are taken as ratios to the source carrier's direct gain, pooled over
        the block.
-     - COVER-DR15
+     - Model study 1 (-36 dB at delay 32 against -2.8 dB for linear interpolation) and bench case delay32
    * - DR-16
      - A core reset while hydrophone 2 of a whole-arrival block arrives lets the remaining beats of block k
        be paired with hydrophones 0 and 1 of block k+1, and every later block stays mispaired without a
@@ -121,7 +121,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - Hydrophone 0 starts and hydrophone 3's TLAST ends every block. A block that starts with another
        hydrophone is discarded through hydrophone 3's TLAST with a framing error.
-     - COVER-DR16
+     - Ingress unit reset case and bench run reset_core on case whole
    * - DR-17
      - With the offset drifting from 1/8 to 3/8 and the main path at delay 32, the tail rotated for 1/8
        raises the null energy of the correct trial above that of the old one, so the search keeps 1/8 in
@@ -129,76 +129,76 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - The four trial transforms replace buffer samples 0 to 63 by zero. The final transform uses the full
        buffer.
-     - COVER-DR17
+     - Model study 3 (3 of 64 wrong choices against 25 of 64) and bench case drift
    * - DR-18
      - The copy of one domain's reset, asserted asynchronously in the running domain, can clear an edge
        detector while a register samples its strobe (a partly loaded REG value), or cut an ERROR response.
      - Serious
      - Each domain synchronizes both edges of the other domain's reset. Request and acknowledge toggles
        cross through one stage more than the reset copy. Held address and data carry no reset.
-     - COVER-DR18
+     - Control unit bench reset trials and bench runs reset_ahb and reset_both
    * - DR-19
      - The estimator of block k+2 may start once the solver has released the normal-matrix memories for block k, although block k+1's matrix still waits for its factorization behind a stalled symbol stream, and then overwrites it.
      - Serious
      - A flag set at the estimator's start and cleared when the solver releases the memories. The estimator starts only with it clear, so backpressure stalls the estimator, then the search and ingress.
-     - COVER-DR19
+     - Sequencer unit bench run with a 3,000-cycle solver stall
    * - DR-20
      - An interleave order that ends an index with hydrophone 2 after hydrophone 3 closes the block early and drops every second block.
      - Serious
      - Hydrophone 3's TLAST is the last beat of every block. A beat of the block after it is a framing fault.
-     - COVER-DR20
+     - Ingress unit case shuffled, with orders inside the rule
    * - DR-21
      - A framing fault on hydrophone 3 (no TLAST, or a short frame in interleaved order) also drops the following good block.
      - Serious
      - A beat from hydrophone 0 whose frame has already ended closes the open block as if hydrophone 3's TLAST had come, and opens the next block.
-     - COVER-DR21
+     - Ingress unit cases unclosed and short_last, each followed by a good block
    * - DR-22
      - An AHB transfer in the first two hclk cycles after hresetn rises is answered OKAY and lost, because the bridge is still held by its reset synchronizer.
      - Serious
      - The bridge is released directly by hresetn, which AHB-Lite deasserts synchronously to hclk. Its release is timed as a synchronous input.
-     - COVER-DR22
+     - Control unit bench access in the first hclk cycle after hresetn, and bench run reset_ahb
    * - DR-23
      - A transfer whose acknowledge was detected just before the bridge's copy of the core reset asserts completes OKAY, though the register is reset.
      - Minor
      - Specified as the outcome: the write completes and is undone by the reset.
-     - COVER-DR23
+     - Control unit bench (transfers answered OKAY after the core reset asserted)
    * - DR-24
      - The reset-length margin and the irq latency were stated too optimistically.
      - Minor
      - Figures corrected in the interface specification.
-     - COVER-DR24
+     - Control unit bench irq latency monitor (4 hclk edges)
    * - DR-25
      - Nothing held REG for the solver, which read it on every carrier, so a write during a factorization split one block between two values.
      - Minor
      - The solver loads REG when its factorization starts.
-     - COVER-DR25
+     - Not yet covered. Every case uses the reset value of REG
    * - DR-26
      - A REG value of 32,768 or more reads as a negative pivot when the A1 guard substitutes it.
      - Minor
      - REG is 15 bits in A0. Bit 15 reads 0.
-     - COVER-DR26
+     - Control unit bench REG checks and bench run ``ahb``
    * - DR-27
      - The empty-stage fallback of the factorization loop needed five products in one cycle.
      - Minor
      - The fallback moves one product to the cycle it frees.
-     - COVER-DR27
+     - Not yet covered. The fallback stage is not built
    * - DR-28
      - The schedule's cycle figures disagreed with the units' own figures.
      - Minor
      - Schedule figures taken from the units.
-     - COVER-DR28
+     - Bench run workload (block_cycles 15,197)
    * - DR-29
      - One FFT lane cannot hold four frames in the parity bank map, and its estimator on four multipliers would need about 29,900 cycles per block.
      - Minor
      - FFT_LANES is fixed at 2.
-     - COVER-DR29
+     - A decision with nothing to test
    * - DR-30
      - The spectra are no longer written back to the hydrophone buffers, which the requirements describe.
      - Minor
      - Kept: the estimator reads the FFT banks, so the next block's ingress overlaps the final transform and the estimator.
-     - COVER-DR30
+     - Bench run workload, which measures the overlapped period
    * - DR-31
      - STATUS.BUSY was defined differently in two places.
      - Minor
      - One definition, from the sequencer.
-     - COVER-DR31
+     - Not yet covered. BUSY is not checked cycle by cycle

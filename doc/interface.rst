@@ -376,11 +376,14 @@ in the following table.
 
 A block holds 320 beats per hydrophone (256 samples and a 64-sample tail),
 and each hydrophone's frame ends with its ``s_axis_tlast``. Hydrophone 0
-starts every block and the ``s_axis_tlast`` of hydrophone 3 ends it. The
-hydrophones may arrive interleaved in any order within the block, or each
-whole in the order 0, 1, 2, 3. Interleaved arrival is never stalled by the
-tail additions. When one hydrophone is sent whole, ``s_axis_tready`` can be
-low in every other cycle of its tail.
+starts every block and the ``s_axis_tlast`` of hydrophone 3 is its last
+beat. The hydrophones may arrive interleaved, with hydrophone 0 first at
+sample index 0 and hydrophone 3 last at index 319, or each whole in the
+order 0, 1, 2, 3. Interleaved arrival in the same order at every index is
+never stalled by the tail additions. When the order changes between indices,
+a tail beat that comes three cycles after its hydrophone's previous one is
+held for one cycle. When one hydrophone is sent whole, ``s_axis_tready`` can
+be low in every other cycle of its tail.
 
 ``s_axis_tready`` is low while ``core_rst_n`` or the internal core reset is
 asserted, while ingress is not enabled by the sequencer (CTRL.ENABLE is 0
@@ -407,8 +410,10 @@ beats that may not come.
      - Padded with zeros, block handed over
    * - First beat of a block not from hydrophone 0
      - Beats are discarded up to and including hydrophone 3's ``s_axis_tlast``, block dropped
-   * - Beat from a hydrophone whose frame has already ended in this block
-     - Same as above, block dropped
+   * - Beat from hydrophone 0 after its frame has ended in this block
+     - Ends the block as hydrophone 3's ``s_axis_tlast`` would (padding, block handed over). The beat opens the next block
+   * - Beat from hydrophone 1 or 2 after its frame has ended in this block
+     - Beats are discarded up to and including hydrophone 3's ``s_axis_tlast``, block dropped
 
 6.3 Symbol stream
 -----------------

@@ -67,7 +67,7 @@ metric.
 
 The channel limit is a delay spread of 32 samples. Pilots 4 carriers apart sample the channel's frequency
 response at a spacing that resolves delays up to 64 samples, so the limit leaves a factor of two for the
-interpolator (section 7).
+interpolator (section 8).
 
 3 Units
 =======

@@ -93,4 +93,4 @@ export MAX_ROUTING_LAYER = Metal5
 # loop gets the guard group, the STATUS sticky bits get a cluster.
 export SPARE_GUARD_REGISTER  = u_ldl.pivot\\*
 export SPARE_STATUS_REGISTER = u_csr.sticky*
-export SPARE_GRID_UM         = 76
+export SPARE_GRID_UM         = 68

@@ -7,7 +7,8 @@
 Runs
 ====
 
-Every run starts from a clean build with ``make place`` (6 threads) and is
+Every run starts from a clean build with ``make place`` (6 threads up to
+place_03, 8 from place_04) and is
 timed at the slow corner for setup and the fast corner for hold, with
 placement parasitics, ideal clocks, 5% derate and the functional
 constraints. No run has reached the clock tree, so DRC counts do not
@@ -21,6 +22,7 @@ exist yet. The table lists each run.
    place_01    placement    -4.78     -424.7     -0.66       0.099       n/a    2.311 (85.2%)  place_01.rst
    place_02    placement    -1.86     -183.9     -0.65       0.100       n/a    2.289 (84.4%)  place_02.rst, place_02.png
    place_03    placement    -1.21     -96.3      -0.66       0.100       n/a    2.314 (85.3%)  place_02.rst
+   place_04    placement    -5.34     -1,893     -0.53       0.194       n/a    2.535 (66.6%)  place_04.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

@@ -1,9 +1,8 @@
-===================
-Clocks and Resets
-===================
+10 Clocks and Resets
+====================
 
-1. Clocks
-=========
+10.1 Clocks
+-----------
 
 The block has two asynchronous clocks, listed in the table below. Each SDC
 clock is named after its port.
@@ -35,8 +34,8 @@ register through at most a few gates, and every AHB output and ``irq`` comes
 straight from a register, because 9 ns of the 20 ns period is spent outside
 the block.
 
-2. Clock Gates
-==============
+10.2 Clock Gates
+----------------
 
 Every clock gate is an instance of ``odm_clock_gate``, which wraps the kit
 cell ``sg13g2_slgcp_1`` (latch on the low phase, ``GCLK`` = ``CLK`` AND the
@@ -64,8 +63,8 @@ on ``core_clk``.
 ``scan_en`` drives ``SCE`` of every gate, so every flip-flop shifts in
 ``shift`` mode. The gated clocks are timed as part of ``core_clk``.
 
-3. Resets
-=========
+10.3 Resets
+-----------
 
 ``core_rst_n`` passes through an ``odm_reset_sync`` on ``core_clk``. It is
 asserted asynchronously and released after two rising edges of
@@ -85,8 +84,8 @@ its two-stage copy.
 Data pipelines and held crossing registers carry no reset. Control
 flip-flops use the reset of their domain.
 
-4. Crossings
-============
+10.4 Crossings
+--------------
 
 Every crossing goes through ``odm_sync``, a chain of flip-flops with nothing
 between the stages. The crossings are listed in the next table.
@@ -130,8 +129,8 @@ stage resolves a cycle late. The copies themselves have no reset. They keep
 tracking the other domain during a reset of their own and are valid in the
 first cycle after it.
 
-5. Minimum Reset Length
-=======================
+10.5 Minimum Reset Length
+-------------------------
 
 Both resets must be held for at least 80 ns, which is four ``hclk`` periods.
 The binding case is a core reset while an access is in flight. The bridge
@@ -164,8 +163,8 @@ whole reset length. Either reset alone, or both together, therefore leaves
 every toggle and synchronizer stage clear when the bridge and the core start
 again.
 
-6. SRAM Clocking
-================
+10.6 SRAM Clocking
+------------------
 
 The SRAM wrappers register the macro read data in the wrapper, so the read
 latency is two cycles. The SRAM clock pins are placed higher in the clock

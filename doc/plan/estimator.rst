@@ -1,8 +1,8 @@
-Channel Estimator (odm_estimator)
-=================================
+8 Channel Estimator (odm_estimator)
+===================================
 
-1 Function
-----------
+8.1 Function
+------------
 
 The estimator turns the four spectra of a block into the banded normal
 equations that ``odm_ldl`` solves. For every carrier ``k`` it writes the
@@ -33,8 +33,8 @@ The unit has no multiplier of its own. Every product is made on the eight
 read through ``rd_*``. Both services are used only between ``start`` and
 ``done``.
 
-2 Ports
--------
+8.2 Ports
+---------
 
 The ports are listed below. All are synchronous to ``clk``, and every output
 is driven by a flop.
@@ -77,8 +77,8 @@ modulo 2^42, so the first level of the product tree adds the four vectors of
 a product pair in one 37-bit sum. The estimator never reads ``nm0`` or
 ``nm1``.
 
-3 Fixed-Point Formats
----------------------
+8.3 Fixed-Point Formats
+-----------------------
 
 All arithmetic is on two's complement integers. Rounding is always
 ``round(x, n) = floor((x + 2^(n-1)) / 2^n)``, which is an arithmetic right
@@ -155,8 +155,8 @@ It cancels in ``|G|^2``, becomes the factor ``exp(-j pi / 8)`` in ``c1r``
 and ``exp(-j pi / 4)`` in ``c2r``, and appears as ``R(k)`` on ``z_k``. This
 saves 16 real products per carrier.
 
-4 Interpolation
----------------
+8.4 Interpolation
+-----------------
 
 Carrier ``j = 4i + p`` takes its gain from pilots ``i-1`` to ``i+2`` with the
 taps ``T(p, m)`` below (1.0 = 4,096). Pilot carriers take the pilot gain
@@ -186,8 +186,8 @@ This filter, any delay 0 to 32 (worst at 27)    -32.9 dB
 Linear interpolation, delay 32                  0.0 dB
 =============================================== ============
 
-5 Neighbor Ratios and Noise
----------------------------
+8.5 Neighbor Ratios and Noise
+-----------------------------
 
 ``rhoB`` is the least-squares ratio of the inner null ``16m+7`` to the
 cluster pilot, and ``rhoA`` that of ``16m+9``, pooled over 16 clusters and
@@ -213,8 +213,8 @@ residual offset of 1/8 is 0.029 times the mean ``|G'|^2``. That is about 60
 LSB of ``M`` for a unit channel, or 0.7 % of a diagonal of 8,192. At a
 residual offset of 0 the bias is below the measurement noise.
 
-6 Schedule
-----------
+8.6 Schedule
+------------
 
 Every multiplier cycle issues one operation of eight products. The
 incoming vectors are registered, and the products are then summed in a
@@ -287,8 +287,8 @@ The total is the number of edges from the one that samples ``start`` to the
 one that raises ``done``, as measured by the unit test. It does not depend on
 the data.
 
-7 Memory Use
-------------
+8.7 Memory Use
+--------------
 
 Each row is written once to each memory at address ``k``:
 
@@ -301,8 +301,8 @@ combined spectra ``W``, all for four hydrophones. The spectra are read 404
 times in a block: 80 cluster carriers in the pre-pass, the four opening
 pilots, 256 spectra and 64 pilots in the main pass.
 
-8 Verification
---------------
+8.8 Verification
+----------------
 
 The unit test in ``tests/unit/estimator`` runs the RTL against behavioural
 models of the two FFT services and of the two memories and compares every
@@ -331,8 +331,8 @@ The accuracy figures of sections 4 and 5 come from ``study.py`` in the same
 folder, which fails when the interpolation error exceeds -25 dB or a ratio
 error exceeds 0.06.
 
-9 Implementation
-----------------
+8.9 Implementation
+------------------
 
 The registers of the RTL are listed below. They add up to 3,948 bits, of
 which synthesis keeps 3,750 (most bits of the rounding constants are

@@ -1,8 +1,8 @@
-FFT Unit (odm_fft)
-==================
+7 FFT Unit (odm_fft)
+====================
 
-1 Function
-----------
+7.1 Function
+------------
 
 The FFT unit transforms the four hydrophone buffers of a block with two
 radix-2 decimation-in-time lanes. Lane 0 transforms hydrophones 0 and 1
@@ -29,8 +29,8 @@ After a final transform the four spectra stay in the banks in natural
 carrier order, where the estimator reads them. While the unit is idle it
 also lends its eight multipliers and its bank read ports to the estimator.
 
-2 Ports
--------
+7.2 Ports
+---------
 
 The ports are listed below. All are synchronous to ``clk``. Every output
 except ``est_rd_data``, ``est_mul_p``, ``busy`` and the tied ``fb_a_we``
@@ -71,8 +71,8 @@ Port                Dir   Width  Description
 A second ``start`` while ``busy`` is high is ignored. The buffers may be
 written by ingress from the cycle after ``src_done``.
 
-3 Bank Map
-----------
+7.3 Bank Map
+------------
 
 Point ``p`` of frame ``f`` of a lane is held in the lane's bank of parity
 ``parity(p)`` (the XOR of the eight bits of ``p``) at address
@@ -90,8 +90,8 @@ write never meets a read of the same address. A read of the next stage
 needs data written more than 120 cycles earlier, because the other frame
 runs in between.
 
-4 Fixed-Point Formats
----------------------
+7.4 Fixed-Point Formats
+-----------------------
 
 The spectrum is ``DFT(rotated buffer) / 16``. The rotation pass divides by
 two and the radix-2 stages 2, 4 and 6 divide by two, which keeps the RMS
@@ -130,8 +130,8 @@ add without error there. The 40-bit null energy cannot overflow, because
 in carry-save form from the eight squares of each null carrier and
 resolved in two 20-bit halves after the last one.
 
-5 Phase Table
--------------
+7.5 Phase Table
+---------------
 
 A phase index ``phi`` of 11 bits stands for ``exp(+j 2 pi phi / 2048)``.
 The rotation of sample ``n`` in transform ``t`` uses
@@ -162,8 +162,8 @@ Every cosine and sine is within 0.5 LSB of the exact value. The table has
 three register stages (fold, entry, sign) and is generated into the RTL by
 ``model/fft.py``.
 
-6 Schedule
-----------
+7.6 Schedule
+------------
 
 Each pass issues one operation per cycle for both lanes. The rotation pass
 reads the samples of group ``m`` in the order ``m``, ``m+128``, ``m+64``,
@@ -211,8 +211,8 @@ Pipeline drain                 9            9
 A block with four trials and a final transform keeps the unit busy for
 4 x 2,130 + 2,059 = 10,579 cycles.
 
-7 Estimator Service
--------------------
+7.7 Estimator Service
+---------------------
 
 While ``busy`` is low the unit serves the estimator. A read request held
 on ``est_rd_en`` and ``est_rd_carrier`` and sampled at edge ``t`` reads both
@@ -225,8 +225,8 @@ and carry vectors add to the signed product of the two 18-bit operands
 modulo 2^42, and neither vector is meaningful alone. A request per cycle
 can be made on each service. Requests while ``busy`` is high are ignored.
 
-8 Memory Use
-------------
+7.8 Memory Use
+--------------
 
 A trial transform reads 192 samples of each buffer and a final transform
 all 256. In each radix-2 stage every bank is read 256 times on port A and
@@ -234,8 +234,8 @@ written 256 times on port B. The rotation pass writes every bank 256 times,
 two writes per bank in every four cycles. The null pass reads each bank 32
 times on each port. ``hb`` is never written by the unit.
 
-9 Accuracy
-----------
+7.9 Accuracy
+------------
 
 The model was compared with ``numpy.fft.fft / 16`` of the rotated (and, for
 trials, head-zeroed) buffer for uniform random buffers of up to 12,000 per
@@ -250,15 +250,15 @@ Worst error, complex magnitude   6.20
 Worst phase table error          0.499
 ================================ ========
 
-10 Verification
----------------
+7.10 Verification
+-----------------
 
 The unit test in ``tests/unit/fft`` runs the RTL with the SRAM wrappers and
 the kit's functional SRAM models. It compares every word of the four banks
 after each transform and the null energy with the model ``model/fft.py``,
 reads every carrier back through ``est_rd_*``, and checks 250 sets of
 multiplier operands including the extreme values. It also checks the cycle
-counts of section 6, that no bank address is read and written in one
+counts of section 7.6, that no bank address is read and written in one
 cycle, that port A is never written, that no buffer is read after
 ``src_done`` and that a second ``start`` while busy is ignored. The cases
 in ``tests/cases/unit_fft`` are generated from the model by
@@ -279,8 +279,8 @@ Case             Offset Kind   Content
 ``run.sh`` also runs the model check ``test_model.py`` and a run with one
 expected bank word changed, which must fail.
 
-11 Implementation
------------------
+7.11 Implementation
+-------------------
 
 The unit was synthesized flat with Yosys (``synth -booth``) on the
 slow-corner library (1.08 V, 125 C) and timed in OpenROAD after fanout

@@ -3,60 +3,66 @@
 .. Floorplan, power grid and implementation flow
 .. ----------------------------------------------------------------------
 
-=====================================
-7 Floorplan, Power Grid and Flow
-=====================================
+11 Floorplan, Power Grid and Flow
+=================================
 
-7.1 Outline
-===========
+11.1 Outline
+------------
 
-The block is one flat rectangle of 2,350.08 x 1,186.92 um. The core is
-2,329.92 x 1,164.24 um (4,854 sites of 0.48 um by 308 rows of 3.78 um) and
+The block is one flat rectangle of 2,779.20 x 1,402.38 um. The core is
+2,759.04 x 1,379.70 um (5,748 sites of 0.48 um by 365 rows of 3.78 um) and
 sits 10.08 um inside the die in x and 11.34 um in y, so its origin lies on
 the row grid of the die.
 
-The core was sized for a 50% starting utilization, in which the cell area
-and the ten SRAMs count over the core area. The SRAMs take 0.769 mm2 and
-the core 2.713 mm2, so the plan left 0.588 mm2 for cells. The first full
-synthesis gives far more, as the following table shows, so the outline
-must be set again at RTL freeze (section 7.8).
+The outline follows from a 50% starting utilization, in which the
+synthesized cell area without ABC buffers and the ten SRAMs count over the
+core area, and from a width of twice the height. The plan's outline of
+2,330 x 1,164 um was sized for 32,900 cells and held 85% after the first
+full placement (runs/place_01 to place_03), so the outline was derived
+again from the synthesized area.
 
 .. table:: Core area budget
 
    ==================================  ============  ==========
    Item                                Area (mm2)    Share
    ==================================  ============  ==========
-   Core                                2.713         100%
-   SRAMs (ten macros)                  0.769         28.3%
-   Cells planned (32,900)              0.588         21.7%
-   Cells synthesized, no buffers       1.04          38%
-   Cells placed (114,429)              1.54          57%
+   Core                                3.807         100%
+   SRAMs (ten macros)                  0.769         20.2%
+   Cells synthesized, no buffers       1.117         29.3%
+   Starting utilization                1.887         49.6%
    ==================================  ============  ==========
 
-7.2 SRAM Strips
-===============
+The synthesized area is that of run place_04 after the floorplan removed
+its 84,457 ABC buffers (``Design area 1886511 um^2 50% utilization``). The
+core follows from 2 x (1.117 + 0.769) = 3.77 mm2 at a ratio of 2 to 1,
+rounded up to whole sites and rows. Taps, scan, spares and timing repair add about 0.6 mm2 at
+placement.
+
+11.2 SRAM Strips
+----------------
 
 The SRAMs lie in four horizontal strips. Every macro is placed in R0
 (pins south) or MX (pins north), because the supply pins run upright on
 Metal4 and only horizontal Metal5 straps may cross them. Each strip faces
-its pins to the logic band that reads it. The table gives the lower-left
-corner in core coordinates.
+its pins to the logic band that reads it. The strips are centred on the
+core, so equal logic columns remain at the west and east edges. The
+table gives the lower-left corner in core coordinates.
 
 .. table:: Macro placement
 
    ========  ==================================  ==========  ==========  ======
    Wrapper   Macro                               x (um)      y (um)      Orient
    ========  ==================================  ==========  ==========  ======
-   hb0       RM_IHPSG13_1P_256x32_c2_bm_bist      140.16     1,043.28    R0
-   hb1       RM_IHPSG13_1P_256x32_c2_bm_bist      597.12     1,043.28    R0
-   hb2       RM_IHPSG13_1P_256x32_c2_bm_bist     1,316.16    1,043.28    R0
-   hb3       RM_IHPSG13_1P_256x32_c2_bm_bist     1,773.12    1,043.28    R0
-   fb0       RM_IHPSG13_2P_256x32_c2_bm_bist      422.40       797.58    R0
-   fb2       RM_IHPSG13_2P_256x32_c2_bm_bist     1,205.28      797.58    R0
-   fb1       RM_IHPSG13_2P_256x32_c2_bm_bist      422.40       340.20    MX
-   fb3       RM_IHPSG13_2P_256x32_c2_bm_bist     1,205.28      340.20    MX
-   nm0       RM_IHPSG13_1P_256x64_c2_bm_bist      259.68         0.00    MX
-   nm1       RM_IHPSG13_1P_256x64_c2_bm_bist     1,244.16        0.00    MX
+   hb0       RM_IHPSG13_1P_256x32_c2_bm_bist      325.92     1,258.74    R0
+   hb1       RM_IHPSG13_1P_256x32_c2_bm_bist      782.88     1,258.74    R0
+   hb2       RM_IHPSG13_1P_256x32_c2_bm_bist     1,559.52    1,258.74    R0
+   hb3       RM_IHPSG13_1P_256x32_c2_bm_bist     2,016.48    1,258.74    R0
+   fb0       RM_IHPSG13_2P_256x32_c2_bm_bist      636.48       975.24    R0
+   fb2       RM_IHPSG13_2P_256x32_c2_bm_bist     1,419.84      975.24    R0
+   fb1       RM_IHPSG13_2P_256x32_c2_bm_bist      636.48       415.80    MX
+   fb3       RM_IHPSG13_2P_256x32_c2_bm_bist     1,419.84      415.80    MX
+   nm0       RM_IHPSG13_1P_256x64_c2_bm_bist      494.88         0.00    MX
+   nm1       RM_IHPSG13_1P_256x64_c2_bm_bist     1,479.36        0.00    MX
    ========  ==================================  ==========  ==========  ======
 
 Every y is a whole number of rows, so rows are cut cleanly at the macro
@@ -64,32 +70,33 @@ edges. The logic bands between the strips follow from these positions.
 
 .. table:: Logic bands
 
-   ========  ===================  ==========  ===========================================
-   Band      y (um)               Height      Content
-   ========  ===================  ==========  ===========================================
-   A         934.55 to 1,043.28   108.7       ingress, hydrophone read registers, sequencer
-   B         477.17 to 797.58     320.4       FFT lanes, phase table, estimator operands
-   C         118.78 to 340.20     221.4       link, factorization, normal-matrix ports
-   ========  ===================  ==========  ===========================================
+   ========  ======================  ==========  ===========================================
+   Band      y (um)                  Height      Content
+   ========  ======================  ==========  ===========================================
+   A         1,112.21 to 1,258.74    146.5       ingress, hydrophone read registers, sequencer
+   B         552.77 to 975.24        422.5       FFT lanes, phase table, estimator
+   C         118.78 to 415.80        297.0       link, factorization, normal-matrix ports
+   ========  ======================  ==========  ===========================================
 
-The bank strips span x = 422.4 to 1,908.1, which leaves logic columns of
-about 420 um at the west and east edges. These columns carry all vertical
+The bank strips span x = 636.5 to 2,122.7, which leaves logic columns of
+about 636 um at the west and east edges. These columns carry all vertical
 traffic between bands, since no signal can cross an SRAM on Metal1 to
 Metal4. The AHB bridge takes the north-west corner west of hb0, and the
-sample stream pins enter through the 302 um gap between hb1 and hb2.
+sample stream pins enter through the 360 um gap between hb1 and hb2.
 
-7.3 Keep-outs and Channels
-==========================
+11.3 Keep-outs and Channels
+---------------------------
 
 A hard placement blockage of 10 um surrounds every SRAM, for its pin
 escapes and its supply vias. The channels between neighbours in one strip
 (40.32 um between hb0 and hb1 and between hb2 and hb3, 80.4 um between fb0
-and fb2 and between fb1 and fb3) are blocked for cells as well, so they carry
-only the wires that run through them and need no spare cells. The gap of
-200 um between nm0 and nm1 stays open for the symbol stream logic.
+and fb2 and between fb1 and fb3) are blocked for cells as well, over the
+height of the macros and their keep-outs, so they carry only the wires that
+run through them and need no spare cells. The gap of 200 um between nm0
+and nm1 stays open for the symbol stream logic.
 
-7.4 Pins
-========
+11.4 Pins
+---------
 
 Pins are placed by script on the die edge, Metal2 on the north and south
 edges and Metal3 on the west and east edges, each group spread evenly over
@@ -100,20 +107,20 @@ a span of its own.
    ================================================  ======  ==========================
    Ports                                             Edge    Span (um, along the edge)
    ================================================  ======  ==========================
-   hclk, hresetn, ahb_*                              north   16.3 to 138.2
-   core_clk, core_rst_n, s_axis_*                    north   1,116.5 to 1,232.6
-   m_axis_*, irq                                     south   1,084.3 to 1,230.7
-   scan_en, test_mode, chains 15 and 0 to 6          south   30.2 to 250.1
-   chains 7 to 14                                    south   2,070.7 to 2,320.3
-   link_in[143:0]                                    west    30.2 to 1,154.2
-   link_out[143:0]                                   east    30.2 to 1,154.2
+   hclk, hresetn, ahb_*                              north   20.2 to 240.0
+   core_clk, core_rst_n, s_axis_*                    north   1,330.1 to 1,449.1
+   m_axis_*, irq                                     south   1,310.4 to 1,468.8
+   scan_en, test_mode, chains 15 and 0 to 6          south   36.0 to 296.2
+   chains 7 to 14                                    south   2,448.0 to 2,743.7
+   link_in[143:0]                                    west    35.7 to 1,364.2
+   link_out[143:0]                                   east    35.7 to 1,364.2
    ================================================  ======  ==========================
 
-The link pins stand 7.8 um apart, bit 0 at the south end, so the west and
+The link pins stand 9.3 um apart, bit 0 at the south end, so the west and
 east registers of each bit sit at the same height.
 
-7.5 Power Grid
-==============
+11.5 Power Grid
+---------------
 
 The grid has three layers. Metal1 followpins (0.44 um) feed the rows.
 TopMetal1 straps of 6 um, VDD and VSS 6 um apart and repeated every
@@ -146,24 +153,28 @@ straps. The strap pitch is set by routing rather than by drop: each
 TopMetal1 pair takes 12 um of every 100.8 um of Metal2 to Metal5 for its
 via stacks.
 
-7.6 Spare Cells
-===============
+11.6 Spare Cells
+----------------
 
-Spare clusters are added after global placement on a 76 um grid over the
-row area. A cluster holds a scan flop (sg13g2_sdfrbpq_1) on one row and
+Spare clusters are added after global placement on a grid of at most
+68 um over the core, stretched to a whole number of pitches in each
+direction (41 columns of 67.3 um and 21 rows of 65.7 um), so the outer
+clusters sit half a pitch from the core edges. A cluster holds a scan flop (sg13g2_sdfrbpq_1) on one row and
 two mux2, a nand2, a nor2, an inverter and an a21oi on the next, with all
 inputs tied low. A grid point that falls in a keep-out moves up to half a
 pitch to the nearest free spot. The grid is finer than 80 um so that the
-corner of a grid square, 53.7 um from its clusters, stays within 60 um
-after legalization. The flops are clocked by core_clk, enabled by
+corner of a grid square, 47 um from its clusters, stays within 60 um
+after legalization, which moved cluster cells by up to 10 um in run
+place_05 on a 76 um grid, where one point at the west edge was left at
+62.7 um. The flops are clocked by core_clk, enabled by
 scan_en and stitched into the chains. Their RESET_B is tied high, except
 for the cluster beside the STATUS register, whose flop resets with the
 core for the A1 status bit. A guard group of 16 muxes and 12 gates lies
 over the pivot register of odm_ldl. Gates and ties are dont_touch, flops
 are not, so the clock tree can reach them.
 
-7.7 Scan
-========
+11.7 Scan
+---------
 
 After the floorplan, every flop is rebuilt as its scan twin under its own
 name (sg13g2_dfrbpq to sg13g2_sdfrbpq, sg13g2_dfrbp to sg13g2_sdfrbp),
@@ -176,27 +187,27 @@ fed from the other clock domain is never the last of a chain, so no scan
 path becomes a crossing. Clock gates take their test enable from scan_en
 in the RTL.
 
-7.8 Flow and Results
-====================
+11.8 Flow and Results
+---------------------
 
 The flow is ORFS on ihp-sg13g2 with its own hooks, driven by make from
 the project root. Synthesis uses Yosys with booth multipliers and the ABC
 area script, and maps against the slow corner. The ABC buffers are
 removed at the floorplan. Placement uses the slow and fast corners with
-the SRAM views, at a target density of 0.78. The following table lists
+the SRAM views, at a target density of 0.65. The following table lists
 the commands that CI runs and their time with 6 threads.
 
 .. table:: Flow targets
 
-   ===================  =====================================  ========
-   Target               Result                                 Time
-   ===================  =====================================  ========
-   make synth           1_synth.odb                            1.5 min
-   make floorplan       2_floorplan.odb (scan flops, grid)     0.6 min
-   make place           3_place.odb (spares, chains)           7.5 min
-   make check-floorplan floorplan and scan targets             0.3 min
-   make early           signoff run --early on 3_place.odb     1.0 min
-   ===================  =====================================  ========
+   ====================  =====================================  ========
+   Target                Result                                 Time
+   ====================  =====================================  ========
+   make synth            1_synth.odb                            1.5 min
+   make floorplan        2_floorplan.odb (scan flops, grid)     0.6 min
+   make place            3_place.odb (spares, chains)           7.5 min
+   make check-floorplan  floorplan and scan targets             0.3 min
+   make early            signoff run --early on 3_place.odb     1.0 min
+   ====================  =====================================  ========
 
 The first placement of the full design reached 85% utilization against
 the 50% of the plan, and its 18 x 18 multipliers take about 10.5 ns at

@@ -1,8 +1,8 @@
-Sample Ingress (odm_ingress)
-============================
+6 Sample Ingress (odm_ingress)
+==============================
 
-1 Function
-----------
+6.1 Function
+------------
 
 Ingress receives the sample stream and builds one 256-word block per
 hydrophone in the hydrophone buffers ``hb0`` to ``hb3``. A frame is the
@@ -20,10 +20,10 @@ sample index, or each may arrive whole in the order 0, 1, 2, 3. The order
 within a sample index can change from index to index, provided hydrophone 0
 comes first at index 0 and hydrophone 3 comes last at index 319. A beat of
 the same block that follows hydrophone 3's TLAST is a framing fault (table
-of section 5), because ingress takes it as the first beat of the next block.
+of section 6.5), because ingress takes it as the first beat of the next block.
 
-2 Ports
--------
+6.2 Ports
+---------
 
 The ports are listed below. All are synchronous to ``clk``, and every output
 is driven directly by a flop.
@@ -50,8 +50,8 @@ Port               Dir   Width Description
 ``framing_error``  out   1     pulse, once for each framing event of table 3
 ================== ===== ===== =====================================================
 
-3 Tail Rotation and Overlap-Add
--------------------------------
+6.3 Tail Rotation and Overlap-Add
+---------------------------------
 
 A tail sample ``(I, Q)`` is multiplied by ``exp(-j*2*pi*eps)``, which for the
 four trial offsets is one of the constants ``(+-1 +-j)/sqrt(2)``. The sum or
@@ -80,8 +80,8 @@ added unrotated, ``r = I`` and ``r = Q``. The buffer word becomes
 -32,768 and 32,767. ``model/ingress.py`` gives the same arithmetic bit for
 bit.
 
-4 Pipeline and Throughput
--------------------------
+6.4 Pipeline and Throughput
+---------------------------
 
 Accepted beats enter a two-entry buffer, so ``s_axis_tready`` comes from a
 flop and the stream runs at one beat per cycle while nothing stalls. A beat
@@ -129,8 +129,8 @@ interleaved, random order per index  1,328
 each hydrophone whole, 0 to 3        1,538
 ==================================== ========
 
-5 Framing
----------
+6.5 Framing
+-----------
 
 Every framing event raises one ``framing_error`` pulse. Several events found
 on the same beat give a single pulse. The cases and their outcomes are given
@@ -171,8 +171,8 @@ the real next block arrives. In both cases the next good block is received
 intact. A dropped block keeps track of hydrophone 0's TLAST for the same
 reason.
 
-6 Enable, Hand-Over and Reset
------------------------------
+6.6 Enable, Hand-Over and Reset
+-------------------------------
 
 ``enable`` is sampled only to open a block. Once the first beat of a block
 is accepted the block runs to hydrophone 3's TLAST, because the sequencer
@@ -198,8 +198,8 @@ hydrophone (dropped through hydrophone 3's TLAST) or, if it is
 hydrophone 0's, a block of short frames that is handed over with a framing
 error. Hydrophones of two different blocks are never paired.
 
-7 Implementation
-----------------
+6.7 Implementation
+------------------
 
 The figures of a unit synthesis with Yosys and ABC at the slow corner
 (1.08 V, 125 C, ``abc -D 6500``) and an OpenSTA check at 7.142 ns with

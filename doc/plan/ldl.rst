@@ -1,8 +1,8 @@
-Banded Solver (odm_ldl)
-=======================
+9 Banded Solver (odm_ldl)
+=========================
 
-1 Function
-----------
+9.1 Function
+------------
 
 The solver factors the pentadiagonal Hermitian system ``(M + REG I) x = z``
 written by the estimator as ``U D U^H``, with ``U`` unit upper triangular of
@@ -32,8 +32,8 @@ for ``U_(j-1,j)``, ``U2_j`` for ``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``,
 ``c_j`` for ``M_(j-2,j)`` and ``A_j`` for ``M_jj``. Note that
 ``|M_(j,j+2)|^2 r_(j+2)`` is formed as ``Re(conj(c_(j+2)) U2_(j+2))``.
 
-2 Ports
--------
+9.2 Ports
+---------
 
 The ports are listed below. Every output is driven by a flop.
 
@@ -60,8 +60,8 @@ Port            Dir   Width  Description
 ``reg_value`` is loaded into a register of the unit when ``start`` is taken,
 so a write of REG during a factorization takes effect from the next block.
 
-3 Fixed-Point Formats
----------------------
+9.3 Fixed-Point Formats
+-----------------------
 
 All arithmetic is on two's complement integers. ``rnd(v, k)`` is
 ``floor((v + 2^(k-1)) / 2^k)``, an arithmetic right shift by ``k`` after
@@ -119,8 +119,8 @@ back substitution forms
 with ``x_(-1) = x_(-2) = 0``, where ``conj(a) b`` has the real part
 ``a_I b_I + a_Q b_Q`` and the imaginary part ``a_I b_Q - a_Q b_I``.
 
-4 Reciprocal
-------------
+9.4 Reciprocal
+--------------
 
 The pivot is made positive and normalised. ``mag = abs(D)`` (0 to 32,768),
 ``s`` is the number of leading zeros of ``mag`` in 16 bits, at most 15, and
@@ -135,7 +135,7 @@ the middle of each interval at 1.0 = 2^10. One Newton step follows::
 
 so ``r = Rs 2^(s-31)``. Over every pivot from 1 to 32,768 the relative error
 of ``r`` is at most 2.8e-5 (2^-15.1), and ``E`` stays within 65,263 to
-65,812, which the study of section 9 checks.
+65,812, which the study of section 9.9 checks.
 
 A0 has no pivot guard. A negative pivot gets the reciprocal of its own
 value, so the loop goes on with a signed ``r``. A zero pivot is taken as 1,
@@ -144,8 +144,8 @@ because the forced leading one makes ``Dn = 2^15`` at ``s = 15``, and gives
 can saturate, and the reliability ``D`` is sent as it is (zero or negative),
 which marks them.
 
-5 Factorization Loop
---------------------
+9.5 Factorization Loop
+----------------------
 
 A carrier takes ten cycles. The pivot loop from ``r_(j+1)`` to ``r_j`` uses
 cycles 1 to 8, and cycles 9 and 10 hold no step of it. The operations of
@@ -200,8 +200,8 @@ in cycle 4 of carrier ``j``. A word is therefore always written after its
 last read. The factors of carrier 0 are requested in the first cycle of the
 back substitution, which presents no read.
 
-6 Back Substitution
--------------------
+9.6 Back Substitution
+---------------------
 
 The back substitution takes three cycles per carrier. In the first cycle the
 solver loads ``conj(U1_j)`` and ``x_(j-1)`` into the multipliers and loads
@@ -216,8 +216,8 @@ The first cycle waits while the output register holds a symbol that is not
 accepted. No other cycle stalls, so ``sym_ready`` only decides whether the
 first cycle of a carrier ends.
 
-7 Memory Use
-------------
+9.7 Memory Use
+--------------
 
 The input words have the estimator's layout. The factorization overwrites
 each carrier in place with the words below, and the back substitution reads
@@ -233,8 +233,8 @@ Word       Content after the factorization
 ``nm_free`` pulses one cycle after the data of carrier 255 are taken, before
 the last symbols leave, so the estimator of the next block can start writing.
 
-8 Cycle Counts
---------------
+9.8 Cycle Counts
+----------------
 
 The cycle counts below are counted in edges from the one that samples
 ``start``, with ``sym_ready`` held high. They do not depend on the data.
@@ -257,8 +257,8 @@ carrier and 775 in all, of which seven fill and drain the pipeline. Backpressure
 the cycles in which the output register is full. The unit test measures 16
 more cycles with 40 % random stalls and 1,728 more with 90 %.
 
-9 Accuracy
-----------
+9.9 Accuracy
+------------
 
 The accuracy is measured against a float solve of the same integer system
 (``numpy.linalg.solve``) by ``study.py`` in ``tests/unit/ldl``. The systems
@@ -281,8 +281,8 @@ has one fraction bit, so a pivot near 100 loses about 0.5 % of ``x``. Such
 a carrier is also marked by its low reliability. The study fails when the
 error of a four-hydrophone system exceeds 4 LSB.
 
-10 Saturation
--------------
+9.10 Saturation
+---------------
 
 The pivot is saturated to 16 bits and keeps its sign, so a sign test on
 ``D`` holds for every pivot. Two cases reach it.
@@ -295,13 +295,13 @@ The pivot is saturated to 16 bits and keeps its sign, so a sign test on
    indefinite system, and the unit test has a case where the subtraction
    gives about -40,000.
 
-11 Verification
----------------
+9.11 Verification
+-----------------
 
 The unit test in ``tests/unit/ldl`` loads each case into two
 ``odm_sram_sp256x64`` wrappers with the kit's macro model, runs the solver and
 compares every symbol with ``model/ldl.py``. It also checks that the pivot
-strobe comes every ten cycles, the counts of section 8, that a symbol holds
+strobe comes every ten cycles, the counts of section 9.8, that a symbol holds
 until it is accepted, that a second ``start`` while busy is ignored, and,
 after the block, every factor word in both memories. Each case runs once
 with ``sym_ready`` high and once with 40 % random stalls over two blocks.

@@ -1,8 +1,8 @@
-Reference Model and Test Inputs
-===============================
+12 Reference Model and Test Inputs
+==================================
 
-1 Model
--------
+12.1 Model
+----------
 
 The bit-exact model of the block is ``model/odm.py``. It takes the sample
 stream as a list of beats ``(tid, tlast, I, Q)`` and returns the symbol
@@ -32,8 +32,8 @@ double precision. It has its own framing, overlap-add, search, interpolation
 the unit models as well as serving the studies. Its regularization is REG
 converted to squared spectrum units (``REG * 2^11``).
 
-2 Transmitter
--------------
+12.2 Transmitter
+----------------
 
 Each block carries 256 carriers. The levels are set in spectrum units, so a
 unit channel returns every carrier at its own level at the transform output,
@@ -56,8 +56,8 @@ case is reproduced exactly by its seed. The inverse transform is a direct
 sum in pure Python, which keeps the vectors independent of the numpy
 version.
 
-3 Channel
----------
+12.3 Channel
+------------
 
 Each hydrophone has its own set of one to six paths with integer delays of 0
 to 32 samples and complex gains. A block leaves the channel as the linear
@@ -84,8 +84,8 @@ the first 64 samples, which raises the noise per carrier by 1 dB. Each
 component is rounded to the nearest integer and saturated to 16 bits. The
 generator fails a case in which any component clips.
 
-4 Sample Streams
-----------------
+12.4 Sample Streams
+-------------------
 
 A block is sent as 4 x 320 beats in one of two orders. In the interleaved
 order every sample index carries one beat of hydrophones 0, 1, 2 and 3 in
@@ -102,8 +102,8 @@ Missing TLAST   the hydrophone sends 320 beats without TLAST
 Wrong first     the block opens with hydrophone 1 (order 1, 2, 0, 3)
 =============== ====================================================================
 
-5 Test Cases
-------------
+12.5 Test Cases
+---------------
 
 The cases below are written to ``tests/cases`` by
 ``python3 model/gen_cases.py`` (all cases, or the names given). The run takes
@@ -167,14 +167,14 @@ File                Content
 ``case.txt``        description, seed, chosen offsets, input peak and pivot overflow counts
 =================== ======================================================================
 
-6 Studies
----------
+12.6 Studies
+------------
 
 The studies are run by ``python3 model/study.py N`` (all when no number is
 given). Each takes less than 20 s. The figures below are their output.
 
-6.1 Direct-gain interpolation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.6.1 Direct-gain interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A single path of delay ``d`` is interpolated from exact pilot gains. The
 error is the mean of ``|G_est - G|²`` over all carriers relative to
@@ -198,8 +198,8 @@ Linear interpolation is useless beyond a delay of about 12 samples. The
 FIR stays below -35 dB over the whole stated spread, and the bit-exact
 estimator adds no visible error.
 
-6.2 Neighbor-gain ratios
-~~~~~~~~~~~~~~~~~~~~~~~~
+12.6.2 Neighbor-gain ratios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The true ratios are the leakage of a carrier at distance one relative to the
 direct gain after the transform, ``C(δ-1)/C(δ)`` and ``C(δ+1)/C(δ)`` with
@@ -221,8 +221,8 @@ At a residual of 1/8 the error is about 30 % of the ratio even without
 noise. It comes from leakage of carriers at distance two and more, which the
 three-diagonal channel model leaves out.
 
-6.3 Offset search under drift
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.6.3 Offset search under drift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The offset drifts over six blocks (+0.125, +0.17, +0.22, +0.27, +0.32,
 +0.375) under a dominant path at delay 32, at 25 dB SNR, over 16
@@ -246,8 +246,8 @@ difference to the search. Note that the zeroed window leaks on its own, so
 the null energies of neighboring trials differ by only 5 to 10 % under this
 channel, and a block near the midpoint between trials can go either way.
 
-6.4 Bit-exact chain against the reference
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.6.4 Bit-exact chain against the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Five blocks through four paths of up to 20 samples at an offset of +0.14
 are demodulated by ``odm.demodulate`` and by the reference. The first block
@@ -271,8 +271,8 @@ reference, within a few dB of the output resolution of 1/4096. Above 25 dB
 the EVM is set by the interpolation and the residual offset of 0.015, not
 by noise.
 
-6.5 Noise-term bias
-~~~~~~~~~~~~~~~~~~~
+12.6.5 Noise-term bias
+~~~~~~~~~~~~~~~~~~~~~~
 
 Without noise, the outer nulls still hear the other carriers through the
 residual leakage. The table gives the resulting noise term relative to
@@ -295,8 +295,8 @@ channel, so the equalizer regularizes as if the SNR were 15.5 dB. Against a
 diagonal of about ``4 P²`` (four hydrophones) the bias is 0.7 %, so its
 effect on the solution is small.
 
-7 Limits
---------
+12.7 Limits
+-----------
 
 The model covers good and malformed streams with ENABLE set, no reset after
 the first beat and REG at its reset value. Backpressure on either stream

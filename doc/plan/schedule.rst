@@ -1,8 +1,8 @@
-Block Schedule (odm_sequencer)
-==============================
+5 Block Schedule (odm_sequencer)
+================================
 
-1 Function
-----------
+5.1 Function
+------------
 
 The sequencer runs every block through the same phases and decides who owns
 the hydrophone buffers and the normal-matrix memories. The transform and the
@@ -35,8 +35,8 @@ idle, that is after the previous block's ``est_done``. A block whose
 estimator waits for ``nm_full`` keeps the engine busy, so the search of the
 block after it waits as well.
 
-2 Ports
--------
+5.2 Ports
+---------
 
 The ports are listed below. Every output is driven by a flop, and every
 start is a pulse.
@@ -75,8 +75,8 @@ Port                 Dir   Width Description
 ``offset_valid``     out   1     STATUS.OFFSET_VALID
 ==================== ===== ===== ==========================================================
 
-3 Hand-Off Latency
-------------------
+5.3 Hand-Off Latency
+--------------------
 
 A pulse from a unit raised at edge ``t`` is sampled by the sequencer at
 ``t+1``, and the start that it causes is sampled by the next unit at ``t+2``
@@ -94,8 +94,8 @@ From                                 To                     Cycles
 
 The engine spends 14 cycles of every block on hand-offs (3 + 4 x 2 + 3).
 
-4 Cycle Budget
---------------
+5.4 Cycle Budget
+----------------
 
 The engine sets the block period, since ingress and the factorization
 overlap it. The budget is taken from the unit figures, which count from the
@@ -123,8 +123,8 @@ for its 133 products, which is 8,806 cycles for 259 iterations. The
 period would then be about 4 x 4,241 + 4,106 + 8,806 + 14 = 29,890
 cycles, well above 18,000.
 
-5 Overlap
----------
+5.5 Overlap
+-----------
 
 Ingress of block ``k+1`` starts when the final transform of block ``k``
 has read the buffers, at ``src_done`` 515 cycles after its start. The final
@@ -152,8 +152,8 @@ alone does not release the memories. When the stream stalls after
 stays in the memories until its own ``ldl_start`` and ``nm_free``, and no
 later estimator can start over it.
 
-6 Clock Enables
----------------
+5.6 Clock Enables
+-----------------
 
 The enables are registered and computed from the next state, so a unit is
 already clocked on the edge that samples its start, and it keeps its clock
@@ -168,8 +168,8 @@ Enable           High while
 ``ldl_clk_en``   ``nm_owner_ldl`` or ``ldl_busy``
 ================ =====================================================================
 
-7 Enable and Reset
-------------------
+5.7 Enable and Reset
+--------------------
 
 With ``ctrl_enable`` low, ``ing_enable`` stays low, so ingress opens no new
 block. A block already inside the unit completes all its phases, and a
@@ -183,8 +183,8 @@ Reset clears every phase, both ownership flags, ``prev_valid`` and
 ``offset_valid``. The first block after a reset is then added with
 unrotated tails.
 
-8 Implementation
-----------------
+5.8 Implementation
+------------------
 
 The figures of a unit synthesis with Yosys and ABC at the slow corner
 (``abc -D 6500``) and an OpenSTA check at 7.142 ns with 0.215 ns

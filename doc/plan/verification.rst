@@ -1,8 +1,8 @@
-Verification (odm_tb)
-=====================
+13 Verification (odm_tb)
+========================
 
-1 Testbench
------------
+13.1 Testbench
+--------------
 
 The top-level testbench ``odm_tb`` (``tb/odm_tb.sv``) holds ``clogher_odm``
 once, as ``dut``, and drives it only through its ports. Verilator builds it
@@ -35,8 +35,8 @@ A run is selected by the plusargs in the following table.
    * - ``+period_ns=T``
      - ``core_clk`` period in ns
 
-2 Vectors
----------
+13.2 Vectors
+------------
 
 Each case folder holds ``stream_in.mem``, ``symbols_out.mem``,
 ``counts.mem`` and ``offsets.mem`` in the format of the model section, and
@@ -49,8 +49,8 @@ number of lines of ``offsets.mem`` and ``symbols_out.mem``, otherwise the
 run fails before it starts. A beat with a reserved bit set also fails the
 run.
 
-3 Checks
---------
+13.3 Checks
+-----------
 
 The checks in the following table run in every cycle of every run.
 
@@ -92,8 +92,8 @@ and FRAMING_ERROR must match the framing rules for the block just received.
 The bit is then cleared, and the source waits for that before it sends the
 next block.
 
-4 Runs
-------
+13.4 Runs
+---------
 
 The runs listed in the following table form the plusargs list of the
 design. The review findings are those of the design review.
@@ -142,8 +142,8 @@ design. The review findings are those of the design review.
      - Both resets swept, random start
      - DR-8
 
-4.1 AHB run
-^^^^^^^^^^^
+13.4.1 AHB run
+~~~~~~~~~~~~~~
 
 Every register is read after reset and written with five patterns. Unused
 bits must read 0, REG keeps bits 14:0, and writes to ID, BLOCKS and the live
@@ -172,8 +172,8 @@ complete, and no beat of the second block may be taken for 3,000 cycles.
 ``irq`` must rise by the fifth ``hclk`` edge after BLOCK_DONE is set. ENABLE
 is then set again and the second block must demodulate.
 
-4.2 Reset runs
-^^^^^^^^^^^^^^
+13.4.2 Reset runs
+~~~~~~~~~~~~~~~~~
 
 Every reset lasts exactly the 80 ns minimum, except a release of ``hresetn``,
 which is made on the first ``hclk`` edge at or after 80 ns as AHB-Lite
@@ -212,8 +212,8 @@ random 500 to 30,000 cycles, then the reset, after which ``irq`` must fall
 within five ``hclk`` edges of a core reset and the case must demodulate
 from its first block.
 
-5 Results
----------
+13.5 Results
+------------
 
 The results on the current design are given in the following table. The
 times are simulation CPU times of the Verilator build, 12.3 s for all
@@ -269,8 +269,8 @@ the third block onwards is printed, since the first period has no earlier
 block to wait for. All runs together reach 98.4 % of the RTL lines and
 97.3 % of its branches.
 
-6 Limits
---------
+13.6 Limits
+-----------
 
 The testbench sees only the ports, so the points below are not checked or
 are checked only in part.
