@@ -115,8 +115,9 @@ set_input_delay {*}$ahb_edge -max 9.0 [get_ports hresetn]
 set_input_delay {*}$ahb_edge -min 0.0 [get_ports hresetn]
 
 # The core sees hresetn only through the two-stage copy in the control
-# registers, which resolves its level. Only a bound is kept there.
-set_max_delay 3.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_csr.u_hclk_reset_sync.*/D}]
+# registers, which resolves its level. Only a bound is kept there: the
+# 9.0 ns input delay of the pin and 3.5 ns inside the block.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_csr.u_hclk_reset_sync.*/D}]
 set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_csr.u_hclk_reset_sync.*/D}]
 
 # ======================================================================

@@ -41,7 +41,9 @@ export CORNERS   = slow fast
 export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND     = slang
 export SDC_FILE               = $(PROJECT_ROOT)/constraints/clogher_odm.func.sdc
-export SYNTH_ARGS             = -booth
+# Yosys's own generic ABC pass is skipped, because it folds the prefix
+# adders back into carry chains before the mapping ABC pass sees them.
+export SYNTH_ARGS             = -booth -noabc
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export SYNTH_HIERARCHICAL     = 0

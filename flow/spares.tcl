@@ -178,21 +178,24 @@ proc blocked {x y} {
   return 0
 }
 
-# The grid is stretched to a whole number of pitches across the core, so
-# the outer clusters sit half a pitch from the edges and the corners stay
-# within reach. A grid point inside a keep-out moves to the nearest free
-# point up to half a pitch away, so rows beside an SRAM stay covered.
+# The grid is stretched to a whole number of pitches across the core,
+# with the outer clusters a third of a pitch from the edges, so the core
+# corners keep a margin for the legalizer's moves. A grid point inside a
+# keep-out moves to the nearest free point up to half a pitch away, so
+# rows beside an SRAM stay covered.
 set pitch    [ord::microns_to_dbu $::env(SPARE_GRID_UM)]
 set columns  [expr {int(ceil(double([$::core dx]) / $pitch))}]
 set rows     [expr {int(ceil(double([$::core dy]) / $pitch))}]
-set pitch_x  [expr {[$::core dx] / $columns}]
-set pitch_y  [expr {[$::core dy] / $rows}]
+set edge_x   [expr {[$::core dx] / $columns / 3}]
+set edge_y   [expr {[$::core dy] / $rows / 3}]
+set pitch_x  [expr {([$::core dx] - 2 * $edge_x) / ($columns - 1)}]
+set pitch_y  [expr {([$::core dy] - 2 * $edge_y) / ($rows - 1)}]
 set step     [ord::microns_to_dbu 4]
 set clusters 0
 for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {[$::core xMin] + $pitch_x / 2 + $column * $pitch_x}]
+  set x [expr {[$::core xMin] + $edge_x + $column * $pitch_x}]
   for {set row 0} {$row < $rows} {incr row} {
-    set y [expr {[$::core yMin] + $pitch_y / 2 + $row * $pitch_y}]
+    set y [expr {[$::core yMin] + $edge_y + $row * $pitch_y}]
     set spot {}
     for {set shift 0} {$shift <= $pitch / 2 && ![llength $spot]} {incr shift $step} {
       foreach {dx dy} [list 0 [expr {-$shift}] 0 $shift [expr {-$shift}] 0 $shift 0] {

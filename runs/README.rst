@@ -23,6 +23,7 @@ exist yet. The table lists each run.
    place_02    placement    -1.86     -183.9     -0.65       0.100       n/a    2.289 (84.4%)  place_02.rst, place_02.png
    place_03    placement    -1.21     -96.3      -0.66       0.100       n/a    2.314 (85.3%)  place_02.rst
    place_04    placement    -5.34     -1,893     -0.53       0.194       n/a    2.535 (66.6%)  place_04.rst
+   place_05    placement    -6.75     -2,604     -0.44       0.193       n/a    2.629 (69.1%)  place_05.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

@@ -158,15 +158,14 @@ via stacks.
 
 Spare clusters are added after global placement on a grid of at most
 68 um over the core, stretched to a whole number of pitches in each
-direction (41 columns of 67.3 um and 21 rows of 65.7 um), so the outer
-clusters sit half a pitch from the core edges. A cluster holds a scan flop (sg13g2_sdfrbpq_1) on one row and
+direction (41 columns 67.9 um apart and 21 rows 66.8 um apart), with the
+outer clusters a third of a pitch (22.4 and 21.9 um) from the core edges. A cluster holds a scan flop (sg13g2_sdfrbpq_1) on one row and
 two mux2, a nand2, a nor2, an inverter and an a21oi on the next, with all
 inputs tied low. A grid point that falls in a keep-out moves up to half a
 pitch to the nearest free spot. The grid is finer than 80 um so that the
-corner of a grid square, 47 um from its clusters, stays within 60 um
-after legalization, which moved cluster cells by up to 10 um in run
-place_05 on a 76 um grid, where one point at the west edge was left at
-62.7 um. The flops are clocked by core_clk, enabled by
+centre of a grid square, 47.6 um from its clusters, and a core corner,
+31.3 um from its cluster, stay within 60 um after legalization, which moved
+cluster cells by up to 12 um in runs place_05 and place_06. The flops are clocked by core_clk, enabled by
 scan_en and stitched into the chains. Their RESET_B is tied high, except
 for the cluster beside the STATUS register, whose flop resets with the
 core for the A1 status bit. A guard group of 16 muxes and 12 gates lies

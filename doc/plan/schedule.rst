@@ -104,14 +104,15 @@ edge that samples a start, and is given in the following table.
 ================================================= =========
 Phase on the engine                               Cycles
 ================================================= =========
-Search, four trial transforms of 2,129            8,516
-Final transform                                   2,058
-Estimator                                         4,602
+Search, four trial transforms of 2,130            8,520
+Final transform                                   2,059
+Estimator                                         4,609
 Hand-offs                                         14
-Block period                                      15,190
+Block period                                      15,202
 ================================================= =========
 
-The period is 2,810 cycles (16%) below the limit of 18,000. It is measured
+The period is 2,798 cycles (16%) below the limit of 18,000. The workload run
+of the testbench measures 15,197 cycles. The period is measured
 in a sustained stream from the first sample of one block to the first
 sample of the next.
 
@@ -128,7 +129,7 @@ cycles, well above 18,000.
 
 Ingress of block ``k+1`` starts when the final transform of block ``k``
 has read the buffers, at ``src_done`` 515 cycles after its start. The final
-transform then runs for 1,543 cycles more and the estimator for 4,602, so
+transform then runs for 1,544 cycles more and the estimator for 4,609, so
 ingress has about 6,150 cycles before the engine could take the next block.
 It needs 1,286 cycles when the hydrophones come in a fixed order at every
 sample index, 1,328 in the random orders of the unit testbench and 1,538
