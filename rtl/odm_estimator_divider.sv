@@ -14,7 +14,8 @@ module odm_estimator_divider (
   localparam logic [16:0] RATIO_MAX = 17'h1FFFF;
 
   logic [39:0] divisor;
-  logic [40:0] remainder;
+  logic [39:0] magnitude;
+  logic [40:0] trial;
   logic [16:0] bits;
   logic        saturated;
   logic        first;
@@ -22,35 +23,51 @@ module odm_estimator_divider (
   logic        zero;
 
   logic        absolute;
-  logic [40:0] difference;
+  logic [40:0] initial_a;
+  logic [40:0] initial_b;
+  logic [40:0] initial_c;
+  logic [40:0] initial_sum;
+  logic [40:0] initial_carry;
+  logic [40:0] initial_trial;
+  logic [40:0] trial_add;
+  logic [40:0] trial_subtract;
   logic [16:0] limited;
 
-  assign difference = remainder - {1'b0, divisor};
+  // First trial difference
+  // The magnitude is held in ones' complement, so the missing 1 of a
+  // negative numerator joins the 1 of the subtraction in a 3:2 row.
+  assign initial_a     = {1'b0, magnitude};
+  assign initial_b     = {1'b1, ~divisor};
+  assign initial_c     = {39'd0, negative, !negative};
+  assign initial_sum   = initial_a ^ initial_b ^ initial_c;
+  assign initial_carry = {(initial_a[39:0] & initial_b[39:0]) | (initial_a[39:0] & initial_c[39:0]) | (initial_b[39:0] & initial_c[39:0]), 1'b0};
+  assign initial_trial = initial_sum + initial_carry;
 
-  // The numerator is loaded as it is and made positive in the next cycle,
-  // then the limit test runs beside the first of 17 restoring steps. The
-  // quotient is final 19 cycles after load.
+  // Non-restoring step
+  assign trial_add      = {trial[39:0], 1'b0} + {1'b0, divisor};
+  assign trial_subtract = {trial[39:0], 1'b1} + {1'b1, ~divisor};
+
+  // The register holds the trial difference (remainder minus divisor)
+  // rather than the remainder, so the quotient bit and the add or subtract
+  // select come from a flop and not from the end of the carry chain.
   always_ff @(posedge clk) begin
     absolute <= load;
     first    <= absolute;
     if (first) begin
-      saturated <= remainder >= {divisor, 1'b0};
+      saturated <= !trial[40] && trial[39:0] >= divisor;
     end
 
     if (load) begin
       divisor   <= denominator;
-      remainder <= 41'(numerator);
+      magnitude <= numerator[39] ? ~numerator : numerator;
       bits      <= '0;
       negative  <= numerator[39];
       zero      <= numerator == '0;
     end else if (absolute) begin
-      remainder <= negative ? -remainder : remainder;
-    end else if (!difference[40]) begin
-      remainder <= {difference[39:0], 1'b0};
-      bits      <= {bits[15:0], 1'b1};
+      trial     <= initial_trial;
     end else begin
-      remainder <= {remainder[39:0], 1'b0};
-      bits      <= {bits[15:0], 1'b0};
+      trial     <= trial[40] ? trial_add : trial_subtract;
+      bits      <= {bits[15:0], !trial[40]};
     end
   end
 

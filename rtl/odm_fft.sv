@@ -488,10 +488,11 @@ module odm_fft (
   // Null energy
   // ====================================================================
 
-  // The eight squares of a null carrier arrive as sum and carry vectors and
-  // go into a carry-save accumulator, so no stage holds a carry chain longer
-  // than 21 bits. The accumulator is resolved in two halves after the last
-  // null carrier.
+  // The eight squares of a null carrier arrive as sum and carry vectors.
+  // Three carry-save levels reduce them to six vectors on a register next
+  // to the accumulator, because the products come from both lanes across
+  // the die. The accumulator adds them one cycle later and is resolved in
+  // two halves after the last null carrier, in time for null_valid.
   function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
     logic [39:0] sum;
     logic [39:0] carry;
@@ -501,45 +502,68 @@ module odm_fft (
   endfunction
 
   logic [39:0] square [16];
-  logic [39:0] level1 [12];
+  logic [39:0] level1 [11];
   logic [39:0] level2 [8];
   logic [39:0] level3 [6];
-  logic [39:0] level4 [4];
-  logic [39:0] level5 [3];
-  logic [39:0] level6 [2];
+  logic [39:0] partial [6];
+  logic [39:0] level4 [6];
+  logic [39:0] level5 [4];
+  logic [39:0] level6 [3];
+  logic [39:0] level7 [2];
   logic [39:0] null_sum;
   logic [39:0] null_carry;
   logic [20:0] null_low;
   logic        nulls_e5;
-  logic        null_last_e7;
+  logic        nulls_e6;
+  logic        null_last_e8;
 
   for (genvar m = 0; m < 8; m++) begin : g_square
     assign square[2*m]   = est_mul_sum[42*m +: 40];
     assign square[2*m+1] = est_mul_carry[42*m +: 40];
   end
 
-  assign {level1[1], level1[0]}   = compress(square[0], square[1], square[2]);
-  assign {level1[3], level1[2]}   = compress(square[3], square[4], square[5]);
-  assign {level1[5], level1[4]}   = compress(square[6], square[7], square[8]);
-  assign {level1[7], level1[6]}   = compress(square[9], square[10], square[11]);
-  assign {level1[9], level1[8]}   = compress(square[12], square[13], square[14]);
-  assign {level1[11], level1[10]} = compress(square[15], null_sum, null_carry);
-  assign {level2[1], level2[0]}   = compress(level1[0], level1[1], level1[2]);
-  assign {level2[3], level2[2]}   = compress(level1[3], level1[4], level1[5]);
-  assign {level2[5], level2[4]}   = compress(level1[6], level1[7], level1[8]);
-  assign {level2[7], level2[6]}   = compress(level1[9], level1[10], level1[11]);
-  assign {level3[1], level3[0]}   = compress(level2[0], level2[1], level2[2]);
-  assign {level3[3], level3[2]}   = compress(level2[3], level2[4], level2[5]);
-  assign level3[4]                = level2[6];
-  assign level3[5]                = level2[7];
-  assign {level4[1], level4[0]}   = compress(level3[0], level3[1], level3[2]);
-  assign {level4[3], level4[2]}   = compress(level3[3], level3[4], level3[5]);
-  assign {level5[1], level5[0]}   = compress(level4[0], level4[1], level4[2]);
-  assign level5[2]                = level4[3];
-  assign {level6[1], level6[0]}   = compress(level5[0], level5[1], level5[2]);
+  // Product reduction
+  assign {level1[1], level1[0]} = compress(square[0], square[1], square[2]);
+  assign {level1[3], level1[2]} = compress(square[3], square[4], square[5]);
+  assign {level1[5], level1[4]} = compress(square[6], square[7], square[8]);
+  assign {level1[7], level1[6]} = compress(square[9], square[10], square[11]);
+  assign {level1[9], level1[8]} = compress(square[12], square[13], square[14]);
+  assign level1[10]             = square[15];
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  assign {level2[5], level2[4]} = compress(level1[6], level1[7], level1[8]);
+  assign level2[6]              = level1[9];
+  assign level2[7]              = level1[10];
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+  assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+  assign level3[4]              = level2[6];
+  assign level3[5]              = level2[7];
 
   assign nulls_e5     = pipe_valid[5] && pipe[5].kind == KIND_NULLS;
-  assign null_last_e7 = pipe_valid[7] && pipe[7].kind == KIND_NULLS && pipe[7].last;
+  assign null_last_e8 = nulls_e8 && pipe[8].last;
+
+  always_ff @(posedge clk) begin
+    if (nulls_e5)
+      partial <= level3;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      nulls_e6 <= 1'b0;
+    else
+      nulls_e6 <= nulls_e5;
+  end
+
+  // Accumulator
+  assign {level4[1], level4[0]} = compress(partial[0], partial[1], partial[2]);
+  assign {level4[3], level4[2]} = compress(partial[3], partial[4], partial[5]);
+  assign level4[4]              = null_sum;
+  assign level4[5]              = null_carry;
+  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+  assign {level5[3], level5[2]} = compress(level4[3], level4[4], level4[5]);
+  assign {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+  assign level6[2]              = level5[3];
+  assign {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -548,12 +572,13 @@ module odm_fft (
     end else if (state == IDLE && start) begin
       null_sum   <= '0;
       null_carry <= '0;
-    end else if (nulls_e5) begin
-      null_sum   <= level6[0];
-      null_carry <= level6[1];
+    end else if (nulls_e6) begin
+      null_sum   <= level7[0];
+      null_carry <= level7[1];
     end
   end
 
+  // Carry resolution
   always_ff @(posedge clk) begin
     null_low <= {1'b0, null_sum[19:0]} + {1'b0, null_carry[19:0]};
   end
@@ -561,7 +586,7 @@ module odm_fft (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       null_energy <= '0;
-    else if (null_last_e7)
+    else if (null_last_e8)
       null_energy <= {null_sum[39:20] + null_carry[39:20] + 20'(null_low[20]), null_low[19:0]};
   end
 
@@ -576,8 +601,8 @@ module odm_fft (
       null_valid <= 1'b0;
     end else begin
       src_done   <= pipe_valid[2] && pipe[2].kind == KIND_ROTATE && pipe[2].last;
-      done       <= (butterfly_final_e8 && final_reg) || (nulls_e8 && pipe[8].last);
-      null_valid <= nulls_e8 && pipe[8].last;
+      done       <= (butterfly_final_e8 && final_reg) || null_last_e8;
+      null_valid <= null_last_e8;
     end
   end
 

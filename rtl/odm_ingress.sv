@@ -274,7 +274,6 @@ module odm_ingress (
   logic signed [17:0] s2_im;
 
   logic [5:0]         s3_word;
-  logic [3:0]         s3_select;
   logic signed [16:0] s3_re;
   logic signed [16:0] s3_im;
 
@@ -357,7 +356,6 @@ module odm_ingress (
 
     if (s2_valid) begin
       s3_tid <= s2_tid;
-      s3_select <= 4'b0001 << s2_tid;
       s3_word <= s2_word;
       s3_re <= s2_rotate ? re_scaled[24:8] : s2_re[16:0];
       s3_im <= s2_rotate ? im_scaled[24:8] : s2_im[16:0];
@@ -368,39 +366,35 @@ module odm_ingress (
   // Overlap-add and buffer ports
   // ====================================================================
 
-  logic [31:0]        head_word;
-  logic signed [17:0] add_re;
-  logic signed [17:0] add_im;
-  logic signed [15:0] overlap_re;
-  logic signed [15:0] overlap_im;
+  logic signed [17:0] add_re [4];
+  logic signed [17:0] add_im [4];
+  logic signed [15:0] overlap_re [4];
+  logic signed [15:0] overlap_im [4];
   logic [3:0]         complete;
   logic [3:0]         issue;
 
-  // one-hot select keeps the decode off the adder path
+  // Each buffer gets its own adders so that no read word select sits in
+  // front of the carry chain. Only the completing buffer's sum is stored.
   always_comb begin
-    head_word = 32'd0;
     for (int h = 0; h < 4; h++) begin
-      head_word = head_word | (hb_rdata[32*h +: 32] & {32{s3_select[h]}});
+      add_re[h] = 18'($signed(hb_rdata[32*h +: 16])) + 18'(s3_re);
+      add_im[h] = 18'($signed(hb_rdata[32*h + 16 +: 16])) + 18'(s3_im);
     end
   end
 
-  assign add_re = 18'($signed(head_word[15:0])) + 18'(s3_re);
-  assign add_im = 18'($signed(head_word[31:16])) + 18'(s3_im);
-
-  // saturate to 16 bits
+  // Saturate to 16 bits. The sum fits in 18 bits, so it is in range
+  // exactly when its top three bits agree.
   always_comb begin
-    overlap_re = add_re[15:0];
-    if (add_re > 18'sd32767) begin
-      overlap_re = 16'sh7fff;
-    end else if (add_re < -18'sd32768) begin
-      overlap_re = 16'sh8000;
-    end
+    for (int h = 0; h < 4; h++) begin
+      overlap_re[h] = add_re[h][15:0];
+      if ((add_re[h][17] != add_re[h][16]) | (add_re[h][17] != add_re[h][15])) begin
+        overlap_re[h] = {add_re[h][17], {15{~add_re[h][17]}}};
+      end
 
-    overlap_im = add_im[15:0];
-    if (add_im > 18'sd32767) begin
-      overlap_im = 16'sh7fff;
-    end else if (add_im < -18'sd32768) begin
-      overlap_im = 16'sh8000;
+      overlap_im[h] = add_im[h][15:0];
+      if ((add_im[h][17] != add_im[h][16]) | (add_im[h][17] != add_im[h][15])) begin
+        overlap_im[h] = {add_im[h][17], {15{~add_im[h][17]}}};
+      end
     end
   end
 
@@ -429,7 +423,7 @@ module odm_ingress (
     for (int h = 0; h < 4; h++) begin
       if (complete[h]) begin
         hb_addr[8*h +: 8] <= {2'b00, s3_word};
-        hb_wdata[32*h +: 32] <= {overlap_im, overlap_re};
+        hb_wdata[32*h +: 32] <= {overlap_im[h], overlap_re[h]};
       end else if (issue[h]) begin
         hb_addr[8*h +: 8] <= beat_index[7:0];
         hb_wdata[32*h +: 32] <= head_data;

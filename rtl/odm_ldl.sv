@@ -60,15 +60,12 @@ module odm_ldl (
     return {value[39], {17{!value[39]}}};
   endfunction
 
-  // Round half up and saturate, with 'early' the shift less one. The
-  // increment covers only the bits that are kept, and the bits above them are
-  // tested for a copy of the sign, so the carry chain stays short.
-  function automatic logic signed [15:0] round_sat16(input logic signed [35:0] value,
-                                                     input logic [4:0] early);
-    logic signed [35:0] shifted;
-    logic [17:0]        low;
-    logic [18:0]        high;
-    shifted = value >>> early;
+  // Round half up and saturate a value already shifted by the shift less one.
+  // The increment covers only the bits that are kept, and the bits above them
+  // are tested for a copy of the sign, so the carry chain stays short.
+  function automatic logic signed [15:0] round_sat16(input logic signed [35:0] shifted);
+    logic [17:0] low;
+    logic [18:0] high;
     low = {1'b0, shifted[16:0]} + 18'd1;
     high = shifted[35:17];
     if (low[17]) begin
@@ -80,12 +77,9 @@ module odm_ldl (
     return {high[18], {15{!high[18]}}};
   endfunction
 
-  function automatic logic signed [19:0] round_sat20(input logic signed [35:0] value,
-                                                     input logic [4:0] early);
-    logic signed [35:0] shifted;
-    logic [21:0]        low;
-    logic [14:0]        high;
-    shifted = value >>> early;
+  function automatic logic signed [19:0] round_sat20(input logic signed [35:0] shifted);
+    logic [21:0] low;
+    logic [14:0] high;
     low = {1'b0, shifted[20:0]} + 22'd1;
     high = shifted[35:21];
     if (low[21]) begin
@@ -213,6 +207,7 @@ module odm_ldl (
   logic factor_cycle_8;
   logic factor_cycle_9;
   logic factor_cycle_10;
+  logic tail_cycle_1;
   logic tail_cycle_2;
   logic load_first_operands;
 
@@ -226,6 +221,7 @@ module odm_ldl (
   assign factor_cycle_8 = state == FACTOR && step == 4'd8;
   assign factor_cycle_9 = state == FACTOR && step == 4'd9;
   assign factor_cycle_10 = state == FACTOR && step == 4'd10;
+  assign tail_cycle_1 = state == EPILOGUE && step == 4'd1;
   assign tail_cycle_2 = state == EPILOGUE && step == 4'd2;
   assign load_first_operands = factor_cycle_10 || (state == PROLOGUE && step == 4'd4);
 
@@ -287,14 +283,16 @@ module odm_ldl (
     assign product[i] = product_sum[i][35:0] + product_carry[i][35:0];
   end
 
-  // Resolved products, one cycle later
-  // U1, U2 and y are shifted and rounded from this copy, so the carry chain
-  // and the variable shift fall in different cycles.
-  logic signed [35:0] product_held [4];
+  // Shifted products
+  // U1, U2 and y are rounded from these registers, so the variable shift and
+  // the multiplier operand select fall in different cycles. The shift amount
+  // is loaded one cycle ahead of each use.
+  logic [4:0]         product_shift;
+  logic signed [35:0] product_shifted [4];
 
-  for (genvar i = 0; i < 4; i++) begin : g_held
+  for (genvar i = 0; i < 4; i++) begin : g_shifted
     always_ff @(posedge clk) begin
-      product_held[i] <= product[i];
+      product_shifted[i] <= product[i] >>> product_shift;
     end
   end
 
@@ -440,6 +438,15 @@ module odm_ldl (
     end
   end
 
+  // U1 and U2 shift in cycle 1, y shift in cycle 2
+  always_ff @(posedge clk) begin
+    if (load_first_operands) begin
+      product_shift <= u_shift;
+    end else if (factor_cycle_1 || tail_cycle_1) begin
+      product_shift <= y_shift;
+    end
+  end
+
   // ====================================================================
   // Energy of n, cycles 8 and 9
   // ====================================================================
@@ -503,10 +510,10 @@ module odm_ldl (
   logic signed [17:0] u2_load_i;
   logic signed [17:0] u2_load_q;
 
-  assign u1_next_i = round_sat16(product_held[0], u_shift);
-  assign u1_next_q = round_sat16(product_held[1], u_shift);
-  assign u2_next_i = round_sat16(product_held[2], u_shift);
-  assign u2_next_q = round_sat16(product_held[3], u_shift);
+  assign u1_next_i = round_sat16(product_shifted[0]);
+  assign u1_next_q = round_sat16(product_shifted[1]);
+  assign u2_next_i = round_sat16(product_shifted[2]);
+  assign u2_next_q = round_sat16(product_shifted[3]);
   assign u2_load_i = first ? 18'sd0 : 18'(u2_next_i);
   assign u2_load_q = first ? 18'sd0 : 18'(u2_next_q);
 
@@ -650,8 +657,8 @@ module odm_ldl (
   logic signed [19:0] y_i;
   logic signed [19:0] y_q;
 
-  assign y_i = round_sat20(product_held[1], y_shift);
-  assign y_q = round_sat20(product_held[2], y_shift);
+  assign y_i = round_sat20(product_shifted[1]);
+  assign y_q = round_sat20(product_shifted[2]);
 
   // ====================================================================
   // Back substitution

@@ -61,6 +61,7 @@ module odm_sequencer (
   // ====================================================================
 
   logic        take_energy;
+  logic        load_energy;
   logic [1:0]  chosen_index;
   logic        trial_complete;
   logic        search_start;
@@ -156,8 +157,19 @@ module odm_sequencer (
     end
   end
 
+  // Load the best energy one cycle after the compare to keep the 40-bit
+  // compare off the register enables. null_energy holds until the next
+  // trial's null pass, and best_energy is not compared again before then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_energy <= 1'b0;
+    end else begin
+      load_energy <= take_energy & (engine == TRIAL);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (take_energy & (engine == TRIAL)) begin
+    if (load_energy) begin
       best_energy <= null_energy;
     end
   end

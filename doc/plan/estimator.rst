@@ -238,7 +238,10 @@ the first, ``c1r`` in the third and ``c2r`` in the seventh.
 The pre-pass reads five carriers of each cluster (``16m+6``, ``+10``, ``+8``,
 ``+7``, ``+9``) and issues seven operations on them, one cluster every seven
 cycles. The divider takes 19 cycles for each of the four ratio components (load,
-magnitude, 17 restoring steps).
+first trial difference, 17 steps). It holds the trial difference (remainder
+minus divisor) rather than the remainder and steps it without restoring, so
+the quotient bit and the choice of add or subtract come from its registered
+sign. The quotient bits are those of the restoring divider.
 
 The main pass runs in iterations of 17 cycles. Iteration ``j`` (0 to 258)
 interpolates ``G'(j)``, forms the sums of row ``k = j-2`` and finishes

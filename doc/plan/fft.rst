@@ -188,8 +188,9 @@ Edge  Action
 
 A radix-4 group has its outputs 0 and 2 summed at edge 8, clipped at
 edge 9 and written at edge 10 of its fourth sample, and its outputs 1 and 3
-one edge later. The null pass accumulates at edge 6 and resolves the null
-energy at edges 7 and 8. Two idle cycles after the rotation pass keep the
+one edge later. The null pass reduces the sixteen product vectors of a
+carrier to six at edge 6, accumulates them at edge 7 and resolves the null
+energy at edges 8 and 9, the edge at which ``null_valid`` rises. Two idle cycles after the rotation pass keep the
 last radix-4 writes off port B when the butterfly writes start, and seven
 idle cycles after the last stage let its writes reach the banks before the
 null pass reads them. The cycle counts are given below, with ``start``
@@ -308,7 +309,10 @@ The multipliers therefore stop at the carry-save tree and register sum and
 carry vectors of 42 bits. The lane sum adds the bits 33 to 12 of all eight
 vectors of a butterfly with the carry out of each product's low 12 bits,
 which keeps the per-product floor exact. The null energy takes all sixteen
-vectors into its carry-save accumulator. The following table gives the
+vectors into its carry-save accumulator. Three levels of 3:2 compressors
+reduce them to six vectors on a register beside the accumulator, because
+the lanes are placed apart and the full six-level tree with the wire from
+the far lane missed the period by 1.37 ns. The following table gives the
 estimate with ``abc -D 6000``, before fanout buffering, 0.415 ns setup
 uncertainty (scan multiplexer included) and 5 % derate.
 

@@ -216,6 +216,11 @@ worst setup slack            0.44 ns (``enable`` through ``pop`` to a frame coun
 register to register slack   0.69 ns
 ============================ ==============
 
+Each buffer has its own pair of overlap-add adders, and only the sum of
+the completing buffer is stored. The read word is therefore not selected
+ahead of the carry chain, and saturation is decided from the top three
+bits of the 18-bit sum. The figures above were taken before this change.
+
 The worst path starts at ``enable``, which leaves a sequencer flop, so the
 2.5 ns of external delay is pessimistic. Most of its delay is the unbuffered
 fan-out of ``pop``, which placement will buffer.

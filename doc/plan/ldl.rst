@@ -26,10 +26,14 @@ as sum and carry vectors. Every sum of products adds slices of these
 vectors in one expression of its own width. A product that is shifted or
 rounded alone is first resolved by a 36-bit adder. For the leak term this
 adder is in the stage that uses it. For ``U1``, ``U2`` and ``y`` the four
-resolved products are registered every cycle, and the variable shift,
-rounding and saturation follow one cycle later. Below, ``U1_j`` stands
-for ``U_(j-1,j)``, ``U2_j`` for ``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``,
-``c_j`` for ``M_(j-2,j)`` and ``A_j`` for ``M_jj``. Note that
+resolved products are shifted right by the exponent of the carrier and
+registered every cycle, and the rounding and saturation follow one cycle
+later. The shift amount is loaded one cycle before it is used, ``u_shift``
+for the cycle that resolves ``n Rs`` and ``c Rs`` and ``y_shift`` for the
+cycle after. The operand select of the multipliers therefore sees no
+variable shift. Below, ``U1_j`` stands for ``U_(j-1,j)``, ``U2_j`` for
+``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``, ``c_j`` for ``M_(j-2,j)`` and
+``A_j`` for ``M_jj``. Note that
 ``|M_(j,j+2)|^2 r_(j+2)`` is formed as ``Re(conj(c_(j+2)) U2_(j+2))``.
 
 9.2 Ports
@@ -156,12 +160,12 @@ adder column names the results registered at the end of the cycle.
 ===== ====================================== ==========================================
 Cycle Multipliers                            Adders and registers
 ===== ====================================== ==========================================
-1     ``Nm_(j+1) Rs_(j+1)``, ``w_(j+1) Rs``  ``AR_j``, resolved ``n_(j+1) Rs``,
+1     ``Nm_(j+1) Rs_(j+1)``, ``w_(j+1) Rs``  ``AR_j``, shifted ``n_(j+1) Rs``,
                                              ``c_(j+1) Rs``
 2     none                                   ``D_j`` and its valid strobe,
                                              ``U1_(j+1)``, ``U2_(j+1)``,
                                              ``D_(j+1)`` into the write data,
-                                             resolved ``w_(j+1) Rs``
+                                             shifted ``w_(j+1) Rs``
 3     ``U2_(j+1) conj(n_(j+1))``             ``abs(D_j)``, leading zeros ``s_j``,
                                              ``y_(j+1)``, write request of
                                              carrier ``j+1``

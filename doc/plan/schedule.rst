@@ -17,7 +17,9 @@ A block passes through the following phases:
 2. When the engine is idle, four trial transforms run with ``fft_final`` low
    and ``fft_offset`` 0 to 3. Each trial ends when both its ``null_valid``
    and its ``fft_done`` have been seen. The smallest ``null_energy`` wins,
-   and a tie keeps the lower trial.
+   and a tie keeps the lower trial. The compare sets the best trial index
+   at once, and the best energy register is loaded one cycle later from
+   ``null_energy``, which the transform holds until its next null pass.
 3. The final transform runs with the chosen offset. At its ``fft_src_done``
    the buffers go back to ingress, ``prev_offset`` takes the chosen offset
    and ``prev_valid`` is set, so ingress can receive the next block.
@@ -57,7 +59,7 @@ Port                 Dir   Width Description
 ``fft_offset``       out   2     trial index, held with ``fft_start``
 ``fft_src_done``     in    1     pulse, used from the final transform only
 ``fft_done``         in    1     pulse
-``null_energy``      in    40    null energy of the trial, read at ``null_valid``
+``null_energy``      in    40    null energy of the trial, held from ``null_valid`` to the next
 ``null_valid``       in    1     pulse
 ``fft_busy``         in    1     transform active
 ``est_start``        out   1     pulse
