@@ -88,12 +88,12 @@ now in the specification (or the reason for none) and the test or run that cover
      - The lane band would hold 86% of its area in cells while the ingress band holds 18%.
      - Serious
      - Ingress band 110 um, lane band 320 um (about 57%).
-     - Partly: placed density of run place_08 (62% of the free area). Global route not run yet
+     - Partly: placed density of run place_09 (62% of the free area). Global route not run yet
    * - DR-12
      - An 80 um spare grid over 1.95 mm2 needs 304 to 360 clusters, against 1,000 spare cells planned.
      - Serious
      - About 360 clusters and 2,500 spare cells, distance taken in a straight line.
-     - Floorplan check spare_count and spare_reach on the placed database of run place_08. Not yet on a final database
+     - Floorplan check spare_count and spare_reach on the placed database of run place_09. Not yet on a final database
    * - DR-13
      - With the SRAMs clocked 0.6 ns early a directly driven data bit still misses the 1.0 ns slow-corner
        hold by 0.1 to 0.2 ns.
@@ -104,7 +104,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - A carry-save array multiplier takes about 8.6 ns at the slow corner.
      - Minor
      - Radix-4 Booth trees, one multiplier per stage.
-     - Runs place_04 and place_08: the multiplier stage meets at placement. The stages after it do not yet
+     - Runs place_04 and place_09: the multiplier stage meets at placement. The solver sums after it do not yet
    * - DR-15
      - Linear interpolation between pilots 4 carriers apart cannot follow the stated 32-sample delay spread.
        A single path at delay 32 gives pilot gains of +1 and -1 on either side of carrier 2, which is then

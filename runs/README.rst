@@ -26,7 +26,8 @@ exist yet. The table lists each run.
    place_05    placement    -6.75     -2,604     -0.44       0.193       n/a    2.629 (69.1%)  place_05.rst
    place_06    placement    -4.42     -1,335     -0.62       0.193       n/a    2.565 (67.4%)  place_06.rst
    place_07    placement    -3.00     -517       -0.65       0.194       n/a    2.651 (69.7%)  place_07.rst
-   place_08    placement    -3.23     -537       -0.62       0.193       n/a    2.656 (69.8%)  place_08.rst, place_08.png
+   place_08    placement    -3.23     -537       -0.62       0.193       n/a    2.656 (69.8%)  place_08.rst
+   place_09    placement    -2.68     -136       -0.56       0.194       n/a    2.651 (69.7%)  place_09.rst, place_09.png
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

@@ -11,7 +11,7 @@ This run is ``.ci/run`` on a clean clone of commit 324d084, with an empty
 HOME: the README's test command, mutants and coverage, then ``make place``,
 ``make check-floorplan`` and ``make early`` at 8 threads. It ended with
 ``CI PASS`` after 21 minutes. Its placed database gives the figures of the
-README and the picture runs/place_08.png.
+README of commit f28f3c5.
 
 ::
 
