@@ -130,6 +130,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
+
+  # Fillers are not logic and do not count as placed cells
+  if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+    continue
+  }
   if {![$inst isPlaced]} {
     verdict placement 0 "[$inst getName] is not placed"
     continue
@@ -288,7 +293,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Scan flop whose SCD a net reaches, through buffers only
+# Scan flop whose SCD a net reaches, through buffers and delay cells only
 proc next_in_chain {net} {
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -300,7 +305,7 @@ proc next_in_chain {net} {
       if {$pin eq "SCD"} {
         return $inst
       }
-      if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend frontier [[$inst findITerm X] getNet]
       }
     }
@@ -320,7 +325,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend frontier [[$inst findITerm X] getNet]
       }
     }

@@ -41,6 +41,10 @@ export CORNERS   = slow fast
 export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND     = slang
 export SDC_FILE               = $(PROJECT_ROOT)/constraints/clogher_odm.func.sdc
+
+# The stages after synthesis read the constraints again under a name of
+# their own, because the flow unsets SDC_FILE.
+export BLOCK_SDC_FILE         = $(SDC_FILE)
 # Yosys's own generic ABC pass is skipped, because it folds the prefix
 # adders back into carry chains before the mapping ABC pass sees them.
 export SYNTH_ARGS             = -booth -noabc
@@ -81,11 +85,43 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most 8 sinks.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+
+# The stock repair after the tree runs against budgets taken before it,
+# so repair runs in the hook after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# SRAM clock pins are moved up the tree to arrive this much before the
+# registers (doc/plan/clocking.rst).
+export SRAM_CLOCK_OFFSET_PS   = 600
+
+# ----------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS          = 1
+
+# Decap cells break the Metal1 spacing rule (M1.b) beside their
+# neighbours, so only plain fillers are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ----------------------------------------------------------------------
 # Spares

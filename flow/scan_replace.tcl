@@ -46,3 +46,5 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 901 "Scan replace: $replaced flops swapped for scan flops."
+
+source [file join [file dirname [file normalize [info script]]] read_constraints.tcl]

@@ -7,6 +7,7 @@ module odm_ahb_bridge (
   input  logic        hclk,
   input  logic        hrst_n,
   input  logic        core_rst_n_core,
+  input  logic        test_mode,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -52,7 +53,9 @@ module odm_ahb_bridge (
 
   // Toggle, acknowledge stages and edge detector are held clear while
   // either domain is in reset, so no access is replayed afterwards.
-  assign crossing_rst_n = hrst_n & core_up;
+  // The copy is a scan flop, so in test mode it must not reach the
+  // asynchronous clears of the crossing flops during shift.
+  assign crossing_rst_n = hrst_n & (core_up | test_mode);
 
   // ====================================================================
   // Acknowledge synchronizer

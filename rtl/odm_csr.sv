@@ -7,6 +7,7 @@ module odm_csr (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hrst_n_hclk,
+  input  logic        test_mode,
 
   input  logic        req_toggle,
   input  logic [11:0] req_addr,
@@ -59,7 +60,9 @@ module odm_csr (
     .q     (hclk_up)
   );
 
-  assign crossing_rst_n = rst_n & hclk_up;
+  // The copy is a scan flop, so in test mode it must not reach the
+  // asynchronous clears of the crossing flops during shift.
+  assign crossing_rst_n = rst_n & (hclk_up | test_mode);
 
   // ====================================================================
   // Request synchronizer

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Constraints on the built tree and timing repair
+# ----------------------------------------------------------------------
+
+# Port budgets follow the mean clock arrival, so the constraints are read
+# again once the tree exists and the repair works against them.
+set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] read_constraints.tcl]
+
+# The shift mode runs on the same tree, so the scan paths get their hold
+# repair here too. The enable is static in either mode and is not timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -digits 3
+
+source [file join [file dirname [file normalize [info script]]] sram_clock.tcl]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# stages.py
+# Stage results kept or cleared by input content
+# ----------------------------------------------------------------------
+
+import hashlib
+import os
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Each stage's own inputs; a stage's key also covers every earlier stage.
+STAGES = [
+    ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk"]),
+    ("2", ["flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
+           "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl"]),
+    ("3", ["flow/place.tcl", "flow/spares.tcl", "flow/scan_chains.tcl"]),
+    ("4", ["flow/cts.tcl", "flow/sram_clock.tcl"]),
+    ("5", ["flow/fastroute.tcl"]),
+    ("6", []),
+]
+
+
+def stage_keys():
+    keys = []
+    digest = hashlib.sha256()
+    for name, patterns in STAGES:
+        for pattern in patterns:
+            files = sorted(ROOT.glob(pattern))
+            if not files:
+                digest.update(f"missing {pattern}".encode())
+            for path in files:
+                digest.update(str(path.relative_to(ROOT)).encode())
+                digest.update(path.read_bytes())
+        keys.append((name, digest.hexdigest()))
+    return keys
+
+
+def stage_files(work, name):
+    found = []
+    for folder in ("results", "logs", "reports"):
+        base = work / folder / "ihp-sg13g2" / "clogher_odm" / "base"
+        if base.is_dir():
+            found += sorted(base.glob(f"{name}_*"))
+    return found
+
+
+def check(work):
+    stamps = work / "stamps"
+    stamps.mkdir(parents=True, exist_ok=True)
+    stale = False
+    now = time.time()
+    for index, (name, key) in enumerate(stage_keys()):
+        stamp = stamps / name
+        if not stale and stamp.is_file() and stamp.read_text().strip() == key:
+            # Dates follow the stage order, so make keeps the results
+            for path in stage_files(work, name):
+                os.utime(path, (now + index * 0.001, now + index * 0.001))
+            continue
+        if not stale:
+            print(f"stages: stage {name} and later are rebuilt")
+        stale = True
+        stamp.unlink(missing_ok=True)
+        for path in stage_files(work, name):
+            if path.is_file():
+                path.unlink()
+
+
+def record(work):
+    stamps = work / "stamps"
+    stamps.mkdir(parents=True, exist_ok=True)
+    for name, key in stage_keys():
+        results = [path for path in stage_files(work, name) if path.parent.parent.parent.parent.name == "results"]
+        if not results:
+            break
+        (stamps / name).write_text(key + "\n")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3 or sys.argv[1] not in ("check", "record"):
+        sys.exit("usage: stages.py check|record WORK_HOME")
+    {"check": check, "record": record}[sys.argv[1]](Path(sys.argv[2]))
