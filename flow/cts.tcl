@@ -8,11 +8,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] read_constraints.tcl]
 
-# The shift mode runs on the same tree, so the scan paths get their hold
-# repair here too. The enable is static in either mode and is not timed.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

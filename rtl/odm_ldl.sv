@@ -91,6 +91,41 @@ module odm_ldl (
     return {high[14], {19{!high[14]}}};
   endfunction
 
+  // Carry-save layer
+  // The carry vector is shifted left by one, so its low bit is free and
+  // takes the one that completes a two's complement negation.
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
+                                           input logic increment);
+    logic [39:0] sum;
+    logic [39:0] majority;
+    sum      = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[38:0], increment, sum};
+  endfunction
+
+  // Sums of four and five terms modulo 2^40
+  // Each sum is reduced to two vectors before its only carry-propagate
+  // adder, because a multi-operand + maps to a slow adder tree.
+  function automatic logic [39:0] add4(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
+                                       input logic [39:0] d, input logic [1:0] increments);
+    logic [79:0] level1;
+    logic [79:0] level2;
+    level1 = compress(a, b, c, increments[0]);
+    level2 = compress(level1[39:0], level1[79:40], d, increments[1]);
+    return level2[39:0] + level2[79:40];
+  endfunction
+
+  function automatic logic [39:0] add5(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
+                                       input logic [39:0] d, input logic [39:0] e);
+    logic [79:0] level1;
+    logic [79:0] level2;
+    logic [79:0] level3;
+    level1 = compress(a, b, c, 1'b0);
+    level2 = compress(level1[39:0], level1[79:40], d, 1'b0);
+    level3 = compress(level2[39:0], level2[79:40], e, 1'b0);
+    return level3[39:0] + level3[79:40];
+  endfunction
+
   // ====================================================================
   // Sequencing
   // ====================================================================
@@ -257,9 +292,10 @@ module odm_ldl (
     );
   end
 
-  // Every sum of products below is written as one expression of the sum and
-  // carry slices, so synthesis builds one carry-save tree with a single carry
-  // chain. Products that are shifted or rounded alone are resolved first.
+  // Every sum of products below reduces the sum and carry slices with
+  // add4 or add5. A subtracted pair enters complemented, and the two ones of
+  // its negation go into free carry bits or into the low bits of a rounding
+  // constant. Products that are shifted or rounded alone are resolved first.
   logic [36:0]        s0;
   logic [36:0]        s1;
   logic [36:0]        s2;
@@ -286,13 +322,15 @@ module odm_ldl (
   // Shifted products
   // U1, U2 and y are rounded from these registers, so the variable shift and
   // the multiplier operand select fall in different cycles. The shift amount
-  // is loaded one cycle ahead of each use.
+  // of lanes 1 and 2 is loaded one cycle ahead of each use. Lanes 0 and 3
+  // only carry products that take the U shift.
   logic [4:0]         product_shift;
+  logic [4:0]         lane_shift [4];
   logic signed [35:0] product_shifted [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_shifted
     always_ff @(posedge clk) begin
-      product_shifted[i] <= product[i] >>> product_shift;
+      product_shifted[i] <= product[i] >>> lane_shift[i];
     end
   end
 
@@ -300,8 +338,6 @@ module odm_ldl (
   // Carried state
   // ====================================================================
 
-  logic signed [15:0] u1_i;
-  logic signed [15:0] u1_q;
   logic signed [15:0] u2_i;
   logic signed [15:0] u2_q;
   logic signed [15:0] u2_old_i;
@@ -331,7 +367,6 @@ module odm_ldl (
   logic [4:0]         u_shift;
   logic [4:0]         y_shift;
   logic [35:0]        energy;
-  logic [16:0]        energy_mantissa;
   logic [4:0]         energy_exponent;
   logic [4:0]         leak_shift;
   logic               leak_clamp;
@@ -359,13 +394,28 @@ module odm_ldl (
   // Pivot and reciprocal
   // ====================================================================
 
-  // Leak term of cycle 2
+  // Leak term, cycle 1
+  // Nm Rs is multiplied in cycle 10, so the leak is resolved and shifted a
+  // cycle ahead of the pivot. The first carrier has no leak.
   logic signed [37:0] leak_scaled;
   logic signed [37:0] leak;
   logic signed [38:0] pivot_full;
 
   assign leak_scaled = (38'(product[0]) <<< 2) >>> leak_shift;
-  assign leak = leak_clamp ? (product[0][35] ? -38'sd1 <<< 36 : 38'sd1 <<< 36) : leak_scaled;
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_1) begin
+      if (first) begin
+        leak <= '0;
+      end else if (leak_clamp) begin
+        leak <= product[0][35] ? -38'sd1 <<< 36 : 38'sd1 <<< 36;
+      end else begin
+        leak <= leak_scaled;
+      end
+    end
+  end
+
+  // Pivot, cycle 2
   assign pivot_full = 39'(diagonal_term) - 39'(leak);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -413,15 +463,18 @@ module odm_ldl (
   assign seed = SEEDS[10 * mantissa[14:8] +: 10];
 
   // Newton step, cycles 6 and 8
+  logic [79:0] newton_error_terms;
   logic [26:0] newton_error_full;
   logic [17:0] newton_error;
+  logic [79:0] quotient_terms;
+  logic [27:0] quotient_full;
   logic [16:0] quotient;
 
-  logic [27:0] quotient_full;
-
-  assign newton_error_full = 27'h4000100 - s0[26:0] - c0[26:0];
+  assign newton_error_terms = compress(40'h4000101, 40'(~s0), 40'(~c0), 1'b1);
+  assign newton_error_full = newton_error_terms[26:0] + newton_error_terms[66:40];
   assign newton_error = 18'(newton_error_full >> 9);
-  assign quotient_full = s0[27:0] + c0[27:0] + 28'd512;
+  assign quotient_terms = compress(40'(s0), 40'(c0), 40'd512, 1'b0);
+  assign quotient_full = quotient_terms[27:0] + quotient_terms[67:40];
   assign quotient = 17'(quotient_full >> 10);
 
   always_ff @(posedge clk) begin
@@ -438,7 +491,12 @@ module odm_ldl (
     end
   end
 
-  // U1 and U2 shift in cycle 1, y shift in cycle 2
+  // U2 shift in cycle 1, y shift in cycle 2
+  assign lane_shift[0] = u_shift;
+  assign lane_shift[1] = product_shift;
+  assign lane_shift[2] = product_shift;
+  assign lane_shift[3] = u_shift;
+
   always_ff @(posedge clk) begin
     if (load_first_operands) begin
       product_shift <= u_shift;
@@ -448,7 +506,7 @@ module odm_ldl (
   end
 
   // ====================================================================
-  // Energy of n, cycles 8 and 9
+  // Energy of n, cycles 8 to 10
   // ====================================================================
 
   logic [5:0] energy_top;
@@ -464,22 +522,18 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (factor_cycle_8) begin
-      energy <= s1[35:0] + c1[35:0] + s2[35:0] + c2[35:0];
+      energy <= 36'(add4(40'(s1), 40'(c1), 40'(s2), 40'(c2), 2'b00));
     end
   end
 
+  // The mantissa goes straight into the multiplier in cycle 9
+  logic [16:0] energy_mantissa;
+
+  assign energy_mantissa = energy_top > 6'd16 ? 17'(energy >> (energy_top - 6'd16)) : energy[16:0];
+
   always_ff @(posedge clk) begin
-    if (start && state == IDLE) begin
-      energy_mantissa <= '0;
-      energy_exponent <= '0;
-    end else if (factor_cycle_9) begin
-      if (energy_top > 6'd16) begin
-        energy_mantissa <= 17'(energy >> (energy_top - 6'd16));
-        energy_exponent <= 5'(energy_top - 6'd16);
-      end else begin
-        energy_mantissa <= energy[16:0];
-        energy_exponent <= '0;
-      end
+    if (factor_cycle_9) begin
+      energy_exponent <= energy_top > 6'd16 ? 5'(energy_top - 6'd16) : 5'd0;
     end
   end
 
@@ -489,10 +543,7 @@ module odm_ldl (
   assign exponent_sum = 6'(energy_exponent) + 6'(recip_shift);
 
   always_ff @(posedge clk) begin
-    if (start && state == IDLE) begin
-      leak_shift <= 5'd19;
-      leak_clamp <= 1'b0;
-    end else if (factor_cycle_10) begin
+    if (factor_cycle_10) begin
       leak_clamp <= exponent_sum > 6'd19;
       leak_shift <= 5'(6'd19 - exponent_sum);
     end
@@ -502,16 +553,12 @@ module odm_ldl (
   // Factor products
   // ====================================================================
 
-  // U1 and U2 of the previous carrier, cycle 2
-  logic signed [15:0] u1_next_i;
-  logic signed [15:0] u1_next_q;
+  // U2 of the previous carrier, cycle 2
   logic signed [15:0] u2_next_i;
   logic signed [15:0] u2_next_q;
   logic signed [17:0] u2_load_i;
   logic signed [17:0] u2_load_q;
 
-  assign u1_next_i = round_sat16(product_shifted[0]);
-  assign u1_next_q = round_sat16(product_shifted[1]);
   assign u2_next_i = round_sat16(product_shifted[2]);
   assign u2_next_q = round_sat16(product_shifted[3]);
   assign u2_load_i = first ? 18'sd0 : 18'(u2_next_i);
@@ -519,21 +566,25 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
-      u1_i <= '0;
-      u1_q <= '0;
       u2_i <= '0;
       u2_q <= '0;
       u2_old_i <= '0;
       u2_old_q <= '0;
     end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
-      u1_i <= u1_next_i;
-      u1_q <= u1_next_q;
       u2_i <= u2_next_i;
       u2_q <= u2_next_q;
       u2_old_i <= u2_i;
       u2_old_q <= u2_q;
     end
   end
+
+  // U1 of the previous carrier, cycle 3
+  // U1 feeds the multipliers and the write data straight from the rounding.
+  logic signed [15:0] u1_i;
+  logic signed [15:0] u1_q;
+
+  assign u1_i = first ? 16'sd0 : round_sat16(product_shifted[0]);
+  assign u1_q = first ? 16'sd0 : round_sat16(product_shifted[3]);
 
   // n, cycles 4 and 5
   logic signed [36:0] n_product_i;
@@ -550,8 +601,8 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (factor_cycle_4) begin
-      n_product_i <= s0 + c0 + s1 + c1;
-      n_product_q <= s2 + c2 - s3 - c3;
+      n_product_i <= 37'(add4(40'(s0), 40'(c0), 40'(s1), 40'(c1), 2'b00));
+      n_product_q <= 37'(add4(40'(s2), 40'(c2), 40'(~s3), 40'(~c3), 2'b11));
     end
   end
 
@@ -569,13 +620,15 @@ module odm_ldl (
   logic signed [36:0] w_sum_i;
   logic signed [36:0] w_sum_q;
 
-  assign w_sum_i = partial_w_i - s0 - c0 + s1 + c1;
-  assign w_sum_q = partial_w_q - s2 - c2 - s3 - c3;
+  assign w_sum_i = 37'(add5(40'(partial_w_i), 40'(~s0), 40'(~c0), 40'(s1), 40'(c1)));
+  assign w_sum_q = 37'(add5(40'(partial_w_q), 40'(~s2), 40'(~c2), 40'(~s3), 40'(~c3)));
 
+  // The rounding constant also holds the negation ones of both halves,
+  // four for w_i and eight for w_q.
   always_ff @(posedge clk) begin
     if (factor_cycle_5) begin
-      partial_w_i <= 37'($signed({z_b_i, 15'h2000})) - s0 - c0 + s1 + c1;
-      partial_w_q <= 37'($signed({z_b_q, 15'h2000})) - s2 - c2 - s3 - c3;
+      partial_w_i <= 37'(add5(40'($signed({z_b_i, 15'h2004})), 40'(~s0), 40'(~c0), 40'(s1), 40'(c1)));
+      partial_w_q <= 37'(add5(40'($signed({z_b_q, 15'h2008})), 40'(~s2), 40'(~c2), 40'(~s3), 40'(~c3)));
     end
   end
 
@@ -640,16 +693,22 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (factor_cycle_10) begin
-      leak_far <= s2[33:0] + c2[33:0] + s3[33:0] + c3[33:0];
+      leak_far <= 34'(add4(40'(s2), 40'(c2), 40'(s3), 40'(c3), 2'b00));
     end
   end
+
+  // AR less the far leak
+  logic [79:0] diagonal_terms;
+
+  assign diagonal_terms = compress({10'd0, rd_diagonal, 14'h2000}, {10'd0, reg_held, 14'h0000},
+                                   40'(~leak_far), 1'b1);
 
   // The memory still holds the word of the previous carrier in cycle 1
   always_ff @(posedge clk) begin
     if (state == PROLOGUE && step == 4'd3) begin
       diagonal_term <= diagonal_scaled;
     end else if (factor_cycle_1 && !first) begin
-      diagonal_term <= diagonal_scaled - leak_far;
+      diagonal_term <= 34'(diagonal_terms[39:0] + diagonal_terms[79:40]);
     end
   end
 
@@ -686,20 +745,22 @@ module odm_ldl (
     end
   end
 
+  // The rounding constant also holds the negation ones of both halves,
+  // eight for x_i and four for x_q.
   always_ff @(posedge clk) begin
     if (back_advance) begin
-      back_sum_i <= 37'($signed({y_back_i, 14'h2000})) - s0 - c0 - s1 - c1;
-      back_sum_q <= 37'($signed({y_back_q, 14'h2000})) - s2 - c2 + s3 + c3;
+      back_sum_i <= 37'(add5(40'($signed({y_back_i, 14'h2008})), 40'(~s0), 40'(~c0), 40'(~s1), 40'(~c1)));
+      back_sum_q <= 37'(add5(40'($signed({y_back_q, 14'h2004})), 40'(~s2), 40'(~c2), 40'(s3), 40'(c3)));
     end
   end
 
   logic signed [39:0] x_sum_i;
   logic signed [39:0] x_sum_q;
 
-  assign x_sum_i = 40'(back_sum_i) - product_sum[0][39:0] - product_carry[0][39:0]
-                 - product_sum[1][39:0] - product_carry[1][39:0];
-  assign x_sum_q = 40'(back_sum_q) - product_sum[2][39:0] - product_carry[2][39:0]
-                 + product_sum[3][39:0] + product_carry[3][39:0];
+  assign x_sum_i = add5(40'(back_sum_i), ~product_sum[0][39:0], ~product_carry[0][39:0],
+                        ~product_sum[1][39:0], ~product_carry[1][39:0]);
+  assign x_sum_q = add5(40'(back_sum_q), ~product_sum[2][39:0], ~product_carry[2][39:0],
+                        product_sum[3][39:0], product_carry[3][39:0]);
 
   always_ff @(posedge clk) begin
     if (back_cycle_2) begin
@@ -714,12 +775,14 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (load_first_operands) begin
-      mul_a[0] <= 18'($signed({1'b0, energy_mantissa}));
+      mul_a[0] <= n_i;
       mul_b[0] <= recip;
       mul_a[1] <= w_a_i;
       mul_b[1] <= recip;
       mul_a[2] <= w_a_q;
       mul_b[2] <= recip;
+      mul_a[3] <= n_q;
+      mul_b[3] <= recip;
     end else if (factor_cycle_2) begin
       mul_a[0] <= u2_load_i;
       mul_b[0] <= n_i;
@@ -762,10 +825,8 @@ module odm_ldl (
       mul_a[3] <= 18'(e_q);
       mul_b[3] <= 18'(u2_q);
     end else if (factor_cycle_9) begin
-      mul_a[0] <= n_i;
+      mul_a[0] <= 18'($signed({1'b0, energy_mantissa}));
       mul_b[0] <= recip;
-      mul_a[1] <= n_q;
-      mul_b[1] <= recip;
       mul_a[2] <= carrier < 8'd2 ? 18'sd0 : 18'(rd_c_i);
       mul_b[2] <= recip;
       mul_a[3] <= carrier < 8'd2 ? 18'sd0 : 18'(rd_c_q);

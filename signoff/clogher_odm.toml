@@ -48,6 +48,42 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------
+# Crossings between core_clk and hclk
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.req_toggle", "u_csr.ack_toggle", "u_csr.irq_core"]
+reason = "request and acknowledge toggles and the interrupt level, each one bit into a synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+reason = "core reset pin, asserted asynchronously and released by the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_csr.u_hclk_reset_sync.stage"]
+reason = "AHB reset level into the core side copy that holds the crossing flops clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.second"]
+reason = "released core reset into the AHB side copy that holds the crossing flops clear"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.req_addr", "u_ahb_bridge.req_wdata", "u_ahb_bridge.req_write"]
+reason = "held request, stable from its toggle to the acknowledge and decoded only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.ack_rdata", "u_csr.ack_error"]
+reason = "held read data and error, stable until the next request and read only after the acknowledge synchronizer"
+
+# ----------------------------------------------------------------------
 # Port budgets the limits leave out
 # ----------------------------------------------------------------------
 

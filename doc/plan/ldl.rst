@@ -22,18 +22,22 @@ Entries beyond carriers 0 and 255 are zero. ``M``, ``z`` and ``REG`` share
 one unit, so ``x`` is the normalised symbol, sent as ``round(4096 x)``.
 
 The unit has four 18 x 18 multipliers (``odm_mul``), whose products leave
-as sum and carry vectors. Every sum of products adds slices of these
-vectors in one expression of its own width. A product that is shifted or
-rounded alone is first resolved by a 36-bit adder. For the leak term this
-adder is in the stage that uses it. For ``U1``, ``U2`` and ``y`` the four
-resolved products are shifted right by the exponent of the carrier and
-registered every cycle, and the rounding and saturation follow one cycle
-later. The shift amount is loaded one cycle before it is used, ``u_shift``
-for the cycle that resolves ``n Rs`` and ``c Rs`` and ``y_shift`` for the
-cycle after. The operand select of the multipliers therefore sees no
-variable shift. Below, ``U1_j`` stands for ``U_(j-1,j)``, ``U2_j`` for
-``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``, ``c_j`` for ``M_(j-2,j)`` and
-``A_j`` for ``M_jj``. Note that
+as sum and carry vectors. Every sum of products reduces slices of these
+vectors with 3:2 carry-save layers to two vectors, which one adder of the
+width of the result then resolves. A subtracted product enters as the
+complement of both vectors, and the two ones of its negation are placed in
+free low bits of the carry vectors or in the rounding constant. A product
+that is shifted or rounded alone is first resolved by a 36-bit adder. For
+the leak term the resolved product is shifted and registered one cycle
+ahead of the pivot. For ``U1``, ``U2`` and ``y`` the four resolved products
+are shifted right by the exponent of the carrier and registered every
+cycle, and the rounding and saturation follow one cycle later. Lanes 0 and
+3 carry only ``n Rs`` and ``c Rs``, so they always shift by ``u_shift``.
+Lanes 1 and 2 shift by ``u_shift`` in cycle 1 and by ``y_shift`` in cycle
+2, loaded one cycle before each use. The operand select of the multipliers
+therefore sees no variable shift. Below, ``U1_j`` stands for
+``U_(j-1,j)``, ``U2_j`` for ``U_(j-2,j)``, ``b_j`` for ``M_(j-1,j)``,
+``c_j`` for ``M_(j-2,j)`` and ``A_j`` for ``M_jj``. Note that
 ``|M_(j,j+2)|^2 r_(j+2)`` is formed as ``Re(conj(c_(j+2)) U2_(j+2))``.
 
 9.2 Ports
@@ -160,28 +164,34 @@ adder column names the results registered at the end of the cycle.
 ===== ====================================== ==========================================
 Cycle Multipliers                            Adders and registers
 ===== ====================================== ==========================================
-1     ``Nm_(j+1) Rs_(j+1)``, ``w_(j+1) Rs``  ``AR_j``, shifted ``n_(j+1) Rs``,
-                                             ``c_(j+1) Rs``
+1     ``n_(j+1) Rs_(j+1)``,                  ``AR_j``, leak of ``D_j``, shifted
+      ``w_(j+1) Rs``                         ``c_(j+1) Rs``
 2     none                                   ``D_j`` and its valid strobe,
-                                             ``U1_(j+1)``, ``U2_(j+1)``,
-                                             ``D_(j+1)`` into the write data,
-                                             shifted ``w_(j+1) Rs``
+                                             ``U2_(j+1)``, ``D_(j+1)`` into the
+                                             write data, shifted ``w_(j+1) Rs``
+                                             and ``n_(j+1) Rs``
 3     ``U2_(j+1) conj(n_(j+1))``             ``abs(D_j)``, leading zeros ``s_j``,
-                                             ``y_(j+1)``, write request of
-                                             carrier ``j+1``
+                                             ``U1_(j+1)``, ``y_(j+1)``, write
+                                             request of carrier ``j+1``
 4     ``U1_(j+1) w_(j+1)``                   product sum of ``n_j``, ``Dn`` and seed
                                              ``S`` (multiplier operands)
 5     ``Dn S``                               ``n_j``, first half of ``w_j``
 6     none                                   ``E``
 7     ``S E``, squares of ``n_j``            none
 8     ``U2_(j+2) w_(j+2)``                   ``Rs_j``, ``N2_j``
-9     ``Pb_(j-1)``                           ``w_j``, ``Nm_j``, ``t_j``
-10    ``n_j Rs_j``, ``c_j Rs_j``             ``t_j + s_j``, ``Pb_(j-1)``
+9     ``Pb_(j-1)``                           ``w_j``, ``t_j``, ``Nm_j`` (multiplier
+                                             operand)
+10    ``Nm_j Rs_j``, ``c_j Rs_j``            ``t_j + s_j``, ``Pb_(j-1)``
 ===== ====================================== ==========================================
 
 25 of the 40 multiplier slots are used. ``U2_(j+1)`` is loaded into the
 multipliers at the end of cycle 2 from the same logic that loads its
-register.
+register. ``U1_(j+1)`` has no register. It is rounded in cycle 3 and goes
+from the rounding to the multipliers and to the write data. ``Nm_j`` is
+not registered either, because the normalization of ``N2_j`` feeds the
+multiplier operand directly. The product ``Nm_j Rs_j`` is thus ready one
+cycle before ``D_(j-1)``, and the stage into the ``D`` register holds only
+the subtraction of the registered leak and the saturation.
 
 The ``D_j`` register holds a pivot for the ten cycles of the next carrier,
 and its valid strobe is high in cycle 3 only. The strobe has no load in A0
@@ -190,10 +200,10 @@ register to the normalizer (cycle 3) is a conditional negation and a
 leading-zero count. It must keep at least 3 ns of slack at the slow corner,
 because revision A1 places the pivot guard there: a zero and sign test on
 ``D_j``, qualified by the strobe, that selects ``REG`` in place of ``D_j``.
-Trial synthesis gives 3.1 ns on this path. If layout cannot hold 3 ns, an
-empty register stage is placed after ``D_j``. The reciprocal then ends in
-cycle 9, and the products of cycle 10, which use it, must move to a later
-slot.
+Synthesis of the unit alone gives 3.5 ns on this path. If layout cannot
+hold 3 ns, an empty register stage is placed after ``D_j``. The reciprocal
+then ends in cycle 9, and the products of cycle 10, which use it, must move
+to a later slot.
 
 The memories are read once per carrier. The request for ``nm0[j-1]`` and
 ``nm1[j-2]`` is presented in cycle 1 of carrier ``j``, and the data are used
