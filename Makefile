@@ -94,10 +94,11 @@ views: finish
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The command's run and the project's own checks both run, and the
-# target fails when either fails.
-signoff: finish views
+# The views, the command's run and the project's own checks all run, and
+# the target fails when any of them fails.
+signoff: finish
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/clogher_odm.toml --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

@@ -167,3 +167,5 @@ next block's ingress overlaps the rest of the final transform and the estimator.
 .. include:: plan/model.rst
 
 .. include:: plan/verification.rst
+
+.. include:: plan/signoff.rst

@@ -100,6 +100,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Setup repair works on the worst fifth of the failing endpoints, because
+# the solver's adders cannot be mended by sizing and a full pass over
+# every endpoint ran for over half an hour without gain (runs/route_01).
+export TNS_END_PERCENT        = 20
+
 # SRAM clock pins are moved up the tree to arrive this much before the
 # registers (doc/plan/clocking.rst).
 export SRAM_CLOCK_OFFSET_PS   = 600

@@ -129,6 +129,16 @@ stage resolves a cycle late. The copies themselves have no reset. They keep
 tracking the other domain during a reset of their own and are valid in the
 first cycle after it.
 
+The copies are scan flip-flops, so their outputs change during shift. With
+``test_mode`` high each side's crossing reset follows its own reset pin
+alone, which is held inactive in ``shift`` mode. Without this, the copies
+cleared the crossing flip-flops of chains 0 and 15 in the middle of a shift.
+
+The signoff configuration lists the same crossings under ``[[crossing]]``:
+the three single-bit synchronizers, the two reset pins, the released core
+reset into the AHB side and the held request and acknowledge data as
+qualified by the toggle synchronizers.
+
 10.5 Minimum Reset Length
 -------------------------
 
@@ -171,3 +181,46 @@ latency is two cycles. The SRAM clock pins are placed higher in the clock
 tree than the registers, so the SRAMs are clocked about 0.6 ns early at the
 slow corner. This covers most of the SRAM input hold requirement. The data
 inputs still get hold buffers, and the bit masks are tied high.
+
+The tree builder balances the SRAM clock pins with the registers, so the
+offset is made after the tree is built (``flow/sram_clock.tcl``). Each SRAM
+clock pin moves to a net of its own branch (``core_clk`` for ``hb0`` to
+``hb3``, ``nm0`` and ``nm1``, the FFT gate's output for ``fb0`` to ``fb3``)
+whose driver arrival lies between 0.25 ns and 0 ns before the target, which
+is the registers' mean latency less 600 ps. Among those, the net with the
+nearest driver and fewer than 8 loads is taken. Tree buffers left without a
+load are removed. The constraints are then read again and hold is repaired.
+
+10.7 Clock Tree
+---------------
+
+The tree settings are given in the following table.
+
+.. list-table:: Clock tree settings
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Setting
+     - Value
+     - Reason
+   * - Leaf cluster size
+     - 8 sinks
+     - Liberty's fanout limit of 8 applies to clock nets too
+   * - Leaf cluster diameter
+     - 60 um
+     - About one spare grid pitch
+   * - Buffer distance
+     - 100 um
+     - Keeps the slew of the long trunks across the 2.76 mm core low
+   * - SRAM offset
+     - 600 ps
+     - Section 10.6
+   * - Hold margin of repair
+     - 50 ps
+     - Margin for the change from placement estimates to extraction
+
+The stock repair after the tree is skipped. The flow reads the constraints
+again after the tree is built, because the port budgets count from the mean
+clock arrival, and repairs setup and hold against them. The scan enable is
+left free in the flow stages, so it is buffered to the fanout limit and the
+scan paths get their hold repair on the same tree as the ``shift`` mode.

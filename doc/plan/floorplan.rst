@@ -57,10 +57,10 @@ table gives the lower-left corner in core coordinates.
    hb1       RM_IHPSG13_1P_256x32_c2_bm_bist      782.88     1,258.74    R0
    hb2       RM_IHPSG13_1P_256x32_c2_bm_bist     1,559.52    1,258.74    R0
    hb3       RM_IHPSG13_1P_256x32_c2_bm_bist     2,016.48    1,258.74    R0
-   fb0       RM_IHPSG13_2P_256x32_c2_bm_bist      636.48       975.24    R0
-   fb2       RM_IHPSG13_2P_256x32_c2_bm_bist     1,419.84      975.24    R0
-   fb1       RM_IHPSG13_2P_256x32_c2_bm_bist      636.48       415.80    MX
-   fb3       RM_IHPSG13_2P_256x32_c2_bm_bist     1,419.84      415.80    MX
+   fb0       RM_IHPSG13_2P_256x32_c2_bm_bist      546.72       975.24    R0
+   fb2       RM_IHPSG13_2P_256x32_c2_bm_bist     1,509.60      975.24    R0
+   fb1       RM_IHPSG13_2P_256x32_c2_bm_bist      546.72       415.80    MX
+   fb3       RM_IHPSG13_2P_256x32_c2_bm_bist     1,509.60      415.80    MX
    nm0       RM_IHPSG13_1P_256x64_c2_bm_bist      494.88         0.00    MX
    nm1       RM_IHPSG13_1P_256x64_c2_bm_bist     1,479.36        0.00    MX
    ========  ==================================  ==========  ==========  ======
@@ -78,10 +78,14 @@ edges. The logic bands between the strips follow from these positions.
    C         118.78 to 415.80        297.0       link, factorization, normal-matrix ports
    ========  ======================  ==========  ===========================================
 
-The bank strips span x = 636.5 to 2,122.7, which leaves logic columns of
-about 636 um at the west and east edges. These columns carry all vertical
+The bank strips span x = 546.7 to 2,212.4, which leaves logic columns of
+about 546 um at the west and east edges and a channel of 260 um between the
+banks of each strip. The columns and the channels carry all vertical
 traffic between bands, since no signal can cross an SRAM on Metal1 to
-Metal4. The AHB bridge takes the north-west corner west of hb0, and the
+Metal4. The channel was widened from 80 um after the first global route
+(runs/route_01.rst), in which about 7,600 units of vertical overflow lay
+over fb0 and fb2 because the lanes' wires to band A had no other way
+across bank strip 1. The AHB bridge takes the north-west corner west of hb0, and the
 sample stream pins enter through the 360 um gap between hb1 and hb2.
 
 11.3 Keep-outs and Channels
@@ -89,8 +93,8 @@ sample stream pins enter through the 360 um gap between hb1 and hb2.
 
 A hard placement blockage of 10 um surrounds every SRAM, for its pin
 escapes and its supply vias. The channels between neighbours in one strip
-(40.32 um between hb0 and hb1 and between hb2 and hb3, 80.4 um between fb0
-and fb2 and between fb1 and fb3) are blocked for cells as well, over the
+(40.32 um between hb0 and hb1 and between hb2 and hb3, 260.05 um between
+fb0 and fb2 and between fb1 and fb3) are blocked for cells as well, over the
 height of the macros and their keep-outs, so they carry only the wires that
 run through them and need no spare cells. The gap of 200 um between nm0
 and nm1 stays open for the symbol stream logic.
