@@ -120,6 +120,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Routing and fill
 # ----------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1

@@ -7,6 +7,6 @@ set_routing_layers -signal Metal2-Metal5
 
 # Metal2 carries most pin access, so it is derated hardest
 set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.15
