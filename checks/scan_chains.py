@@ -215,7 +215,7 @@ def follow(netlist, net):
 
 # Input port ahead of buffers, inverters and clock gates
 def source_port(netlist, net, through_gates):
-    for depth in range(64):
+    for depth in range(4096):
         if net is None:
             return None
         inputs = [port for port, direction in netlist.port_nets.get(net, []) if direction == "input"]
