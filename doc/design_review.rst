@@ -52,7 +52,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - At least 3 ns of slow-corner slack from the pivot register to the normalizer in A0, and a guard group
        of 16 muxes and 12 gates within 40 um.
-     - Not yet covered. Unit synthesis gives +3.1 ns from the pivot register to the normalizer; no sign-off timing yet
+     - Not met yet. ``make check-pivot`` gives 2.66 ns on the clock-tree database of run place_11 and 2.378 ns on the routed database of route_03, against 3.0. The empty-stage fallback (DR-27) is not built
    * - DR-6
      - The pivot register holds a real pivot in one cycle of ten, so an unqualified guard flag sets the
        sticky bit in idle cycles.
@@ -88,23 +88,23 @@ now in the specification (or the reason for none) and the test or run that cover
      - The lane band would hold 86% of its area in cells while the ingress band holds 18%.
      - Serious
      - Ingress band 110 um, lane band 320 um (about 57%).
-     - Partly: placed density of run place_09 (62% of the free area). Global route not run yet
+     - Placed density 53.9% of the free area (run place_11). Global routing overflowed across the bank strips in route_01 and by 125 units in route_02, and ended without overflow in route_03 after the channels and derating were changed
    * - DR-12
      - An 80 um spare grid over 1.95 mm2 needs 304 to 360 clusters, against 1,000 spare cells planned.
      - Serious
      - About 360 clusters and 2,500 spare cells, distance taken in a straight line.
-     - Floorplan check spare_count and spare_reach on the placed database of run place_09. Not yet on a final database
+     - ``make check-final-floorplan`` on the routed database of run route_03 (4.02% of placed cells, farthest row point 54.8 um)
    * - DR-13
      - With the SRAMs clocked 0.6 ns early a directly driven data bit still misses the 1.0 ns slow-corner
        hold by 0.1 to 0.2 ns.
      - Minor
      - Hold buffers on SRAM data inputs. Masks are tied.
-     - Not yet covered. No clock tree yet
+     - Partly: in runs cts_01 and place_11 the SRAMs are clocked 0.6 ns early and the worst hold before repair rose from -1.26 to -0.30 ns. Sign-off on route_03 leaves 17 hold misses of at most 0.023 ns at the fast corner in ``func``
    * - DR-14
      - A carry-save array multiplier takes about 8.6 ns at the slow corner.
      - Minor
      - Radix-4 Booth trees, one multiplier per stage.
-     - Runs place_04 and place_09: the multiplier stage meets at placement. The solver sums after it do not yet
+     - Runs place_04, place_09 and place_11: the multiplier stage meets at placement. The solver sums after it do not yet
    * - DR-15
      - Linear interpolation between pilots 4 carriers apart cannot follow the stated 32-sample delay spread.
        A single path at delay 32 gives pilot gains of +1 and -1 on either side of carrier 2, which is then

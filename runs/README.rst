@@ -7,12 +7,13 @@
 Runs
 ====
 
-Every run starts from a clean build with ``make place`` (6 threads up to
-place_03, 8 from place_04) and is
-timed at the slow corner for setup and the fast corner for hold, with
-placement parasitics, ideal clocks, 5% derate and the functional
-constraints. No run has reached the clock tree, so DRC counts do not
-exist yet. The table lists each run.
+Every run starts from a clean build (6 threads up to place_03, 8 from
+place_04, 14 for the routing of route_03). Placement figures are timed at
+the slow corner for setup and the fast corner for hold, with placement
+parasitics, ideal clocks, 5% derate and the functional constraints. Clock
+tree figures are the flow's own, with the tree propagated, after repair,
+and routing figures the flow's own with global-route parasitics. The table
+lists each run.
 
 .. table:: Runs
 
@@ -28,7 +29,18 @@ exist yet. The table lists each run.
    place_07    placement    -3.00     -517       -0.65       0.194       n/a    2.651 (69.7%)  place_07.rst
    place_08    placement    -3.23     -537       -0.62       0.193       n/a    2.656 (69.8%)  place_08.rst
    place_09    placement    -2.68     -136       -0.56       0.194       n/a    2.651 (69.7%)  place_09.rst, place_09.png
+   cts_01      clock tree   -2.87     -188       0.05        n/a         n/a    n/a            cts_01.rst
+   place_10    placement    -1.37     -204       -0.52       n/a         n/a    n/a            place_10.rst
+   route_01    global rt.   -1.77     n/a        0.05        18,567      n/a    n/a            route_01.rst
+   place_11    clock tree   -0.93     -44.5      0.05        n/a         n/a    2.407 (63.2%)  place_11.rst, place_11.png
+   route_02    global rt.   n/a       n/a        n/a         125         n/a    n/a            route_02.rst
+   route_03    GDS          -3.27     -448.9     -0.023      0           0      2.570 (67.5%)  route_03.rst, route_03.png
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
-parentheses. Overflow is the final global placement overflow.
+parentheses. Overflow is the final global placement overflow up to
+place_09, and the global-route overflow in the routing runs. place_11 lists
+its clock-tree figures. Its placement gave WNS -1.70 ns, TNS -246 ns and
+hold -0.59 ns. route_03 lists the sign-off figures with extracted
+parasitics (setup at the slow corner, hold at the fast corner in ``func``)
+and the detailed-route violation count.

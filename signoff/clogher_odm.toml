@@ -48,6 +48,25 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------
+# Ports without logic
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are taken alike, so only HTRANS[1] is decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable field is the 15-bit regularization value, so write data above bit 14 is not stored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[17]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "these read-data bits are zero in every register, the ID value included"
+
+# ----------------------------------------------------------------------
 # Crossings between core_clk and hclk
 # ----------------------------------------------------------------------
 
