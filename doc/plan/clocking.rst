@@ -28,7 +28,12 @@ clock is named after its port.
      - 40 ns
      - Both clock ports in ``shift`` mode
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. In
+``shift`` the constraints give each clock pin its own 25 MHz clock
+(``scan_core_clk`` and ``scan_hclk``), because the two trees differ by about
+3 ns in insertion delay and every chain stays within one tree. The paths
+between them keep a bound of one test period and no hold check, since every
+flop captures its scan input while ``scan_en`` is high. The
 ``hclk`` side keeps its logic next to the ports. Every AHB input goes to a
 register through at most a few gates, and every AHB output and ``irq`` comes
 straight from a register, because 9 ns of the 20 ns period is spent outside
