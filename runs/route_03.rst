@@ -81,8 +81,20 @@ check-tm2, check-final-floorplan and check-utilization passed. check-pivot
 failed with 2.378 ns against the 3.0 ns reserve. The picture is
 runs/route_03.png (Metal2 to Metal5 and TopMetal1).
 
+The ``shift`` misses came from one test clock spanning both trees, whose
+insertion delays differ by about 3 ns. Commit 3c05893 gives each clock pin
+its own test clock. A run of ``slack``, ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` on the same routed database with those
+constraints left in ``shift`` only the 17 fast-corner hold misses of
+-0.023 ns that ``func`` also has, and the port skew passed.
+
+::
+
+   fail hold/shift/fast_1p32V_m40C: -0.022883 ns (at least 0), u_estimator.diagonal[4]$_SDFFCE_PN1P_/Q to nm0.rdata[13]$_DFF_P_/SCD; 17 of 20485 endpoints miss
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+
 The causes found so far lead to these changes for the next run: a global
 connection after the spares are made (already in ``flow/place.tcl``), the
 port and register lists under ``[[allow]]`` (already in the configuration),
-buffers on the scan ports, hold repair of the ``shift`` mode, and repair of
-the long nets after extraction.
+buffers on the scan ports and repair of the long nets after extraction.
