@@ -172,6 +172,26 @@ proc q_net {block inst} {
   return $net
 }
 
+# A buffer beside each scan port, because a port that switches must not
+# meet a flop directly. It returns the net that it drives.
+proc port_buffer {block in_net port name {out_net ""}} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$out_net eq ""} {
+    set out_net [odb::dbNet_create $block "${name}_net"]
+  }
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $out_net
+
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out_net
+}
+
 dict for {chain entry} $chains {
   lassign $entry domain members
 
@@ -185,7 +205,7 @@ dict for {chain entry} $chains {
     set members [concat [lreplace $members $end $end] [list $tail]]
   }
 
-  set net [port_net $block "scan_in\[$chain\]"]
+  set net [port_buffer $block [port_net $block "scan_in\[$chain\]"] "scan_in\[$chain\]" "scan_in_buffer_$chain"]
   foreach inst $members {
     [$inst findITerm SCD] connect $net
     set net [q_net $block $inst]
@@ -202,7 +222,9 @@ dict for {chain entry} $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_bterm connect $net
+  set out_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  $out_bterm connect $out_net
+  port_buffer $block $net "scan_out\[$chain\]" "scan_out_buffer_$chain" $out_net
 
   utl::info FLW 941 "Scan chain $chain ($domain): [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]."
 }
