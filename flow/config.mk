@@ -84,6 +84,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
+# Setup repair after the stock slew and load repair of placement
+export POST_RESIZE_TCL          = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_ITERATIONS  = 600
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------

@@ -17,7 +17,7 @@ STAGES = [
     ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk"]),
     ("2", ["flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
            "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"]),
-    ("3", ["flow/place.tcl", "flow/spares.tcl", "flow/scan_chains.tcl"]),
+    ("3", ["flow/place.tcl", "flow/spares.tcl", "flow/scan_chains.tcl", "flow/place_repair.tcl"]),
     ("4", ["flow/cts.tcl", "flow/sram_clock.tcl"]),
     ("5", ["flow/route.tcl"]),
     ("6", []),

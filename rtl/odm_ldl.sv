@@ -433,10 +433,21 @@ module odm_ldl (
   end
 
   // Normalizer, cycle 3
+  // The magnitude is formed by a prefix OR rather than a negation, so the
+  // stage after the pivot register keeps the slack reserved for the A1
+  // guard. A bit of -pivot is the inverse of pivot's bit wherever a lower
+  // bit is set. The levels are kept, or mapping folds them into a chain.
+  (* keep *) logic [15:0] lower_set [5];
   logic [15:0] pivot_magnitude;
   logic [3:0]  leading_zeros;
 
-  assign pivot_magnitude = pivot[15] ? 16'(-pivot) : pivot;
+  assign lower_set[0] = {pivot[14:0], 1'b0};
+
+  for (genvar level = 0; level < 4; level++) begin : g_lower_set
+    assign lower_set[level+1] = lower_set[level] | (lower_set[level] << (1 << level));
+  end
+
+  assign pivot_magnitude = pivot ^ ({16{pivot[15]}} & lower_set[4]);
 
   always_comb begin
     leading_zeros = 4'd15;
@@ -587,32 +598,44 @@ module odm_ldl (
   assign u1_q = first ? 16'sd0 : round_sat16(product_shifted[3]);
 
   // n, cycles 4 and 5
-  logic signed [36:0] n_product_i;
-  logic signed [36:0] n_product_q;
-  logic signed [36:0] n_sum_i;
-  logic signed [36:0] n_sum_q;
+  // Only the bits above the rounding point are kept in cycle 4, with a
+  // borrow for a low part above one half, so the subtraction of cycle 5
+  // is 23 bits wide instead of 37.
+  logic [39:0]        n_product_i;
+  logic [39:0]        n_product_q;
+  logic signed [22:0] n_high_i;
+  logic signed [22:0] n_high_q;
+  logic               n_borrow_i;
+  logic               n_borrow_q;
+  logic signed [22:0] n_sum_i;
+  logic signed [22:0] n_sum_q;
   logic signed [15:0] b_i;
   logic signed [15:0] b_q;
 
-  assign b_i = carrier == 8'd0 ? 16'sd0 : rd_b_i;
-  assign b_q = carrier == 8'd0 ? 16'sd0 : rd_b_q;
-  assign n_sum_i = 37'($signed({b_i, 14'h2000})) - n_product_i;
-  assign n_sum_q = 37'($signed({b_q, 14'h2000})) - n_product_q;
+  assign n_product_i = add4(40'(s0), 40'(c0), 40'(s1), 40'(c1), 2'b00);
+  assign n_product_q = add4(40'(s2), 40'(c2), 40'(~s3), 40'(~c3), 2'b11);
 
   always_ff @(posedge clk) begin
     if (factor_cycle_4) begin
-      n_product_i <= 37'(add4(40'(s0), 40'(c0), 40'(s1), 40'(c1), 2'b00));
-      n_product_q <= 37'(add4(40'(s2), 40'(c2), 40'(~s3), 40'(~c3), 2'b11));
+      n_high_i   <= n_product_i[36:14];
+      n_high_q   <= n_product_q[36:14];
+      n_borrow_i <= n_product_i[13:0] > 14'h2000;
+      n_borrow_q <= n_product_q[13:0] > 14'h2000;
     end
   end
+
+  assign b_i = carrier == 8'd0 ? 16'sd0 : rd_b_i;
+  assign b_q = carrier == 8'd0 ? 16'sd0 : rd_b_q;
+  assign n_sum_i = 23'(b_i) - n_high_i - 23'(n_borrow_i);
+  assign n_sum_q = 23'(b_q) - n_high_q - 23'(n_borrow_q);
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       n_i <= '0;
       n_q <= '0;
     end else if (factor_cycle_5) begin
-      n_i <= sat18(40'(n_sum_i >>> 14));
-      n_q <= sat18(40'(n_sum_q >>> 14));
+      n_i <= sat18(40'(n_sum_i));
+      n_q <= sat18(40'(n_sum_q));
     end
   end
 

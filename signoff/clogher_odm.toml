@@ -48,6 +48,26 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------
+# Registers rebuilt by synthesis
+# ----------------------------------------------------------------------
+
+# Synthesis maps these register arrays as memories and regroups their
+# words (its product_sum[0][100] holds the RTL's product_sum[2][26]), so
+# matching by name pairs different bits.
+[[retimed]]
+registers = ["u_estimator.product_sum", "u_estimator.product_carry",
+             "u_estimator.pair_half"]
+reason    = "synthesis regroups the words of the estimator's product register arrays"
+
+# Synthesis adds a register for the egress carrier filter
+# (u_egress.data_carrier), fed from the solver's carrier count, so the
+# next state of the skid buffer reads a register that the RTL lacks.
+[[retimed]]
+registers = ["u_egress.out_valid", "u_egress.out_last", "u_egress.out_data",
+             "u_egress.skid_valid", "u_egress.skid_last", "u_egress.skid_data"]
+reason    = "synthesis moves the egress carrier filter behind a register of its own"
+
+# ----------------------------------------------------------------------
 # Ports without logic
 # ----------------------------------------------------------------------
 

@@ -196,14 +196,23 @@ the subtraction of the registered leak and the saturation.
 The ``D_j`` register holds a pivot for the ten cycles of the next carrier,
 and its valid strobe is high in cycle 3 only. The strobe has no load in A0
 and carries a ``keep`` attribute, so synthesis leaves it in place for A1. The path from the ``D_j``
-register to the normalizer (cycle 3) is a conditional negation and a
-leading-zero count. It must keep at least 3 ns of slack at the slow corner,
+register to the normalizer (cycle 3) forms the magnitude and counts its
+leading zeros. It must keep at least 3 ns of slack at the slow corner,
 because revision A1 places the pivot guard there: a zero and sign test on
 ``D_j``, qualified by the strobe, that selects ``REG`` in place of ``D_j``.
-Synthesis of the unit alone gives 3.5 ns on this path. If layout cannot
+The magnitude is not formed by a negation. A bit of ``-D_j`` is the inverse
+of the bit of ``D_j`` wherever a lower bit is set, so a four-level prefix OR
+of the lower bits and an exclusive OR give it. Synthesis of the unit alone
+gives 4.2 ns on this path, against 3.4 ns with a negation. If layout cannot
 hold 3 ns, an empty register stage is placed after ``D_j``. The reciprocal
 then ends in cycle 9, and the products of cycle 10, which use it, must move
 to a later slot.
+
+The subtraction of cycle 5 that gives ``n_j`` is shortened in the same way.
+Cycle 4 keeps only the 23 bits of the product sum above the rounding point
+and a borrow, which is set when the 14 bits below it exceed one half. Cycle
+5 then subtracts the high part and the borrow from ``b_j``, which gives the
+same value as the full 37-bit subtraction with its rounding constant.
 
 The memories are read once per carrier. The request for ``nm0[j-1]`` and
 ``nm1[j-2]`` is presented in cycle 1 of carrier ``j``, and the data are used
