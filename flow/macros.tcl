@@ -9,16 +9,19 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
 # Lower-left corner in core coordinates (um) and orientation of each
-# wrapper's macro. R0 faces the pins south, MX faces them north.
+# wrapper's macro. R0 faces the pins south, MX faces them north. The FFT
+# banks stand at the west and east edges of the core, so the middle of
+# the die is open from the sample buffers down to the normal-matrix
+# memories (runs/place_12).
 set macro_places {
   hb0 {  325.92 1258.74 R0 }
   hb1 {  782.88 1258.74 R0 }
   hb2 { 1559.52 1258.74 R0 }
   hb3 { 2016.48 1258.74 R0 }
-  fb0 {  546.72  975.24 R0 }
-  fb2 { 1509.60  975.24 R0 }
-  fb1 {  546.72  415.80 MX }
-  fb3 { 1509.60  415.80 MX }
+  fb0 {    0.00  975.24 R0 }
+  fb2 { 2055.84  975.24 R0 }
+  fb1 {    0.00  415.80 MX }
+  fb3 { 2055.84  415.80 MX }
   nm0 {  494.88    0.00 MX }
   nm1 { 1479.36    0.00 MX }
 }
@@ -63,7 +66,7 @@ dict for {wrapper inst} $placed {
 # Narrow channels between neighbours in one strip carry wires, not
 # cells. Cells there would crowd the channel mouths and lie out of reach
 # of the spare grid.
-foreach {west east} {hb0 hb1 hb2 hb3 fb0 fb2 fb1 fb3} {
+foreach {west east} {hb0 hb1 hb2 hb3} {
   set west_box [[dict get $placed $west] getBBox]
   set east_box [[dict get $placed $east] getBBox]
   odb::dbBlockage_create $block \

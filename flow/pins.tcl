@@ -96,6 +96,15 @@ place_along south $east_scan 2448.00 2743.68
 # West and east edges
 # ======================================================================
 
-# SoC link, bit 0 at the south end on both sides
-place_along west [bus_bits $block {link_in}]  35.70 1364.16
-place_along east [bus_bits $block {link_out}] 35.70 1364.16
+# SoC link, bit 0 at the south end on both sides. The FFT banks stand at
+# both edges in die rows 417 to 574 and 976 to 1134 um, so the link pins
+# take the three stretches between them, at a pitch of about 6.9 um.
+set link_stretches {35.70 405.06 55  585.06 965.16 56  1145.34 1364.16 33}
+foreach {side port} {west link_in east link_out} {
+  set bits [bus_bits $block $port]
+  set first 0
+  foreach {start end count} $link_stretches {
+    place_along $side [lrange $bits $first [expr {$first + $count - 1}]] $start $end
+    incr first $count
+  }
+}
