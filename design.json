@@ -60,11 +60,11 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=cases +case=basic,delay32,residual",
-      "+test=cases +case=offset38",
+      "+test=cases +case=offset38,quiet",
       "+test=cases +case=drift",
       "+test=cases +case=whole,hot",
       "+test=cases +case=framing,framing_tlast",
-      "+test=cases +case=illcond",
+      "+test=cases +case=illcond,fade16",
       "+test=backpressure +case=offset38 +seed=2",
       "+test=ahb +case=workload +blocks=2",
       "+test=reset_core +case=whole +seed=3",

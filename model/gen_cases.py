@@ -107,6 +107,12 @@ def scaled(paths, gain):
     return [[(delay, value * gain) for delay, value in hydrophone] for hydrophone in paths]
 
 
+def fade16_paths():
+    """Two equal paths 16 samples apart: a null on every carrier 16m + 8."""
+    return [normalize([(2 * h, cmath.rect(1.0, 0.9 * h)), (2 * h + 16, cmath.rect(1.0, 0.9 * h))])
+            for h in range(HYDROPHONES)]
+
+
 def single_path():
     return [normalize([(4 * h, cmath.rect(1.0, 0.7 * h))]) for h in range(HYDROPHONES)]
 
@@ -193,6 +199,23 @@ CASE_LIST = [
              "and the pivot subtraction overflows 16 bits in both directions. SNR 30 dB.",
      "paths": moderate_paths(91), "offsets": 1.0, "snr_db": 30.0,
      "blocks": [good(), good()], "low_overflows": 1, "high_overflows": 1},
+
+    {"name": "quiet",
+     "text": "Four blocks of receiver noise alone (channel gain 0), 54.5 dB below the "
+             "nominal pilot level, about 2.7 LSB rms per component. The best two null "
+             "metrics are 13, 105, 65 and 15 counts apart, so the trial choice rests on "
+             "the exact 40-bit comparison.",
+     "paths": scaled(single_path(), 0.0), "offsets": 0.0, "snr_db": 54.5,
+     "blocks": [good() for _ in range(4)], "trials": [1, 1, 0, 1]},
+
+    {"name": "fade16",
+     "text": "Two blocks through two equal paths 16 samples apart on every hydrophone, "
+             "which put a null on carrier 16m + 8, the centre pilot of every cluster. "
+             "The pilot energy behind the neighbor ratios falls to about 1/70 and 1/900 "
+             "of the workload's, and the normal matrix is indefinite. "
+             "Offset -1/8, SNR 30 dB.",
+     "paths": fade16_paths(), "offsets": -0.125, "snr_db": 30.0,
+     "blocks": [good(), good()], "trials": [1, 1]},
 ]
 
 

@@ -125,6 +125,8 @@ framing         4      319 beats, good, 321 beats, good     +1/8             25 
 framing_tlast   4      no TLAST, good, wrong first, good    -1/8             25       1 1 (dropped) 1
 hot             2      4 paths, 8 dB above nominal          -1/8             30       1 1
 illcond         2      4 paths up to 20 samples             +1               30       3 3
+quiet           4      gain 0, receiver noise only          0                54.5     1 1 0 1
+fade16          2      two equal paths 16 samples apart     -1/8             30       1 1
 =============== ====== ==================================== ================ ======== ==================
 
 The cases cover the following points.
@@ -153,6 +155,13 @@ The cases cover the following points.
   range. The neighbor-gain ratios saturate, the normal matrix becomes
   indefinite and the pivot subtraction overflows in both directions, so the
   saturation must keep the sign of each wrapped pivot.
+* ``quiet`` holds receiver noise alone, about 2.7 LSB rms per component.
+  The best two null metrics of its blocks are 13, 105, 65 and 15 counts
+  apart, so the trial choice rests on the exact null-energy sum.
+* ``fade16`` puts a null on carrier 16m + 8, the centre pilot of every
+  cluster, so the pilot energy behind the neighbor ratios falls to about
+  1/70 and 1/900 of the workload's, and the low bits of the ratio sums
+  reach the symbols.
 
 Every case folder holds the files below. Each ``.mem`` file starts with a
 ``//`` comment line saying that it is generated, which ``$readmemh`` skips.

@@ -111,9 +111,10 @@ design. The review findings are those of the design review.
    * - ``+test=cases +case=basic,delay32,residual``
      - Single path, delay spread of 32 samples, residual offset of 1/8
      - DR-1, DR-15, DR-2
-   * - ``+test=cases +case=offset38``
-     - Four blocks at an offset of 3/8, tail rotation from the second block
-     - DR-3
+   * - ``+test=cases +case=offset38,quiet``
+     - Four blocks at an offset of 3/8, tail rotation from the second block. Four blocks of noise alone, whose
+       trial choices hang on the exact null-energy sums
+     - DR-3, null-energy arithmetic
    * - ``+test=cases +case=drift``
      - Offset drifting from 1/8 to 3/8 with a path at delay 32, chosen offsets read back
      - DR-17
@@ -123,9 +124,10 @@ design. The review findings are those of the design review.
    * - ``+test=cases +case=framing,framing_tlast``
      - 319 and 321 beats, a missing TLAST, a block opened by hydrophone 1, each followed by a good block
      - DR-9, DR-16
-   * - ``+test=cases +case=illcond``
-     - Indefinite normal matrix whose pivot subtraction overflows both ways
-     - DR-7
+   * - ``+test=cases +case=illcond,fade16``
+     - Indefinite normal matrix whose pivot subtraction overflows both ways. Centre pilots faded, so the low
+       bits of the neighbor-ratio sums reach the symbols
+     - DR-7, ratio arithmetic
    * - ``+test=backpressure +case=offset38 +seed=2``
      - Random sink stalls of 1,000 to 4,000 cycles and one hold of 60,000 cycles, in which at most two more blocks may enter and the sample stream must then stop
      - Symbol stream rules
@@ -232,7 +234,7 @@ runs together.
    * - ``cases basic,delay32,residual``
      - 1.61
      - Pass
-   * - ``cases offset38``
+   * - ``cases offset38,quiet``
      - 0.85
      - Pass
    * - ``cases drift``
@@ -244,7 +246,7 @@ runs together.
    * - ``cases framing,framing_tlast``
      - 1.57
      - Pass
-   * - ``cases illcond``
+   * - ``cases illcond,fade16``
      - 0.44
      - Pass
    * - ``backpressure``
@@ -291,3 +293,38 @@ are checked only in part.
   block period. The A1 pivot guard and its STATUS bit (DR-5, DR-6) have no
   run in A0.
 - SRAM timing follows the kit's functional models without delays.
+
+13.7 Surviving Mutants
+----------------------
+
+The sign-off command's mutant draw of the frozen RTL catches 29 of 30
+mutants of the whole design and 15 of 20 of the control logic. The cases
+``quiet`` and ``fade16`` were added to catch two earlier survivors, one in
+the null-energy sum of the FFT and one in the estimator's ratio sums. The
+survivors below were each simulated as a hand-made copy of the RTL in all
+twelve runs, with every port traced at every clock edge. That is
+simulation evidence, not a proof.
+
+.. table:: Surviving mutants
+
+   =====================================  ==================================================================
+   Mutant                                 Outcome
+   =====================================  ==================================================================
+   ack synchronizer output inverted       No port changes. The inverted pair changes the acknowledge edge
+                                          only in the crossing reset and the cycle after it, when the
+                                          bridge is not waiting for an acknowledge.
+   estimator row update inverted          No port changes. The row differs only while the memories are
+                                          disabled.
+   estimator write on every step          No port changes. The extra writes carry the same data to the
+                                          same row before the solver reads it.
+   solver window test stuck at 1          ``m_axis_tdata`` changes only while ``m_axis_tvalid`` is low,
+                                          where the stream leaves it undefined, so no check can be written
+                                          from the specification. Listed as a weakness.
+   FFT read mask bit 1 stuck at 1         No port changes. It adds a read of fb1 that the lane does not
+                                          select.
+   hb1 write-through of the read data     No port changes. Every reader samples its data two cycles after
+                                          its own read, with no write in between.
+   =====================================  ==================================================================
+
+The catch of the null-energy mutant rests on one near tie in one block of
+``quiet``, so a change of the accumulator or the noise model can lose it.
