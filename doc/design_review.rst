@@ -7,7 +7,7 @@ Clogher-ODM Design Review Findings
 
 The plan was reviewed by reading, against the requirements, before design work started, and a second
 reading of the plan added DR-15 to DR-18. The specification that followed changed the plan (section 4 of the
-specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. Each finding below gives the failing case, its severity, the fix
+specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. Each finding below gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that covers it. A finding is marked
 "not yet covered" until that test or run has been carried out on the design as it stands.
 
@@ -202,3 +202,10 @@ now in the specification (or the reason for none) and the test or run that cover
      - Minor
      - One definition, from the sequencer.
      - Not yet covered. BUSY is not checked cycle by cycle
+   * - DR-32
+     - Band C, 2.76 mm by 297 um under mid-die FFT banks, is too thin for the solver's 440,000 um2 of
+       cells. Placed WNS stayed between -1.5 and -1.7 ns, with every failing endpoint in the solver.
+     - Serious
+     - FFT banks at the west and east edges of the core, which opens the middle of the die (section 11.2
+       of the specification).
+     - Run place_12 (WNS -0.171 ns after placement) and the placement of every CI run

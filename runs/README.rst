@@ -8,7 +8,9 @@ Runs
 ====
 
 Every run starts from a clean build (6 threads up to place_03, 8 from
-place_04, 14 for the routing of route_03). Placement figures are timed at
+place_04, 14 for the routing of route_03). place_12 lists the placement
+of the ``make signoff`` run of commit da44acb, after the setup repair that
+placement now includes. Placement figures are timed at
 the slow corner for setup and the fast corner for hold, with placement
 parasitics, ideal clocks, 5% derate and the functional constraints. Clock
 tree figures are the flow's own, with the tree propagated, after repair,
@@ -35,11 +37,12 @@ lists each run.
    place_11    clock tree   -0.93     -44.5      0.05        n/a         n/a    2.407 (63.2%)  place_11.rst, place_11.png
    route_02    global rt.   n/a       n/a        n/a         125         n/a    n/a            route_02.rst
    route_03    GDS          -3.27     -448.9     -0.023      0           0      2.570 (67.5%)  route_03.rst, route_03.png
+   place_12    placement    -0.312    -9.1       -0.66       0.193       n/a    2.381 (62.5%)  place_12.rst, place_12.png
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
 parentheses. Overflow is the final global placement overflow up to
-place_09, and the global-route overflow in the routing runs. place_11 lists
+place_09 and in place_12, and the global-route overflow in the routing runs. place_11 lists
 its clock-tree figures. Its placement gave WNS -1.70 ns, TNS -246 ns and
 hold -0.59 ns. route_03 lists the sign-off figures with extracted
 parasitics (setup at the slow corner, hold at the fast corner in ``func``)

@@ -38,32 +38,24 @@ core follows from 2 x (1.117 + 0.769) = 3.77 mm2 at a ratio of 2 to 1,
 rounded up to whole sites and rows. Taps, scan, spares and timing repair add about 0.6 mm2 at
 placement.
 
+The outline was derived again at RTL freeze (commit 2ffede4). That
+netlist has 86,297 cells of 1.157 mm2 without ABC buffers, so with the
+SRAMs it fills 1.926 mm2, or 50.6% of the core (``make check-utilization``).
+A core of 2 x 1.926 = 3.853 mm2 at 2 to 1 would be 2,776 x 1,388 um, within
+one percent of the present core in each direction, so the outline is kept.
+
 11.2 SRAM Strips
 ----------------
 
 The SRAMs lie in four horizontal strips. Every macro is placed in R0
 (pins south) or MX (pins north), because the supply pins run upright on
 Metal4 and only horizontal Metal5 straps may cross them. Each strip faces
-its pins to the logic band that reads it. The strips are centred on the
-core, so equal logic columns remain at the west and east edges. The
+its pins to the logic band that reads it. The sample buffers and the
+normal-matrix memories are centred on the core. The FFT banks stand at
+the west and east edges of the core, lane 0's banks fb0 and fb1 at the
+west and lane 1's banks fb2 and fb3 at the east, so the middle of the die
+is open from the sample buffers down to the normal-matrix memories. The
 table gives the lower-left corner in core coordinates.
-
-.. table:: Macro placement
-
-   ========  ==================================  ==========  ==========  ======
-   Wrapper   Macro                               x (um)      y (um)      Orient
-   ========  ==================================  ==========  ==========  ======
-   hb0       RM_IHPSG13_1P_256x32_c2_bm_bist      325.92     1,258.74    R0
-   hb1       RM_IHPSG13_1P_256x32_c2_bm_bist      782.88     1,258.74    R0
-   hb2       RM_IHPSG13_1P_256x32_c2_bm_bist     1,559.52    1,258.74    R0
-   hb3       RM_IHPSG13_1P_256x32_c2_bm_bist     2,016.48    1,258.74    R0
-   fb0       RM_IHPSG13_2P_256x32_c2_bm_bist      546.72       975.24    R0
-   fb2       RM_IHPSG13_2P_256x32_c2_bm_bist     1,509.60      975.24    R0
-   fb1       RM_IHPSG13_2P_256x32_c2_bm_bist      546.72       415.80    MX
-   fb3       RM_IHPSG13_2P_256x32_c2_bm_bist     1,509.60      415.80    MX
-   nm0       RM_IHPSG13_1P_256x64_c2_bm_bist      494.88         0.00    MX
-   nm1       RM_IHPSG13_1P_256x64_c2_bm_bist     1,479.36        0.00    MX
-   ========  ==================================  ==========  ==========  ======
 
 Every y is a whole number of rows, so rows are cut cleanly at the macro
 edges. The logic bands between the strips follow from these positions.
@@ -74,29 +66,37 @@ edges. The logic bands between the strips follow from these positions.
    Band      y (um)                  Height      Content
    ========  ======================  ==========  ===========================================
    A         1,112.21 to 1,258.74    146.5       ingress, hydrophone read registers, sequencer
-   B         552.77 to 975.24        422.5       FFT lanes, phase table, estimator
+   B         552.77 to 975.24        422.5       FFT lanes at the edges, phase table, estimator
    C         118.78 to 415.80        297.0       link, factorization, normal-matrix ports
    ========  ======================  ==========  ===========================================
 
-The bank strips span x = 546.7 to 2,212.4, which leaves logic columns of
-about 546 um at the west and east edges and a channel of 260 um between the
-banks of each strip. The columns and the channels carry all vertical
-traffic between bands, since no signal can cross an SRAM on Metal1 to
-Metal4. The channel was widened from 80 um after the first global route
-(runs/route_01.rst), in which about 7,600 units of vertical overflow lay
-over fb0 and fb2 because the lanes' wires to band A had no other way
-across bank strip 1. The AHB bridge takes the north-west corner west of hb0, and the
-sample stream pins enter through the 360 um gap between hb1 and hb2.
+Only the edge banks bound the bands, so between x = 712.8 and 2,055.8 um
+the three bands and the bank rows form one open region of 1,343 um by
+1,140 um. The solver takes the middle of band C and of the bank rows above
+it, next to both normal-matrix memories, and the estimator and the FFT
+operand logic spread above it. This region carries all vertical traffic
+between bands, since no signal can cross an SRAM on Metal1 to Metal4.
+
+The banks first stood in mid-die at x = 546.7 to 2,212.4, with logic
+columns of about 546 um at the edges and a channel of 260 um between the
+banks of each strip. The solver then had only band C, 2.76 mm wide and
+297 um tall, for about 440,000 um2 of cells, and it spread over the whole
+width: its multipliers lay 2 mm from its pivot registers, and placed WNS
+stayed between -1.5 and -1.7 ns in four placements. With the banks at the
+edges, a placement of the same netlist reached WNS -0.171 ns after repair
+(runs/place_12.rst). Each lane now sits in its own edge column between
+its two banks. The AHB bridge takes the north-west corner west of hb0,
+and the sample stream pins enter through the 360 um gap between hb1 and
+hb2.
 
 11.3 Keep-outs and Channels
 ---------------------------
 
 A hard placement blockage of 10 um surrounds every SRAM, for its pin
-escapes and its supply vias. The channels between neighbours in one strip
-(40.32 um between hb0 and hb1 and between hb2 and hb3, 260.05 um between
-fb0 and fb2 and between fb1 and fb3) are blocked for cells as well, over the
-height of the macros and their keep-outs, so they carry only the wires that
-run through them and need no spare cells. The gap of 200 um between nm0
+escapes and its supply vias. The channels of 40.32 um between hb0 and hb1
+and between hb2 and hb3 are blocked for cells as well, over the height of
+the macros and their keep-outs, so they carry only the wires that run
+through them and need no spare cells. The gap of 200 um between nm0
 and nm1 stays open for the symbol stream logic.
 
 11.4 Pins
@@ -120,8 +120,11 @@ a span of its own.
    link_out[143:0]                                   east    35.7 to 1,364.2
    ================================================  ======  ==========================
 
-The link pins stand 9.3 um apart, bit 0 at the south end, so the west and
-east registers of each bit sit at the same height.
+The link pins stand about 6.9 um apart, bit 0 at the south end, so the
+west and east registers of each bit sit at the same height. They take
+three stretches of each edge (35.7 to 405.1, 585.1 to 965.2 and 1,145.3
+to 1,364.2 um, with 55, 56 and 33 pins), which leave out the rows of the
+edge banks and their keep-outs.
 
 11.5 Power Grid
 ---------------
