@@ -47,3 +47,16 @@ its clock-tree figures. Its placement gave WNS -1.70 ns, TNS -246 ns and
 hold -0.59 ns. route_03 lists the sign-off figures with extracted
 parasitics (setup at the slow corner, hold at the fast corner in ``func``)
 and the detailed-route violation count.
+
+RTL Freeze
+==========
+
+The RTL is frozen at commit 2ffede4. Its last changes came from the
+results of route_03 and the placements of place_12: the pivot magnitude by
+a prefix OR, for the 3 ns reserve of the pivot-to-normalizer stage
+(2.378 ns in route_03), and the n subtraction of the solver on 23 bits,
+whose path was the worst after placement repair. A later RTL change needs
+a reason from a report, a review finding or a failing test, and is listed
+here with it. The outline was derived again on the frozen netlist and
+kept (section 11.1 of the specification). Coverage of lines and branches
+runs in CI from this commit on.
