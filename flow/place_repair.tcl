@@ -7,67 +7,13 @@
 # repaired here as well, against ideal clocks, so that placed timing is
 # judged after sizing. The iterations are bounded, because the worst
 # slack stops moving long before the total slack does (runs/place_12).
+source [file join [file dirname [file normalize [info script]]] rebuffer_strings.tcl]
+
 report_worst_slack -max -digits 3
 repair_timing_helper -setup -max_iterations $::env(PLACE_REPAIR_ITERATIONS)
 report_worst_slack -max -digits 3
 
-# ======================================================================
-# Rebuffer strings
-# ======================================================================
-
-# The repair can string dozens of rebuffer cells in series on one net,
-# all at one place, and then fail on the path through them. Strings of
-# three or more are removed and the cells are sized once more without
-# new buffers.
-proc rebuffer_load {inst} {
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return ""
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
-    return ""
-  }
-  return [[lindex $loads 0] getName]
-}
-
-set next_buffer [dict create]
-set fed_buffers [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    set load [rebuffer_load $inst]
-    if {$load ne ""} {
-      dict set next_buffer [$inst getName] $load
-      dict set fed_buffers $load 1
-    }
-  }
-}
-
-set string_buffers {}
-set strings 0
-dict for {first load} $next_buffer {
-  if {[dict exists $fed_buffers $first]} {
-    continue
-  }
-  set chain [list $first]
-  while {[dict exists $next_buffer [lindex $chain end]]} {
-    lappend chain [dict get $next_buffer [lindex $chain end]]
-  }
-  if {[llength $chain] >= 3} {
-    lappend string_buffers {*}$chain
-    incr strings
-  }
-}
-utl::info FLW 930 "Placement repair: [llength $string_buffers] rebuffer cells in $strings strings."
-
-# remove_buffers with no argument would strip every buffer
-if {[llength $string_buffers] > 0} {
-  remove_buffers {*}$string_buffers
+if {[remove_rebuffer_strings] > 0} {
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_buffering -max_iterations $::env(PLACE_REPAIR_ITERATIONS)
 }
