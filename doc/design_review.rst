@@ -88,7 +88,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - The lane band would hold 86% of its area in cells while the ingress band holds 18%.
      - Serious
      - Ingress band 110 um, lane band 320 um (about 57%).
-     - Placed density 53.9% of the free area (run place_11). Global routing overflowed across the bank strips in route_01 and by 125 units in route_02, and ended without overflow in route_03 after the channels and derating were changed
+     - Placed density 53.1% of the free area with the banks at the edges (run place_12). Global routing overflowed across the bank strips in route_01 and by 125 units in route_02, and ended without overflow in route_03 and in route_04, the first run with the edge banks
    * - DR-12
      - An 80 um spare grid over 1.95 mm2 needs 304 to 360 clusters, against 1,000 spare cells planned.
      - Serious
