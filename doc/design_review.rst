@@ -52,7 +52,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - At least 3 ns of slow-corner slack from the pivot register to the normalizer in A0, and a guard group
        of 16 muxes and 12 gates within 40 um.
-     - Not met yet. ``make check-pivot`` gives 2.66 ns on the clock-tree database of run place_11 and 2.378 ns on the routed database of route_03, against 3.0. The empty-stage fallback (DR-27) is not built
+     - ``make check-pivot`` on the routed database of route_04: 3.257 ns against 3.0 (2.378 ns in route_03, before the magnitude was formed by a prefix OR). A1's own sign-off is not run yet
    * - DR-6
      - The pivot register holds a real pivot in one cycle of ten, so an unqualified guard flag sets the
        sticky bit in idle cycles.
@@ -181,7 +181,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - The empty-stage fallback of the factorization loop needed five products in one cycle.
      - Minor
      - The fallback moves one product to the cycle it frees.
-     - Not yet covered. The fallback stage is not built
+     - Not needed while the reserve holds (DR-5, route_04). The fallback stage is not built
    * - DR-28
      - The schedule's cycle figures disagreed with the units' own figures.
      - Minor

@@ -77,6 +77,8 @@ parasitics and 5% OCV.
    slack            open         setup -1.820 ns (713 endpoints), hold -0.063 ns (17 endpoints)
    clocks           open         6 spare flop clock pins at 236.6 ps, typical corner
    antenna          fail         est_mul_carry[91], ratio 226.4
+   drc              not ended    seven of nine decks ended without an error, two still running
+   levels to record not ended    behind drc
    ===============  ===========  ==================================================================
 
 The setup misses are all at the slow corner in ``func``. Shift mode and the
@@ -105,3 +107,20 @@ global_connect skips cells marked dont_touch. ``flow/place.tcl`` now
 releases them for global_connect. With the same commands applied to this
 run's final database (outside the flow), grid passes and ir passes with a
 static drop of 1.20% on VDD and 0.18% on VSS at 130 mW.
+
+3 Own Checks
+============
+
+``make -k own-checks`` was run on this run's final results while the
+DRC decks of the sign-off command were still running, with its work
+folder apart from the one that ``make signoff`` uses. Every check passed::
+
+   PASS  scan_shift  every chain delivers the pattern after its traced length, 940 cycles, 44 s
+   PASS  check-reset  2 of 2 checks passed in 31 s
+   PASS  check-tm2  2 of 2 checks passed in 3 s
+   PASS  pivot_slack  worst slack 3.257 ns against a reserve of 3.0 ns, u_ldl.pivot[15]$_DFFE_PP_/Q
+         to u_ldl.norm_shift[0]$_SDFFCE_PP0P_/D, slow corner, 6_final.spef, propagated clocks
+   PASS  spare_count    5110 spare cells, 4.15% of placed cells, 726 spare flops
+   PASS  spare_reach    farthest row point 52.6 um from a spare flop and gate, at (2436.16, 54.81), 3875 probes
+   PASS  check-final-floorplan  16 of 16 checks passed in 119 s
+   PASS  start_utilization  50.6% of the core (86297 cells 1157108 um2, SRAMs 769382 um2, core 3806647 um2)
