@@ -38,15 +38,17 @@ lists each run.
    route_02    global rt.   n/a       n/a        n/a         125         n/a    n/a            route_02.rst
    route_03    GDS          -3.27     -448.9     -0.023      0           0      2.570 (67.5%)  route_03.rst, route_03.png
    place_12    placement    -0.312    -9.1       -0.66       0.193       n/a    2.381 (62.5%)  place_12.rst, place_12.png
+   route_04    GDS          -1.820    -266.1     -0.063      0           0      2.529 (66.4%)  route_04.rst, route_04.png
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
 parentheses. Overflow is the final global placement overflow up to
 place_09 and in place_12, and the global-route overflow in the routing runs. place_11 lists
 its clock-tree figures. Its placement gave WNS -1.70 ns, TNS -246 ns and
-hold -0.59 ns. route_03 lists the sign-off figures with extracted
-parasitics (setup at the slow corner, hold at the fast corner in ``func``)
-and the detailed-route violation count.
+hold -0.59 ns. route_03 and route_04 list the sign-off figures with
+extracted parasitics (setup at the slow corner, hold at the fast corner in
+``func``) and the detailed-route violation count. route_04 is the ``make
+signoff`` run of commit da44acb whose placement is place_12.
 
 RTL Freeze
 ==========
