@@ -124,3 +124,34 @@ folder apart from the one that ``make signoff`` uses. Every check passed::
    PASS  spare_reach    farthest row point 52.6 um from a spare flop and gate, at (2436.16, 54.81), 3875 probes
    PASS  check-final-floorplan  16 of 16 checks passed in 119 s
    PASS  start_utilization  50.6% of the core (86297 cells 1157108 um2, SRAMs 769382 um2, core 3806647 um2)
+
+4 Repair After Routing, Trial
+=============================
+
+A repair stage on extracted wires was tried on this run's detailed-routed
+database (``5_2_route.odb``), at 4 threads in a work folder of its own. It
+is not part of the flow yet. The stage extracts the wires with OpenRCX,
+repairs slew and load, removes the rebuffer strings (219 cells in 17
+strings), repairs setup on the worst fifth of the failing endpoints and
+hold with a margin of 0.05 ns, legalizes, and then routes the whole design
+again from a new global route with antenna repair after both routes. A
+first version kept the wires of unchanged nets and routed only the changed
+ones, and the detailed router then stopped on non-orthogonal wire pieces
+(DRT-1010) beside changed pins, so the trial routes everything again.
+
+.. table:: Repair after routing on route_04 (OpenRCX extraction, slow corner for setup)
+
+   ==========================  ==========  ==========
+   Figure                      Before      After
+   ==========================  ==========  ==========
+   WNS (ns)                    -1.452      -1.041
+   TNS (ns)                    -71.3       -30.7
+   Worst hold (ns)             -0.054      -0.017
+   Slew and load misses        15          14
+   Detailed-route violations   0           0
+   Antenna nets                1           0
+   ==========================  ==========  ==========
+
+The stage took about 100 minutes, most of it in the second detailed route.
+Its result was not run through the sign-off command, whose extraction gave
+-1.820 ns where OpenRCX gives -1.452 ns on the same database.
