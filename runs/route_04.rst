@@ -130,7 +130,10 @@ folder apart from the one that ``make signoff`` uses. Every check passed::
 
 A repair stage on extracted wires was tried on this run's detailed-routed
 database (``5_2_route.odb``), at 4 threads in a work folder of its own. It
-is not part of the flow yet. The stage extracts the wires with OpenRCX,
+is ``flow/eco.tcl``, which is not hooked into ``flow/config.mk`` yet; the
+trial ran the flow's fill step with it as ``PRE_FILLCELL_TCL`` and with
+``ECO_TNS_END_PERCENT=20 ECO_HOLD_MARGIN_NS=0.05 ECO_ANTENNA_ROUNDS=5`` on
+make's command line. The stage extracts the wires with OpenRCX,
 repairs slew and load, removes the rebuffer strings (219 cells in 17
 strings), repairs setup on the worst fifth of the failing endpoints and
 hold with a margin of 0.05 ns, legalizes, and then routes the whole design
