@@ -77,7 +77,7 @@ parasitics and 5% OCV.
    slack            open         setup -1.820 ns (713 endpoints), hold -0.063 ns (17 endpoints)
    clocks           open         6 spare flop clock pins at 236.6 ps, typical corner
    antenna          fail         est_mul_carry[91], ratio 226.4
-   drc              not ended    seven of nine decks ended without an error, two still running
+   drc              not ended    eight of nine decks ended without an error, the maximum deck still running
    levels to record not ended    behind drc
    ===============  ===========  ==================================================================
 
