@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000
+cells = 86000
 
 [limits]
 ir_drop_pct = 3
@@ -85,3 +85,13 @@ load_ff   = 10
 [[goal]]
 figure = "bench_block_cycles"
 max    = 18000
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Die of 2779.20 x 1402.38 um, from 50% starting utilization of the
+# frozen netlist, east-west twice the north-south side
+[[goal]]
+figure = "die_area_um2"
+max    = 3900000
