@@ -440,15 +440,17 @@ module odm_fft (
   // Lanes
   // ====================================================================
 
-  logic               operand_load;
-  logic               est_load;
+  // Next idle state for the lane copies
+  // The unused state code also returns to IDLE, but it is not reached and
+  // is left out.
+  logic               idle_next;
 
-  assign operand_load = pipe_valid[3];
-  assign est_load     = est_mul_en && state == IDLE;
+  assign idle_next = (state == IDLE && !start) || (state == DRAIN && done);
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     odm_fft_lane u_lane (
       .clk               (clk),
+      .rst_n             (rst_n),
       .hb_frame0         (hb_rdata[64*l +: 32]),
       .hb_frame1         (hb_rdata[64*l+32 +: 32]),
       .even_a_rdata      (fb_a_rdata[64*l +: 32]),
@@ -459,12 +461,13 @@ module odm_fft (
       .read_frame1       (est_rd_data[64*l+32 +: 32]),
       .cosine            (cosine),
       .sine              (sine),
-      .operand_load      (operand_load),
-      .operand_kind      (pipe[3].kind),
-      .operand_frame     (pipe[3].frame),
-      .operand_zero      (pipe[3].zero),
-      .read_parity       (pipe[3].parity),
-      .est_load          (est_load),
+      .early_valid       (pipe_valid[2]),
+      .early_kind        (pipe[2].kind),
+      .early_frame       (pipe[2].frame),
+      .early_zero        (pipe[2].zero),
+      .early_parity      (pipe[2].parity),
+      .idle_next         (idle_next),
+      .est_mul_en        (est_mul_en),
       .est_a             (est_mul_a[72*l +: 72]),
       .est_b             (est_mul_b[72*l +: 72]),
       .est_sum           (est_mul_sum[168*l +: 168]),

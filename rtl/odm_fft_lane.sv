@@ -5,6 +5,7 @@
 
 module odm_fft_lane (
   input  logic                clk,
+  input  logic                rst_n,
 
   // hydrophone buffers and banks of the lane
   input  logic [31:0]         hb_frame0,
@@ -20,13 +21,14 @@ module odm_fft_lane (
   input  logic signed [17:0]  cosine,
   input  logic signed [17:0]  sine,
 
-  // operand stage
-  input  logic                operand_load,
-  input  logic [1:0]          operand_kind,
-  input  logic                operand_frame,
-  input  logic                operand_zero,
-  input  logic                read_parity,
-  input  logic                est_load,
+  // operand stage, one cycle ahead
+  input  logic                early_valid,
+  input  logic [1:0]          early_kind,
+  input  logic                early_frame,
+  input  logic                early_zero,
+  input  logic                early_parity,
+  input  logic                idle_next,
+  input  logic                est_mul_en,
   input  logic [71:0]         est_a,
   input  logic [71:0]         est_b,
   output logic [167:0]        est_sum,
@@ -51,6 +53,47 @@ module odm_fft_lane (
   localparam logic [1:0] KIND_NULLS     = 2'd3;
 
   // ====================================================================
+  // Operand controls
+  // ====================================================================
+
+  // Each lane registers its own operand controls, decoded from the stage
+  // before, because one shared copy crossed the die to both lanes. The keep
+  // attribute stops flat synthesis from merging the copies of the two lanes.
+  // The copies are reset, unlike the pipeline, so that synthesis does not
+  // merge them with its stage 3 either.
+  logic nulls_load;
+  logic data_load;
+  logic select_sample;
+  logic operand_frame;
+  logic operand_zero;
+  logic read_parity;
+  logic idle;
+  logic est_load;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nulls_load    <= 1'b0;
+      data_load     <= 1'b0;
+      idle          <= 1'b1;
+      select_sample <= 1'b0;
+      operand_frame <= 1'b0;
+      operand_zero  <= 1'b0;
+      read_parity   <= 1'b0;
+    end else begin
+      nulls_load    <= early_valid && early_kind == KIND_NULLS;
+      data_load     <= early_valid && early_kind != KIND_NULLS;
+      idle          <= idle_next;
+      select_sample <= early_kind == KIND_ROTATE;
+      operand_frame <= early_frame;
+      operand_zero  <= early_zero;
+      read_parity   <= early_parity;
+    end
+  end
+
+  assign est_load = est_mul_en && idle;
+
+  // ====================================================================
   // Read selection
   // ====================================================================
 
@@ -67,7 +110,7 @@ module odm_fft_lane (
   assign hb_sample = operand_zero ? 32'd0 : (operand_frame ? hb_frame1 : hb_frame0);
   assign point_p   = read_parity ? odd_a_rdata : even_a_rdata;
   assign point_q   = read_parity ? even_a_rdata : odd_a_rdata;
-  assign data_word = (operand_kind == KIND_ROTATE) ? hb_sample : point_q;
+  assign data_word = select_sample ? hb_sample : point_q;
 
   // ====================================================================
   // Operand registers
@@ -81,7 +124,7 @@ module odm_fft_lane (
   logic signed [15:0] point_im_e5;
 
   always_ff @(posedge clk) begin
-    if (operand_load && operand_kind == KIND_NULLS) begin
+    if (nulls_load) begin
       operand_a[0] <= 18'(signed'(read_frame0[15:0]));
       operand_a[1] <= 18'(signed'(read_frame0[31:16]));
       operand_a[2] <= 18'(signed'(read_frame1[15:0]));
@@ -90,7 +133,7 @@ module odm_fft_lane (
       operand_b[1] <= 18'(signed'(read_frame0[31:16]));
       operand_b[2] <= 18'(signed'(read_frame1[15:0]));
       operand_b[3] <= 18'(signed'(read_frame1[31:16]));
-    end else if (operand_load) begin
+    end else if (data_load) begin
       operand_a[0] <= 18'(signed'(data_word[15:0]));
       operand_a[1] <= 18'(signed'(data_word[31:16]));
       operand_a[2] <= 18'(signed'(data_word[15:0]));

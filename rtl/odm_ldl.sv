@@ -611,6 +611,7 @@ module odm_ldl (
   logic signed [22:0] n_sum_q;
   logic signed [15:0] b_i;
   logic signed [15:0] b_q;
+  logic               b_zero;
 
   assign n_product_i = add4(40'(s0), 40'(c0), 40'(s1), 40'(c1), 2'b00);
   assign n_product_q = add4(40'(s2), 40'(c2), 40'(~s3), 40'(~c3), 2'b11);
@@ -621,11 +622,15 @@ module odm_ldl (
       n_high_q   <= n_product_q[36:14];
       n_borrow_i <= n_product_i[13:0] > 14'h2000;
       n_borrow_q <= n_product_q[13:0] > 14'h2000;
+      b_zero     <= carrier == 8'd0;
     end
   end
 
-  assign b_i = carrier == 8'd0 ? 16'sd0 : rd_b_i;
-  assign b_q = carrier == 8'd0 ? 16'sd0 : rd_b_q;
+  // The b = 0 test of carrier 0 is registered in cycle 4 and placed beside
+  // the subtraction, because the test decoded in cycle 5 crossed the solver
+  // on a long wire.
+  assign b_i = b_zero ? 16'sd0 : rd_b_i;
+  assign b_q = b_zero ? 16'sd0 : rd_b_q;
   assign n_sum_i = 23'(b_i) - n_high_i - 23'(n_borrow_i);
   assign n_sum_q = 23'(b_q) - n_high_q - 23'(n_borrow_q);
 
@@ -796,6 +801,16 @@ module odm_ldl (
   // Multiplier operands
   // ====================================================================
 
+  // The c = 0 test of carriers 0 and 1 is registered in cycle 8 for the
+  // operand selects of cycle 9, for the same reason as the b = 0 test.
+  logic c_zero;
+
+  always_ff @(posedge clk) begin
+    if (factor_cycle_8) begin
+      c_zero <= carrier < 8'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_first_operands) begin
       mul_a[0] <= n_i;
@@ -850,9 +865,9 @@ module odm_ldl (
     end else if (factor_cycle_9) begin
       mul_a[0] <= 18'($signed({1'b0, energy_mantissa}));
       mul_b[0] <= recip;
-      mul_a[2] <= carrier < 8'd2 ? 18'sd0 : 18'(rd_c_i);
+      mul_a[2] <= c_zero ? 18'sd0 : 18'(rd_c_i);
       mul_b[2] <= recip;
-      mul_a[3] <= carrier < 8'd2 ? 18'sd0 : 18'(rd_c_q);
+      mul_a[3] <= c_zero ? 18'sd0 : 18'(rd_c_q);
       mul_b[3] <= recip;
     end else if (back_advance) begin
       mul_a[0] <= 18'(u1_back_i);

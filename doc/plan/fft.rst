@@ -177,7 +177,7 @@ Edge  Action
 ===== ==============================================================================
 1     request registers (``hb_*`` or ``fb_a_*``), phase table fold
 2     SRAM samples the request, phase table entry
-3     SRAM wrapper register, phase table sign
+3     SRAM wrapper register, phase table sign, operand controls of each lane
 4     operand registers of the multipliers
 5     products
 6     complex sum ``r`` or ``t``, butterfly base
@@ -185,6 +185,10 @@ Edge  Action
 8     butterfly results clipped into the port B write registers
 9     butterfly write in the bank
 ===== ==============================================================================
+
+Each lane registers its own copy of the operand controls at edge 3,
+because the lanes are placed at opposite edges of the die and one shared
+copy could not reach both operand selects within the period.
 
 A radix-4 group has its outputs 0 and 2 summed at edge 8, clipped at
 edge 9 and written at edge 10 of its fourth sample, and its outputs 1 and 3
