@@ -61,11 +61,11 @@
       "+test=workload +case=workload",
       "+test=cases +case=basic,delay32,residual",
       "+test=cases +case=offset38,quiet",
-      "+test=cases +case=drift",
-      "+test=cases +case=whole,hot",
+      "+test=cases +case=drift,reg",
+      "+test=cases +case=whole,hot,illcond,fade16",
       "+test=cases +case=framing,framing_tlast",
-      "+test=cases +case=illcond,fade16",
       "+test=backpressure +case=offset38 +seed=2",
+      "+test=busy +case=workload",
       "+test=ahb +case=workload +blocks=2",
       "+test=reset_core +case=whole +seed=3",
       "+test=reset_ahb +case=workload +blocks=2 +seed=4",

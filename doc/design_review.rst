@@ -171,7 +171,8 @@ now in the specification (or the reason for none) and the test or run that cover
      - Nothing held REG for the solver, which read it on every carrier, so a write during a factorization split one block between two values.
      - Minor
      - The solver loads REG when its factorization starts.
-     - Not yet covered. Every case uses the reset value of REG
+     - Bench run ``cases`` on case reg, with REG 0x5555 written before the blocks and 0x2AAA and 0x0000
+       written in the middle of the factorizations of blocks 1 and 2, each taking effect from the next block
    * - DR-26
      - A REG value of 32,768 or more reads as a negative pivot when the A1 guard substitutes it.
      - Minor
@@ -201,7 +202,9 @@ now in the specification (or the reason for none) and the test or run that cover
      - STATUS.BUSY was defined differently in two places.
      - Minor
      - One definition, from the sequencer.
-     - Not yet covered. BUSY is not checked cycle by cycle
+     - Bench run ``busy`` (blocks into an idle unit, back to back and during a factorization, last symbols held
+       in the output buffer), and every STATUS read of the runs workload, cases, backpressure and ahb, each
+       compared with a reference of BUSY built from the port events
    * - DR-32
      - Band C, 2.76 mm by 297 um under mid-die FFT banks, is too thin for the solver's 440,000 um2 of
        cells. Placed WNS stayed between -1.5 and -1.7 ns, with every failing endpoint in the solver.

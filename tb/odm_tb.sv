@@ -52,6 +52,13 @@ module odm_tb;
   localparam real HCLK_PERIOD_NS  = 20.0;
   localparam real RESET_LENGTH_NS = 80.0;
 
+  // Block period and solver figures, for aiming REG writes
+  localparam longint BLOCK_PERIOD_CYCLES = 15202;
+  localparam longint FIRST_SYMBOL_CYCLES = 2580;
+  localparam longint FACTOR_CYCLES       = 2560;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // ====================================================================
   // Design under test
   // ====================================================================
@@ -239,6 +246,8 @@ module odm_tb;
   logic [55:0] symbol_mem  [MAX_SYMBOLS];
   logic [31:0] counts_mem  [8];
   logic [31:0] offsets_mem [MAX_BLOCKS];
+  logic [31:0] reg_mem     [MAX_BLOCKS];
+  bit          reg_listed;
 
   int  beats_total;
   int  beats_used;
@@ -368,6 +377,8 @@ module odm_tb;
     int    handed;
     int    symbols_in_file;
     int    offsets_in_file;
+    int    reg_in_file;
+    int    reg_file;
     logic [31:0] sticky;
 
     case_name = name;
@@ -388,6 +399,17 @@ module odm_tb;
     $readmemh({folder, "symbols_out.mem"}, symbol_mem);
     $readmemh({folder, "counts.mem"}, counts_mem);
     $readmemh({folder, "offsets.mem"}, offsets_mem);
+
+    // REG by block, only in cases that change it
+    for (int i = 0; i < MAX_BLOCKS; i++) begin
+      reg_mem[i] = 32'hFFFF_FFFF;
+    end
+    reg_file = $fopen({folder, "reg.mem"}, "r");
+    reg_listed = reg_file != 0;
+    if (reg_listed) begin
+      $fclose(reg_file);
+      $readmemh({folder, "reg.mem"}, reg_mem);
+    end
 
     beats_total = hex_lines_beats();
     symbols_in_file = 0;
@@ -438,6 +460,14 @@ module odm_tb;
                 $sformatf("case %s: counts.mem gives sticky bits %0h, the framing rules give %0h", name, counts_mem[3], sticky));
     expect_true(counts_mem[5] == (handed & 32'hFFFF),
                 $sformatf("case %s: counts.mem gives BLOCKS %0d for %0d blocks", name, counts_mem[5], handed));
+    if (reg_listed) begin
+      reg_in_file = 0;
+      while (reg_in_file < MAX_BLOCKS && reg_mem[reg_in_file] !== 32'hFFFF_FFFF) begin
+        reg_in_file++;
+      end
+      expect_true(reg_in_file == handed,
+                  $sformatf("case %s: reg.mem holds %0d lines for %0d blocks", name, reg_in_file, handed));
+    end
     if (handed > 0) begin
       expect_true(counts_mem[4] == offsets_mem[handed - 1],
                   $sformatf("case %s: final offset %0d differs from the last line of offsets.mem", name, counts_mem[4]));
@@ -513,12 +543,39 @@ module odm_tb;
   longint input_stall_run;
   longint input_stall_longest;
 
+  // Core cycles of block events since the last core reset, by block rank
+  longint handed_cycle      [MAX_BLOCKS];
+  int     handed_margin     [MAX_BLOCKS];
+  longint first_symbol_cycle [MAX_BLOCKS];
+  longint third_last_cycle  [MAX_BLOCKS];
+  longint last_symbol_cycle [MAX_BLOCKS];
+
+  // A padded block may need a pad write for every word of a frame.
+  localparam int HANDOVER_CYCLES = 16;
+  localparam int PAD_CYCLES      = 256;
+
+  task automatic clear_block_cycles();
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      handed_cycle[b] = NEVER;
+      handed_margin[b] = HANDOVER_CYCLES;
+      first_symbol_cycle[b] = NEVER;
+      third_last_cycle[b] = NEVER;
+      last_symbol_cycle[b] = NEVER;
+    end
+  endtask
+
   task automatic accept_stream_beat();
+    int rank;
     if (stream_next == segment_first[stream_segment]) begin
       segment_start_cycle[stream_segment] = core_cycle;
       segments_started++;
     end
     if (stream_next == segment_last[stream_segment]) begin
+      rank = segment_rank[stream_segment];
+      if (segment_handed[stream_segment] && rank < MAX_BLOCKS) begin
+        handed_cycle[rank] = core_cycle;
+        handed_margin[rank] = HANDOVER_CYCLES + (segment_error[stream_segment] ? PAD_CYCLES : 0);
+      end
       segments_ended++;
       stream_segment++;
       if (stream_pause_mode) begin
@@ -698,6 +755,19 @@ module odm_tb;
     end
   endtask
 
+  task automatic note_symbol_cycle();
+    int block;
+    block = out_index / BLOCK_SYMBOLS;
+    if (block < MAX_BLOCKS) begin
+      case (out_index % BLOCK_SYMBOLS)
+        0:                 first_symbol_cycle[block] = core_cycle;
+        BLOCK_SYMBOLS - 3: third_last_cycle[block] = core_cycle;
+        BLOCK_SYMBOLS - 1: last_symbol_cycle[block] = core_cycle;
+        default: ;
+      endcase
+    end
+  endtask
+
   task automatic restart_scoreboard();
     out_index = 0;
     out_pending = 0;
@@ -723,6 +793,7 @@ module odm_tb;
       if (m_axis_tvalid && m_axis_tready) begin
         progress_cycle = core_cycle;
         last_symbol_time = $realtime;
+        note_symbol_cycle();
         compare_symbol();
       end
       if (m_axis_tvalid && !m_axis_tready) begin
@@ -738,6 +809,117 @@ module odm_tb;
     end
     m_axis_tready <= next_ready();
   end
+
+  // ====================================================================
+  // STATUS.BUSY reference
+  // ====================================================================
+
+  // BUSY is seen only through STATUS reads, and a read samples it in some
+  // core cycle between its address phase and its completion. A read is
+  // judged only when the reference holds one value over that whole span.
+  localparam int BUSY_LATE_CYCLES   = 2;
+  localparam int LAST_SYMBOL_CYCLES = 32;
+
+  localparam int BUSY_CLEAR  = 0;
+  localparam int BUSY_SET    = 1;
+  localparam int BUSY_EITHER = 2;
+
+  bit     busy_check_on;
+  bit     busy_poll_on;
+  longint busy_reset_cycle;
+  int     busy_judged_set;
+  int     busy_judged_clear;
+  int     busy_not_judged;
+
+  // A block counts from hydrophone 3's TLAST, after its hand-over margin,
+  // until its last symbol has passed to the output buffer. That happens
+  // after the handshake of its third-last symbol, which leaves room for the
+  // last two, and shows in BUSY at most LAST_SYMBOL_CYCLES later, or
+  // BUSY_LATE_CYCLES after the handshake of the last symbol.
+  function automatic int busy_reference(input longint cycle);
+    int handed_any;
+    int handed_sure;
+    int done_maybe;
+    int done_sure;
+
+    handed_any = 0;
+    handed_sure = 0;
+    done_maybe = 0;
+    done_sure = 0;
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      if (handed_cycle[b] != NEVER) begin
+        handed_any += (handed_cycle[b] <= cycle) ? 1 : 0;
+        handed_sure += (handed_cycle[b] + handed_margin[b] <= cycle) ? 1 : 0;
+      end
+      if (third_last_cycle[b] != NEVER) begin
+        done_maybe += (third_last_cycle[b] <= cycle) ? 1 : 0;
+        if (third_last_cycle[b] + LAST_SYMBOL_CYCLES <= cycle
+            || (last_symbol_cycle[b] != NEVER && last_symbol_cycle[b] + BUSY_LATE_CYCLES <= cycle)) begin
+          done_sure++;
+        end
+      end
+    end
+
+    if (handed_sure > done_maybe) begin
+      return BUSY_SET;
+    end
+    if (handed_any == done_sure) begin
+      return BUSY_CLEAR;
+    end
+    return BUSY_EITHER;
+  endfunction
+
+  task automatic judge_busy(input longint first, input longint last, input bit seen);
+    int verdict;
+
+    // issued before the last core reset
+    if (first <= busy_reset_cycle) begin
+      busy_not_judged++;
+      return;
+    end
+
+    verdict = busy_reference(first);
+    for (longint cycle = first + 1; cycle < last && verdict != BUSY_EITHER; cycle++) begin
+      if (busy_reference(cycle) != verdict) begin
+        verdict = BUSY_EITHER;
+      end
+    end
+    if (verdict == BUSY_EITHER) begin
+      busy_not_judged++;
+      return;
+    end
+
+    check_count++;
+    if (verdict == BUSY_SET) begin
+      busy_judged_set++;
+    end else begin
+      busy_judged_clear++;
+    end
+    if (seen != (verdict == BUSY_SET)) begin
+      fail($sformatf("STATUS.BUSY reads %0d over core cycles %0d to %0d, expected %0d", seen, first, last, verdict));
+    end
+  endtask
+
+  // STATUS read beside the other transfers, with up to three idle hclk
+  // cycles between reads so that IDLE transfers still reach the slave
+  task automatic busy_poller();
+    int id;
+    while (busy_poll_on) begin
+      ahb_push(1, 0, ADDR_STATUS, 0, 32'h0, 3'd2, 0, id);
+      ahb_wait(id);
+      hclk_cycles(random_range(0, 3));
+    end
+  endtask
+
+  task automatic start_busy_check(input bit poll);
+    busy_check_on = 1;
+    busy_poll_on = poll;
+    if (poll) begin
+      fork
+        busy_poller();
+      join_none
+    end
+  endtask
 
   // ====================================================================
   // AHB-Lite master, with a second slave on the same bus
@@ -756,6 +938,7 @@ module odm_tb;
   logic [31:0] xfer_rdata       [AHB_SLOTS];
   int          xfer_waits       [AHB_SLOTS];
   realtime     xfer_issue_time  [AHB_SLOTS];
+  longint      xfer_issue_cycle [AHB_SLOTS];
   realtime     xfer_done_time   [AHB_SLOTS];
   bit          xfer_irq_sampled [AHB_SLOTS];
   bit          xfer_irq_after   [AHB_SLOTS];
@@ -807,6 +990,7 @@ module odm_tb;
       idle_selected = 0;
       xfer_issued[index] = 1;
       xfer_issue_time[index] = $realtime;
+      xfer_issue_cycle[index] = core_cycle;
       ahb_hsel <= xfer_ours[index];
       ahb_haddr <= xfer_addr[index];
       ahb_htrans <= xfer_idle[index] ? 2'b00 : 2'b10;
@@ -830,6 +1014,9 @@ module odm_tb;
     if (response == RESP_OKAY && xfer_ours[index] && !xfer_idle[index] && xfer_size[index] == 3'd2
         && xfer_addr[index] <= ADDR_BLOCKS && xfer_addr[index][1:0] == 2'b00) begin
       accesses_since_reset++;
+      if (busy_check_on && !xfer_write[index] && xfer_addr[index] == ADDR_STATUS) begin
+        judge_busy(xfer_issue_cycle[index], core_cycle, ahb_hrdata[8]);
+      end
     end
   endtask
 
@@ -1134,6 +1321,8 @@ module odm_tb;
     core_reset_time = $realtime;
     core_rst_n = 1'b0;
     accesses_since_reset = 0;
+    clear_block_cycles();
+    busy_reset_cycle = core_cycle;
   endtask
 
   task automatic assert_ahb_reset();
@@ -1158,6 +1347,8 @@ module odm_tb;
   task automatic power_on_reset();
     core_rst_n = 1'b0;
     hresetn = 1'b0;
+    clear_block_cycles();
+    busy_reset_cycle = core_cycle;
     xfer_abort_below = 0;
     #(5.0 * HCLK_PERIOD_NS + random_range(0, 1000) / 100.0);
     core_rst_n = 1'b1;
@@ -1433,8 +1624,64 @@ module odm_tb;
     return worst;
   endfunction
 
+  // ====================================================================
+  // REG changes
+  // ====================================================================
+
+  longint reg_write_first [MAX_BLOCKS];
+  longint reg_write_last  [MAX_BLOCKS];
+
+  // A change for block b is written while block b-1 is in its
+  // factorization. Its start is aimed at from the first symbol of block
+  // b-2, one block period earlier, and then measured from the first symbol
+  // of block b-1.
+  task automatic reg_changer();
+    longint target;
+    int     id;
+    for (int b = 1; b < blocks_expected; b++) begin
+      reg_write_first[b] = NEVER;
+      reg_write_last[b] = NEVER;
+      if (reg_mem[b] == reg_mem[b - 1]) begin
+        continue;
+      end
+      if (b < 2) begin
+        fail($sformatf("case %s: a REG change for block %0d has no block two before it to time it", case_name, b));
+        continue;
+      end
+      while (first_symbol_cycle[b - 2] == NEVER) @(posedge core_clk);
+      target = first_symbol_cycle[b - 2] - FIRST_SYMBOL_CYCLES + BLOCK_PERIOD_CYCLES + FACTOR_CYCLES / 2;
+      while (core_cycle < target) @(posedge core_clk);
+      reg_write_first[b] = core_cycle;
+      ahb_push(1, 0, ADDR_REG, 1, reg_mem[b], 3'd2, 0, id);
+      ahb_wait(id);
+      reg_write_last[b] = core_cycle;
+      expect_true(xfer_resp[slot(id)] == RESP_OKAY,
+                  $sformatf("case %s: REG write for block %0d answered %0d", case_name, b, xfer_resp[slot(id)]));
+      model_reg = reg_mem[b][15:0];
+    end
+  endtask
+
+  task automatic check_reg_changes();
+    longint start;
+    for (int b = 2; b < blocks_expected; b++) begin
+      if (reg_mem[b] == reg_mem[b - 1]) begin
+        continue;
+      end
+      start = first_symbol_cycle[b - 1] - FIRST_SYMBOL_CYCLES;
+      expect_true(reg_write_first[b] > start && reg_write_last[b] < start + FACTOR_CYCLES,
+                  $sformatf("case %s: REG write for block %0d in cycles %0d to %0d, outside the factorization of block %0d (%0d to %0d)",
+                            case_name, b, reg_write_first[b], reg_write_last[b], b - 1, start, start + FACTOR_CYCLES));
+      $display("case %s: REG %04h written in cycles %0d to %0d of the factorization of block %0d",
+               case_name, reg_mem[b][15:0], reg_write_first[b] - start, reg_write_last[b] - start, b - 1);
+    end
+  endtask
+
   // One case from a clean core, outputs compared throughout.
   task automatic run_case(input int gap_percent, input bit pause_mode);
+    if (reg_listed) begin
+      expect_write(ADDR_REG, reg_mem[0], {"case ", case_name});
+      model_reg = reg_mem[0][15:0];
+    end
     restart_scoreboard();
     score_on = 1;
     checker_stop = 0;
@@ -1442,10 +1689,18 @@ module odm_tb;
     fork
       segment_checker();
     join_none
+    if (reg_listed) begin
+      fork
+        reg_changer();
+      join_none
+    end
     wait_symbols(symbols_expected, {"case ", case_name});
     while (stream_next != stream_end && error_count == 0) @(posedge core_clk);
     if (pause_mode) begin
       while (segments_checked != segment_count && error_count == 0) @(posedge core_clk);
+    end
+    if (reg_listed) begin
+      check_reg_changes();
     end
     checker_stop = 1;
     hclk_cycles(4);
@@ -1466,6 +1721,7 @@ module odm_tb;
     check_registers("after reset");
     set_enable(1, "workload");
     ready_mode = READY_ALWAYS;
+    start_busy_check(1);
     run_case(0, 0);
     period = block_period_max();
     $display("FIGURE block_cycles %0d", period);
@@ -1485,6 +1741,7 @@ module odm_tb;
     end
     power_on_reset();
     check_registers("after reset");
+    start_busy_check(1);
     for (int n = 0; n < names.size(); n++) begin
       load_case(names[n]);
       if (error_count > 0) return;
@@ -1513,6 +1770,7 @@ module odm_tb;
     watchdog_cycles = longint'(segment_count + 3) * 60000 + 100000;
     power_on_reset();
     set_enable(1, "backpressure");
+    start_busy_check(1);
     ready_mode = READY_LONG;
     ready_force_low = 1;
     restart_scoreboard();
@@ -1541,6 +1799,74 @@ module odm_tb;
     checker_stop = 1;
     $display("longest symbol stall %0d cycles, longest sample stall %0d cycles", output_stall_longest, input_stall_longest);
     hclk_cycles(4);
+    check_end_of_case(0);
+  endtask
+
+  // ====================================================================
+  // Run: STATUS.BUSY
+  // ====================================================================
+
+  // Holds the symbol stream while the last two symbols of a block wait in
+  // the output buffer, where they must not keep BUSY set.
+  task automatic hold_last_symbols(input int block, input string where);
+    int clear_before;
+    wait_symbols(block * BLOCK_SYMBOLS + BLOCK_SYMBOLS - 2, where);
+    ready_force_low = 1;
+    clear_before = busy_judged_clear;
+    core_cycles(600);
+    ready_force_low = 0;
+    expect_true(busy_judged_clear - clear_before >= 10,
+                $sformatf("%s: %0d reads judged BUSY clear while the last symbols were held", where,
+                          busy_judged_clear - clear_before));
+  endtask
+
+  // Blocks into an idle unit, back to back, and during a factorization,
+  // with STATUS read back to back throughout.
+  task automatic test_busy();
+    int clear_before;
+    load_case(case_names);
+    if (error_count > 0) return;
+    if (blocks_expected < 4 || segment_count < 4) begin
+      fail($sformatf("busy: case %s has fewer than four good blocks", case_name));
+      return;
+    end
+    segment_count = 4;
+    beats_used = segment_last[3] + 1;
+    blocks_expected = 4;
+    symbols_expected = 4 * BLOCK_SYMBOLS;
+    watchdog_cycles = 250000;
+    power_on_reset();
+    check_registers("after reset");
+    set_enable(1, "busy");
+    ready_mode = READY_RANDOM;
+    restart_scoreboard();
+    score_on = 1;
+    start_busy_check(1);
+    start_stream(40, 1);
+
+    // block 0 alone, then block 1 received by an idle unit
+    hold_last_symbols(0, "block 0");
+    wait_symbols(BLOCK_SYMBOLS, "block 0");
+    core_cycles(1000);
+    clear_before = busy_judged_clear;
+    stream_hold = 0;
+    while (segments_ended < 2) @(posedge core_clk);
+    expect_true(busy_judged_clear - clear_before >= 40,
+                $sformatf("block 1: %0d reads judged BUSY clear while an idle unit received it",
+                          busy_judged_clear - clear_before));
+
+    // block 2 right behind block 1, block 3 while block 1 is solved
+    stream_hold = 0;
+    while (segments_ended < 3) @(posedge core_clk);
+    wait_symbols(BLOCK_SYMBOLS + 1, "block 1");
+    stream_hold = 0;
+    hold_last_symbols(3, "block 3");
+
+    wait_symbols(symbols_expected, "busy");
+    busy_poll_on = 0;
+    expect_true(busy_judged_set >= 100, $sformatf("busy: only %0d reads judged BUSY set", busy_judged_set));
+    hclk_cycles(4);
+    stream_run = 0;
     check_end_of_case(0);
   endtask
 
@@ -1880,6 +2206,7 @@ module odm_tb;
     watchdog_cycles = 400000;
     power_on_reset();
     check_registers("after reset");
+    start_busy_check(0);
     expect_irq_after(2, 0, "after reset");
     ahb_basic_checks();
     ahb_pipeline_checks();
@@ -2314,6 +2641,14 @@ module odm_tb;
     op_done = 0;
     irq_sample_due = 0;
     irq_sample_id = 0;
+    busy_check_on = 0;
+    busy_poll_on = 0;
+    busy_reset_cycle = 0;
+    busy_judged_set = 0;
+    busy_judged_clear = 0;
+    busy_not_judged = 0;
+    reg_listed = 0;
+    clear_block_cycles();
     model_core_reset();
 
     // pins
@@ -2345,6 +2680,7 @@ module odm_tb;
       "workload":     test_workload();
       "cases":        test_cases();
       "backpressure": test_backpressure();
+      "busy":         test_busy();
       "ahb":          test_ahb();
       "reset_core", "reset_ahb", "reset_both":
         test_resets(test_name == "reset_core" ? RESET_CORE : (test_name == "reset_ahb" ? RESET_AHB : RESET_BOTH));
@@ -2353,6 +2689,10 @@ module odm_tb;
 
     $display("link checked in %0d cycles, %0d beats and %0d symbols exchanged",
              link_checks, stream_accepted, out_index);
+    if (busy_check_on) begin
+      $display("STATUS reads: BUSY judged set in %0d, clear in %0d, not judged near a change in %0d",
+               busy_judged_set, busy_judged_clear, busy_not_judged);
+    end
     finish_run();
   end
 

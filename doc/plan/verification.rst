@@ -25,7 +25,7 @@ A run is selected by the plusargs in the following table.
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - ``workload``, ``cases``, ``backpressure``, ``ahb``, ``reset_core``, ``reset_ahb`` or ``reset_both``
+     - ``workload``, ``cases``, ``backpressure``, ``busy``, ``ahb``, ``reset_core``, ``reset_ahb`` or ``reset_both``
    * - ``+case=LIST``
      - Case folders under ``tests/cases``, separated by commas. ``cases`` runs them in turn with a core reset between them
    * - ``+blocks=N``
@@ -40,7 +40,8 @@ A run is selected by the plusargs in the following table.
 
 Each case folder holds ``stream_in.mem``, ``symbols_out.mem``,
 ``counts.mem`` and ``offsets.mem`` in the format of the model section, and
-the testbench reads them with ``$readmemh``. Before a run the testbench cuts
+the testbench reads them with ``$readmemh``. A case that changes REG also
+holds ``reg.mem``, with the REG value of each handed-over block. Before a run the testbench cuts
 the input into blocks at every TLAST of hydrophone 3 and applies the framing
 rules of the interface specification to each block. This gives the blocks
 that are handed over, the blocks that are dropped and the blocks that set
@@ -92,6 +93,33 @@ and FRAMING_ERROR must match the framing rules for the block just received.
 The bit is then cleared, and the source waits for that before it sends the
 next block.
 
+In the runs ``workload``, ``cases``, ``backpressure``, ``busy`` and ``ahb``
+every STATUS read is compared with a reference of BUSY. BUSY is seen only
+through these reads, and a read samples it in some core cycle between its
+address phase and its completion. The reference is built from port events
+with the margins of the following table. It gives set, clear or either for
+every core cycle, and a read is judged when the reference holds one value
+over its whole span. Except in ``ahb``, a further process reads STATUS
+beside the other transfers with 0 to 3 idle ``hclk`` cycles between reads,
+so BUSY is sampled about once every 30 core cycles.
+
+.. list-table:: BUSY reference
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Rule
+   * - Hand-over of a block
+     - Counts from the handshake of hydrophone 3's TLAST. The block is certainly handed over 16 cycles later,
+       or 272 cycles later for a block with a framing error, whose frames may need padding
+   * - Last symbol passed to the output buffer
+     - Not before the handshake of the block's third-last symbol, which leaves room for the last two.
+       Certainly passed 32 cycles after that handshake or 2 cycles after the handshake of the last symbol
+   * - Set
+     - A block is certainly handed over and none of the blocks handed over can have passed its last symbol
+   * - Clear
+     - Every block that may have been handed over has certainly passed its last symbol
+
 13.4 Runs
 ---------
 
@@ -115,22 +143,24 @@ design. The review findings are those of the design review.
      - Four blocks at an offset of 3/8, tail rotation from the second block. Four blocks of noise alone, whose
        trial choices hang on the exact null-energy sums
      - DR-3, null-energy arithmetic
-   * - ``+test=cases +case=drift``
-     - Offset drifting from 1/8 to 3/8 with a path at delay 32, chosen offsets read back
-     - DR-17
-   * - ``+test=cases +case=whole,hot``
-     - Hydrophones sent whole, input 8 dB above nominal
-     - Sample stream rules, DR-7
+   * - ``+test=cases +case=drift,reg``
+     - Offset drifting from 1/8 to 3/8 with a path at delay 32, chosen offsets read back. REG written before
+       the blocks and during two factorizations
+     - DR-17, DR-25
+   * - ``+test=cases +case=whole,hot,illcond,fade16``
+     - Hydrophones sent whole, input 8 dB above nominal. Indefinite normal matrix whose pivot subtraction
+       overflows both ways. Centre pilots faded, so the low bits of the neighbor-ratio sums reach the symbols
+     - Sample stream rules, DR-7, ratio arithmetic
    * - ``+test=cases +case=framing,framing_tlast``
      - 319 and 321 beats, a missing TLAST, a block opened by hydrophone 1, each followed by a good block
      - DR-9, DR-16
-   * - ``+test=cases +case=illcond,fade16``
-     - Indefinite normal matrix whose pivot subtraction overflows both ways. Centre pilots faded, so the low
-       bits of the neighbor-ratio sums reach the symbols
-     - DR-7, ratio arithmetic
    * - ``+test=backpressure +case=offset38 +seed=2``
      - Random sink stalls of 1,000 to 4,000 cycles and one hold of 60,000 cycles, in which at most two more blocks may enter and the sample stream must then stop
      - Symbol stream rules
+   * - ``+test=busy +case=workload``
+     - Blocks into an idle unit, back to back and during a factorization, with the last symbols of a block held
+       in the output buffer. STATUS read throughout
+     - DR-31
    * - ``+test=ahb +case=workload +blocks=2``
      - Every register, wait states, ERROR responses, pipelined and interleaved transfers, write-one-to-clear, ``irq``, a set swept across a clear, ENABLE cleared during a block
      - DR-10, register rules
@@ -174,7 +204,35 @@ complete, and no beat of the second block may be taken for 3,000 cycles.
 ``irq`` must rise by the fifth ``hclk`` edge after BLOCK_DONE is set. ENABLE
 is then set again and the second block must demodulate.
 
-13.4.2 Reset runs
+13.4.2 REG changes
+~~~~~~~~~~~~~~~~~~
+
+In case ``reg`` the first value of ``reg.mem`` (0x5555) is written before the
+stream. Each later change is written while the block before the one that
+uses it is in its factorization. The write is started 1,280 cycles into that
+factorization, whose start is predicted one block period of 15,202 cycles
+after that of the block before it, so a change needs two earlier blocks. A
+factorization starts 2,580 cycles before its block's first symbol, so the
+run then checks that the write was issued and completed within the 2,560
+cycles of the factorization that it fell into. On the current design the writes of 0x2AAA and 0x0000 fall in cycles
+1,284 to 1,330 of the factorizations of blocks 1 and 2. The symbols of the
+block being factored must keep the old value, those of the next block must
+take the new one, and REG must read back the last value at the end.
+
+13.4.3 BUSY run
+~~~~~~~~~~~~~~~
+
+Four blocks of ``workload`` are sent with 40 % random gaps in the sample
+stream and a random sink. Block 0 goes into an idle unit. When its
+third-last symbol has been taken the sink holds ``m_axis_tready`` low for
+600 cycles, during which at least 10 reads must be judged clear. Block 1
+is sent 1,000 cycles after block 0's last symbol, and at least 40 reads must
+be judged clear while the idle unit receives it. Block 2 follows block 1
+without a gap, and block 3 is sent once block 1 has given its first symbol.
+Block 3 ends with the same hold as block 0, and at least 100 reads in the
+run must be judged set.
+
+13.4.4 Reset runs
 ~~~~~~~~~~~~~~~~~
 
 Every reset lasts exactly the 80 ns minimum, except a release of ``hresetn``,
@@ -218,7 +276,7 @@ from its first block.
 ------------
 
 The results on the current design are given in the following table. The
-times are simulation CPU times of the Verilator build, 12.3 s for all
+times are simulation CPU times of the Verilator build, 17.4 s for all
 runs together.
 
 .. list-table:: Results
@@ -229,40 +287,40 @@ runs together.
      - Time (s)
      - Result
    * - ``workload``
-     - 0.84
-     - Pass, ``block_cycles`` 15,195
+     - 0.89
+     - Pass, ``block_cycles`` 15,197
    * - ``cases basic,delay32,residual``
-     - 1.61
+     - 1.48
      - Pass
    * - ``cases offset38,quiet``
-     - 0.85
+     - 1.76
      - Pass
-   * - ``cases drift``
-     - 0.86
+   * - ``cases drift,reg``
+     - 1.81
      - Pass
-   * - ``cases whole,hot``
-     - 0.91
+   * - ``cases whole,hot,illcond,fade16``
+     - 1.88
      - Pass
    * - ``cases framing,framing_tlast``
-     - 1.57
-     - Pass
-   * - ``cases illcond,fade16``
-     - 0.44
+     - 2.37
      - Pass
    * - ``backpressure``
-     - 1.24
+     - 1.48
+     - Pass
+   * - ``busy``
+     - 0.96
      - Pass
    * - ``ahb``
-     - 0.57
+     - 0.60
      - Pass
    * - ``reset_core``
-     - 1.54
+     - 1.64
      - Pass
    * - ``reset_ahb``
-     - 1.06
+     - 1.54
      - Pass
    * - ``reset_both``
-     - 0.79
+     - 1.02
      - Pass
 
 ``block_cycles`` is counted from the first accepted beat of one block to
@@ -280,13 +338,13 @@ are checked only in part.
 - A set and a clear of a STATUS bit in the same core cycle cannot be aimed
   at from the ports. The sweep shows that no set is lost and that the
   outcome steps once, but not which side wins in the shared cycle.
-- All vectors use REG = 0x0040. A different REG value changes the symbols,
-  and no vectors exist for it, so REG is only read back.
+- Only case ``reg`` uses a REG value other than 0x0040. Its changes are
+  aimed at the middle of a factorization, not at its first or last cycles.
 - The rise of ``irq`` is timed against its bound only for BLOCK_DONE, whose
   set time is visible at the ports. For FRAMING_ERROR the rise is only
   required within 12 ``hclk`` edges.
-- BUSY is checked as set during a block and clear when idle, not cycle by
-  cycle.
+- BUSY is seen only through STATUS reads, about one in 30 core cycles, and
+  a read whose span meets a hand-over or the end of a block is not judged.
 - The wait-state counts are checked only at a core period within 1 % of
   7.142 ns.
 - The loop timing of the factorization (DR-4) is seen only through the
@@ -328,3 +386,18 @@ simulation evidence, not a proof.
 
 The catch of the null-energy mutant rests on one near tie in one block of
 ``quiet``, so a change of the accumulator or the noise model can lose it.
+
+The estimator's divider holds a negative numerator as its ones' complement
+and adds the missing 1 in the first trial difference. With that 1 left out
+the quotient of a negative numerator can fall one LSB short. Of the bench
+runs on the frozen RTL with this change, only the case ``fade16`` fails, in
+64 symbols of its second block by at most 2 LSBs, and the estimator unit
+test passes. The divider unit test (``tests/unit/divider/run.sh``)
+therefore compares 6,747 quotients with
+``ratio`` of ``model/estimator.py``, loaded back to back as in the
+estimator. They cover exact quotients, where one LSB of the numerator
+changes the result, small and full-range divisors, the saturation bound
+and zero numerators and divisors, and every nonzero numerator is also
+used negated. Without the added 1, 1,812 of the quotients differ. The
+unit test runs under Verilator and under Icarus with four-state values,
+and it must reject a corrupted expected quotient.
