@@ -10,6 +10,8 @@ RESULTS    := $(WORK_HOME)/results/ihp-sg13g2/clogher_odm/base
 REPORTS    := $(WORK_HOME)/reports/ihp-sg13g2/clogher_odm/base
 
 include checks/checks.mk
+-include eco/a1.mk
+-include flow/a1.mk
 
 # Results are kept or cleared by the content of each stage's inputs, not
 # by their dates, so a fresh checkout reuses a matching build.

@@ -314,9 +314,10 @@ live fields follows the units, which are idle after reset.
      - W1C
      - Set on any framing fault of section 6.2
    * - 2
-     - reserved
-     - RO
-     - Reads 0 in revision A0. Revision A1 uses it as the sticky pivot-guard flag, cleared by writing 1
+     - GUARD
+     - W1C
+     - Revision A1: set when the solver replaces a pivot of zero or below by REG (table 4.2). Reserved in
+       revision A0, where it reads 0 and ignores writes
    * - 7:3
      - reserved
      - RO
@@ -342,6 +343,32 @@ in a transform, in the estimator or in the factorization. A block that
 ingress is still receiving does not set BUSY, and neither do the up to two
 symbols still held in the output buffer. The end of a block is therefore
 marked by BLOCK_DONE and not by BUSY falling.
+
+In revision A1 the solver replaces a pivot of zero or below by REG when it
+forms the reciprocal, and sets GUARD in that cycle. The pivot sent as the
+reliability keeps its own value. GUARD behaves as given in the following
+table.
+
+.. list-table:: 4.2 GUARD in revision A1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - GUARD
+   * - Reset value
+     - 0
+   * - Pivot of zero or below in the factorization
+     - Set to 1
+   * - Write of 1 to bit 2 of STATUS
+     - Cleared to 0
+   * - Set and a write of 1 to bit 2 in one ``core_clk`` cycle
+     - The set wins and the bit stays 1
+   * - ``core_rst_n``
+     - Cleared to 0
+   * - ``hresetn`` alone
+     - Unchanged. A set while ``hresetn`` is asserted is kept
+   * - ``irq``
+     - Not affected. IRQ_EN has no bit for GUARD
 
 5. Concurrent Requests
 ======================
@@ -440,7 +467,8 @@ through scan capture. Only ``core_clk`` is needed.
 8. Interrupt
 ============
 
-``irq`` is the OR of the enabled sticky STATUS bits, passed through a
+``irq`` is the OR of the enabled sticky STATUS bits (BLOCK_DONE and
+FRAMING_ERROR, GUARD has no enable), passed through a
 two-stage synchronizer and one register on ``hclk``. It rises by the fourth
 rising edge of ``hclk`` after the ``core_clk`` edge that sets the sticky bit,
 or by the fifth if the first synchronizer stage resolves late. A core reset

@@ -72,8 +72,7 @@ interpolator (section 8).
 3 Units
 =======
 
-The block is built from the units below. Cell counts are those of the first synthesis and are given in
-the run records.
+The block is built from the units below. Their sizes are given in section 3.1.
 
 .. list-table:: Units
    :header-rows: 1
@@ -116,6 +115,67 @@ Constant Multiplication"), this is the multiplexed-constant (mux-mul) architectu
 128 twiddles and 2,048 rotation phases are too many constants for a shared shift-and-add network to be
 smaller. The tail rotation in ingress multiplies by one of four constants (plus or minus one, plus or
 minus j, over the square root of two) and uses shift and add.
+
+3.1 Size
+--------
+
+The planned size is 86,000 cells. The flat synthesis of the frozen RTL (commit 2ffede4) gives 86,297 cells
+without the buffers that ABC inserts and the floorplan removes. The flat netlist keeps no unit names, so
+the share of each unit is taken from a synthesis of the same RTL with the flow's settings and every
+module boundary kept (``SYNTH_HIERARCHICAL=1``). Its total of 98,848 cells is 14.5% above the flat count,
+since synthesis cannot optimize across the kept boundaries. The shares are given in the following table,
+with buffers left out as above. The multipliers are the 18 x 18 Booth trees (``odm_mul``) of each unit.
+
+.. list-table:: Synthesized size by unit
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Multipliers
+   * - ``odm_fft``, with both lanes and the phase table
+     - 34,355
+     - 2,673
+     - 8
+   * - ``odm_ldl``
+     - 29,873
+     - 1,653
+     - 4
+   * - ``odm_estimator``, with its divider
+     - 26,327
+     - 3,790
+     - 0
+   * - ``odm_ingress``
+     - 5,358
+     - 422
+     - 0
+   * - ``odm_ahb_bridge``, ``odm_csr``, ``odm_sequencer``, reset synchronizer and clock gates
+     - 1,035
+     - 231
+     - 0
+   * - ``odm_egress`` and ``odm_link``
+     - 753
+     - 389
+     - 0
+   * - SRAM wrappers (ten)
+     - 588
+     - 512
+     - 0
+   * - Top level
+     - 559
+     - 0
+     - 0
+   * - Total
+     - 98,848
+     - 9,670
+     - 12
+
+The block is 2.6 times the 32,900 cells of the first plan. The kit has no full-adder or half-adder cell,
+so every adder and multiplier is built from simple gates, and one multiplier takes 1,955 cells. The twelve
+multipliers alone take 23,460 cells, 24% of the total. About 9,600 flip-flops are needed, 3,790 of them in
+the estimator's windows and product registers (section 8.9). The block period of 18,000 cycles also needs
+two transform lanes (section 5.4), which doubles the lane logic and its multipliers.
 
 4 Memories
 ==========
@@ -169,3 +229,5 @@ next block's ingress overlaps the rest of the final transform and the estimator.
 .. include:: plan/verification.rst
 
 .. include:: plan/signoff.rst
+
+.. include:: plan/revision_a1.rst

@@ -129,8 +129,13 @@ def pack_factor1(pivot, y):
 # Solver
 # ----------------------------------------------------------------------
 
-def solve(nm0, nm1, reg_value):
-    """Factor, substitute and return the symbol stream and the factors."""
+def solve(nm0, nm1, reg_value, guard=False):
+    """Factor, substitute and return the symbol stream and the factors.
+
+    guard selects revision A1, where a pivot of zero or below is replaced
+    by REG for the reciprocal alone. The stored pivot and the reliability
+    keep the saturated value in both revisions.
+    """
     diagonal = [0] * CARRIERS
     off1 = [(0, 0)] * CARRIERS
     off2 = [(0, 0)] * CARRIERS
@@ -149,6 +154,7 @@ def solve(nm0, nm1, reg_value):
     w = [zero] * size
     y = [zero] * CARRIERS
     mantissa = [(0, 0)] * size
+    guarded = []
     trace = []
 
     # Factorization and forward substitution, carrier 255 down to 0
@@ -163,7 +169,11 @@ def solve(nm0, nm1, reg_value):
         left = exponent + shift - 17
         leak = product << left if left >= 0 else product >> -left
         pivot[j] = sat((ar - leak) >> AR_FRACTION, 16)
-        recip[j] = reciprocal(pivot[j])
+        if guard and pivot[j] <= 0:
+            guarded.append(j)
+            recip[j] = reciprocal(reg_value)
+        else:
+            recip[j] = reciprocal(pivot[j])
 
         b = off1[j - 1] if j >= 1 else zero
         c = off2[j - 2] if j >= 2 else zero
@@ -196,7 +206,7 @@ def solve(nm0, nm1, reg_value):
     factor0 = [pack_factor0(u1[k], u2[k]) for k in range(CARRIERS)]
     factor1 = [pack_factor1(pivot[k], y[k]) for k in range(CARRIERS)]
     return {"symbols": symbols, "pivot": pivot, "factor0": factor0, "factor1": factor1,
-            "trace": trace[::-1]}
+            "guarded": guarded, "trace": trace[::-1]}
 
 
 def symbol_word(symbol):

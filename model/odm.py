@@ -79,7 +79,7 @@ def signed16(value):
     return value - ((value & 0x8000) << 1)
 
 
-def demodulate_block(buffers, sequencer, reg_value):
+def demodulate_block(buffers, sequencer, reg_value, guard=False):
     """Search, final transform, estimate and solve for one handed-over block."""
     energies = [fft.transform(buffers, trial, False)[1] for trial in range(len(TRIAL_EIGHTHS))]
     offset = sequencer.block(energies)
@@ -87,7 +87,7 @@ def demodulate_block(buffers, sequencer, reg_value):
     banks, _ = fft.transform(buffers, offset, True)
     spectra = fft.spectra_from_banks(banks)
     rows = estimator.estimate(spectra)
-    solution = ldl.solve(rows["nm0"], rows["nm1"], reg_value)
+    solution = ldl.solve(rows["nm0"], rows["nm1"], reg_value, guard)
 
     symbols = []
     for symbol in solution["symbols"]:
@@ -96,15 +96,16 @@ def demodulate_block(buffers, sequencer, reg_value):
     # pivot before the 16-bit saturation, for the overflow cases
     unsaturated = [(step["ar"] - step["leak"]) >> ldl.AR_FRACTION for step in solution["trace"]]
     return {"offset": offset, "null_energy": energies, "spectra": spectra, "rows": rows,
-            "pivots": solution["pivot"], "unsaturated": unsaturated, "symbols": symbols}
+            "pivots": solution["pivot"], "unsaturated": unsaturated, "symbols": symbols,
+            "guarded": solution["guarded"]}
 
 
-def demodulate(beats, reg_value=REG_RESET):
+def demodulate(beats, reg_value=REG_RESET, guard=False):
     """Run a beat stream through the chain with ENABLE set throughout.
 
     beats holds (tid, last, i, q) tuples. Returns the output beats as
     (tlast, tdata) pairs and one dict per block in stream order, handed
-    over or dropped.
+    over or dropped. guard selects the pivot guard of revision A1.
     """
     unit = ingress.Ingress()
     sequencer = sq.Sequencer()
@@ -124,7 +125,7 @@ def demodulate(beats, reg_value=REG_RESET):
                 error = True
                 continue
             handed_over = True
-            result = demodulate_block(event[1], sequencer, reg_value)
+            result = demodulate_block(event[1], sequencer, reg_value, guard)
             unit.set_prev(sequencer.prev_offset)
             outputs.extend(egress(result["symbols"]))
             result.update({"dropped": False, "framing_error": error})
@@ -142,12 +143,12 @@ def demodulate(beats, reg_value=REG_RESET):
 # Case check
 # ----------------------------------------------------------------------
 
-def check_case(folder, reg_value):
+def check_case(folder, reg_value, guard=False):
     beats = [parse_beat(line) for line in mem_lines(os.path.join(folder, "stream_in.mem"))]
     expected = [int(line, 16) for line in mem_lines(os.path.join(folder, "symbols_out.mem"))]
     expected_offsets = [int(line, 16) for line in mem_lines(os.path.join(folder, "offsets.mem"))]
 
-    outputs, blocks = demodulate(beats, reg_value)
+    outputs, blocks = demodulate(beats, reg_value, guard)
     words = [int(format_symbol(last, data), 16) for last, data in outputs]
     offsets = [block["offset"] for block in blocks if not block["dropped"]]
 
@@ -168,11 +169,12 @@ def main():
     parser = argparse.ArgumentParser(description="Run the model on test cases and compare.")
     parser.add_argument("cases", nargs="+", help="case folders (tests/cases/NAME)")
     parser.add_argument("--reg", type=lambda text: int(text, 0), default=REG_RESET)
+    parser.add_argument("--a1", action="store_true", help="revision A1, with the pivot guard")
     args = parser.parse_args()
 
     failed = 0
     for folder in args.cases:
-        failures = check_case(folder, args.reg)
+        failures = check_case(folder, args.reg, args.a1)
         print("%-32s %s" % (folder, "PASS" if not failures else "FAIL " + "; ".join(failures)))
         failed += bool(failures)
     sys.exit(1 if failed else 0)

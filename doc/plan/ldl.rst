@@ -150,7 +150,8 @@ value, so the loop goes on with a signed ``r``. A zero pivot is taken as 1,
 because the forced leading one makes ``Dn = 2^15`` at ``s = 15``, and gives
 ``r`` close to 1. In both cases the symbols near that carrier are wrong and
 can saturate, and the reliability ``D`` is sent as it is (zero or negative),
-which marks them.
+which marks them. Revision A1 takes ``REG`` in place of such a pivot for
+the reciprocal (section 15).
 
 9.5 Factorization Loop
 ----------------------
@@ -213,6 +214,9 @@ Cycle 4 keeps only the 23 bits of the product sum above the rounding point
 and a borrow, which is set when the 14 bits below it exceed one half. Cycle
 5 then subtracts the high part and the borrow from ``b_j``, which gives the
 same value as the full 37-bit subtraction with its rounding constant.
+The zero test of ``b_j`` for carrier 0 is registered in cycle 4, and that
+of ``c_j`` for carriers 0 and 1 in cycle 8, so the selects of cycles 5 and 9
+are driven by registers placed beside them.
 
 The memories are read once per carrier. The request for ``nm0[j-1]`` and
 ``nm1[j-2]`` is presented in cycle 1 of carrier ``j``, and the data are used
