@@ -34,6 +34,9 @@ export TYP_LIB_FILES  = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS   = slow fast
 
+# Wire estimates by corner, fitted to extracted wires
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
@@ -103,6 +106,7 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+export LINK_HOLD_MARGIN_NS    = 0.15
 
 # Setup repair works on the worst fifth of the failing endpoints, because
 # the solver's adders cannot be mended by sizing and a full pass over
@@ -125,6 +129,7 @@ export MAX_ROUTING_LAYER = Metal5
 # ----------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
@@ -142,3 +147,15 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SPARE_GUARD_REGISTER  = u_ldl.pivot\\*
 export SPARE_STATUS_REGISTER = u_csr.sticky*
 export SPARE_GRID_UM         = 68
+
+# ----------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------
+
+# Slew, load, setup and hold are repaired once more on extracted wires
+# before fill, and only the nets that the repair touched are routed again.
+export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN_NS = 0.1
+export ECO_TNS_END_PERCENT = 20
+export ECO_HOLD_MARGIN_NS  = 0.1
+export ECO_ANTENNA_ROUNDS  = 5

@@ -5,10 +5,11 @@
 
 # Some nets come out of detailed routing longer than any estimate before
 # it, so slew, load, setup and hold are repaired once more on extracted
-# wires, and the design is routed again.
+# wires. Only new and resized cells move, and only the nets that touch
+# them are routed again.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/rebuffer_strings.tcl
-set spef_file $::env(RESULTS_DIR)/5_2_route_eco.spef
+set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
 
@@ -16,60 +17,116 @@ set_propagated_clock [all_clocks]
 # Extraction
 # ======================================================================
 
+# The kit's extraction rules are nominal. The sign-off corners take the
+# spread of its other rule sets as a capacitance scale, 1.12 at the slow
+# corner and 0.88 at the fast, so each corner reads its own scaled copy.
 define_process_corner -ext_model_index 0 X
 
-proc eco_extract {spef_file} {
+proc eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  read_spef $spef_file
+  set nominal $::env(RESULTS_DIR)/$name.spef
+  write_spef $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in  [open $nominal r]
+    set out [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
+    set text [read $in]
+    close $in
+    puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $out
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -violators
 }
 
-eco_extract $spef_file
+eco_extract 5_2_route_eco_before
 
 # ======================================================================
 # Repair
 # ======================================================================
 
-# The flow drops the repair settings of earlier stages before routing,
-# so the ECO gets its own.
-repair_design -verbose
+# Placement and cell of every instance before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set net_pins [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+# Strings are removed before the incremental global route starts, which
+# cannot follow two nets merging (GRT-0703).
 remove_rebuffer_strings
-repair_timing -setup -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) \
+  -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
 
+# Unchanged cells are locked, so legalization moves only new and resized ones
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ======================================================================
-# Routing again
+# Routing of the changed nets
 # ======================================================================
 
-# Wires kept from the first detailed route met the router again as
-# non-orthogonal pieces (DRT-1010) beside changed pins, so every signal
-# wire is removed and the design is routed again from a new global route.
-foreach net [[ord::get_db_block] getNets] {
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved.
+set changed 0
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set moved 1
+    }
+  }
+  set name [$net getName]
+  if {!$moved && [dict exists $net_pins $name] && [dict get $net_pins $name] eq [lsort $pins]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr changed
 }
-global_connect
+utl::info FLW 960 "Nets routed again after repair: $changed."
 
-source $flow_dir/route.tcl
-global_route -congestion_iterations 30 -verbose
-repair_antennas -iterations $::env(ECO_ANTENNA_ROUNDS)
+global_connect
+global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes after global and after detailed routing, as in the stock stages
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   repair_antennas
@@ -77,4 +134,4 @@ while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   incr antenna_rounds
 }
 
-eco_extract $spef_file
+eco_extract 5_2_route_eco

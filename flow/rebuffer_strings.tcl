@@ -54,6 +54,17 @@ proc remove_rebuffer_strings {} {
   }
   utl::info FLW 930 "[llength $string_buffers] rebuffer cells in $strings strings."
 
+  # Wires of a routed design are taken off first, because the merged net
+  # would keep pieces that reach no pin (GRT-0703).
+  foreach name $string_buffers {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
   # remove_buffers with no argument would strip every buffer
   if {[llength $string_buffers] > 0} {
     remove_buffers {*}$string_buffers

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# clock_sinks.tcl
+# Leaf buffers for registers left on branch nets
+# ----------------------------------------------------------------------
+
+# The tree builder hangs a few registers, mostly spare flops, straight on
+# a branch net that also feeds four or five leaf buffers across 100 um or
+# more, and their clock pins see up to 237 ps of slew at the typical
+# corner (route_04). Each gets a leaf buffer of its own beside it.
+set leaf_count  0
+set branch_nets [dict create]
+
+foreach pin [all_registers -clock_pins] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set name [$net getName]
+  if {![dict exists $branch_nets $name]} {
+    set feeds_buffer 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_buffer 1
+      }
+    }
+    dict set branch_nets $name $feeds_buffer
+  }
+  if {![dict get $branch_nets $name]} {
+    continue
+  }
+
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_sink_$leaf_count -net_name clknet_sink_$leaf_count
+  incr leaf_count
+}
+
+utl::info FLW 951 "Registers moved from branch nets to leaf buffers of their own: $leaf_count."

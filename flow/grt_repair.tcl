@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# grt_repair.tcl
+# Rebuffer strings removed after the global-route repair
+# ----------------------------------------------------------------------
+
+# The stock repair of the global route stage strings rebuffer cells in
+# series as the placement repair does (ten on route_04's worst path).
+# They are removed and the cells are sized again without new buffers.
+# The incremental global route cannot follow two nets merging
+# (GRT-0703), so after a removal the design is routed globally again,
+# which takes about two minutes.
+source [file join [file dirname [file normalize [info script]]] rebuffer_strings.tcl]
+
+if {[remove_rebuffer_strings] > 0} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+
+  global_route -start_incremental
+  repair_timing_helper -setup -skip_buffering
+  detailed_placement
+  global_route -end_incremental
+
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
