@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Integration notes of the demodulator block
+.. ----------------------------------------------------------------------
+
+=========================================
+Clogher-ODM Integration Notes
+=========================================
+
+``clogher_odm`` is a hard block of 2,779.20 x 1,402.38 um in IHP SG13G2 with ten SRAMs inside. It uses
+Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its own supply grid, and never draws TopMetal2,
+which belongs to the chip grid. Both revisions, A0 and A1, have the same outline, pins, placement and
+clock tree. A1 differs from A0 only in Metal1 to TopMetal1 and their vias.
+
+1 Views
+=======
+
+``make views-a0`` and ``make views-a1`` write the views of each revision's final database under
+``build/handoff/a0`` and ``build/handoff/a1`` (``flow/views.sh``). Nothing generated is kept in the
+repository. The files are listed in the following table.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``clogher_odm.gds``
+     - Layout, SRAMs and cells merged
+   * - ``clogher_odm.lef``
+     - Abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1, supply pins ``VDD`` and ``VSS``
+       on the TopMetal1 straps
+   * - ``clogher_odm_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C), each written in a
+       session with that corner alone, from constraints without a driving cell on the clock ports
+   * - ``clogher_odm.v``, ``clogher_odm.pg.v``
+     - Netlist without and with supply ports
+   * - ``clogher_odm_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted parasitics, with the capacitance spread of each corner (1.12, 1.00, 0.88) in the unit line
+   * - ``clogher_odm.func.sdc``, ``clogher_odm.shift.sdc``
+     - Constraints of each mode as read on the final database, standing alone
+
+2 Pins
+======
+
+Signal pins lie on Metal2 (north and south edges) and Metal3 (west and east edges), 0.30 um wide and
+2 um deep. Their groups are listed by edge in the following table.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Position (um along the edge)
+   * - North
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - 20 to 240, at the west end
+   * - North
+     - ``core_clk``, ``core_rst_n``, ``s_axis_*``
+     - 1,330 to 1,449, between ``hb1`` and ``hb2``
+   * - South
+     - ``m_axis_*``, ``irq``
+     - 1,310 to 1,469, between ``nm0`` and ``nm1``
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 6 and 15
+     - 36 to 296
+   * - South
+     - ``scan_in`` and ``scan_out`` of chains 7 to 14
+     - 2,448 to 2,744
+   * - West
+     - ``link_in[143:0]``, bit 0 at the south end
+     - 35.7 to 405.1, 585.1 to 965.2 and 1,145.3 to 1,364.2
+   * - East
+     - ``link_out[143:0]``, bit 0 at the south end
+     - The same three stretches as the west edge
+
+The link pins leave out the rows of the FFT banks at both edges, so a link bit enters and leaves at the
+same height.
+
+3 Supply
+========
+
+The block's supply pins are its TopMetal1 straps: 6 um wide at a pitch of 100.8 um (VDD and VSS
+alternating, 6 um apart), running north to south over the whole core. The chip connects its TopMetal2
+grid to them with TopVia2 wherever its straps cross, with no other connection. The chip grid must keep
+5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um
+(TM2.bR).
+
+The static drop inside the block is measured from its TopMetal1 straps at the workload's activity.
+Route_04's final database, with the spare cells connected, gave 1.20% on VDD and 0.18% on VSS at 130 mW,
+against the block's limit of 3% per rail. Drops add through the hierarchy, so the chip grid down to the
+straps must stay within its own share, which is the chip's IR budget less the block's figure.
+
+4 Clocks and Resets
+===================
+
+The clocks and resets at the block's pins are listed in the following table.
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Use
+   * - ``core_clk``
+     - 140 MHz, the datapath, the registers, the link and every SRAM. About 3.6 ns of insertion delay at
+       the slow corner, which the port budgets follow (their reference is the register nearest the
+       mean arrival)
+   * - ``hclk``
+     - 50 MHz, the AHB-Lite slave, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - Active low, asserted asynchronously, released through the core synchronizer
+   * - ``hresetn``
+     - Active low, asserted asynchronously, released synchronously to ``hclk``
+
+Both resets must be held for at least 80 ns (four ``hclk`` periods). In scan shift both clock pins carry
+the 25 MHz test clock, and ``test_mode`` bypasses the reset synchronizers.
+
+5 Link
+======
+
+``link_out`` is ``link_in`` two ``core_clk`` cycles later. The two register stages sit in the west and
+east columns, have no reset and are scan flops. The chip gives the link 3.9 ns of the period from
+``core_clk`` to the west pins and takes 3.9 ns after the east pins, both counted from the mean register
+clock arrival inside the block. The west stage has a delay cell on each input whose fast-corner hold
+slack was under 0.15 ns after the tree, because it is clocked about 0.2 ns after the mean arrival.
+
+6 Keep-outs
+===========
+
+The chip must not route over the block on Metal1 to Metal5 or TopMetal1. TopMetal2 is free except where
+its own grid lands on the block's straps. The SRAMs inside keep a hard ring of 10 um.
+
+7 Open Items
+============
+
+The block is not signed off. The open items and their figures stand in ``signoff/pending`` and in the
+README's status section, which names the run and commit of each figure. The views are written from the
+final database of the latest full run and carry its timing, so a block that misses setup at the slow
+corner shows the miss in its slow timing model.
