@@ -62,3 +62,25 @@ a reason from a report, a review finding or a failing test, and is listed
 here with it. The outline was derived again on the frozen netlist and
 kept (section 11.1 of the specification). Coverage of lines and branches
 runs in CI from this commit on.
+
+Changes after the freeze are listed in the following table, each with its
+reason. Every one is bit-exact. The bench, ``rtl`` and ``equiv`` passed on
+each.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - dbaa97e
+     - ``b = 0`` test of the solver registered in cycle 4 and the ``c = 0`` test in cycle 8, beside
+       their loads
+     - route_04: worst path ``u_ldl.carrier`` to ``u_ldl.n_i`` (-1.820 ns), through the decoded test
+       crossing the solver
+   * - dbaa97e
+     - Operand controls of the FFT registered in each lane from the stage before, kept and reset so
+       that synthesis does not merge the copies
+     - route_04: ``u_fft.state`` and ``u_fft.pipe`` to ``operand_b`` (-1.22 ns), one control copy for
+       both lanes 2 mm apart
