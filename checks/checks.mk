@@ -50,7 +50,7 @@ check-tm2:
 check-pivot:
 	$(call need,$(FINAL_ODB) $(FINAL_SPEF))
 	@$(RUN_CHECK) $@ $(CHECKS_WORK)/pivot/check.log 1800 \
-	  env PIVOT_ODB=$(FINAL_ODB) PIVOT_SPEF=$(FINAL_SPEF) PIVOT_RESERVE_NS=$(PIVOT_RESERVE_NS) \
+	  env PIVOT_ODB=$(FINAL_ODB) PIVOT_SPEF=$(FINAL_SPEF) PIVOT_RESERVE_NS=$(PIVOT_RESERVE_NS) PIVOT_WORK=$(CHECKS_WORK)/pivot \
 	  openroad -exit -no_init -threads 2 $(CHECKS_DIR)/pivot_slack.tcl
 
 check-final-floorplan:

@@ -36,15 +36,25 @@ read_db $odb_file
 # An empty SPEF name is for work on a placed database, with ideal clocks
 if {$spef_file eq ""} {
   read_sdc $project_root/constraints/clogher_odm.func.sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $project_root/flow/set_rc.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate, ideal clocks"
 } else {
   set ::clock_tree_built 1
   read_sdc $project_root/constraints/clogher_odm.func.sdc
   set_propagated_clock [all_clocks]
-  read_spef $spef_file
-  set parasitics "[file tail $spef_file], propagated clocks"
+
+  # The nominal extraction is read with the slow corner's capacitance
+  # spread of 1.12, as sign-off reads it.
+  set in [open $spef_file r]
+  set text [read $in]
+  close $in
+  set scaled [file join $::env(PIVOT_WORK) slow.spef]
+  set out [open $scaled w]
+  puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT 1.12 PF"] $text]
+  close $out
+  read_spef $scaled
+  set parasitics "[file tail $spef_file] x 1.12, propagated clocks"
 }
 
 # ======================================================================
