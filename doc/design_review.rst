@@ -58,7 +58,8 @@ now in the specification (or the reason for none) and the test or run that cover
        sticky bit in idle cycles.
      - Serious
      - A0 keeps a valid strobe register beside the pivot register. The A1 flag is the strobe and the test.
-     - Not yet covered. A0 keeps the strobe register; the A1 bench case is not written
+     - A1 bench run ``guard_idle`` (GUARD stays clear through reset and normal blocks) and ``guard_cases``
+       (set only on a pivot of zero or below); A0 keeps the strobe register
    * - DR-7
      - A pivot subtraction of -40,000 wraps to +25,536 in 16 bits and passes the sign test.
      - Serious
