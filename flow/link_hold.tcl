@@ -12,8 +12,21 @@
 set link_margin [expr {$::env(LINK_HOLD_MARGIN_NS) * 1e-9}]
 set link_cells  0
 
-foreach inst [get_cells u_link.west_stage*] {
-  set pin [get_pins [get_full_name $inst]/D]
+# Pins are taken from their cells, because the brackets in the register
+# names read as wildcards in a pin pattern.
+set link_pins {}
+foreach inst [get_cells -filter "ref_name =~ sg13g2_sdf*" u_link.west_stage*] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin name] eq "D"} {
+      lappend link_pins $pin
+    }
+  }
+}
+if {[llength $link_pins] != 144} {
+  utl::error FLW 952 "Link hold: [llength $link_pins] west stage inputs found, 144 expected."
+}
+
+foreach pin $link_pins {
   set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
   if {$path eq "" || [$path slack] >= $link_margin} {
     continue
