@@ -5,8 +5,7 @@
 
 # Some nets come out of detailed routing longer than any estimate before
 # it, so slew, load, setup and hold are repaired once more on extracted
-# wires. Only new and resized cells move, and only the nets that touch
-# them are routed again.
+# wires. Only new and resized cells move.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/rebuffer_strings.tcl
 set block [ord::get_db_block]
@@ -53,20 +52,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set net_pins [dict create]
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  dict set net_pins [$net getName] [lsort $pins]
-}
-
-# Strings are removed before the incremental global route starts, which
-# cannot follow two nets merging (GRT-0703).
+# Strings are removed before the repair, which sizes their loads again
 remove_rebuffer_strings
-global_route -start_incremental
-
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) \
   -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
@@ -87,42 +74,31 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+utl::info FLW 960 "Cells new or resized by the repair: [expr {[llength [$block getInsts]] - [llength $held]}]."
 
 # ======================================================================
-# Routing of the changed nets
+# Routing again
 # ======================================================================
 
-# A net is routed again when its pins changed or one of its cells is new,
-# resized or moved.
-set changed 0
+# Kept wires came back to the detailed router as non-orthogonal pieces
+# at off-grid SRAM and block pins (DRT-1010), and with those nets routed
+# again as well the first pass still met 970,000 shorts and minimum-area
+# errors against the kept wires. Every signal wire is therefore removed
+# and the design is routed again from a new global route.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      set moved 1
-    }
-  }
-  set name [$net getName]
-  if {!$moved && [dict exists $net_pins $name] && [dict get $net_pins $name] eq [lsort $pins]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-utl::info FLW 960 "Nets routed again after repair: $changed."
-
 global_connect
-global_route -end_incremental
+
+source $flow_dir/route.tcl
+global_route -congestion_iterations 30 -verbose
+repair_antennas -iterations $::env(ECO_ANTENNA_ROUNDS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
