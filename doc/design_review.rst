@@ -59,7 +59,9 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - A0 keeps a valid strobe register beside the pivot register. The A1 flag is the strobe and the test.
      - A1 bench run ``guard_idle`` (GUARD stays clear through reset and normal blocks) and ``guard_cases``
-       (set only on a pivot of zero or below); A0 keeps the strobe register
+       (set only on a pivot of zero or below). The floorplan's dead-logic removal took the unloaded
+       strobe out of A0 up to route_05. It is now held through that step (``flow/keep_registers.tcl``),
+       not yet rebuilt through routing
    * - DR-7
      - A pivot subtraction of -40,000 wraps to +25,536 in 16 bits and passes the sign test.
      - Serious

@@ -72,6 +72,7 @@ export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/keep_registers.tcl
 export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES  = 0
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl

@@ -11,6 +11,14 @@
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The pivot strobe is held only through the dead-logic removal
+# (flow/keep_registers.tcl), so it is released before it is rebuilt.
+foreach inst [$block getInsts] {
+  if {[string match {u_ldl.pivot_valid*} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Each stage's own inputs; a stage's key also covers every earlier stage.
 STAGES = [
     ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk", "flow/set_rc.tcl"]),
-    ("2", ["flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
+    ("2", ["flow/keep_registers.tcl", "flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
            "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"]),
     ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/spares.tcl", "flow/scan_chains.tcl",
            "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"]),
