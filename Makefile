@@ -23,7 +23,7 @@ ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HO
        FLOW_VARIANT=base \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place check-floorplan timing early cts route finish views signoff own-checks
+.PHONY: synth floorplan place check-floorplan timing early cts route finish views views-a0 views-a1 signoff own-checks a1-own-checks
 .PHONY: clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------
@@ -78,31 +78,42 @@ finish: route
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# One session a corner, because with several corners loaded the fast
-# view takes the slow clock-to-output.
+# Each revision's views come from its final database. The script writes
+# each corner's Liberty in a session of its own.
 HANDOFF := build/handoff
 
-views: finish
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(RESULTS)/clogher_odm_$$corner.lib $(HANDOFF)/ || exit 1; \
-	done
-	cp $(RESULTS)/clogher_odm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
-	   $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF)/
-	cp constraints/clogher_odm.func.sdc constraints/clogher_odm.shift.sdc $(HANDOFF)/
+views-a0: finish
+	flow/views.sh $(RESULTS) $(HANDOFF)/a0 $(NUM_CORES)
+
+# A1's database comes from make a1-eco, which the sign-off target runs
+views-a1:
+	$(call need,$(A1_RESULTS)/6_final.odb $(A1_RESULTS)/6_final.spef $(A1_RESULTS)/6_final.gds)
+	flow/views.sh $(A1_RESULTS) $(HANDOFF)/a1 $(NUM_CORES)
+
+views: views-a0 views-a1
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The views, the command's run and the project's own checks all run, and
-# the target fails when any of them fails.
+# A1's own checks: its pivot stage with the guard, the front-end XOR
+# against A0 and the spare note
+a1-own-checks:
+	$(MAKE) --no-print-directory -k check-pivot FINAL_ODB=$(A1_RESULTS)/6_final.odb \
+	  FINAL_SPEF=$(A1_RESULTS)/6_final.spef CHECKS_WORK=$(CURDIR)/build/own_a1
+	$(MAKE) --no-print-directory a1-xor a1-spares
+
+# Both revisions are built, signed off and checked, and the target fails
+# when any step fails.
 signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-a0 || status=1; \
 	signoff run signoff/clogher_odm.toml --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory a1-source a1-synth a1-eco A1_THREADS=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory views-a1 A1_THREADS=$(NUM_CORES) || status=1; \
+	signoff run signoff/clogher_odm_a1.toml --out build/signoff_a1 || status=1; \
+	$(MAKE) --no-print-directory -k a1-own-checks || status=1; \
 	exit $$status
 
 # Restart from a stage after its scripts or settings changed
