@@ -200,7 +200,14 @@ The flow is ORFS on ihp-sg13g2 with its own hooks, driven by make from
 the project root. Synthesis uses Yosys with booth multipliers and the ABC
 area script, and maps against the slow corner. The ABC buffers are
 removed at the floorplan. Placement uses the slow and fast corners with
-the SRAM views, at a target density of 0.65. The following table lists
+the SRAM views, at a target density of 0.65. Every stage estimates wires
+with figures fitted to the extraction of route_04 (``flow/set_rc.tcl``),
+with the capacitance spread that sign-off applies to each corner (1.12 at
+the slow corner, 0.88 at the fast). Rebuffer strings that a setup repair
+leaves are removed after placement, the tree and the global route. After
+detailed routing the design is extracted, repaired once more for slew,
+load, setup (0.1 ns margin, worst fifth of the failing endpoints) and hold
+(0.1 ns margin), and routed again before fill (``flow/eco.tcl``). The following table lists
 the commands that CI runs and their time with 6 threads.
 
 .. table:: Flow targets

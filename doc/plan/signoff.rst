@@ -6,7 +6,10 @@ The block is signed off by the ``signoff`` command with
 runs both modes (``func`` and ``shift``) at the slow and fast corners on the
 final database. ``make signoff`` rebuilds the block from synthesis to GDS,
 writes the hand-off views, runs the command and then the project checks of
-section 14.1. The target fails when either fails.
+section 14.1. It then builds revision A1 from the patched RTL and A0's
+final database (section 15), writes its views, runs the command with
+``signoff/clogher_odm_a1.toml`` and A1's own checks (section 14.2). The
+target fails when any step fails.
 
 14.1 Project Checks
 -------------------
@@ -68,3 +71,33 @@ Each check was seen to fail on a bad input: a chain with a skipped flop, a
 reset removed from ``ctrl_enable``, a GDS with wide TopMetal2 lines closer than TM2.bR allows, a
 reserve of 3.5 ns against a path of 3.3 ns, and a core too small for the
 synthesized area.
+
+14.2 Checks of Revision A1
+--------------------------
+
+A1's configuration includes the same locked limits, names the patched RTL
+and bench, takes the synthesis of the patched RTL for ``equiv`` and holds a
+``[frozen]`` table against A0's final database (placement, base layers,
+clock tree, pins and outline). The project's own checks of A1 are listed
+in the following table.
+
+.. list-table:: Checks of A1
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Pass condition
+   * - ``a1-eco``
+     - The instance count and every instance's master, location and
+       orientation equal A0's after the edits and after routing, with no
+       routing violation and no antenna violation beyond A0's own
+   * - ``a1-xor``
+     - ``checks/xor_front_end.py``: the A1 and A0 GDS files are equal on
+       every layer up to and including Contact
+   * - ``check-pivot`` on A1
+     - The pivot-to-normalizer stage, with the guard in it, keeps at least
+       3.0 ns of slow-corner setup slack
+   * - ``a1-spares``
+     - Writes ``doc/spares.rst``: the spares that A1 consumed and what is
+       left, with the farthest point from a spare flop and gates
+
