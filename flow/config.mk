@@ -153,9 +153,10 @@ export SPARE_GRID_UM         = 68
 # Repair after routing
 # ----------------------------------------------------------------------
 
-# Slew, load, setup and hold are repaired once more on extracted wires
-# before fill, and only the nets that the repair touched are routed again.
-export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco.tcl
+# The repair on extracted wires before fill (flow/eco.tcl) is off. In
+# route_05 its fanout repair put buf_1 cells on 330 fF of the reset tree,
+# and with every net routed again setup went from -0.714 to -1.653 ns.
+# Set PRE_FILLCELL_TCL to it on make's command line to run it.
 export ECO_SETUP_MARGIN_NS = 0.1
 export ECO_TNS_END_PERCENT = 20
 export ECO_HOLD_MARGIN_NS  = 0.1
