@@ -105,6 +105,7 @@ export CTS_BUF_DISTANCE       = 100
 # The stock repair after the tree runs against budgets taken before it,
 # so repair runs in the hook after the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/spares_fixed.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export LINK_HOLD_MARGIN_NS    = 0.15
