@@ -706,37 +706,60 @@ connect $sticky2 D $next
 # term that carries no access is muxed, so the hold pair stays as it was.
 set ack    [register {u_csr.ack_rdata\[2\]*}]
 set merge  [driver [pin_net $ack D]]
-if {[[$merge getMaster] getName] ne "sg13g2_a22oi_1"} {
-  utl::error FLW 969 "A1 ECO: ack_rdata\[2\] D is not driven by an a22oi."
-}
-set hold_pair {}
-foreach pair {{A1 A2} {B1 B2}} {
-  foreach pin $pair {
-    if {[plain_name $ack] in [cone_registers [pin_net $merge $pin] 2]} {
-      set hold_pair $pair
+set merge_master [[$merge getMaster] getName]
+
+# Another mapping gives D = o21ai(hold, ~value, nand2(hold, Q)): the OR
+# input that the hold nand does not share carries ~value, which is ANDed
+# with ~(select_status & sticky2) in the same way.
+if {$merge_master eq "sg13g2_o21ai_1"} {
+  set hold_gate [driver [pin_net $merge B1]]
+  if {$hold_gate eq "NULL" || [[$hold_gate getMaster] getName] ne "sg13g2_nand2_1"
+      || [plain_name $ack] ni [cone_registers [pin_net $merge B1] 1]} {
+    utl::error FLW 973 "A1 ECO: ack_rdata\[2\] D has no nand2 hold term."
+  }
+  set hold_nets [list [pin_net $hold_gate A] [pin_net $hold_gate B]]
+  set value_pin ""
+  foreach pin {A1 A2} {
+    if {[pin_net $merge $pin] ni $hold_nets} {
+      set value_pin $pin
     }
   }
+  if {$value_pin eq ""} {
+    utl::error FLW 974 "A1 ECO: no value input on [plain_name $merge]."
+  }
+} elseif {$merge_master ne "sg13g2_a22oi_1"} {
+  utl::error FLW 969 "A1 ECO: ack_rdata\[2\] D is driven by neither an a22oi nor an o21ai."
 }
-set value_pair [expr {$hold_pair eq {A1 A2} ? {B1 B2} : {A1 A2}}]
-if {$hold_pair eq {}} {
-  utl::error FLW 970 "A1 ECO: no hold term on [plain_name $merge]."
-}
-set access_registers {u_csr.req_last* u_csr.u_req_sync*}
-set value_pin ""
-foreach pin $value_pair {
-  set cone [cone_registers [pin_net $merge $pin] 6]
-  set qualified 0
-  foreach pattern $access_registers {
-    if {[lsearch -glob $cone $pattern] >= 0} {
-      set qualified 1
+if {$merge_master eq "sg13g2_a22oi_1"} {
+  set hold_pair {}
+  foreach pair {{A1 A2} {B1 B2}} {
+    foreach pin $pair {
+      if {[plain_name $ack] in [cone_registers [pin_net $merge $pin] 2]} {
+        set hold_pair $pair
+      }
     }
   }
-  if {!$qualified} {
-    set value_pin $pin
+  set value_pair [expr {$hold_pair eq {A1 A2} ? {B1 B2} : {A1 A2}}]
+  if {$hold_pair eq {}} {
+    utl::error FLW 970 "A1 ECO: no hold term on [plain_name $merge]."
   }
-}
-if {$value_pin eq ""} {
-  utl::error FLW 971 "A1 ECO: no unqualified value term on [plain_name $merge]."
+  set access_registers {u_csr.req_last* u_csr.u_req_sync*}
+  set value_pin ""
+  foreach pin $value_pair {
+    set cone [cone_registers [pin_net $merge $pin] 6]
+    set qualified 0
+    foreach pattern $access_registers {
+      if {[lsearch -glob $cone $pattern] >= 0} {
+        set qualified 1
+      }
+    }
+    if {!$qualified} {
+      set value_pin $pin
+    }
+  }
+  if {$value_pin eq ""} {
+    utl::error FLW 971 "A1 ECO: no unqualified value term on [plain_name $merge]."
+  }
 }
 
 # The term is low when bit 2 reads 1, so it is ANDed with ~(select_status & sticky2)
