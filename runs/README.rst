@@ -39,6 +39,8 @@ lists each run.
    route_03    GDS          -3.27     -448.9     -0.023      0           0      2.570 (67.5%)  route_03.rst, route_03.png
    place_12    placement    -0.312    -9.1       -0.66       0.193       n/a    2.381 (62.5%)  place_12.rst, place_12.png
    route_04    GDS          -1.820    -266.1     -0.063      0           0      2.529 (66.4%)  route_04.rst, route_04.png
+   place_13    placement    -1.283    -179.8     n/a         0.195       n/a    n/a            route_04_correlation.rst
+   route_05    GDS          -0.714    -13.2      met         0           0      2.576 (67.7%)  route_05.rst, route_05.png
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -48,7 +50,11 @@ its clock-tree figures. Its placement gave WNS -1.70 ns, TNS -246 ns and
 hold -0.59 ns. route_03 and route_04 list the sign-off figures with
 extracted parasitics (setup at the slow corner, hold at the fast corner in
 ``func``) and the detailed-route violation count. route_04 is the ``make
-signoff`` run of commit da44acb whose placement is place_12.
+signoff`` run of commit da44acb whose placement is place_12. place_13 is
+the placement of the frozen RTL with the wire model fitted to route_04's
+extraction, which from then on every stage uses. route_05 is the
+``make signoff`` run of commit 1d4005a, with the stage after routing left
+out of its final database (route_05.rst).
 
 RTL Freeze
 ==========
