@@ -88,8 +88,8 @@ grid to them with TopVia2 wherever its straps cross, with no other connection. T
 (TM2.bR).
 
 The static drop inside the block is measured from its TopMetal1 straps at the workload's activity.
-Route_04's final database, with the spare cells connected, gave 1.20% on VDD and 0.18% on VSS at 130 mW,
-against the block's limit of 3% per rail. Drops add through the hierarchy, so the chip grid down to the
+Run route_05's final database gave 0.50% on VDD and 0.14% on VSS at 134.6 mW of workload power, against
+the block's limit of 3% per rail. Drops add through the hierarchy, so the chip grid down to the
 straps must stay within its own share, which is the chip's IR budget less the block's figure.
 
 4 Clocks and Resets

@@ -74,6 +74,8 @@ figures are given in the following table.
    constrained      pass
    exceptions       pass
    grid             pass         the spare supply pins are connected (route_04's miss)
+   ir               pass         0.50% on VDD, 0.14% on VSS at 134.6 mW of workload power
+   routing          pass
    antenna          pass         (route_04: one net)
    clocks           pass         (route_04: six spare flop clock pins at 236.6 ps)
    slack            open         setup -0.714 ns at the slow corner, 80 of 20,479 endpoints,
@@ -161,6 +163,6 @@ route_05 netlist keeps it and swaps it for its scan twin.
 =========
 
 The hand-off views of this run were not written by ``make signoff``, whose
-run was stopped during the repair stage. The DRC decks, ``ir``,
-``routing``, ``lvs``, ``levels``, ``goals``, ``faults`` and ``record`` had
+run was stopped during the repair stage. The DRC decks, ``lvs``,
+``levels``, ``goals``, ``faults`` and ``record`` had
 not reported when this record was written.
