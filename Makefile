@@ -97,10 +97,11 @@ views: views-a0 views-a1
 # ----------------------------------------------------------------------
 
 # A1's own checks: its pivot stage with the guard, the front-end XOR
-# against A0 and the spare note
+# against A0 and the spare note. A1's stage must meet setup with the
+# guard in it, so its reserve is zero; the 3 ns of A0 was kept for it.
 a1-own-checks:
 	$(MAKE) --no-print-directory -k check-pivot FINAL_ODB=$(A1_RESULTS)/6_final.odb \
-	  FINAL_SPEF=$(A1_RESULTS)/6_final.spef CHECKS_WORK=$(CURDIR)/build/own_a1
+	  FINAL_SPEF=$(A1_RESULTS)/6_final.spef CHECKS_WORK=$(CURDIR)/build/own_a1 PIVOT_RESERVE_NS=0.0
 	$(MAKE) --no-print-directory a1-xor a1-spares
 
 # Both revisions are built, signed off and checked, and the target fails

@@ -41,6 +41,7 @@ lists each run.
    route_04    GDS          -1.820    -266.1     -0.063      0           0      2.529 (66.4%)  route_04.rst, route_04.png
    place_13    placement    -1.283    -179.8     n/a         0.195       n/a    n/a            route_04_correlation.rst
    route_05    GDS          -0.714    -13.2      met         0           0      2.576 (67.7%)  route_05.rst, route_05.png
+   a1_01       GDS (A1)     -0.713    -13.35     met         n/a         0      2.576 (67.7%)  a1_01.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
