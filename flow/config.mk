@@ -154,11 +154,11 @@ export SPARE_GRID_UM         = 68
 # Repair after routing
 # ----------------------------------------------------------------------
 
-# The repair on extracted wires before fill (flow/eco.tcl) is off. In
-# route_05 its fanout repair put buf_1 cells on 330 fF of the reset tree,
-# and with every net routed again setup went from -0.714 to -1.653 ns.
-# Set PRE_FILLCELL_TCL to it on make's command line to run it.
+# Gates are sized and like pins swapped once more on the extracted wires
+# before fill, and only the nets of changed cells are routed again. A
+# repair that also buffered and routed every net again made route_05
+# worse (-0.714 to -1.653 ns), and this one took it to -0.559 ns.
+export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco_size.tcl
 export ECO_SETUP_MARGIN_NS = 0.1
 export ECO_TNS_END_PERCENT = 20
-export ECO_HOLD_MARGIN_NS  = 0.1
 export ECO_ANTENNA_ROUNDS  = 5

@@ -41,6 +41,7 @@ lists each run.
    route_04    GDS          -1.820    -266.1     -0.063      0           0      2.529 (66.4%)  route_04.rst, route_04.png
    place_13    placement    -1.283    -179.8     n/a         0.195       n/a    n/a            route_04_correlation.rst
    route_05    GDS          -0.714    -13.2      met         0           0      2.576 (67.7%)  route_05.rst, route_05.png
+   route_05s   det. route   -0.559    -12.2      n/a         n/a         0      n/a            route_05.rst, section 3
    a1_01       GDS (A1)     -0.713    -13.35     met         n/a         0      2.576 (67.7%)  a1_01.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
@@ -55,7 +56,9 @@ signoff`` run of commit da44acb whose placement is place_12. place_13 is
 the placement of the frozen RTL with the wire model fitted to route_04's
 extraction, which from then on every stage uses. route_05 is the
 ``make signoff`` run of commit 1d4005a, with the stage after routing left
-out of its final database (route_05.rst).
+out of its final database (route_05.rst). route_05s is the sizing repair
+after routing on route_05's detailed route, timed by the flow's extraction.
+a1_01 is revision A1 built on route_05's final database.
 
 RTL Freeze
 ==========

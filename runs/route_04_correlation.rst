@@ -27,7 +27,7 @@ the unit line of each corner's SPEF::
 
 With the same scale applied to the flow's extraction, the flow reads
 -1.820 ns on route_04's routed database, equal to sign-off. The repair stage
-after routing (``flow/eco.tcl``) now reads each corner's scaled copy.
+after routing now reads each corner's scaled copy.
 
 2 Wire Model Before Routing
 ===========================

@@ -119,15 +119,43 @@ buf_1 cells that the fanout repair had put on the reset tree, driving
    8  0.214  1.349  1.549  7.582 ^ fanout53477/X (sg13g2_buf_1)
                                    -1.653   slack (VIOLATED)
 
-Its result was not kept, and the stage is off in ``flow/config.mk`` since
-commit febf8d1. Two ways to reroute only the touched nets were tried first
-on route_04's database (4 threads). Keeping the wires of unchanged nets
-stopped the detailed router on non-orthogonal pieces at off-grid SRAM and
-block pins (DRT-1010, 33 nets). With those nets routed again too (6,918
-nets), the first pass of the router met 973,179 errors (406,545 Metal3
-shorts, 261,512 Metal2 minimum-area errors) against the kept wires and the
-new cells under them, and was stopped. A repair of sizes alone, with the
-touched nets routed again as the A1 ECO does, is the next try.
+Its result was not kept, and the stage was off in ``flow/config.mk`` from
+commit febf8d1. Two ways to reroute only the touched nets had been tried
+first on route_04's database (4 threads). Keeping the wires of unchanged
+nets stopped the detailed router on non-orthogonal pieces at off-grid SRAM
+and block pins (DRT-1010, 33 nets). With those nets routed again too
+(6,918 nets), the first pass of the router met 973,179 errors (406,545
+Metal3 shorts, 261,512 Metal2 minimum-area errors) against the kept wires
+and the new cells under them, and was stopped.
+
+A third try repaired by sizing alone: no buffers, no cloning, no buffer
+removal, gates sized and like pins swapped on the worst fifth of the
+failing endpoints with a 0.1 ns margin, unchanged cells locked, and only
+the nets of changed cells routed again against route_05's global route
+(``flow/eco_size.tcl``, run at 4 threads on route_05's detailed route).
+The extraction ran in a session of its own. In the same session as the
+repair it had rewritten the kept wires, and the router read those as the
+non-orthogonal pieces of DRT-1010, which the A1 ECO, extracting nothing,
+never met. The figures are given in the following table.
+
+.. table:: Sizing repair after routing on route_05
+
+   ==========================  ==========  ==========
+   Figure                      Before      After
+   ==========================  ==========  ==========
+   WNS, slow corner (ns)       -0.714      -0.559
+   TNS (ns)                    -13.2       -12.2
+   Resized gates, pin swaps    n/a         18, 36
+   Nets routed again           n/a         120
+   Route violations            0           0
+   Antenna nets                0           0
+   Time (min)                  n/a         29
+   ==========================  ==========  ==========
+
+The figures after come from the flow's own extraction with the slow
+corner's 1.12, read in a separate session. Hold and the sign-off command
+were not run on it. It is the repair stage of the flow since the commit
+that adds it, and no ``make signoff`` has run it yet.
 
 4 Own Checks
 ============

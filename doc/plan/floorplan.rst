@@ -205,9 +205,10 @@ with figures fitted to the extraction of route_04 (``flow/set_rc.tcl``),
 with the capacitance spread that sign-off applies to each corner (1.12 at
 the slow corner, 0.88 at the fast). Rebuffer strings that a setup repair
 leaves are removed after placement, the tree and the global route. After
-detailed routing the design is extracted, repaired once more for slew,
-load, setup (0.1 ns margin, worst fifth of the failing endpoints) and hold
-(0.1 ns margin), and routed again before fill (``flow/eco.tcl``). The following table lists
+detailed routing the design is extracted in a session of its own, gates
+on the worst fifth of the failing setup endpoints are sized and like pins
+swapped with a margin of 0.1 ns, and only the nets of the changed cells are
+routed again before fill (``flow/eco_size.tcl``). The following table lists
 the commands that CI runs and their time with 6 threads.
 
 .. table:: Flow targets

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------
+# eco_size.tcl
+# Setup repair by sizing on extracted wires, touched nets rerouted
+# ----------------------------------------------------------------------
+
+# A repair that adds no cell: gates are sized and like pins swapped on
+# the extracted wires, only resized cells move, and only the nets of
+# changed cells are routed again against the first route's guides.
+set flow_dir [file dirname [file normalize [info script]]]
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+
+# The extraction of the routed database runs in a session of its own
+# (flow/extract.tcl), and each corner reads it with its capacitance spread.
+set nominal $::env(RESULTS_DIR)/5_2_route_size_before.spef
+exec env EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route.odb EXTRACT_SPEF=$nominal \
+  openroad -exit -no_init -threads $::env(NUM_CORES) $flow_dir/extract.tcl >@ stdout 2>@ stderr
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set in  [open $nominal r]
+  set text [read $in]
+  close $in
+  set out [open $::env(RESULTS_DIR)/5_2_route_size_before_$corner.spef w]
+  puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+  close $out
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_size_before_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+source $flow_dir/fastroute.tcl
+source $flow_dir/route.tcl
+read_guides $::env(RESULTS_DIR)/route.guide
+global_route -start_incremental
+
+# Buffer removal merges nets, which the incremental route cannot follow
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
+
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+if {[llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 980 "Sizing repair: the instance count changed."
+}
+
+# ======================================================================
+# Routing of the touched nets
+# ======================================================================
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set moved 1
+    }
+  }
+  if {!$moved && [dict get $net_pins [$net getName]] eq [lsort $pins]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 981 "Sizing repair: $touched nets routed again."
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_size_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+
