@@ -187,10 +187,32 @@ strobe from a grid spare flop. Since commit 10a3a17 the register is held
 through that step (``flow/keep_registers.tcl``); a floorplan run of the
 route_05 netlist keeps it and swaps it for its scan twin.
 
-6 Not Run
+6 DRC
+=====
+
+The command runs the kit's rule deck in six parts, each a KLayout session,
+all started together. Their state when this record was written is given in
+the following table.
+
+.. table:: DRC decks of route_05
+
+   ==========  ==========  ==================
+   Deck        Errors      Time (s)
+   ==========  ==========  ==================
+   extra1      0           957
+   extra2      0           1,372
+   extra3      0           1,636
+   extra5      0           1,056
+   extra0      running     over 3,900
+   extra4      running     over 3,900
+   ==========  ==========  ==================
+
+``lvs`` passed (12 of 12 items). ``rtl`` passed (7 of 7).
+
+7 Not Run
 =========
 
 The hand-off views of this run were not written by ``make signoff``, whose
-run was stopped during the repair stage. The DRC decks, ``lvs``,
-``levels``, ``goals``, ``faults`` and ``record`` had
-not reported when this record was written.
+run was stopped during the repair stage. ``levels``, ``goals``, ``faults``
+and ``record`` come after the decks and had not reported when this record
+was written.
