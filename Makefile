@@ -105,16 +105,22 @@ a1-own-checks:
 	$(MAKE) --no-print-directory a1-xor a1-spares
 
 # Both revisions are built, signed off and checked, and the target fails
-# when any step fails.
+# when any step fails. A0's sign-off run (its decks take hours) goes on
+# in the background while A1 is built from A0's final database; its
+# output is printed when it ends.
 signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory views-a0 || status=1; \
-	signoff run signoff/clogher_odm.toml --out build/signoff || status=1; \
+	mkdir -p build; rm -f build/signoff_a0.rc; \
+	{ signoff run signoff/clogher_odm.toml --out build/signoff >build/signoff_a0.log 2>&1; \
+	  echo $$? >build/signoff_a0.rc; } & a0=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory a1-source a1-synth a1-eco A1_THREADS=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory views-a1 A1_THREADS=$(NUM_CORES) || status=1; \
 	signoff run signoff/clogher_odm_a1.toml --out build/signoff_a1 || status=1; \
 	$(MAKE) --no-print-directory -k a1-own-checks || status=1; \
+	wait $$a0; cat build/signoff_a0.log; \
+	test "$$(cat build/signoff_a0.rc 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
 # Restart from a stage after its scripts or settings changed
