@@ -102,6 +102,8 @@ views: views-a0 views-a1
 a1-own-checks:
 	$(MAKE) --no-print-directory -k check-pivot FINAL_ODB=$(A1_RESULTS)/6_final.odb \
 	  FINAL_SPEF=$(A1_RESULTS)/6_final.spef CHECKS_WORK=$(CURDIR)/build/own_a1 PIVOT_RESERVE_NS=0.0
+	$(MAKE) --no-print-directory check-rc-split FINAL_SPEF=$(A1_RESULTS)/6_final.spef \
+	  FINAL_DEF=$(A1_RESULTS)/6_final.def CHECKS_WORK=$(CURDIR)/build/own_a1
 	$(MAKE) --no-print-directory a1-xor a1-spares
 
 # Both revisions are built, signed off and checked, and the target fails

@@ -10,6 +10,7 @@ SYNTH_NETLIST    ?= $(RESULTS)/1_2_yosys.v
 FINAL_NETLIST    ?= $(RESULTS)/6_final.v
 FINAL_ODB        ?= $(RESULTS)/6_final.odb
 FINAL_SPEF       ?= $(RESULTS)/6_final.spef
+FINAL_DEF        ?= $(RESULTS)/6_final.def
 FINAL_GDS        ?= $(RESULTS)/6_final.gds
 PIVOT_RESERVE_NS ?= 3.0
 
@@ -18,10 +19,10 @@ RUN_CHECK = $(CHECKS_DIR)/run_check.sh
 # A missing input fails the check before any tool starts
 need = @for file in $(1); do test -f $$file || { echo "FAIL  $@  no $$file"; exit 1; }; done
 
-.PHONY: own-checks check-scan check-reset check-tm2 check-pivot check-final-floorplan check-utilization
+.PHONY: own-checks check-scan check-reset check-tm2 check-pivot check-rc-split check-final-floorplan check-utilization
 
 # Run with make -k to see every verdict
-own-checks: check-scan check-reset check-tm2 check-pivot check-final-floorplan check-utilization
+own-checks: check-scan check-reset check-tm2 check-pivot check-rc-split check-final-floorplan check-utilization
 
 # ======================================================================
 # Gate-level simulations
@@ -52,6 +53,11 @@ check-pivot:
 	@$(RUN_CHECK) $@ $(CHECKS_WORK)/pivot/check.log 1800 \
 	  env PIVOT_ODB=$(FINAL_ODB) PIVOT_SPEF=$(FINAL_SPEF) PIVOT_RESERVE_NS=$(PIVOT_RESERVE_NS) PIVOT_WORK=$(CHECKS_WORK)/pivot \
 	  openroad -exit -no_init -threads 2 $(CHECKS_DIR)/pivot_slack.tcl
+
+check-rc-split:
+	$(call need,$(FINAL_SPEF) $(FINAL_DEF))
+	@$(RUN_CHECK) $@ $(CHECKS_WORK)/rc_split/check.log 900 \
+	  $${PYTHON_EXE:-python3} $(CHECKS_DIR)/rc_split.py $(FINAL_SPEF) $(FINAL_DEF)
 
 check-final-floorplan:
 	$(call need,$(FINAL_ODB))

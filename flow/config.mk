@@ -87,10 +87,23 @@ export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+# Registers put at the median of their loads (flow/local_registers.tcl)
+export LOCAL_REGISTERS        = u_fft.g_lane*.u_lane.nulls_load* u_fft.g_lane*.u_lane.data_load* \
+                                u_fft.g_lane*.u_lane.idle* u_fft.g_lane*.u_lane.select_sample* \
+                                u_fft.g_lane*.u_lane.operand_frame* u_fft.g_lane*.u_lane.operand_zero* \
+                                u_fft.g_lane*.u_lane.read_parity* u_ldl.b_zero* u_ldl.c_zero*
 
 # Setup repair after the stock slew and load repair of placement
 export POST_RESIZE_TCL          = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS  = 600
+
+# Design repairs: the flow's slew limit (flow/read_constraints.tcl) and a
+# margin on every slew and load limit, for the wire that detailed routing
+# adds to the global route's estimate (route_05: u_fft.pair_e6 at 348 fF
+# routed against 300, SRAM control pins at up to 0.810 ns against 0.595)
+export FLOW_MAX_TRANSITION_NS   = 1.2
+export SLEW_MARGIN              = 20
+export CAP_MARGIN               = 20
 
 # ----------------------------------------------------------------------
 # Clock tree

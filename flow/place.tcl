@@ -6,6 +6,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 
 source $flow_dir/sram_registers.tcl
+source $flow_dir/local_registers.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/scan_chains.tcl
 

@@ -17,7 +17,7 @@ STAGES = [
     ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk", "flow/set_rc.tcl"]),
     ("2", ["flow/keep_registers.tcl", "flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
            "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"]),
-    ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/spares.tcl", "flow/scan_chains.tcl",
+    ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/local_registers.tcl", "flow/spares.tcl", "flow/scan_chains.tcl",
            "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"]),
     ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/link_hold.tcl"]),
     ("5", ["flow/route.tcl", "flow/grt_repair.tcl", "flow/eco_size.tcl", "flow/extract.tcl"]),
