@@ -22,7 +22,8 @@ foreach macro $sram_macros {
 # Design and constraints
 read_db $results/3_place.odb
 read_sdc $project_root/constraints/clogher_odm.$mode.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(CORNERS) {slow fast}
+source $project_root/flow/set_rc.tcl
 estimate_parasitics -placement
 
 # Reports
