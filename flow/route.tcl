@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # route.tcl
-# Global routing capacity by layer and spare flops held
+# Global routing capacity by layer and spare flops released
 # ----------------------------------------------------------------------
 
 # The floorplan stores the derating of flow/fastroute.tcl, which the placer
@@ -12,16 +12,17 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
-# Spare cells are fixed in place from the tree on, so a repair that sizes a
-# spare flop up leaves it over its neighbour, and the stage's placement
-# check stops (a spare flop sized to sdfrbpq_2 over its cluster's mux).
-# The flops are held as they are from here on, and their nets can still be
-# buffered. The tree builder needs them free, so this waits until now.
-set held_flops 0
+# Spare cells are fixed in place from the tree on. A spare flop sits in a
+# scan chain, so the repairs here may size it up, and fixed it then stood
+# over its cluster's mux and the stage's placement check stopped
+# (DPL-0033). Held as dont_touch instead, it stopped the hold repair of its
+# scan input (RSZ-3009). The flops are therefore released to legalization
+# from here on, and the gates stay fixed.
+set released_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 1
-    incr held_flops
+    $inst setPlacementStatus PLACED
+    incr released_flops
   }
 }
-utl::info FLW 946 "Spare flops held: $held_flops."
+utl::info FLW 946 "Spare flops released to legalization: $released_flops."
