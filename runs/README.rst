@@ -43,6 +43,8 @@ lists each run.
    route_05    GDS          -0.714    -13.2      met         0           0      2.576 (67.7%)  route_05.rst, route_05.png
    route_05s   det. route   -0.559    -12.2      n/a         n/a         0      n/a            route_05.rst, section 3
    a1_01       GDS (A1)     -0.713    -13.35     met         n/a         0      2.576 (67.7%)  a1_01.rst
+   place_14    global rt.   -0.264    -15.8      0.050       0           n/a    n/a            place_14.rst
+   cts_02      global rt.   -0.219    -15.2      0.050       0           n/a    n/a            cts_02.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -58,7 +60,10 @@ extraction, which from then on every stage uses. route_05 is the
 ``make signoff`` run of commit 1d4005a, with the stage after routing left
 out of its final database (route_05.rst). route_05s is the sizing repair
 after routing on route_05's detailed route, timed by the flow's extraction.
-a1_01 is revision A1 built on route_05's final database.
+a1_01 is revision A1 built on route_05's final database. place_14 is the
+placement with the lane controls at their loads and the flow's slew limit
+(run B of its record), listed with its global-route figures. cts_02 is
+the same placement with a clock-tree buffer distance of 200 um.
 
 RTL Freeze
 ==========

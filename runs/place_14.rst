@@ -74,6 +74,10 @@ outputs through a five-input sum, the final add and the saturation).
 Run B's global-route stage then stopped in its antenna repair on
 DPL-0033: the repair had sized the spare flop ``spare_c04_r16_flop`` up
 to sdfrbpq_2, and since spare cells are fixed from the tree on it
-overlapped its cluster's mux. From commit e6943fa every spare flop is held
-(dont_touch) from the global route on. The release run route_06 ran the
-same clock tree as run B and gave the same tree figures at 8 threads.
+overlapped its cluster's mux. Commit e6943fa held every spare flop
+(dont_touch) from the global route on, and the release run then stopped
+in the hold repair of a spare flop's scan input (RSZ-3009, no load left
+to buffer). From commit 337e6c5 the spare flops are released to
+legalization from the global route on, and the spare gates stay fixed.
+The release run route_06 ran the same clock tree as run B and gave the
+same tree figures at 8 threads.
