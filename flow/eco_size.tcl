@@ -48,7 +48,35 @@ foreach net [$block getNets] {
 
 source $flow_dir/fastroute.tcl
 source $flow_dir/route.tcl
-read_guides $::env(RESULTS_DIR)/route.guide
+
+# The guides are written before the global-route hook removes its rebuffer
+# strings, so the guides of nets that no longer exist are left out
+# (read_guides stops on the first, GRT-0234).
+set guides  $::env(RESULTS_DIR)/5_2_route_size.guide
+set in      [open $::env(RESULTS_DIR)/route.guide r]
+set out     [open $guides w]
+set inside  0
+set keep    1
+set dropped 0
+while {[gets $in line] >= 0} {
+  if {!$inside && $line ne "("} {
+    set keep [expr {[$block findNet $line] ne "NULL"}]
+    if {!$keep} {
+      incr dropped
+    }
+  } elseif {$line eq "("} {
+    set inside 1
+  } elseif {$line eq ")"} {
+    set inside 0
+  }
+  if {$keep} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+utl::info FLW 982 "Sizing repair: guides of $dropped removed nets left out."
+read_guides $guides
 global_route -start_incremental
 
 # Buffer removal merges nets, which the incremental route cannot follow
@@ -102,7 +130,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 981 "Sizing repair: $touched nets routed again."
 
-global_route -end_incremental
+# The nets that the global-route hook built have no guides, so the
+# incremental route sees less than the router will, and it may end with
+# congestion where the first route had none. The detailed route settles
+# the few touched nets there.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_size.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_size_drc.rpt -verbose 1]
 detailed_route {*}$route_args
