@@ -353,7 +353,10 @@ close $handle
 # global routes, so that the new routes are laid against A0's congestion.
 source $flow_dir/fastroute.tcl
 source $flow_dir/route.tcl
-read_guides $start_guide
+source $flow_dir/guides.tcl
+set live_guide $results_dir/a0_live.guide
+live_guides $start_guide $live_guide
+read_guides $live_guide
 global_route -start_incremental
 
 # ======================================================================
@@ -784,7 +787,10 @@ dict for {name net} $touched_nets {
 }
 utl::info FLW 972 "A1 ECO: [dict size $touched_nets] touched nets, $wire_count wires removed, [dict size $used_spares] spares used, shared gates: [join $shared_gates {, }]."
 
-global_route -end_incremental
+# The nets that A0's global-route hook built have no guides, so the
+# incremental route may end congested where A0's had none; the detailed
+# route settles the touched nets there.
+global_route -end_incremental -allow_congestion
 
 set route_start [clock seconds]
 set route_args [list -output_drc $reports_dir/a1_route_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -49,33 +49,9 @@ foreach net [$block getNets] {
 source $flow_dir/fastroute.tcl
 source $flow_dir/route.tcl
 
-# The guides are written before the global-route hook removes its rebuffer
-# strings, so the guides of nets that no longer exist are left out
-# (read_guides stops on the first, GRT-0234).
-set guides  $::env(RESULTS_DIR)/5_2_route_size.guide
-set in      [open $::env(RESULTS_DIR)/route.guide r]
-set out     [open $guides w]
-set inside  0
-set keep    1
-set dropped 0
-while {[gets $in line] >= 0} {
-  if {!$inside && $line ne "("} {
-    set keep [expr {[$block findNet $line] ne "NULL"}]
-    if {!$keep} {
-      incr dropped
-    }
-  } elseif {$line eq "("} {
-    set inside 1
-  } elseif {$line eq ")"} {
-    set inside 0
-  }
-  if {$keep} {
-    puts $out $line
-  }
-}
-close $in
-close $out
-utl::info FLW 982 "Sizing repair: guides of $dropped removed nets left out."
+source $flow_dir/guides.tcl
+set guides $::env(RESULTS_DIR)/5_2_route_size.guide
+live_guides $::env(RESULTS_DIR)/route.guide $guides
 read_guides $guides
 global_route -start_incremental
 
