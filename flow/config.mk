@@ -113,11 +113,7 @@ export CAP_MARGIN               = 20
 # at most 8 sinks.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-
-# A repeater every 200 um, not 100, takes four or five buffer levels out
-# of each branch, and with them part of the derate that sign-off puts on
-# the clock paths that two registers do not share (runs/cts_02.rst)
-export CTS_BUF_DISTANCE       = 200
+export CTS_BUF_DISTANCE       = 100
 
 # The stock repair after the tree runs against budgets taken before it,
 # so repair runs in the hook after the constraints are read again.

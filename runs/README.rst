@@ -44,7 +44,7 @@ lists each run.
    route_05s   det. route   -0.559    -12.2      n/a         n/a         0      n/a            route_05.rst, section 3
    a1_01       GDS (A1)     -0.713    -13.35     met         n/a         0      2.576 (67.7%)  a1_01.rst
    place_14    global rt.   -0.264    -15.8      0.050       0           n/a    n/a            place_14.rst
-   cts_02      global rt.   -0.219    -15.2      0.050       0           n/a    n/a            cts_02.rst
+   cts_02      global rt.   -0.219    -15.2      0.050       0           n/a    n/a            cts_02.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -63,7 +63,8 @@ after routing on route_05's detailed route, timed by the flow's extraction.
 a1_01 is revision A1 built on route_05's final database. place_14 is the
 placement with the lane controls at their loads and the flow's slew limit
 (run B of its record), listed with its global-route figures. cts_02 is
-the same placement with a clock-tree buffer distance of 200 um.
+the same placement with a clock-tree buffer distance of 200 um, whose
+global-route stage stopped on GRT-0229.
 
 RTL Freeze
 ==========

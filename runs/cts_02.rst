@@ -34,5 +34,9 @@ figures are the flow's own, as in place_14.
 
 Depth counts buffer levels below each clock net's root. The route WNS is
 that of the stock repair at global route, before the stage's own hook.
-The setting went into ``flow/config.mk`` after the release run route_06
-had passed its clock tree with 100 um, so route_06 does not have it.
+The global-route stage then stopped in its own hook, in the setup repair
+after the strings were removed, on GRT-0229 (the vertical usage of one
+edge read 65,535 against a limit of 2,800, an underflow of the router's
+count). The setting was in ``flow/config.mk`` from commit a3e4afb and was
+taken out again, so the flow builds its tree with 100 um until the cause
+is found. route_06 was built with 100 um throughout.
