@@ -88,7 +88,7 @@ grid to them with TopVia2 wherever its straps cross, with no other connection. T
 (TM2.bR).
 
 The static drop inside the block is measured from its TopMetal1 straps at the workload's activity.
-Run route_05's final database gave 0.50% on VDD and 0.14% on VSS at 134.6 mW of workload power, against
+Run route_06's final database gave 0.57% on VDD and 0.10% on VSS at 136 mW of workload power, against
 the block's limit of 3% per rail. Drops add through the hierarchy, so the chip grid down to the
 straps must stay within its own share, which is the chip's IR budget less the block's figure.
 
@@ -124,7 +124,9 @@ the 25 MHz test clock, and ``test_mode`` bypasses the reset synchronizers.
 east columns, have no reset and are scan flops. The chip gives the link 3.9 ns of the period from
 ``core_clk`` to the west pins and takes 3.9 ns after the east pins, both counted from the mean register
 clock arrival inside the block. The west stage has a delay cell on each input whose fast-corner hold
-slack was under 0.15 ns after the tree, because it is clocked about 0.2 ns after the mean arrival.
+slack was under 0.15 ns after the tree, because it is clocked after the mean arrival. In run route_06
+both link columns are clocked up to 0.54 ns after the mean arrival of the port registers, over the
+0.5 ns that the port budgets allow (an open item).
 
 6 Keep-outs
 ===========

@@ -45,6 +45,7 @@ lists each run.
    a1_01       GDS (A1)     -0.713    -13.35     met         n/a         0      2.576 (67.7%)  a1_01.rst
    place_14    global rt.   -0.264    -15.8      0.050       0           n/a    n/a            place_14.rst
    cts_02      global rt.   -0.219    -15.2      0.050       0           n/a    n/a            cts_02.rst (stopped)
+   route_06    GDS          -0.422    -16.3      -0.019      0           0      2.592 (68.1%)  route_06.rst, route_06.png
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -64,7 +65,9 @@ a1_01 is revision A1 built on route_05's final database. place_14 is the
 placement with the lane controls at their loads and the flow's slew limit
 (run B of its record), listed with its global-route figures. cts_02 is
 the same placement with a clock-tree buffer distance of 200 um, whose
-global-route stage stopped on GRT-0229.
+global-route stage stopped on GRT-0229. route_06 is the ``make signoff``
+run of commit 9998a13 with the fixes of 337e6c5 and 281c17e (route_06.rst),
+listed with its sign-off figures.
 
 RTL Freeze
 ==========

@@ -190,22 +190,31 @@ route_05 netlist keeps it and swaps it for its scan twin.
 6 DRC
 =====
 
-The command runs the kit's rule deck in six parts, each a KLayout session,
-all started together. Their state when this record was written is given in
-the following table.
+The command runs the kit's rule decks in nine KLayout sessions: the main
+deck in three parts (front end, back end, wells) and the extra rules in
+six, a few at a time. When the ``make signoff`` run ended, two extra
+parts had been running for 88 minutes and the main deck had not started. ``signoff run --only drc`` then ran
+on the same final database in the same checkout, at the lowest priority
+beside other runs, and every deck ended with no marker. The check took
+5,668 s in all, and its only failure was the pending row, which had
+nothing left to hold. The time of each deck is given in the following
+table.
 
 .. table:: DRC decks of route_05
 
-   ==========  ==========  ==================
-   Deck        Errors      Time (s)
-   ==========  ==========  ==================
-   extra1      0           957
-   extra2      0           1,372
-   extra3      0           1,636
-   extra5      0           1,056
-   extra0      running     over 3,900
-   extra4      running     over 3,900
-   ==========  ==========  ==================
+   ==========  ==========  ==========
+   Deck        Markers     Time (s)
+   ==========  ==========  ==========
+   front       0           435
+   back        0           427
+   wells       0           380
+   extra0      0           5,409
+   extra1      0           675
+   extra2      0           921
+   extra3      0           897
+   extra4      0           4,421
+   extra5      0           533
+   ==========  ==========  ==========
 
 ``lvs`` passed (12 of 12 items). ``rtl`` passed (7 of 7).
 
@@ -214,5 +223,5 @@ the following table.
 
 The hand-off views of this run were not written by ``make signoff``, whose
 run was stopped during the repair stage. ``levels``, ``goals``, ``faults``
-and ``record`` come after the decks and had not reported when this record
-was written.
+and ``record`` come after the decks and had not reported when the
+``make signoff`` run ended.
