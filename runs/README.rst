@@ -46,6 +46,7 @@ lists each run.
    place_14    global rt.   -0.264    -15.8      0.050       0           n/a    n/a            place_14.rst
    cts_02      global rt.   -0.219    -15.2      0.050       0           n/a    n/a            cts_02.rst (stopped)
    route_06    GDS          -0.422    -16.3      -0.019      0           0      2.592 (68.1%)  route_06.rst, route_06.png
+   a1_02       det. route   n/a       n/a        n/a         n/a         55     n/a            a1_02.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -67,7 +68,8 @@ placement with the lane controls at their loads and the flow's slew limit
 the same placement with a clock-tree buffer distance of 200 um, whose
 global-route stage stopped on GRT-0229. route_06 is the ``make signoff``
 run of commit 9998a13 with the fixes of 337e6c5 and 281c17e (route_06.rst),
-listed with its sign-off figures.
+listed with its sign-off figures. a1_02 is revision A1 on route_06, stopped
+in its antenna round with 55 or more route violations.
 
 RTL Freeze
 ==========

@@ -127,5 +127,6 @@ fixed from the tree on.
 4 Revision A1
 =============
 
-Revision A1 was built on this run's final database after the fix of
-33548e3 (run a1_02, runs/a1_02.rst).
+Revision A1 was started on this run's final database after the fix of
+33548e3 (run a1_02). Its antenna round did not converge and the run was
+stopped, so no A1 sign-off came from this run (runs/a1_02.rst).
