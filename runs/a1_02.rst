@@ -26,10 +26,20 @@ that may end congested) the ECO ran as follows:
   violations for 18 passes of about 2.4 minutes each, and the run was
   stopped after 45 minutes of that round.
 
+A second try ran the ECO again with another antenna round: each failing
+net was routed globally again and given to the global router's jumper
+repair (``repair_antennas -jumper_only``), which adds no cell, before the
+detailed route. The jumper repair reads the detailed routes here, found
+both nets and inserted nothing, and after two rounds both nets still broke
+the rule on Metal3 (cumulative ratios 265.8 and 234.2 against 200, at a
+pin of ``spare_status_aoi`` and at ``_339720_/B``). The ECO then stopped
+on its own check (FLW-974, 0 route violations, two antenna nets) after
+28 minutes of routing. That round was not kept in the flow.
+
 No A1 database, GDS, views or sign-off came from this run, so a1_01 on
-route_05 is still the last complete A1. The antenna round needs another
-way for such nets, for example the global router's jumpers
-(``repair_antennas -jumper_only``), which add no cell.
+route_05 is still the last complete A1. A metal-only repair of such a net
+needs a diode already placed in A0, so spare antenna diodes beside the
+spare clusters are the next step.
 
 One change of the ECO was tried on route_05's database beforehand and not
 kept. A buffer that serves both the guarded and the raw loads of a pivot
