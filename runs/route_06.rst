@@ -59,8 +59,9 @@ in route_05.
 ==========
 
 The command ran on the final database in the same checkout, while A1 was
-built. Its figures are given in the following table. DRC had not ended
-when this record was written.
+built, and ended with SIGNOFF FAIL. Its figures are given in the following
+table. Two of its failures were pending rows with nothing left under them
+(``electrical`` and ``drc``), which are now gone from the list.
 
 .. table:: Sign-off checks of route_06
 
@@ -89,6 +90,11 @@ when this record was written.
    clocks           fail         port skew 0.537 ns against 0.5 at the slow corner, 11 of 490
                                  port registers, all in the link columns
    parasitics       open         two spare tie nets in two resistor groups each
+   lvs              pass         12 of 12 items
+   drc              pass         every deck part with no marker, 5,731 s
+   goals            pass         block period and outline (3,897,494 um2)
+   levels, faults   n/a          no hardened block, no fault listed
+   record           fail         ``runs/signoff.csv`` had no row (section 4)
    ===============  ===========  ==================================================================
 
 Every setup miss is in the solver, from the multipliers' carry-save
@@ -104,6 +110,25 @@ scan inputs short of hold.
 The two tie nets with partial parasitics are ``spare_c37_r05_low1`` and
 ``spare_c13_r06_low0``. ``make check-rc-split`` found the routing of each
 in one piece, so the split is the extraction's (the pending list).
+
+The decks ran in nine KLayout sessions, each ending with no marker. Their
+times are given in the following table.
+
+.. table:: DRC decks of route_06
+
+   ==========  ==========  ==========
+   Deck        Markers     Time (s)
+   ==========  ==========  ==========
+   front       0           434
+   back        0           445
+   wells       0           378
+   extra0      0           5,277
+   extra1      0           706
+   extra2      0           955
+   extra3      0           903
+   extra4      0           4,096
+   extra5      0           539
+   ==========  ==========  ==========
 
 3 Own Checks
 ============
@@ -124,7 +149,16 @@ The spare cells are 4.00% of the placed cells (5,110 with 726 flops).
 The spare reach (62.7 um in route_05) is met since the spare gates stay
 fixed from the tree on.
 
-4 Revision A1
+4 Record
+========
+
+After the run, ``signoff run --record`` ran again on the same final
+database with every check but the decks and LVS (``--only``), and wrote
+the run's 14 main figures to ``runs/signoff.csv``, which is committed. A
+later run's ``record`` check compares its figures with these, within 2%
+(a slack within 2% of the period).
+
+5 Revision A1
 =============
 
 Revision A1 was started on this run's final database after the fix of
