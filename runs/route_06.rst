@@ -145,7 +145,9 @@ every check passed::
    PASS  check-final-floorplan  16 of 16 checks passed in 102 s
    PASS  start_utilization  50.7% of the core
 
-The spare cells are 4.00% of the placed cells (5,110 with 726 flops).
+``make signoff`` wrote A0's twelve hand-off view files under
+``build/handoff/a0`` before the sign-off run. The spare cells are 4.00% of
+the placed cells (5,110 with 726 flops).
 The spare reach (62.7 um in route_05) is met since the spare gates stay
 fixed from the tree on.
 
