@@ -431,7 +431,7 @@ set spare_flops {}
 set spare_gates {}
 set spare_cells 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *_tie* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie* [$inst getName]] && ![string match *_diode* [$inst getName]]} {
     incr spare_cells
     set box [$inst getBBox]
     set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -516,7 +516,7 @@ if {[llength $guard_insts]} {
   set centre_y [expr {$sum_y / [llength $guard_insts]}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name] || [string match *_tie* $name] || [string match *_flop $name]} {
+    if {![string match spare_* $name] || [string match *_tie* $name] || [string match *_flop $name] || [string match *_diode* $name]} {
       continue
     }
     set box [$inst getBBox]

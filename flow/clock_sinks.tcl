@@ -6,8 +6,14 @@
 # The tree builder hangs a few registers, mostly spare flops, straight on
 # a branch net that also feeds four or five leaf buffers across 100 um or
 # more, and their clock pins see up to 237 ps of slew at the typical
-# corner (route_04). Each gets a leaf buffer of its own beside it.
+# corner (route_04). Each such register whose clock slew at the slow
+# corner is over CLOCK_SINK_SLEW_NS gets a leaf buffer of its own beside
+# it. Registers with a sharp edge stay on the branch, because the extra
+# stage put link registers 0.11 ns behind the mean latency that the port
+# budgets follow (route_06).
 set leaf_count  0
+set sharp_count 0
+set slew_limit  $::env(CLOCK_SINK_SLEW_NS)
 set branch_nets [dict create]
 
 foreach pin [all_registers -clock_pins] {
@@ -30,6 +36,10 @@ foreach pin [all_registers -clock_pins] {
   if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[get_property $pin slew_max] <= $slew_limit} {
+    incr sharp_count
+    continue
+  }
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -37,4 +47,4 @@ foreach pin [all_registers -clock_pins] {
   incr leaf_count
 }
 
-utl::info FLW 951 "Registers moved from branch nets to leaf buffers of their own: $leaf_count."
+utl::info FLW 951 "Registers moved from branch nets to leaf buffers of their own: $leaf_count, left on branch nets with a sharp edge: $sharp_count."

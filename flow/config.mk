@@ -120,8 +120,12 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/spares_fixed.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export CLOCK_SINK_SLEW_NS     = 0.1
 export LINK_HOLD_MARGIN_NS    = 0.15
+
+# Routing took about 0.07 ns of hold slack on short scan and link paths
+# after a repair to 0.05 ns (route_06: -0.019 ns at the fast corner).
+export HOLD_SLACK_MARGIN      = 0.1
 
 # Setup repair works on the worst fifth of the failing endpoints, because
 # the solver's adders cannot be mended by sizing and a full pass over

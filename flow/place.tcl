@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------
 # place.tcl
-# Spare clusters and scan chains after global placement
+# Register moves, spares and scan chains after global placement
 # ----------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
 
 source $flow_dir/sram_registers.tcl
 source $flow_dir/local_registers.tcl
+source $flow_dir/link_registers.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/scan_chains.tcl
 

@@ -52,7 +52,7 @@ set flops  {}
 set gates  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^spare_.*_(flop|mux[0-9]+|nand[0-9]*|nor[0-9]*|inv[0-9]*|aoi[0-9]*)$} $name]} {
+  if {![regexp {^spare_.*_(flop|mux[0-9]+|nand[0-9]*|nor[0-9]*|inv[0-9]*|aoi[0-9]*|diode[0-9]+)$} $name]} {
     continue
   }
   set master [[$inst getMaster] getName]

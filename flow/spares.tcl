@@ -109,11 +109,11 @@ proc input_iterms {inst} {
   return $inputs
 }
 
-proc make_cluster {block prefix x y reset} {
+proc make_cluster {block prefix x y reset {added {}}} {
   set insts {}
   set loose {}
   set extra {}
-  foreach {role master} $::cluster_cells {
+  foreach {role master} [concat $::cluster_cells $added] {
     set inst [odb::dbInst_create $block [$::db findMaster $master] "${prefix}_$role"]
     if {$role eq "flop"} {
       [$inst findITerm CLK] connect $::clock_net
@@ -216,7 +216,10 @@ for {set column 0} {$column < $columns} {incr column} {
 # Guard group and STATUS cluster
 # ======================================================================
 
-# Sixteen muxes and twelve gates packed in four rows over the pivot register
+# Sixteen muxes, twelve gates and four antenna diodes packed in four rows
+# over the pivot register. A new A1 net that runs long into a gate input
+# can break the antenna rule, and a metal-only change can mend that only
+# with a diode placed in A0 (a1_02). The diodes are tied low until used.
 lassign [centroid [anchor_insts $block $::env(SPARE_GUARD_REGISTER)]] guard_x guard_y
 set guard_masters {}
 for {set i 0} {$i < 16} {incr i} {
@@ -224,7 +227,9 @@ for {set i 0} {$i < 16} {incr i} {
 }
 foreach {role master} {nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand3 sg13g2_nand2_1
                        nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor3 sg13g2_nor2_1
-                       inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 aoi0 sg13g2_a21oi_1 aoi1 sg13g2_a21oi_1} {
+                       inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 aoi0 sg13g2_a21oi_1 aoi1 sg13g2_a21oi_1
+                       diode0 sg13g2_antennanp diode1 sg13g2_antennanp
+                       diode2 sg13g2_antennanp diode3 sg13g2_antennanp} {
   lappend guard_masters $role $master
 }
 set guard_insts {}
@@ -245,7 +250,8 @@ for {set line 0} {$line < 4} {incr line} {
 }
 
 lassign [centroid $status_insts] status_x status_y
-make_cluster $block spare_status [expr {$status_x + [ord::microns_to_dbu 5]}] $status_y 1
+make_cluster $block spare_status [expr {$status_x + [ord::microns_to_dbu 5]}] $status_y 1 \
+  {diode0 sg13g2_antennanp diode1 sg13g2_antennanp}
 incr clusters
 
 utl::info FLW 932 "Spares: $clusters clusters and a guard group of [llength $guard_insts] cells."
