@@ -9,15 +9,20 @@ set ::core  [$block getCoreArea]
 set ::row_height [ord::microns_to_dbu 3.78]
 set ::site_width [ord::microns_to_dbu 0.48]
 
-# Cells of one cluster, left to right along a row
+# Cells of one cluster, left to right along a row. A new A1 net that
+# runs long into a gate input can break the antenna rule, and a
+# metal-only change can mend that only with a diode placed in A0 (a1_02:
+# a touched net of 516 um into a gate 1.1 mm from the guard group). Each
+# cluster holds one, tied low until used.
 set ::cluster_cells {
-  flop  sg13g2_sdfrbpq_1
-  mux0  sg13g2_mux2_1
-  mux1  sg13g2_mux2_1
-  nand  sg13g2_nand2_1
-  nor   sg13g2_nor2_1
-  inv   sg13g2_inv_1
-  aoi   sg13g2_a21oi_1
+  flop   sg13g2_sdfrbpq_1
+  mux0   sg13g2_mux2_1
+  mux1   sg13g2_mux2_1
+  nand   sg13g2_nand2_1
+  nor    sg13g2_nor2_1
+  inv    sg13g2_inv_1
+  aoi    sg13g2_a21oi_1
+  diode0 sg13g2_antennanp
 }
 
 # ======================================================================
@@ -217,9 +222,7 @@ for {set column 0} {$column < $columns} {incr column} {
 # ======================================================================
 
 # Sixteen muxes, twelve gates and four antenna diodes packed in four rows
-# over the pivot register. A new A1 net that runs long into a gate input
-# can break the antenna rule, and a metal-only change can mend that only
-# with a diode placed in A0 (a1_02). The diodes are tied low until used.
+# over the pivot register
 lassign [centroid [anchor_insts $block $::env(SPARE_GUARD_REGISTER)]] guard_x guard_y
 set guard_masters {}
 for {set i 0} {$i < 16} {incr i} {
@@ -251,7 +254,7 @@ for {set line 0} {$line < 4} {incr line} {
 
 lassign [centroid $status_insts] status_x status_y
 make_cluster $block spare_status [expr {$status_x + [ord::microns_to_dbu 5]}] $status_y 1 \
-  {diode0 sg13g2_antennanp diode1 sg13g2_antennanp}
+  {diode1 sg13g2_antennanp}
 incr clusters
 
 utl::info FLW 932 "Spares: $clusters clusters and a guard group of [llength $guard_insts] cells."
