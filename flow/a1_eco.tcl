@@ -826,70 +826,94 @@ proc new_antenna_nets {report} {
   return $found
 }
 
-# Guide box over whole global-routing cells
-proc cell_box {xl yl xh yh} {
-  set size $::guide_cell
-  set box [odb::Rect]
-  $box init [expr {($xl / $size) * $size}] [expr {($yl / $size) * $size}] \
-    [expr {(($xh + $size - 1) / $size) * $size}] [expr {(($yh + $size - 1) / $size) * $size}]
-  return $box
-}
-
-# A long Metal2 or Metal3 run into a gate breaks the rule before the
-# upper layers join it to the driver. The net is routed again with its
-# lower layers only in the cells of its pins and one trunk on Metal4 and
-# Metal5 over its extent, so no cell is added.
-proc trunk_guides {net} {
-  set xs {}
-  set ys {}
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      odb::dbGuide_create $net $tech_layer $tech_layer [cell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+# Gate pins under a broken ratio, by net
+proc antenna_pins {report} {
+  set pins [dict create]
+  set net  ""
+  set pin  ""
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      if {![dict exists $pins $net] || $pin ni [dict get $pins $net]} {
+        dict lappend pins $net $pin
+      }
     }
   }
-  foreach layer {Metal4 Metal5} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbGuide_create $net $tech_layer $tech_layer \
-      [cell_box [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] 0
+  close $handle
+  return $pins
+}
+
+# Every spare cluster holds an antenna diode, tied low until used
+set spare_diodes {}
+dict for {name inst} $insts_by_name {
+  if {[regexp {^spare_.*_diode[0-9]+$} $name]} {
+    lappend spare_diodes $inst
   }
 }
 
-# Global-routing cell size, from the guides that A0 left
-set guide_cell 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set guide_cell [expr {min([$box dx], [$box dy])}]
-    break
+proc take_diode {point} {
+  set best "NULL"
+  set best_distance 1e18
+  foreach inst $::spare_diodes {
+    if {[dict exists $::used_spares [plain_name $inst]]} {
+      continue
+    }
+    set d [distance [centre $inst] $point]
+    if {$d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
   }
-  if {$guide_cell > 0} {
-    break
+  if {$best eq "NULL"} {
+    utl::error FLW 978 "A1 ECO: no free spare diode."
   }
+  return [list $best [expr {$best_distance / 1000.0}]]
 }
 
-set repaired {}
+# A long run into a gate breaks the rule before the upper layers join it
+# to its driver. The nearest free spare diode is joined to each gate pin
+# that breaks it, and the net and the diode's tie net are routed again.
+set diode_records {}
 for {set round 1} {$round <= 2} {incr round} {
   set failing [new_antenna_nets $reports_dir/a1_antennas.log]
   if {![llength $failing]} {
     break
   }
+  set pins [antenna_pins $reports_dir/a1_antennas.log]
+  global_route -start_incremental
+  set rerouted [dict create]
   foreach name $failing {
     set net [$block findNet $name]
+    if {![dict exists $pins $name]} {
+      utl::error FLW 979 "A1 ECO: no gate pin under a broken ratio on $name."
+    }
+    foreach pin [dict get $pins $name] {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set gate [$block findInst $inst_name]
+      if {$gate eq "NULL"} {
+        set gate [instance [string map {\\ {}} $inst_name]]
+      }
+      lassign [take_diode [centre $gate]] diode reach
+      set tie [[$diode findITerm A] getNet]
+      connect $diode A $net
+      if {$tie ne "NULL"} {
+        dict set rerouted [$tie getName] $tie
+      }
+      lappend diode_records "[plain_name $diode] on $name at $pin, [format %.1f $reach] um"
+    }
+    dict set rerouted $name $net
+  }
+  dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    trunk_guides $net
-    touch $net
-    lappend repaired $name
   }
-  utl::info FLW 977 "A1 ECO: antenna round $round routes [join $failing {, }] again on trunks."
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 977 "A1 ECO: antenna round $round, [join $diode_records {; }]."
   detailed_route {*}$route_args
 }
 utl::info FLW 973 "A1 ECO: detailed route took [expr {[clock seconds] - $route_start}] s."

@@ -39,6 +39,7 @@ set macro_orientation {
 set macro_keep_out_um  10.0
 set utilization_limits {40.0 70.0}
 set spare_reach_um     60.0
+set link_column_um     100.0
 set guard_reach_um     40.0
 set guard_pattern      {u_ldl.pivot\\*}
 set chain_count        16
@@ -204,6 +205,33 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {![llength $misplaced]}] "[llength [$block getBTerms]] ports on their planned edges [join [lrange $misplaced 0 9] {, }]"
 verdict pin_layers [expr {![llength $bad_layer]}] "signal pins on Metal1 to Metal5 [join [lrange $bad_layer 0 9] {, }]"
+
+# ======================================================================
+# Link stages
+# ======================================================================
+
+# Synthesis names the east stage after the link_out port it drives
+set link_counts [dict create west 0 east 0]
+set link_astray {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_link.* $name] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set side [expr {[string match u_link.west_stage* $name] ? "west" : "east"}]
+  dict incr link_counts $side
+  if {$side eq "west"} {
+    set reach [um [expr {[$box xMax] - [$core xMin]}]]
+  } else {
+    set reach [um [expr {[$core xMax] - [$box xMin]}]]
+  }
+  if {$reach > $link_column_um} {
+    lappend link_astray [format "%s %.0f um" $name $reach]
+  }
+}
+verdict link_stages [expr {![llength $link_astray] && [dict get $link_counts west] == 144 && [dict get $link_counts east] == 144}] \
+  "[dict get $link_counts west] west and [dict get $link_counts east] east stage registers, [llength $link_astray] over $link_column_um um from their edge [join [lrange $link_astray 0 4] {, }]"
 
 # ======================================================================
 # Power grid and routing layers

@@ -9,9 +9,12 @@
 # reached the crowded corner through 0.4 ns leaf wires. The west stage is
 # put beside its link_in pin and the east stage beside its link_out pin,
 # each with the tie cell of its reset pin, and legalization takes them
-# from there.
+# from there. They stand 40 um inside the core edge, clear of the spare
+# clusters a third of a grid pitch from it: at 4 um they pushed the
+# cluster at the east end of a bank strip away and left 69 um without a
+# spare.
 set block  [ord::get_db_block]
-set inset  [ord::microns_to_dbu 4.0]
+set inset  [ord::microns_to_dbu 40.0]
 set core   [$block getCoreArea]
 set moved  [dict create west 0 east 0]
 

@@ -167,16 +167,18 @@ Spare clusters are added after global placement on a grid of at most
 68 um over the core, stretched to a whole number of pitches in each
 direction (41 columns 67.9 um apart and 21 rows 66.8 um apart), with the
 outer clusters a third of a pitch (22.4 and 21.9 um) from the core edges. A cluster holds a scan flop (sg13g2_sdfrbpq_1) on one row and
-two mux2, a nand2, a nor2, an inverter and an a21oi on the next, with all
-inputs tied low. A grid point that falls in a keep-out moves up to half a
+two mux2, a nand2, a nor2, an inverter, an a21oi and an antenna diode
+(sg13g2_antennanp) on the next, with all inputs tied low. A grid point that falls in a keep-out moves up to half a
 pitch to the nearest free spot. The grid is finer than 80 um so that the
 centre of a grid square, 47.6 um from its clusters, and a core corner,
 31.3 um from its cluster, stay within 60 um after legalization, which moved
 cluster cells by up to 12 um in runs place_05 and place_06. The flops are clocked by core_clk, enabled by
 scan_en and stitched into the chains. Their RESET_B is tied high, except
 for the cluster beside the STATUS register, whose flop resets with the
-core for the A1 status bit. A guard group of 16 muxes and 12 gates lies
-over the pivot register of odm_ldl. Gates and ties are dont_touch, flops
+core for the A1 status bit, and which holds a second diode. A guard group
+of 16 muxes, 12 gates and four diodes lies over the pivot register of
+odm_ldl. The diodes serve a metal-only change, whose new nets can break
+the antenna rule where no cell may be added. Gates and ties are dont_touch, flops
 are not, so the clock tree can reach them.
 
 11.7 Scan
@@ -200,7 +202,11 @@ The flow is ORFS on ihp-sg13g2 with its own hooks, driven by make from
 the project root. Synthesis uses Yosys with booth multipliers and the ABC
 area script, and maps against the slow corner. The ABC buffers are
 removed at the floorplan. Placement uses the slow and fast corners with
-the SRAM views, at a target density of 0.65. Every stage estimates wires
+the SRAM views, at a target density of 0.65. After global placement the
+SRAM read-data registers are put beside their macro pins, each link stage
+beside its pins (the west stage at the west edge, the east stage at the
+east edge), and the registers that carry a decoded control to a lane or
+to the solver at the median of their loads. Every stage estimates wires
 with figures fitted to the extraction of route_04 (``flow/set_rc.tcl``),
 with the capacitance spread that sign-off applies to each corner (1.12 at
 the slow corner, 0.88 at the fast). Rebuffer strings that a setup repair
