@@ -384,10 +384,10 @@ if {[llength $held_top]} {
   lappend held_q [pin_net [lindex $held_top 0] Q]
 }
 
-# The strobe register loses its load in A0 and the floorplan removes it.
-# A grid spare flop is rebuilt as the strobe: D from the pivot's load
-# enable (factor cycle 2), the clock of the pivot register, and the core
-# reset.
+# A0 keeps the strobe register, which has no load there. Where a
+# database has lost it (route_05), a grid spare flop is rebuilt as the
+# strobe: D from the pivot's load enable (factor cycle 2), the clock of
+# the pivot register, and the core reset.
 set strobe_registers {}
 dict for {name inst} $insts_by_name {
   if {[string match {u_ldl.pivot_valid*} $name] && [is_register $inst]} {

@@ -24,12 +24,8 @@ gds   = "$a1/6_final.gds"
 # A1 rewires spare cells that A0 places, so every cell keeps its master,
 # place and orientation, and only wires and vias from Metal1 to Metal5
 # change. The supply layers above Metal5 carry no signal routing.
-#
-# The pivot strobe register that A1 reads was removed from A0 as
-# unloaded, so the nearest grid spare flop with room on an ldl_clk leaf
-# is rebuilt as the strobe: it moves from a core_clk leaf to an ldl_clk
-# leaf, which changes the sinks of both clock trees by this one flop. A0
-# keeps the register since commit 10a3a17, which makes the move needless.
+# A0 keeps the pivot strobe register that A1 reads, so no spare flop
+# changes its clock leaf and the clock tree has no exception.
 #
 # The project's own checks of A1 are make targets: a1-xor compares every
 # layer below Metal1 of the A1 and A0 GDS files and fails on any
@@ -40,8 +36,6 @@ gds   = "$a1/6_final.gds"
 start  = "$a0/6_final.odb"
 keep   = ["placement", "base_layers", "clock_tree", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_c*_flop"]
-reason = "the grid spare flop rebuilt as the pivot strobe moves from a core_clk leaf to an ldl_clk leaf (spare_c01_r06_flop on route_05)"
 
 [[goal]]
 figure = "cells_added"
