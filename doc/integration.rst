@@ -120,8 +120,9 @@ the 25 MHz test clock, and ``test_mode`` bypasses the reset synchronizers.
 5 Link
 ======
 
-``link_out`` is ``link_in`` two ``core_clk`` cycles later. The two register stages sit in the west and
-east columns, have no reset and are scan flops. The chip gives the link 3.9 ns of the period from
+``link_out`` is ``link_in`` two ``core_clk`` cycles later. The two register stages have no reset and are
+scan flops. The west stage stands beside the ``link_in`` pins and the east stage beside the ``link_out``
+pins, each within 100 um of its edge, so the wire across the die lies between the two stages. The chip gives the link 3.9 ns of the period from
 ``core_clk`` to the west pins and takes 3.9 ns after the east pins, both counted from the mean register
 clock arrival inside the block. The west stage has a delay cell on each input whose fast-corner hold
 slack was under 0.15 ns after the tree, because it is clocked after the mean arrival. In run route_06

@@ -221,8 +221,13 @@ The tree settings are given in the following table.
      - 600 ps
      - Section 10.6
    * - Hold margin of repair
-     - 50 ps
-     - Margin for the change from placement estimates to extraction
+     - 100 ps
+     - Routing took about 70 ps of hold slack from short scan and link paths
+       after a repair to 50 ps (route_06)
+   * - Slew for a leaf buffer of its own
+     - 100 ps
+     - A register that the tree hangs on a branch net gets a leaf buffer of
+       its own where its clock slew at the slow corner exceeds this value
 
 The stock repair after the tree is skipped. The flow reads the constraints
 again after the tree is built, because the port budgets count from the mean

@@ -45,7 +45,8 @@ a time-out or an unread result. ``make -k own-checks`` runs them all.
    * - ``check-final-floorplan``
      - Final database
      - ``flow/check_floorplan.tcl``: macro orientation and keep-outs, pin
-       sides, grid layers, chains, at least 2% spares, a spare flop and
+       sides, each link stage within 100 um of its edge, grid layers,
+       chains, at least 2% spares, a spare flop and
        spare gates within 60 um of every row point, the guard group within
        40 um of ``u_ldl.pivot``
    * - ``check-tm2``
