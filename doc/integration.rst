@@ -88,7 +88,7 @@ grid to them with TopVia2 wherever its straps cross, with no other connection. T
 (TM2.bR).
 
 The static drop inside the block is measured from its TopMetal1 straps at the workload's activity.
-Run route_06's final database gave 0.57% on VDD and 0.10% on VSS at 136 mW of workload power, against
+Run route_07's final database gave 0.51% on VDD and 0.14% on VSS at 133 mW of workload power, against
 the block's limit of 3% per rail. Drops add through the hierarchy, so the chip grid down to the
 straps must stay within its own share, which is the chip's IR budget less the block's figure.
 
@@ -122,12 +122,13 @@ the 25 MHz test clock, and ``test_mode`` bypasses the reset synchronizers.
 
 ``link_out`` is ``link_in`` two ``core_clk`` cycles later. The two register stages have no reset and are
 scan flops. The west stage stands beside the ``link_in`` pins and the east stage beside the ``link_out``
-pins, each within 100 um of its edge, so the wire across the die lies between the two stages. The chip gives the link 3.9 ns of the period from
+pins, each within 100 um of its edge, so the wire across the die lies between the two stages. The chip
+gives the link 3.9 ns of the period from
 ``core_clk`` to the west pins and takes 3.9 ns after the east pins, both counted from the mean register
 clock arrival inside the block. The west stage has a delay cell on each input whose fast-corner hold
-slack was under 0.15 ns after the tree, because it is clocked after the mean arrival. In run route_06
-both link columns are clocked up to 0.54 ns after the mean arrival of the port registers, over the
-0.5 ns that the port budgets allow (an open item).
+slack was under 0.15 ns after the tree. In run route_07 the latest link register is clocked 0.34 ns
+after the mean arrival of the port registers at the slow corner, within the 0.5 ns that the port budgets
+allow.
 
 6 Keep-outs
 ===========

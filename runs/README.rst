@@ -47,6 +47,9 @@ lists each run.
    cts_02      global rt.   -0.219    -15.2      0.050       0           n/a    n/a            cts_02.rst (stopped)
    route_06    GDS          -0.422    -16.3      -0.019      0           0      2.592 (68.1%)  route_06.rst, route_06.png
    a1_02       det. route   n/a       n/a        n/a         n/a         55     n/a            a1_02.rst (stopped)
+   place_15    placement    -0.139    -5.7       n/a         n/a         n/a    n/a            place_15.rst
+   route_07    GDS          -0.281    -6.4       met         0           0      2.609 (68.5%)  route_07.rst, route_07.png
+   a1_03       GDS (A1)     -0.283    -6.5       met         n/a         0      2.609 (68.5%)  a1_03.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -69,7 +72,10 @@ the same placement with a clock-tree buffer distance of 200 um, whose
 global-route stage stopped on GRT-0229. route_06 is the ``make signoff``
 run of commit 9998a13 with the fixes of 337e6c5 and 281c17e (route_06.rst),
 listed with its sign-off figures. a1_02 is revision A1 on route_06, stopped
-in its antenna round with 55 or more route violations.
+in its antenna round with 55 or more route violations. place_15 is the
+placement of commit 6971feb with the link stages at their pins. route_07
+is the ``make signoff`` run of that commit (route_07.rst), listed with its
+sign-off figures, and a1_03 is revision A1 built in the same run.
 
 RTL Freeze
 ==========
