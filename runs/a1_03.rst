@@ -34,8 +34,13 @@ a1_02 (a test only, not kept). It mended both nets in one round.
 2 Sign-off and Own Checks
 =========================
 
-The following table gives A1's results. The decks had not ended when this
-record was written.
+The sign-off run was killed by the kernel's out-of-memory killer (its
+process at 11.6 GB) after its ``power`` check, while the decks of both
+revisions, a ``--record`` run of A0 and CI ran beside it. ``ir``,
+``routing``, ``rtl``, ``lvs`` and ``goals`` were then run again alone with
+``--only``. The decks were not started again, and ``goals`` could not be
+judged there, since it reads figures of ``bench`` and ``frozen``. The
+following table gives A1's results.
 
 .. table:: Sign-off of a1_03
 
@@ -49,7 +54,11 @@ record was written.
    clocks         pass
    electrical     open         ``u_ldl.pivot[15]`` drives 350.3 fF at the slow corner against 300
    slack          open         setup -0.283 ns, 52 endpoints, A0's misses; hold met
-   drc            not ended
+   ir             pass         0.51% at the worst rail
+   routing, lvs   pass         rerun alone; LVS 12 of 12 items
+   rtl            pass         rerun alone
+   drc            not run      the first run was killed before its decks ended
+   goals, record  not judged   see above
    pivot stage    pass         0.567 ns of setup slack with the guard in it (``make check-pivot``)
    XOR            pass         10 front-end layers equal (``make a1-xor``)
    =============  ===========  ==================================================================

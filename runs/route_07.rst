@@ -8,7 +8,9 @@ Run route_07: Link Stages at Their Edges, Release
 ==================================================
 
 This run is ``make NUM_CORES=8 signoff`` in a fresh clone of commit
-6971feb, which ran through without a stop. Commit 3e4a3a0 was pulled into
+6971feb. Its flow ran through without a stop, and the target ended with
+an error because A0's sign-off failed and A1's sign-off process was
+killed for lack of memory (runs/a1_03.rst). Commit 3e4a3a0 was pulled into
 the clone before A1 was built, for the A1 frozen table without its
 spare-flop exception (the ECO script changed only in a comment). It
 carries four changes over route_06, each from a cause read on route_06's
