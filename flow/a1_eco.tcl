@@ -583,6 +583,46 @@ proc tree_side {iterm} {
   return raw
 }
 
+# Gates below a buffer tree, each with its side
+proc tree_leaves {inst} {
+  set leaves {}
+  foreach sink [sinks [output_net $inst]] {
+    if {[is_buffer [$sink getInst]]} {
+      lappend leaves {*}[tree_leaves [$sink getInst]]
+    } else {
+      lappend leaves [list $sink [sink_side $sink]]
+    }
+  }
+  return $leaves
+}
+
+# A buffer whose tree serves both sides keeps the side whose gates lie
+# farthest from the driver that would serve them without it (the pivot
+# register for raw loads, the guard mux for guarded ones); the gates of the
+# other side are hung on their own driver. A buffer of A0 is there for its
+# far loads, and moving those onto the register broke the load limit.
+proc mixed_side {inst bit} {
+  set home [dict create \
+    raw     [centre [driver [lindex $::pivot_q $bit]]] \
+    guarded [centre [instance [format spare_guard_mux%02d $bit]]]]
+  set reach [dict create raw 0.0 guarded 0.0]
+  foreach leaf [tree_leaves $inst] {
+    lassign $leaf iterm side
+    if {$side eq "mixed"} {
+      set side guarded
+    }
+    set far [distance [centre [$iterm getInst]] [dict get $home $side]]
+    if {$far > [dict get $reach $side]} {
+      dict set reach $side $far
+    }
+  }
+  set wanted [expr {[dict get $reach raw] > [dict get $reach guarded] ? "raw" : "guarded"}]
+  utl::info FLW 983 "A1 ECO: [plain_name $inst] on pivot\[$bit\] keeps its $wanted loads\
+    (farthest raw [format %.1f [expr {[dict get $reach raw] / 1000.0}]] um,\
+    guarded [format %.1f [expr {[dict get $reach guarded] / 1000.0}]] um)."
+  return $wanted
+}
+
 # Move the sinks of a net that carries one side onto the net of the other,
 # and give the raw loads of a shared inverter a spare inverter of their own
 set shared_gates {}
@@ -597,7 +637,11 @@ proc split_loads {net carries bit} {
     }
     set side [tree_side $sink]
     if {[is_buffer $inst]} {
-      set wanted [expr {$side eq "raw" ? "raw" : "guarded"}]
+      if {$side eq "mixed"} {
+        set wanted [mixed_side $inst $bit]
+      } else {
+        set wanted $side
+      }
       if {$wanted ne $carries} {
         connect $inst $pin [expr {$wanted eq "raw" ? $raw : $guarded}]
       }

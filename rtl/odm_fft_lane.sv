@@ -321,8 +321,21 @@ module odm_fft_lane (
       right_re <= quad_diff_im ^ {24{right_invert_re}};
       right_im <= quad_diff_re ^ {24{right_invert_im}};
     end
-    right_subtract_re <= right_invert_re;
-    right_subtract_im <= right_invert_im;
+  end
+
+  // The carry-in of the second level is registered in each lane, with a
+  // reset and the keep attribute as for the operand controls, because flat
+  // synthesis merged the two lanes' copies and one register drove both
+  // lanes' adders across the die.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_subtract_re <= 1'b0;
+      right_subtract_im <= 1'b0;
+    end else begin
+      right_subtract_re <= right_invert_re;
+      right_subtract_im <= right_invert_im;
+    end
   end
 
   logic signed [23:0] level2_even_re;

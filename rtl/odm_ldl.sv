@@ -342,6 +342,13 @@ module odm_ldl (
   logic signed [15:0] u2_q;
   logic signed [15:0] u2_old_i;
   logic signed [15:0] u2_old_q;
+  // n and w_a are held unsaturated, and saturated where they are read: the
+  // saturation then falls in the operand selects of later cycles, not in
+  // the cycle of the final adder.
+  logic signed [22:0] n_held_i;
+  logic signed [22:0] n_held_q;
+  logic signed [22:0] w_a_held_i;
+  logic signed [22:0] w_a_held_q;
   logic signed [17:0] n_i;
   logic signed [17:0] n_q;
   logic signed [17:0] w_a_i;
@@ -636,13 +643,16 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
-      n_i <= '0;
-      n_q <= '0;
+      n_held_i <= '0;
+      n_held_q <= '0;
     end else if (factor_cycle_5) begin
-      n_i <= sat18(40'(n_sum_i));
-      n_q <= sat18(40'(n_sum_q));
+      n_held_i <= n_sum_i;
+      n_held_q <= n_sum_q;
     end
   end
+
+  assign n_i = sat18(40'(n_held_i));
+  assign n_q = sat18(40'(n_held_q));
 
   // w, cycles 5 and 9
   logic signed [36:0] w_sum_i;
@@ -662,17 +672,20 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
-      w_a_i <= '0;
-      w_a_q <= '0;
+      w_a_held_i <= '0;
+      w_a_held_q <= '0;
       w_b_i <= '0;
       w_b_q <= '0;
     end else if (factor_cycle_9) begin
-      w_a_i <= sat18(40'(w_sum_i >>> 14));
-      w_a_q <= sat18(40'(w_sum_q >>> 14));
+      w_a_held_i <= w_sum_i[36:14];
+      w_a_held_q <= w_sum_q[36:14];
       w_b_i <= w_a_i;
       w_b_q <= w_a_q;
     end
   end
+
+  assign w_a_i = sat18(40'(w_a_held_i));
+  assign w_a_q = sat18(40'(w_a_held_q));
 
   // z and M_(j,j+2) from the memory, held for later carriers
   always_ff @(posedge clk) begin
@@ -759,6 +772,9 @@ module odm_ldl (
   logic signed [15:0] pivot_out;
   logic signed [36:0] back_sum_i;
   logic signed [36:0] back_sum_q;
+  // x1 is held unsaturated, as n and w_a are, and saturated where it is read
+  logic signed [25:0] x1_held_i;
+  logic signed [25:0] x1_held_q;
   logic signed [17:0] x1_i;
   logic signed [17:0] x1_q;
 
@@ -792,10 +808,13 @@ module odm_ldl (
 
   always_ff @(posedge clk) begin
     if (back_cycle_2) begin
-      x1_i <= window_in_range ? sat18(x_sum_i >>> 14) : 18'sd0;
-      x1_q <= window_in_range ? sat18(x_sum_q >>> 14) : 18'sd0;
+      x1_held_i <= window_in_range ? x_sum_i[39:14] : 26'sd0;
+      x1_held_q <= window_in_range ? x_sum_q[39:14] : 26'sd0;
     end
   end
+
+  assign x1_i = sat18(40'(x1_held_i));
+  assign x1_q = sat18(40'(x1_held_q));
 
   // ====================================================================
   // Multiplier operands
