@@ -583,44 +583,51 @@ proc tree_side {iterm} {
   return raw
 }
 
-# Gates below a buffer tree, each with its side
-proc tree_leaves {inst} {
-  set leaves {}
-  foreach sink [sinks [output_net $inst]] {
-    if {[is_buffer [$sink getInst]]} {
-      lappend leaves {*}[tree_leaves [$sink getInst]]
-    } else {
-      lappend leaves [list $sink [sink_side $sink]]
+# A raw load that the ECO takes off an A0 buffer and hangs on the pivot
+# register keeps a driver within reach: beyond RAW_REACH_UM from the
+# register it is driven through the nearest free mux of the spare grid to
+# the midpoint, whose select stays on its tie (low), so that it passes A0.
+# On route_07's A1 a raw load of pivot[15] 1.37 mm east, hung on the
+# register alone, put 350 fF on it.
+set raw_reach [expr {400 * [$block getDbUnitsPerMicron]}]
+
+proc take_grid_spare {master point} {
+  set best "NULL"
+  set best_distance 1e18
+  foreach inst [dict get $::spare_gates grid] {
+    if {[dict exists $::used_spares [plain_name $inst]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set d [distance [centre $inst] $point]
+    if {$d < $best_distance} {
+      set best $inst
+      set best_distance $d
     }
   }
-  return $leaves
+  if {$best eq "NULL"} {
+    utl::error FLW 983 "A1 ECO: no free spare $master in the grid."
+  }
+  dict set ::used_spares [plain_name $best] $master
+  return $best
 }
 
-# A buffer whose tree serves both sides keeps the side whose gates lie
-# farthest from the driver that would serve them without it (the pivot
-# register for raw loads, the guard mux for guarded ones); the gates of the
-# other side are hung on their own driver. A buffer of A0 is there for its
-# far loads, and moving those onto the register broke the load limit.
-proc mixed_side {inst bit} {
-  set home [dict create \
-    raw     [centre [driver [lindex $::pivot_q $bit]]] \
-    guarded [centre [instance [format spare_guard_mux%02d $bit]]]]
-  set reach [dict create raw 0.0 guarded 0.0]
-  foreach leaf [tree_leaves $inst] {
-    lassign $leaf iterm side
-    if {$side eq "mixed"} {
-      set side guarded
-    }
-    set far [distance [centre [$iterm getInst]] [dict get $home $side]]
-    if {$far > [dict get $reach $side]} {
-      dict set reach $side $far
-    }
+set raw_repeaters 0
+proc hang_raw {inst pin bit} {
+  set raw  [lindex $::pivot_q $bit]
+  set home [centre [driver $raw]]
+  set load [centre $inst]
+  if {[distance $home $load] <= $::raw_reach} {
+    connect $inst $pin $raw
+    return
   }
-  set wanted [expr {[dict get $reach raw] > [dict get $reach guarded] ? "raw" : "guarded"}]
-  utl::info FLW 983 "A1 ECO: [plain_name $inst] on pivot\[$bit\] keeps its $wanted loads\
-    (farthest raw [format %.1f [expr {[dict get $reach raw] / 1000.0}]] um,\
-    guarded [format %.1f [expr {[dict get $reach guarded] / 1000.0}]] um)."
-  return $wanted
+  set middle [list [expr {([lindex $home 0] + [lindex $load 0]) / 2}] \
+                   [expr {([lindex $home 1] + [lindex $load 1]) / 2}]]
+  set repeater [take_grid_spare sg13g2_mux2_1 $middle]
+  set net [spare_gate $repeater "a1_pivot_raw_repeat\[$bit\]_$::raw_repeaters" [list A0 $raw]]
+  incr ::raw_repeaters
+  connect $inst $pin $net
+  utl::info FLW 984 "A1 ECO: [plain_name $inst]/$pin of pivot\[$bit\] driven through [plain_name $repeater]\
+    ([format %.1f [expr {[distance $home $load] / double([$::block getDbUnitsPerMicron])}]] um from the register)."
 }
 
 # Move the sinks of a net that carries one side onto the net of the other,
@@ -637,11 +644,7 @@ proc split_loads {net carries bit} {
     }
     set side [tree_side $sink]
     if {[is_buffer $inst]} {
-      if {$side eq "mixed"} {
-        set wanted [mixed_side $inst $bit]
-      } else {
-        set wanted $side
-      }
+      set wanted [expr {$side eq "raw" ? "raw" : "guarded"}]
       if {$wanted ne $carries} {
         connect $inst $pin [expr {$wanted eq "raw" ? $raw : $guarded}]
       }
@@ -668,7 +671,11 @@ proc split_loads {net carries bit} {
       continue
     }
     if {$side ne $carries} {
-      connect $inst $pin [expr {$side eq "raw" ? $raw : $guarded}]
+      if {$side eq "raw"} {
+        hang_raw $inst $pin $bit
+      } else {
+        connect $inst $pin $guarded
+      }
     }
   }
 }

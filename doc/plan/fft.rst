@@ -188,7 +188,11 @@ Edge  Action
 
 Each lane registers its own copy of the operand controls at edge 3,
 because the lanes are placed at opposite edges of the die and one shared
-copy could not reach both operand selects within the period.
+copy could not reach both operand selects within the period. The
+carry-in of the second butterfly level (the subtract flag of the right
+operand) is registered in each lane in the same way, reset and kept, since
+flat synthesis merged the two lanes' plain copies into one register that
+drove both lanes (run route_07, -0.095 ns into lane 1).
 
 A radix-4 group has its outputs 0 and 2 summed at edge 8, clipped at
 edge 9 and written at edge 10 of its fourth sample, and its outputs 1 and 3

@@ -218,6 +218,17 @@ The zero test of ``b_j`` for carrier 0 is registered in cycle 4, and that
 of ``c_j`` for carriers 0 and 1 in cycle 8, so the selects of cycles 5 and 9
 are driven by registers placed beside them.
 
+The registers of ``n_j``, ``w_j`` (``w_a``) and ``x_j`` hold the rounded sum
+before its saturation: 23 bits for ``n`` and ``w``, 26 for ``x``, which
+carry every bit that the saturation tests. ``sat18`` is applied where they
+are read, in the multiplier operand selects, in the copy of ``w`` to
+``w_(j+1)`` and in the symbol output. The values that the steps see are
+unchanged. The cycle that ends in each of these registers then holds the
+carry-save layers and the final adder alone: in run route_07 the saturation
+and the fanout of its decision to 18 bits took about 1 ns of the paths into
+``w_a`` (-0.281 ns, the worst) and ``x`` (-0.132 ns) at the slow corner,
+and the operand selects have the slack to take it.
+
 The memories are read once per carrier. The request for ``nm0[j-1]`` and
 ``nm1[j-2]`` is presented in cycle 1 of carrier ``j``, and the data are used
 from cycle 3 until the next request returns. ``b_j`` and ``A_(j-1)`` come
