@@ -11,7 +11,14 @@
 # it. Registers with a sharp edge stay on the branch, because the extra
 # stage put link registers 0.11 ns behind the mean latency that the port
 # budgets follow (route_06).
+#
+# Spare flops on a branch net get a small leaf buffer whatever their
+# estimated slew. They have no port budget, and route_08 routed a branch
+# net with two spare flops 300 um from its driver in 338 fF of wire: 386 ps
+# at their clock pins at the typical corner, where the slow-corner estimate
+# after the tree had read at most 100 ps.
 set leaf_count  0
+set spare_count 0
 set sharp_count 0
 set slew_limit  $::env(CLOCK_SINK_SLEW_NS)
 set branch_nets [dict create]
@@ -36,15 +43,17 @@ foreach pin [all_registers -clock_pins] {
   if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[get_property $pin slew_max] <= $slew_limit} {
+  set spare [string match spare_* [$inst getName]]
+  if {!$spare && [get_property $pin slew_max] <= $slew_limit} {
     incr sharp_count
     continue
   }
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+  insert_buffer -buffer_cell [expr {$spare ? "sg13g2_buf_2" : "sg13g2_buf_8"}] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkbuf_sink_$leaf_count -net_name clknet_sink_$leaf_count
   incr leaf_count
+  incr spare_count $spare
 }
 
-utl::info FLW 951 "Registers moved from branch nets to leaf buffers of their own: $leaf_count, left on branch nets with a sharp edge: $sharp_count."
+utl::info FLW 951 "Registers moved from branch nets to leaf buffers of their own: $leaf_count ($spare_count spare flops), left on branch nets with a sharp edge: $sharp_count."
