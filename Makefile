@@ -108,8 +108,11 @@ a1-own-checks:
 
 # Both revisions are built, signed off and checked, and the target fails
 # when any step fails. A0's sign-off run (its decks take hours) goes on
-# in the background while A1 is built from A0's final database; its
-# output is printed when it ends.
+# in the background while A1 is built from A0's final database and A1's
+# own checks run; its output is printed when it ends. A1's sign-off starts
+# only then: two sign-off processes (about 10 GB each) with their decks
+# (about 14 GB each) exceed the machine's 47 GB, and route_07's A1 run
+# was killed for lack of memory.
 signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory views-a0 || status=1; \
@@ -119,10 +122,10 @@ signoff: finish
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory a1-source a1-synth a1-eco A1_THREADS=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory views-a1 A1_THREADS=$(NUM_CORES) || status=1; \
-	signoff run signoff/clogher_odm_a1.toml --out build/signoff_a1 || status=1; \
 	$(MAKE) --no-print-directory -k a1-own-checks || status=1; \
 	wait $$a0; cat build/signoff_a0.log; \
 	test "$$(cat build/signoff_a0.rc 2>/dev/null)" = 0 || status=1; \
+	signoff run signoff/clogher_odm_a1.toml --out build/signoff_a1 || status=1; \
 	exit $$status
 
 # Restart from a stage after its scripts or settings changed

@@ -50,6 +50,9 @@ lists each run.
    place_15    placement    -0.139    -5.7       n/a         n/a         n/a    n/a            place_15.rst
    route_07    GDS          -0.281    -6.4       met         0           0      2.609 (68.5%)  route_07.rst, route_07.png
    a1_03       GDS (A1)     -0.283    -6.5       met         n/a         0      2.609 (68.5%)  a1_03.rst
+   a1_04       GDS (A1)     -0.281    -6.4       met         n/a         0      2.609 (68.5%)  a1_04.rst
+   route_08    GDS          -0.228    -1.35      met         0           0      2.589 (68.0%)  route_08.rst, route_08.png
+   a1_05       GDS (A1)     -0.228    -1.34      met         n/a         0      2.589 (68.0%)  a1_05.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -75,7 +78,12 @@ listed with its sign-off figures. a1_02 is revision A1 on route_06, stopped
 in its antenna round with 55 or more route violations. place_15 is the
 placement of commit 6971feb with the link stages at their pins. route_07
 is the ``make signoff`` run of that commit (route_07.rst), listed with its
-sign-off figures, and a1_03 is revision A1 built in the same run.
+sign-off figures, and a1_03 is revision A1 built in the same run. a1_04 is
+revision A1 built again on route_07's final database with the ECO's
+repeater for a far raw pivot load, its sign-off run without the decks.
+route_08 is the ``make signoff`` run of commit f314604 (route_08.rst),
+listed with its sign-off figures, and a1_05 is revision A1 built in the
+same run (a1_05.rst).
 
 RTL Freeze
 ==========
@@ -111,3 +119,11 @@ each.
        that synthesis does not merge the copies
      - route_04: ``u_fft.state`` and ``u_fft.pipe`` to ``operand_b`` (-1.22 ns), one control copy for
        both lanes 2 mm apart
+   * - f314604
+     - Solver registers of ``n``, ``w_a`` and ``x`` hold the rounded sum before its saturation;
+       ``sat18`` is applied where they are read
+     - route_07: ``w_a_i`` (-0.281 ns, the worst) and ``x1_q`` (-0.132 ns), about 1 ns of each path in
+       the saturation and the fanout of its decision
+   * - f314604
+     - Carry-in of the FFT's second butterfly level registered in each lane, kept and reset
+     - route_07: lane 0's register drove lane 1's adders (-0.095 ns); synthesis had merged the copies
