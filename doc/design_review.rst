@@ -52,7 +52,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - Serious
      - At least 3 ns of slow-corner slack from the pivot register to the normalizer in A0, and a guard group
        of 16 muxes and 12 gates within 40 um.
-     - ``make check-pivot`` on the routed database of route_07: 3.555 ns against 3.0 (2.378 ns in route_03, before the magnitude was formed by a prefix OR). A1's own sign-off on route_07 (run a1_03)
+     - ``make check-pivot`` on the routed database of route_08: 3.070 ns against 3.0 (route_07: 3.555 ns; 2.378 ns in route_03, before the magnitude was formed by a prefix OR). With the guard in it, A1's pivot stage keeps 0.726 ns of setup slack (run a1_05, ``make a1-own-checks``)
    * - DR-6
      - The pivot register holds a real pivot in one cycle of ten, so an unqualified guard flag sets the
        sticky bit in idle cycles.
@@ -61,7 +61,7 @@ now in the specification (or the reason for none) and the test or run that cover
      - A1 bench run ``guard_idle`` (GUARD stays clear through reset and normal blocks) and ``guard_cases``
        (set only on a pivot of zero or below). The floorplan's dead-logic removal took the unloaded
        strobe out of A0 up to route_05. It is now held through that step (``flow/keep_registers.tcl``)
-       and stands in the routed A0 of route_06 and route_07, where the A1 ECO uses it
+       and stands in the routed A0 of route_06, route_07 and route_08, where the A1 ECO uses it
    * - DR-7
      - A pivot subtraction of -40,000 wraps to +25,536 in 16 bits and passes the sign test.
      - Serious
@@ -96,18 +96,18 @@ now in the specification (or the reason for none) and the test or run that cover
      - An 80 um spare grid over 1.95 mm2 needs 304 to 360 clusters, against 1,000 spare cells planned.
      - Serious
      - About 360 clusters and 2,500 spare cells, distance taken in a straight line.
-     - ``make check-final-floorplan`` on the routed database of run route_07 (3.95% of placed cells, farthest row point 51.8 um)
+     - ``make check-final-floorplan`` on the routed database of run route_08 (4.02% of placed cells, farthest row point 55.7 um)
    * - DR-13
      - With the SRAMs clocked 0.6 ns early a directly driven data bit still misses the 1.0 ns slow-corner
        hold by 0.1 to 0.2 ns.
      - Minor
      - Hold buffers on SRAM data inputs. Masks are tied.
-     - In runs cts_01 and place_11 the SRAMs are clocked 0.6 ns early and the worst hold before repair rose from -1.26 to -0.30 ns. Sign-off on route_07 meets hold at the slow and fast corners in both modes
+     - In runs cts_01 and place_11 the SRAMs are clocked 0.6 ns early and the worst hold before repair rose from -1.26 to -0.30 ns. Sign-off on route_08 meets hold at every corner in both modes
    * - DR-14
      - A carry-save array multiplier takes about 8.6 ns at the slow corner.
      - Minor
      - Radix-4 Booth trees, one multiplier per stage.
-     - Runs place_04, place_09 and place_11: the multiplier stage meets at placement. The solver sums after it do not yet (route_07: -0.281 ns at sign-off, the open slack item)
+     - Runs place_04, place_09 and place_11: the multiplier stage meets at placement. The solver sums after it do not yet (route_08: -0.228 ns at sign-off, the open slack item)
    * - DR-15
      - Linear interpolation between pilots 4 carriers apart cannot follow the stated 32-sample delay spread.
        A single path at delay 32 gives pilot gains of +1 and -1 on either side of carrier 2, which is then

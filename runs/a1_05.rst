@@ -59,7 +59,7 @@ failed.
    clocks         fail         A0's three spare flops, 386 ps of clock slew at the typical corner
    ir, power      pass         133.2 mW
    routing, lvs   pass         LVS 12 of 12 items
-   record         open         no row for A1 in ``runs/signoff.csv`` yet
+   record         open         no row for A1 in ``runs/signoff.csv``; written from this run after it
    drc            A1_DRC_RESULT
    pivot stage    pass         0.726 ns of setup slack with the guard in it (``make check-pivot``)
    XOR            pass         10 front-end layers equal (``make a1-xor``)

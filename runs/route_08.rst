@@ -59,7 +59,58 @@ extraction read -0.267 ns against route_07's -0.275.
 2 Sign-off
 ==========
 
-SIGNOFF_A0_TEXT
+The command ran on the final database in the same checkout, while A1 was
+built, and ended with SIGNOFF FAIL: 26 checks passed, ``clocks`` and
+``record`` failed and ``slack`` stayed open. Its figures are given in the
+following table.
+
+.. table:: Sign-off checks of route_08
+
+   ===============  ===========  ==================================================================
+   Check            Result       Figure or cause
+   ===============  ===========  ==================================================================
+   design, bench    pass         16 runs, 15,197 cycles a block
+   placement, size  pass
+   structure        pass
+   antenna          pass
+   equiv, rtl       pass
+   coverage         pass         lines 98.7%, branches 97.6%
+   mutants          pass         96.7%
+   grid             pass
+   crossings        pass
+   corners          pass
+   gatesim          pass         24 of 24 items
+   constrained      pass
+   exceptions, sdc  pass
+   macros, power    pass         133.2 mW of workload power
+   routing          pass         7.454e6 um of wire, 0 violations
+   parasitics       pass         no net split
+   ir               pass         1.51% on VDD, 0.12% on VSS (route_07: 0.51%, 0.14%)
+   electrical       pass
+   slack            open         setup -0.228 ns at the slow corner, 17 of 20,557 endpoints,
+                                 1.35 ns in all; hold met at every corner (fast: +0.045 ns)
+   clocks           fail         clock-pin slew 386 ps at three spare flops; port skew 0.447 ns
+                                 against 0.5, 0 of 490 port registers over (route_07: 0.339 ns)
+   lvs              pass         12 of 12 items
+   drc              pass         every deck part with no marker, 862 rules, 7,959 s
+   goals            pass         block period and outline (3,897,494 um2)
+   levels, faults   n/a          no hardened block, no fault listed
+   record           fail         wire length 7.454e6 um against 7.645e6 recorded from route_07
+   ===============  ===========  ==================================================================
+
+The VDD drop rose from 0.51% to 1.51%. Every node over 10 mV lies on one
+row at y = 1,134 um, the first row above the SRAM fb0's keep-out, over its
+first 540 um from the west edge (18.1 mV at ``spare_c00_r16_flop``). The
+cause has not been read. The port skew rose from 0.339 to 0.447 ns, with
+the latest link register ``u_link.link_out[55]`` 0.45 ns after the mean.
+Both stay within their bars.
+
+``record`` compares the main figures with ``runs/signoff.csv``, which held
+route_07's; the wire length fell by 2.5%, and every other figure stayed
+within its bound. The file was
+renewed from route_08 by ``signoff run --record`` with ``--only`` bench,
+size, placement, routing, power, slack, exceptions, constrained and goals
+on route_08's final database (14 figures written).
 
 The setup misses are 17 endpoints, all but one in the solver: three of
 ``back_sum_q`` (worst, -0.228 ns, from a multiplier's carry-save output
@@ -112,4 +163,20 @@ in route_07; the pivot stage did not change, so this is placement spread.
 The following table compares the sign-off figures of route_07 and
 route_08.
 
-BEFORE_AFTER
+.. table:: route_07 against route_08
+
+   ===========================  ===================  ===================
+   Figure                       route_07             route_08
+   ===========================  ===================  ===================
+   Setup WNS, slow              -0.281 ns            -0.228 ns
+   Setup endpoints, TNS         51, -6.4 ns          17, -1.35 ns
+   Hold, fast                   +0.060 ns            +0.045 ns
+   Port skew                    0.339 ns             0.447 ns
+   Clock-pin slew, typical      met                  386 ps at 3 spare flops
+   IR drop, VDD                 0.51%                1.51%
+   Wire length                  7.645e6 um           7.454e6 um
+   Cells, core share            129,221, 68.5%       127,156, 68.0%
+   Spare reach                  51.8 um              55.7 um
+   Pivot reserve                3.555 ns             3.070 ns
+   DRC                          clean, 7,872 s       clean, 7,959 s
+   ===========================  ===================  ===================
