@@ -38,10 +38,10 @@ spares used (the diode included), 5,797 free, and the farthest probe
 2 Sign-off and Own Checks
 =========================
 
-The checkout keeps the pending list written after route_07, so ``electrical`` and
-``goals`` printed FAIL only because their pending rows (a1_03's load miss
-and goals not judged) had nothing under them any more; no item of either
-failed.
+The checkout keeps the pending list written after route_07, so
+``electrical``, ``goals`` and ``drc`` printed FAIL only because their
+pending rows (a1_03's load miss, goals not judged, decks not run) had
+nothing under them any more; no item of any of them failed.
 
 .. table:: Sign-off of a1_05
 
@@ -60,7 +60,7 @@ failed.
    ir, power      pass         133.2 mW
    routing, lvs   pass         LVS 12 of 12 items
    record         open         no row for A1 in ``runs/signoff.csv``; written from this run after it
-   drc            A1_DRC_RESULT
+   drc            pass         every deck part with no marker, 8,065 s (run alone, ``--only drc``)
    pivot stage    pass         0.726 ns of setup slack with the guard in it (``make check-pivot``)
    XOR            pass         10 front-end layers equal (``make a1-xor``)
    rc split       pass         no net split among 122,225 nets
