@@ -2,6 +2,7 @@
   "top": "clogher_odm",
   "files": [
     "rtl/odm_mul.sv",
+    "rtl/odm_adder.sv",
     "rtl/odm_sync.sv",
     "rtl/odm_reset_sync.sv",
     "rtl/odm_clock_gate.sv",

@@ -104,26 +104,23 @@ module odm_ldl (
   endfunction
 
   // Sums of four and five terms modulo 2^40
-  // Each sum is reduced to two vectors before its only carry-propagate
-  // adder, because a multi-operand + maps to a slow adder tree.
-  function automatic logic [39:0] add4(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
-                                       input logic [39:0] d, input logic [1:0] increments);
+  // Each sum is reduced to two vectors, {carry, sum}, before its only
+  // carry-propagate adder (odm_adder), because a multi-operand + maps to a
+  // slow adder tree.
+  function automatic logic [79:0] reduce4(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
+                                          input logic [39:0] d, input logic [1:0] increments);
     logic [79:0] level1;
-    logic [79:0] level2;
     level1 = compress(a, b, c, increments[0]);
-    level2 = compress(level1[39:0], level1[79:40], d, increments[1]);
-    return level2[39:0] + level2[79:40];
+    return compress(level1[39:0], level1[79:40], d, increments[1]);
   endfunction
 
-  function automatic logic [39:0] add5(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
-                                       input logic [39:0] d, input logic [39:0] e);
+  function automatic logic [79:0] reduce5(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
+                                          input logic [39:0] d, input logic [39:0] e);
     logic [79:0] level1;
     logic [79:0] level2;
-    logic [79:0] level3;
     level1 = compress(a, b, c, 1'b0);
     level2 = compress(level1[39:0], level1[79:40], d, 1'b0);
-    level3 = compress(level2[39:0], level2[79:40], e, 1'b0);
-    return level3[39:0] + level3[79:40];
+    return compress(level2[39:0], level2[79:40], e, 1'b0);
   endfunction
 
   // ====================================================================
@@ -293,9 +290,10 @@ module odm_ldl (
   end
 
   // Every sum of products below reduces the sum and carry slices with
-  // add4 or add5. A subtracted pair enters complemented, and the two ones of
-  // its negation go into free carry bits or into the low bits of a rounding
-  // constant. Products that are shifted or rounded alone are resolved first.
+  // reduce4 or reduce5 and resolves them in one odm_adder. A subtracted
+  // pair enters complemented, and the two ones of its negation go into free
+  // carry bits or into the low bits of a rounding constant. Products that
+  // are shifted or rounded alone are resolved first.
   logic [36:0]        s0;
   logic [36:0]        s1;
   logic [36:0]        s2;
@@ -316,7 +314,14 @@ module odm_ldl (
   assign c3 = product_carry[3][36:0];
 
   for (genvar i = 0; i < 4; i++) begin : g_product
-    assign product[i] = product_sum[i][35:0] + product_carry[i][35:0];
+    odm_adder #(
+      .WIDTH (36)
+    ) u_add (
+      .a        (product_sum[i][35:0]),
+      .b        (product_carry[i][35:0]),
+      .carry_in (1'b0),
+      .sum      (product[i])
+    );
   end
 
   // Shifted products
@@ -423,7 +428,14 @@ module odm_ldl (
   end
 
   // Pivot, cycle 2
-  assign pivot_full = 39'(diagonal_term) - 39'(leak);
+  odm_adder #(
+    .WIDTH (39)
+  ) u_pivot_add (
+    .a        (39'(diagonal_term)),
+    .b        (~39'(leak)),
+    .carry_in (1'b1),
+    .sum      (pivot_full)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -538,9 +550,23 @@ module odm_ldl (
     end
   end
 
+  logic [79:0] energy_rows;
+  logic [35:0] energy_sum;
+
+  assign energy_rows = reduce4(40'(s1), 40'(c1), 40'(s2), 40'(c2), 2'b00);
+
+  odm_adder #(
+    .WIDTH (36)
+  ) u_energy_add (
+    .a        (energy_rows[35:0]),
+    .b        (energy_rows[75:40]),
+    .carry_in (1'b0),
+    .sum      (energy_sum)
+  );
+
   always_ff @(posedge clk) begin
     if (factor_cycle_8) begin
-      energy <= 36'(add4(40'(s1), 40'(c1), 40'(s2), 40'(c2), 2'b00));
+      energy <= energy_sum;
     end
   end
 
@@ -608,8 +634,10 @@ module odm_ldl (
   // Only the bits above the rounding point are kept in cycle 4, with a
   // borrow for a low part above one half, so the subtraction of cycle 5
   // is 23 bits wide instead of 37.
-  logic [39:0]        n_product_i;
-  logic [39:0]        n_product_q;
+  logic [79:0]        n_rows_i;
+  logic [79:0]        n_rows_q;
+  logic [36:0]        n_product_i;
+  logic [36:0]        n_product_q;
   logic signed [22:0] n_high_i;
   logic signed [22:0] n_high_q;
   logic               n_borrow_i;
@@ -620,8 +648,26 @@ module odm_ldl (
   logic signed [15:0] b_q;
   logic               b_zero;
 
-  assign n_product_i = add4(40'(s0), 40'(c0), 40'(s1), 40'(c1), 2'b00);
-  assign n_product_q = add4(40'(s2), 40'(c2), 40'(~s3), 40'(~c3), 2'b11);
+  assign n_rows_i = reduce4(40'(s0), 40'(c0), 40'(s1), 40'(c1), 2'b00);
+  assign n_rows_q = reduce4(40'(s2), 40'(c2), 40'(~s3), 40'(~c3), 2'b11);
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_n_add_i (
+    .a        (n_rows_i[36:0]),
+    .b        (n_rows_i[76:40]),
+    .carry_in (1'b0),
+    .sum      (n_product_i)
+  );
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_n_add_q (
+    .a        (n_rows_q[36:0]),
+    .b        (n_rows_q[76:40]),
+    .carry_in (1'b0),
+    .sum      (n_product_q)
+  );
 
   always_ff @(posedge clk) begin
     if (factor_cycle_4) begin
@@ -658,15 +704,62 @@ module odm_ldl (
   logic signed [36:0] w_sum_i;
   logic signed [36:0] w_sum_q;
 
-  assign w_sum_i = 37'(add5(40'(partial_w_i), 40'(~s0), 40'(~c0), 40'(s1), 40'(c1)));
-  assign w_sum_q = 37'(add5(40'(partial_w_q), 40'(~s2), 40'(~c2), 40'(~s3), 40'(~c3)));
+  logic [79:0] w_rows_i;
+  logic [79:0] w_rows_q;
+
+  assign w_rows_i = reduce5(40'(partial_w_i), 40'(~s0), 40'(~c0), 40'(s1), 40'(c1));
+  assign w_rows_q = reduce5(40'(partial_w_q), 40'(~s2), 40'(~c2), 40'(~s3), 40'(~c3));
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_w_add_i (
+    .a        (w_rows_i[36:0]),
+    .b        (w_rows_i[76:40]),
+    .carry_in (1'b0),
+    .sum      (w_sum_i)
+  );
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_w_add_q (
+    .a        (w_rows_q[36:0]),
+    .b        (w_rows_q[76:40]),
+    .carry_in (1'b0),
+    .sum      (w_sum_q)
+  );
 
   // The rounding constant also holds the negation ones of both halves,
   // four for w_i and eight for w_q.
+  logic [79:0]        partial_rows_i;
+  logic [79:0]        partial_rows_q;
+  logic signed [36:0] partial_sum_i;
+  logic signed [36:0] partial_sum_q;
+
+  assign partial_rows_i = reduce5(40'($signed({z_b_i, 15'h2004})), 40'(~s0), 40'(~c0), 40'(s1), 40'(c1));
+  assign partial_rows_q = reduce5(40'($signed({z_b_q, 15'h2008})), 40'(~s2), 40'(~c2), 40'(~s3), 40'(~c3));
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_partial_add_i (
+    .a        (partial_rows_i[36:0]),
+    .b        (partial_rows_i[76:40]),
+    .carry_in (1'b0),
+    .sum      (partial_sum_i)
+  );
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_partial_add_q (
+    .a        (partial_rows_q[36:0]),
+    .b        (partial_rows_q[76:40]),
+    .carry_in (1'b0),
+    .sum      (partial_sum_q)
+  );
+
   always_ff @(posedge clk) begin
     if (factor_cycle_5) begin
-      partial_w_i <= 37'(add5(40'($signed({z_b_i, 15'h2004})), 40'(~s0), 40'(~c0), 40'(s1), 40'(c1)));
-      partial_w_q <= 37'(add5(40'($signed({z_b_q, 15'h2008})), 40'(~s2), 40'(~c2), 40'(~s3), 40'(~c3)));
+      partial_w_i <= partial_sum_i;
+      partial_w_q <= partial_sum_q;
     end
   end
 
@@ -731,10 +824,23 @@ module odm_ldl (
   assign diagonal_scaled = $signed({3'b0, diagonal_sum, 14'h2000});
 
   logic signed [33:0] leak_far;
+  logic [79:0]        leak_far_rows;
+  logic [33:0]        leak_far_sum;
+
+  assign leak_far_rows = reduce4(40'(s2), 40'(c2), 40'(s3), 40'(c3), 2'b00);
+
+  odm_adder #(
+    .WIDTH (34)
+  ) u_leak_far_add (
+    .a        (leak_far_rows[33:0]),
+    .b        (leak_far_rows[73:40]),
+    .carry_in (1'b0),
+    .sum      (leak_far_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (factor_cycle_10) begin
-      leak_far <= 34'(add4(40'(s2), 40'(c2), 40'(s3), 40'(c3), 2'b00));
+      leak_far <= leak_far_sum;
     end
   end
 
@@ -744,12 +850,23 @@ module odm_ldl (
   assign diagonal_terms = compress({10'd0, rd_diagonal, 14'h2000}, {10'd0, reg_held, 14'h0000},
                                    40'(~leak_far), 1'b1);
 
+  logic [33:0] diagonal_sum_full;
+
+  odm_adder #(
+    .WIDTH (34)
+  ) u_diagonal_add (
+    .a        (diagonal_terms[33:0]),
+    .b        (diagonal_terms[73:40]),
+    .carry_in (1'b0),
+    .sum      (diagonal_sum_full)
+  );
+
   // The memory still holds the word of the previous carrier in cycle 1
   always_ff @(posedge clk) begin
     if (state == PROLOGUE && step == 4'd3) begin
       diagonal_term <= diagonal_scaled;
     end else if (factor_cycle_1 && !first) begin
-      diagonal_term <= 34'(diagonal_terms[39:0] + diagonal_terms[79:40]);
+      diagonal_term <= diagonal_sum_full;
     end
   end
 
@@ -791,20 +908,66 @@ module odm_ldl (
 
   // The rounding constant also holds the negation ones of both halves,
   // eight for x_i and four for x_q.
+  logic [79:0] back_rows_i;
+  logic [79:0] back_rows_q;
+  logic [36:0] back_next_i;
+  logic [36:0] back_next_q;
+
+  assign back_rows_i = reduce5(40'($signed({y_back_i, 14'h2008})), 40'(~s0), 40'(~c0), 40'(~s1), 40'(~c1));
+  assign back_rows_q = reduce5(40'($signed({y_back_q, 14'h2004})), 40'(~s2), 40'(~c2), 40'(s3), 40'(c3));
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_back_add_i (
+    .a        (back_rows_i[36:0]),
+    .b        (back_rows_i[76:40]),
+    .carry_in (1'b0),
+    .sum      (back_next_i)
+  );
+
+  odm_adder #(
+    .WIDTH (37)
+  ) u_back_add_q (
+    .a        (back_rows_q[36:0]),
+    .b        (back_rows_q[76:40]),
+    .carry_in (1'b0),
+    .sum      (back_next_q)
+  );
+
   always_ff @(posedge clk) begin
     if (back_advance) begin
-      back_sum_i <= 37'(add5(40'($signed({y_back_i, 14'h2008})), 40'(~s0), 40'(~c0), 40'(~s1), 40'(~c1)));
-      back_sum_q <= 37'(add5(40'($signed({y_back_q, 14'h2004})), 40'(~s2), 40'(~c2), 40'(s3), 40'(c3)));
+      back_sum_i <= back_next_i;
+      back_sum_q <= back_next_q;
     end
   end
 
+  logic [79:0]        x_rows_i;
+  logic [79:0]        x_rows_q;
   logic signed [39:0] x_sum_i;
   logic signed [39:0] x_sum_q;
 
-  assign x_sum_i = add5(40'(back_sum_i), ~product_sum[0][39:0], ~product_carry[0][39:0],
-                        ~product_sum[1][39:0], ~product_carry[1][39:0]);
-  assign x_sum_q = add5(40'(back_sum_q), ~product_sum[2][39:0], ~product_carry[2][39:0],
-                        product_sum[3][39:0], product_carry[3][39:0]);
+  assign x_rows_i = reduce5(40'(back_sum_i), ~product_sum[0][39:0], ~product_carry[0][39:0],
+                            ~product_sum[1][39:0], ~product_carry[1][39:0]);
+  assign x_rows_q = reduce5(40'(back_sum_q), ~product_sum[2][39:0], ~product_carry[2][39:0],
+                            product_sum[3][39:0], product_carry[3][39:0]);
+
+  odm_adder #(
+    .WIDTH (40)
+  ) u_x_add_i (
+    .a        (x_rows_i[39:0]),
+    .b        (x_rows_i[79:40]),
+    .carry_in (1'b0),
+    .sum      (x_sum_i)
+  );
+
+  odm_adder #(
+    .WIDTH (40)
+  ) u_x_add_q (
+    .a        (x_rows_q[39:0]),
+    .b        (x_rows_q[79:40]),
+    .carry_in (1'b0),
+    .sum      (x_sum_q)
+  );
 
   always_ff @(posedge clk) begin
     if (back_cycle_2) begin

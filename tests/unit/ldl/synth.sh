@@ -24,10 +24,10 @@ if [ "$1" = orfs ]; then
 export PLATFORM               = ihp-sg13g2
 export DESIGN_NAME            = odm_ldl
 export DESIGN_NICKNAME        = odm_ldl
-export VERILOG_FILES          = $root/rtl/odm_mul.sv $root/rtl/odm_ldl.sv
+export VERILOG_FILES          = $root/rtl/odm_mul.sv $root/rtl/odm_adder.sv $root/rtl/odm_ldl.sv
 export SDC_FILE               = $work/odm_ldl.sdc
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_ARGS             = -booth
+export SYNTH_ARGS             = -booth -noabc
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export SYNTH_HIERARCHICAL     = 0
@@ -39,7 +39,7 @@ MK
   cp "$work/reports/ihp-sg13g2/odm_ldl/base/synth_stat.txt" "$build/stat.txt"
 else
   yosys -q -l "$build/yosys.log" -p "
-    read_slang rtl/odm_mul.sv rtl/odm_ldl.sv
+    read_slang rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_ldl.sv
     synth -top odm_ldl -booth -flatten
     dfflibmap -liberty $liberty
     abc -D 6500 -liberty $liberty
