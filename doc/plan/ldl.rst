@@ -24,7 +24,17 @@ one unit, so ``x`` is the normalised symbol, sent as ``round(4096 x)``.
 The unit has four 18 x 18 multipliers (``odm_mul``), whose products leave
 as sum and carry vectors. Every sum of products reduces slices of these
 vectors with 3:2 carry-save layers to two vectors, which one adder of the
-width of the result then resolves. A subtracted product enters as the
+width of the result then resolves. Each of these adders, the 36-bit
+adders of the products and the subtraction of the pivot is an instance
+of ``odm_adder``, a Han-Carlson prefix adder that synthesis keeps as a
+module of its own, with a kept net for the group generate of each level.
+The flat netlist is mapped against the delay of its slowest cone, the
+multiplier trees, and area recovery had folded the prefix adders into
+carry chains: in a synthesis of the unit with the flow's settings the
+back substitution's path took 40 gates and 5.24 ns. With the adders kept
+it takes 4.09 ns (1.75 ns in the adder), the unit's worst slack goes from
++0.760 to +1.759 ns, and its area from 378,170 to 362,038 um2. A
+subtracted product enters as the
 complement of both vectors, and the two ones of its negation are placed in
 free low bits of the carry vectors or in the rounding constant. A product
 that is shifted or rounded alone is first resolved by a 36-bit adder. For
