@@ -138,7 +138,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
        norm_shift <= leading_zeros;
      end
    end
-@@ -809,8 +821,6 @@
+@@ -842,8 +854,6 @@
    // Diagonal with REG, less |M_(j,j+2)|^2 r_(j+2)
    // REG of this block
    // A write of REG during a factorization takes effect from the next block.

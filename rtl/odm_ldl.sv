@@ -501,11 +501,27 @@ module odm_ldl (
   logic [16:0] quotient;
 
   assign newton_error_terms = compress(40'h4000101, 40'(~s0), 40'(~c0), 1'b1);
-  assign newton_error_full = newton_error_terms[26:0] + newton_error_terms[66:40];
   assign newton_error = 18'(newton_error_full >> 9);
   assign quotient_terms = compress(40'(s0), 40'(c0), 40'd512, 1'b0);
-  assign quotient_full = quotient_terms[27:0] + quotient_terms[67:40];
   assign quotient = 17'(quotient_full >> 10);
+
+  odm_adder #(
+    .WIDTH (27)
+  ) u_newton_add (
+    .a        (newton_error_terms[26:0]),
+    .b        (newton_error_terms[66:40]),
+    .carry_in (1'b0),
+    .sum      (newton_error_full)
+  );
+
+  odm_adder #(
+    .WIDTH (28)
+  ) u_quotient_add (
+    .a        (quotient_terms[27:0]),
+    .b        (quotient_terms[67:40]),
+    .carry_in (1'b0),
+    .sum      (quotient_full)
+  );
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
@@ -684,8 +700,25 @@ module odm_ldl (
   // on a long wire.
   assign b_i = b_zero ? 16'sd0 : rd_b_i;
   assign b_q = b_zero ? 16'sd0 : rd_b_q;
-  assign n_sum_i = 23'(b_i) - n_high_i - 23'(n_borrow_i);
-  assign n_sum_q = 23'(b_q) - n_high_q - 23'(n_borrow_q);
+  // b - high - borrow is b + ~high + 1 - borrow, so the complement of the
+  // borrow is the carry-in.
+  odm_adder #(
+    .WIDTH (23)
+  ) u_n_sub_i (
+    .a        (23'(b_i)),
+    .b        (~n_high_i),
+    .carry_in (!n_borrow_i),
+    .sum      (n_sum_i)
+  );
+
+  odm_adder #(
+    .WIDTH (23)
+  ) u_n_sub_q (
+    .a        (23'(b_q)),
+    .b        (~n_high_q),
+    .carry_in (!n_borrow_q),
+    .sum      (n_sum_q)
+  );
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin

@@ -127,10 +127,10 @@ each.
    * - f314604
      - Carry-in of the FFT's second butterfly level registered in each lane, kept and reset
      - route_07: lane 0's register drove lane 1's adders (-0.095 ns); synthesis had merged the copies
-   * - c4ec6c7, 79a8f4d
-     - Every carry-propagate adder of the solver (products, pivot, energy, ``n``, ``w``, leak,
-       diagonal, back substitution) is an instance of ``odm_adder``, a Han-Carlson prefix adder kept
-       as a module, with a kept net per level
+   * - c4ec6c7, 79a8f4d and the next commit
+     - Every carry-propagate adder of the solver (products, pivot, Newton step, energy, ``n``, ``w``,
+       leak, diagonal, back substitution) is an instance of ``odm_adder``, a Han-Carlson prefix adder
+       kept as a module, with a kept net per level
      - route_08: ``back_sum_q`` (-0.228 ns, the worst), ``product_shifted`` and ``leak``, each through
        a 36 to 40-bit sum that the flat mapping had folded into a carry chain (40 gates, 5.24 ns in a
        synthesis of the unit; 4.09 ns with the kept adder)

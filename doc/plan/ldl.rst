@@ -25,8 +25,8 @@ The unit has four 18 x 18 multipliers (``odm_mul``), whose products leave
 as sum and carry vectors. Every sum of products reduces slices of these
 vectors with 3:2 carry-save layers to two vectors, which one adder of the
 width of the result then resolves. Each of these adders, the 36-bit
-adders of the products and the subtraction of the pivot is an instance
-of ``odm_adder``, a Han-Carlson prefix adder that synthesis keeps as a
+adders of the products, the two adders of the Newton step and the
+subtractions of the pivot and of ``n`` is an instance of ``odm_adder``, a Han-Carlson prefix adder that synthesis keeps as a
 module of its own, with a kept net for the group generate of each level.
 The flat netlist is mapped against the delay of its slowest cone, the
 multiplier trees, and area recovery had folded the prefix adders into

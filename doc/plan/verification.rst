@@ -406,7 +406,7 @@ The prefix adder ``odm_adder`` has a unit test of its own
 (``tests/unit/adder/run.sh``). It compares the adder with the ``+``
 operator on every input pair and carry at widths 3, 5, 8 and 9, which
 exercise every level of the network, and on 100,000 random pairs at each
-width that the solver uses (34, 36, 37, 39 and 40 bits), a quarter of
+width that the solver uses (23, 27, 28, 34, 36, 37, 39 and 40 bits), a quarter of
 them with a carry that runs over the whole width. It runs under
 Verilator and under Icarus, and it must reject a corrupted expected sum
 and an adder whose levels join at the wrong distance.
