@@ -53,6 +53,7 @@ lists each run.
    a1_04       GDS (A1)     -0.281    -6.4       met         n/a         0      2.609 (68.5%)  a1_04.rst
    route_08    GDS          -0.228    -1.35      met         0           0      2.589 (68.0%)  route_08.rst, route_08.png
    a1_05       GDS (A1)     -0.228    -1.34      met         n/a         0      2.589 (68.0%)  a1_05.rst
+   route_09    GDS          -0.172    -1.23      -0.003      0           0      n/a            route_09.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -83,7 +84,9 @@ revision A1 built again on route_07's final database with the ECO's
 repeater for a far raw pivot load, its sign-off run without the decks.
 route_08 is the ``make signoff`` run of commit f314604 (route_08.rst),
 listed with its sign-off figures, and a1_05 is revision A1 built in the
-same run (a1_05.rst).
+same run (a1_05.rst). route_09 is the ``make signoff`` run of commit
+465ef02, stopped after the final database, with the sign-off figures of
+the four checks that were run on it (route_09.rst).
 
 RTL Freeze
 ==========
