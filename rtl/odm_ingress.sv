@@ -277,8 +277,14 @@ module odm_ingress (
   logic signed [16:0] s3_re;
   logic signed [16:0] s3_im;
 
-  logic signed [17:0] tail_sum;
-  logic signed [17:0] tail_difference;
+  logic [17:0]        i_wide;
+  logic [17:0]        q_wide;
+  logic [17:0]        re_first;
+  logic [17:0]        re_second;
+  logic [1:0]         re_ones;
+  logic [17:0]        im_first;
+  logic [17:0]        im_second;
+  logic [1:0]         im_ones;
   logic signed [17:0] rotated_re;
   logic signed [17:0] rotated_im;
   logic signed [20:0] re_times_five;
@@ -300,35 +306,77 @@ module odm_ingress (
     end
   end
 
-  // sum and difference of I and Q
-  assign tail_sum = 18'(s1_i) + 18'(s1_q);
-  assign tail_difference = 18'(s1_i) - 18'(s1_q);
-
   // multiply by (+-1 +-j)
+  // Each part is one sum of +-I and +-Q. A negated term enters as its
+  // complement, and its one goes into the free low bit of the carry row
+  // or into the adder's carry-in, so no part takes an add and then a
+  // negation in series.
+  assign i_wide = 18'(s1_i);
+  assign q_wide = 18'(s1_q);
+
   always_comb begin
-    rotated_re = 18'(s1_i);
-    rotated_im = 18'(s1_q);
+    re_first  = i_wide;
+    re_second = '0;
+    re_ones   = 2'd0;
+    im_first  = '0;
+    im_second = q_wide;
+    im_ones   = 2'd0;
     if (s1_rotate) begin
       case (s1_offset)
         2'd0: begin
-          rotated_re = -tail_sum;
-          rotated_im = tail_difference;
+          re_first  = ~i_wide;
+          re_second = ~q_wide;
+          re_ones   = 2'd2;
+          im_first  = i_wide;
+          im_second = ~q_wide;
+          im_ones   = 2'd1;
         end
         2'd1: begin
-          rotated_re = tail_difference;
-          rotated_im = tail_sum;
+          re_first  = i_wide;
+          re_second = ~q_wide;
+          re_ones   = 2'd1;
+          im_first  = i_wide;
+          im_second = q_wide;
+          im_ones   = 2'd0;
         end
         2'd2: begin
-          rotated_re = tail_sum;
-          rotated_im = -tail_difference;
+          re_first  = i_wide;
+          re_second = q_wide;
+          re_ones   = 2'd0;
+          im_first  = ~i_wide;
+          im_second = q_wide;
+          im_ones   = 2'd1;
         end
         default: begin
-          rotated_re = -tail_difference;
-          rotated_im = -tail_sum;
+          re_first  = ~i_wide;
+          re_second = q_wide;
+          re_ones   = 2'd1;
+          im_first  = ~i_wide;
+          im_second = ~q_wide;
+          im_ones   = 2'd2;
         end
       endcase
     end
   end
+
+  // Half-adder row, then one prefix adder per part
+  odm_adder #(
+    .WIDTH (18)
+  ) u_rotate_re (
+    .a        (re_first ^ re_second),
+    .b        ({re_first[16:0] & re_second[16:0], re_ones[1]}),
+    .carry_in (re_ones[1] | re_ones[0]),
+    .sum      (rotated_re)
+  );
+
+  odm_adder #(
+    .WIDTH (18)
+  ) u_rotate_im (
+    .a        (im_first ^ im_second),
+    .b        ({im_first[16:0] & im_second[16:0], im_ones[1]}),
+    .carry_in (im_ones[1] | im_ones[0]),
+    .sum      (rotated_im)
+  );
 
   // 181/256 as (5 * 36 + 1) / 256, rounded half up
   assign re_times_five = 21'(s2_re) + (21'(s2_re) <<< 2);

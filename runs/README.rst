@@ -137,3 +137,8 @@ each.
      - route_08: ``back_sum_q`` (-0.228 ns, the worst), ``product_shifted`` and ``leak``, each through
        a 36 to 40-bit sum that the flat mapping had folded into a carry chain (40 gates, 5.24 ns in a
        synthesis of the unit; 4.09 ns with the kept adder)
+   * - the next commit
+     - The ingress tail terms ``+-I +-Q`` each formed by one ``odm_adder``, negated parts as
+       complements with their ones in free carry bits, in place of a sum followed by a negation
+     - route_09: ``u_ingress.s1_i`` to ``u_ingress.s2_re[15]`` (-0.172 ns, the worst), through an
+       18-bit sum and an 18-bit negation in series

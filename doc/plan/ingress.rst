@@ -63,6 +63,10 @@ below, the rotated component is
 
 which the RTL forms as ``(5 * u) * 36 + u + 128`` followed by an arithmetic
 shift right by 8. The result lies within +-46,341 and is kept in 17 bits.
+Each term ``u`` is one sum of ``+-I`` and ``+-Q`` in a prefix adder
+(``odm_adder``), a negated part entering as its complement with its one
+in a free carry bit, so no term is added and then negated in series
+(run route_09: -0.172 ns on that path, the worst of the block).
 The terms for each ``prev_offset`` are given in the following table.
 
 =============== ======= ================= ====================

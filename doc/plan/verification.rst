@@ -382,7 +382,18 @@ simulation evidence, not a proof.
                                           select.
    hb1 write-through of the read data     No port changes. Every reader samples its data two cycles after
                                           its own read, with no write in between.
+   solver start test stuck at 1 in its    No port changes. The solver's address reaches ``nm0`` and ``nm1``
+   memory address                         only through the owner select, and while the solver is idle its
+                                          enables are low, so the memories ignore the address.
    =====================================  ==================================================================
+
+The draw follows the RTL. The kept adders and the ingress terms changed
+it by one control mutant: the hb1 write-through mutant is no longer
+drawn, and the solver's start test in its address logic is. That
+survivor was checked in the same way, in a copy of the RTL with the test
+held at 1 for both memory addresses, in all twelve runs of the bench
+under Verilator: every run passed, and the values of all 30 ports of
+``clogher_odm`` at every change were the same as the unchanged RTL's.
 
 The catch of the null-energy mutant rests on one near tie in one block of
 ``quiet``, so a change of the accumulator or the noise model can lose it.
