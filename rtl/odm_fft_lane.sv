@@ -190,6 +190,10 @@ module odm_fft_lane (
   // Complex sum and butterfly base
   // ====================================================================
 
+  function automatic logic [20:0] majority(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
   // Products are floored to 1/16 of an output LSB before the sum, which
   // keeps every later adder within 24 bits. The sum is stored inverted
   // when the even bank takes base - t, with the subtract flag beside it.
@@ -203,14 +207,61 @@ module odm_fft_lane (
   for (genvar m = 0; m < 4; m++) begin : g_low
     logic [12:0] low_sum;
 
-    assign low_sum      = {1'b0, product_sum[m][11:0]} + {1'b0, product_carry[m][11:0]};
+    odm_adder #(
+      .WIDTH (13)
+    ) u_low_add (
+      .a        ({1'b0, product_sum[m][11:0]}),
+      .b        ({1'b0, product_carry[m][11:0]}),
+      .carry_in (1'b0),
+      .sum      (low_sum)
+    );
+
     assign low_carry[m] = low_sum[12];
   end
 
-  assign product_re = product_sum[0][33:12] + product_carry[0][33:12] + 22'(low_carry[0])
-                    - product_sum[1][33:12] - product_carry[1][33:12] - 22'(low_carry[1]);
-  assign product_im = product_sum[2][33:12] + product_carry[2][33:12] + 22'(low_carry[2])
-                    + product_sum[3][33:12] + product_carry[3][33:12] + 22'(low_carry[3]);
+  // Two carry-save layers and one prefix adder per part. The subtracted
+  // products of the real part enter complemented; with their low carries
+  // the ones of the negations sum to 1 + low_carry[0] + !low_carry[1],
+  // which fill the two free carry bits and the carry-in.
+  logic [21:0] re_first_sum;
+  logic [21:0] re_first_carry;
+  logic [21:0] re_second_sum;
+  logic [21:0] re_second_carry;
+  logic [21:0] im_first_sum;
+  logic [21:0] im_first_carry;
+  logic [21:0] im_second_sum;
+  logic [21:0] im_second_carry;
+
+  assign re_first_sum    = product_sum[0][33:12] ^ product_carry[0][33:12] ^ ~product_sum[1][33:12];
+  assign re_first_carry  = {majority(product_sum[0][32:12], product_carry[0][32:12], ~product_sum[1][32:12]),
+                            low_carry[0]};
+  assign re_second_sum   = re_first_sum ^ re_first_carry ^ ~product_carry[1][33:12];
+  assign re_second_carry = {majority(re_first_sum[20:0], re_first_carry[20:0], ~product_carry[1][32:12]),
+                            !low_carry[1]};
+  assign im_first_sum    = product_sum[2][33:12] ^ product_carry[2][33:12] ^ product_sum[3][33:12];
+  assign im_first_carry  = {majority(product_sum[2][32:12], product_carry[2][32:12], product_sum[3][32:12]),
+                            low_carry[2]};
+  assign im_second_sum   = im_first_sum ^ im_first_carry ^ product_carry[3][33:12];
+  assign im_second_carry = {majority(im_first_sum[20:0], im_first_carry[20:0], product_carry[3][32:12]),
+                            low_carry[3]};
+
+  odm_adder #(
+    .WIDTH (22)
+  ) u_product_add_re (
+    .a        (re_second_sum),
+    .b        (re_second_carry),
+    .carry_in (1'b1),
+    .sum      (product_re)
+  );
+
+  odm_adder #(
+    .WIDTH (22)
+  ) u_product_add_im (
+    .a        (im_second_sum),
+    .b        (im_second_carry),
+    .carry_in (1'b0),
+    .sum      (product_im)
+  );
 
   always_ff @(posedge clk) begin
     sum_re        <= product_re ^ {22{sum_invert}};

@@ -130,15 +130,20 @@ each.
    * - f314604
      - Carry-in of the FFT's second butterfly level registered in each lane, kept and reset
      - route_07: lane 0's register drove lane 1's adders (-0.095 ns); synthesis had merged the copies
-   * - c4ec6c7, 79a8f4d and the next commit
+   * - c4ec6c7, 79a8f4d, a434609
      - Every carry-propagate adder of the solver (products, pivot, Newton step, energy, ``n``, ``w``,
        leak, diagonal, back substitution) is an instance of ``odm_adder``, a Han-Carlson prefix adder
        kept as a module, with a kept net per level
      - route_08: ``back_sum_q`` (-0.228 ns, the worst), ``product_shifted`` and ``leak``, each through
        a 36 to 40-bit sum that the flat mapping had folded into a carry chain (40 gates, 5.24 ns in a
        synthesis of the unit; 4.09 ns with the kept adder)
-   * - the next commit
+   * - cbea762
      - The ingress tail terms ``+-I +-Q`` each formed by one ``odm_adder``, negated parts as
        complements with their ones in free carry bits, in place of a sum followed by a negation
      - route_09: ``u_ingress.s1_i`` to ``u_ingress.s2_re[15]`` (-0.172 ns, the worst), through an
        18-bit sum and an 18-bit negation in series
+   * - the next commit
+     - The FFT lane sum of four products (22 bits, with the low carries) as two carry-save layers
+       and one ``odm_adder`` per part, and the low carries from ``odm_adder``
+     - route_10 at global route: ``u_fft.g_lane[0].u_lane.sum_im[20]`` (-0.147 ns, the worst), a
+       six-term sum mapped flat

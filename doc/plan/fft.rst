@@ -316,7 +316,12 @@ until that stage is shortened.
 The multipliers therefore stop at the carry-save tree and register sum and
 carry vectors of 42 bits. The lane sum adds the bits 33 to 12 of all eight
 vectors of a butterfly with the carry out of each product's low 12 bits,
-which keeps the per-product floor exact. The null energy takes all sixteen
+which keeps the per-product floor exact. Each part is two layers of 3:2
+compressors and one prefix adder (``odm_adder``), and the low carries
+and the ones of the real part's negations fill the free carry bits and
+the carry-in, so the flat mapping cannot fold the sum into a carry chain
+(run route_10: the lane sum ``sum_im`` was the worst endpoint at global
+route, -0.147 ns). The null energy takes all sixteen
 vectors into its carry-save accumulator. Three levels of 3:2 compressors
 reduce them to six vectors on a register beside the accumulator, because
 the lanes are placed apart and the full six-level tree with the wire from
