@@ -142,7 +142,7 @@ each.
        complements with their ones in free carry bits, in place of a sum followed by a negation
      - route_09: ``u_ingress.s1_i`` to ``u_ingress.s2_re[15]`` (-0.172 ns, the worst), through an
        18-bit sum and an 18-bit negation in series
-   * - the next commit
+   * - 59e66ca
      - The FFT lane sum of four products (22 bits, with the low carries) as two carry-save layers
        and one ``odm_adder`` per part, and the low carries from ``odm_adder``
      - route_10 at global route: ``u_fft.g_lane[0].u_lane.sum_im[20]`` (-0.147 ns, the worst), a
