@@ -32,25 +32,49 @@ if not sizes:
     print("FAIL  start_utilization  no cell sizes read from the LEF files")
     sys.exit(1)
 
-# Instances of the netlist; ABC's buffers are removed at the floorplan
+# Instances of each module of the netlist; ABC's buffers are removed at the
+# floorplan. Kept modules (the prefix adders) are counted where they are
+# instantiated.
+module_start = re.compile(r"^\s*module\s+(\\?\S+?)\s*(\(|;|$)")
 instance = re.compile(r"^\s*(\\?\S+)\s+(\\?\S+)\s*\($")
+modules = {}
+current = None
+for line in Path(args.netlist).read_text().splitlines():
+    start = module_start.match(line)
+    if start:
+        current = start.group(1)
+        modules[current] = []
+        continue
+    if line.strip() == "endmodule":
+        current = None
+        continue
+    match = instance.match(line)
+    if current is None or not match or match.group(1) in ("module", "input", "output", "wire"):
+        continue
+    modules[current].append(match.group(1))
+
+used = {master for masters in modules.values() for master in masters}
+tops = [name for name in modules if name not in used]
+if len(tops) != 1:
+    print(f"FAIL  start_utilization  expected one top module, found {len(tops)}: {' '.join(tops)}")
+    sys.exit(1)
+
 cell_area = 0.0
 macro_area = 0.0
 cells = 0
 unknown = set()
-for line in Path(args.netlist).read_text().splitlines():
-    match = instance.match(line)
-    if not match or match.group(1) in ("module", "input", "output", "wire"):
-        continue
-    master = match.group(1)
-    if master not in sizes:
-        unknown.add(master)
-        continue
-    if master.startswith("RM_IHPSG13_"):
-        macro_area += sizes[master]
-    elif not master.startswith("sg13g2_buf_"):
-        cell_area += sizes[master]
-        cells += 1
+pending = [tops[0]]
+while pending:
+    for master in modules[pending.pop()]:
+        if master in modules:
+            pending.append(master)
+        elif master not in sizes:
+            unknown.add(master)
+        elif master.startswith("RM_IHPSG13_"):
+            macro_area += sizes[master]
+        elif not master.startswith("sg13g2_buf_"):
+            cell_area += sizes[master]
+            cells += 1
 if unknown:
     print(f"FAIL  start_utilization  cells without a size: {' '.join(sorted(unknown))}")
     sys.exit(1)
