@@ -121,6 +121,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/spares_fixed.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export CLOCK_SINK_SLEW_NS     = 0.1
+export CLOCK_MAX_FANOUT       = 8
 export LINK_HOLD_MARGIN_NS    = 0.15
 
 # Routing took about 0.07 ns of hold slack on short scan and link paths

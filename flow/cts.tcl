@@ -19,6 +19,7 @@ source [file join [file dirname [file normalize [info script]]] sram_clock.tcl]
 
 estimate_parasitics -placement
 source [file join [file dirname [file normalize [info script]]] clock_sinks.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_fanout.tcl]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -19,7 +19,8 @@ STAGES = [
            "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"]),
     ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/local_registers.tcl", "flow/spares.tcl", "flow/scan_chains.tcl",
            "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"]),
-    ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/link_hold.tcl"]),
+    ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
+           "flow/link_hold.tcl"]),
     ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/eco_size.tcl", "flow/extract.tcl"]),
     ("6", []),
 ]
