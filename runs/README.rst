@@ -54,6 +54,7 @@ lists each run.
    route_08    GDS          -0.228    -1.35      met         0           0      2.589 (68.0%)  route_08.rst, route_08.png
    a1_05       GDS (A1)     -0.228    -1.34      met         n/a         0      2.589 (68.0%)  a1_05.rst
    route_09    GDS          -0.172    -1.23      -0.003      0           0      n/a            route_09.rst
+   route_10    GDS          -0.019    -0.025     met         0           0      2.593 (68.1%)  route_10.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -86,7 +87,10 @@ route_08 is the ``make signoff`` run of commit f314604 (route_08.rst),
 listed with its sign-off figures, and a1_05 is revision A1 built in the
 same run (a1_05.rst). route_09 is the ``make signoff`` run of commit
 465ef02, stopped after the final database, with the sign-off figures of
-the four checks that were run on it (route_09.rst).
+the four checks that were run on it (route_09.rst). route_10 is the
+``make signoff`` run of commit a434609, with the solver's adders kept as
+prefix adders, listed with its sign-off figures (its DRC had not ended
+when the record was written, and A1 was not built; route_10.rst).
 
 RTL Freeze
 ==========
