@@ -438,25 +438,28 @@ proc free_net_near {nets point} {
   return $best
 }
 
-# The hold gate of each pivot bit is a NOR of the bit and the load enable
-set enable_roots [dict create]
-for {set bit 0} {$bit < 15} {incr bit} {
-  foreach sink [sinks [lindex $pivot_q $bit]] {
-    set inst [$sink getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_nor2_1" && "u_ldl.pivot/D" in [endpoints $sink]} {
-      set other [expr {[[$sink getMTerm] getName] eq "A" ? "B" : "A"}]
-      dict set enable_roots [[tree_root [pin_net $inst $other]] getName] [tree_root [pin_net $inst $other]]
-    }
-  }
-}
-if {[dict size $enable_roots] != 1} {
-  utl::error FLW 960 "A1 ECO: the pivot hold gates show [dict size $enable_roots] load enables."
-}
-set enable_nets [tree_nets [lindex [dict values $enable_roots] 0]]
-
 if {[llength $strobe_registers]} {
   set strobe_q [pin_net [lindex $strobe_registers 0] Q]
 } else {
+  # The strobe takes the pivot's load enable, found from the hold gates:
+  # each pivot bit's hold is a NOR of the bit and the load enable. Only a
+  # database without the strobe register needs them, so a netlist that maps
+  # the hold otherwise (route_10) is not searched.
+  set enable_roots [dict create]
+  for {set bit 0} {$bit < 15} {incr bit} {
+    foreach sink [sinks [lindex $pivot_q $bit]] {
+      set inst [$sink getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_nor2_1" && "u_ldl.pivot/D" in [endpoints $sink]} {
+        set other [expr {[[$sink getMTerm] getName] eq "A" ? "B" : "A"}]
+        dict set enable_roots [[tree_root [pin_net $inst $other]] getName] [tree_root [pin_net $inst $other]]
+      }
+    }
+  }
+  if {[dict size $enable_roots] != 1} {
+    utl::error FLW 960 "A1 ECO: the pivot hold gates show [dict size $enable_roots] load enables."
+  }
+  set enable_nets [tree_nets [lindex [dict values $enable_roots] 0]]
+
   set pivot_clock   [pin_net [register {u_ldl.pivot\[0\]*}] CLK]
   regsub {^clknet_leaf_[0-9]+_} [$pivot_clock getName] {} clock_name
   set clock_leaves  {}
