@@ -451,6 +451,21 @@ module odm_ldl (
     end
   end
 
+  // A copy of the pivot feeds the write data, so that the normalizer is the
+  // only load of the pivot register and the register is placed beside it
+  // (run route_10: the write data of nm1 pulled u_ldl.pivot[6] 189 fF away,
+  // and the reserve of the next stage fell to 2.960 ns). It is kept and
+  // reset so that synthesis does not merge it with the pivot.
+  (* keep *) logic signed [15:0] pivot_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_write <= '0;
+    end else if (factor_cycle_2) begin
+      pivot_write <= sat16(40'(pivot_full >>> 14));
+    end
+  end
+
   // Normalizer, cycle 3
   // The magnitude is formed by a prefix OR rather than a negation, so the
   // stage after the pivot register keeps the slack reserved for the A1
@@ -1148,7 +1163,7 @@ module odm_ldl (
   // write request, so D of the written carrier is taken here.
   always_ff @(posedge clk) begin
     if (factor_cycle_2 || tail_cycle_2) begin
-      nm1_wdata[55:40] <= pivot;
+      nm1_wdata[55:40] <= pivot_write;
     end
 
     if (start && state == IDLE) begin
