@@ -151,7 +151,7 @@ each.
        and one ``odm_adder`` per part, and the low carries from ``odm_adder``
      - route_10 at global route: ``u_fft.g_lane[0].u_lane.sum_im[20]`` (-0.147 ns, the worst), a
        six-term sum mapped flat
-   * - the next commit
+   * - b9f3854
      - A copy of the pivot register, kept and reset, feeds the write data of ``nm1``, so the pivot
        register's only load is the normalizer
      - route_10's ``check-pivot``: 2.960 ns against the 3.0 ns reserve, ``u_ldl.pivot[6]`` driving
