@@ -867,12 +867,60 @@ module odm_estimator (
     endcase
   end
 
+  // Tree sums
+  // Each sum is reduced to two rows by 3:2 layers and resolved by one prefix
+  // adder (odm_adder). Mapped flat, the five-term sums of level 1 became
+  // carry chains (run route_11: u_estimator.level1 at -0.595 ns after
+  // routing, the worst endpoint).
+  function automatic logic [75:0] carry_save(input logic [37:0] a, input logic [37:0] b, input logic [37:0] c);
+    logic [37:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[36:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [36:0] level1_next [4];
+  logic [37:0] level2_next [2];
+
+  for (genvar n = 0; n < 4; n++) begin : g_level1
+    logic [75:0] first;
+    logic [75:0] second;
+    logic [75:0] third;
+
+    assign first  = carry_save(38'(product_sum[2*n]), 38'(product_carry[2*n]), 38'(product_sum[2*n + 1]));
+    assign second = carry_save(first[37:0], first[75:38], 38'(product_carry[2*n + 1]));
+    assign third  = carry_save(second[37:0], second[75:38], 38'(pair_half[n]));
+
+    odm_adder #(
+      .WIDTH (37)
+    ) u_add (
+      .a        (third[36:0]),
+      .b        (third[74:38]),
+      .carry_in (1'b0),
+      .sum      (level1_next[n])
+    );
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_level2
+    logic [75:0] rows;
+
+    assign rows = carry_save(38'(level1[2*n]), 38'(level1[2*n + 1]), n == 0 ? sum_half_re : sum_half_im);
+
+    odm_adder #(
+      .WIDTH (38)
+    ) u_add (
+      .a        (rows[37:0]),
+      .b        (rows[75:38]),
+      .carry_in (1'b0),
+      .sum      (level2_next[n])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      level1[n] <= product_sum[2*n] + product_carry[2*n] + product_sum[2*n + 1] + product_carry[2*n + 1] + pair_half[n];
+      level1[n] <= level1_next[n];
     end
-    level2[0] <= 38'(level1[0]) + 38'(level1[1]) + sum_half_re;
-    level2[1] <= 38'(level1[2]) + 38'(level1[3]) + sum_half_im;
+    level2[0] <= level2_next[0];
+    level2[1] <= level2_next[1];
   end
 
   // ----------------------------------------------------------------------

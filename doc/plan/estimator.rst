@@ -223,7 +223,11 @@ fixed tree, pairs first (``L1``), then fours (``L2``), then all eight
 result from ``L1``, ``L2`` or ``L3``. The half LSB of every rounding is
 added inside the tree, in ``L1`` for results taken from pairs and in ``L2``
 for the others, so the result stages only shift and saturate. The spectrum
-term of ``W`` and the 1.0 of ``s`` join the constant of ``L2``.
+term of ``W`` and the 1.0 of ``s`` join the constant of ``L2``. ``L1``
+and ``L2`` are reduced by 3:2 layers to two rows and resolved by one
+prefix adder each (``odm_adder``), because mapped flat their sums became
+carry chains (run route_11: ``L1`` was the worst endpoint after routing,
+-0.595 ns).
 
 An operation is decided in cycle ``c``, its operands are selected in cycle
 ``c+1`` and registered on ``mul_a`` and ``mul_b`` for cycle ``c+2``. A
