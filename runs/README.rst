@@ -156,7 +156,7 @@ each.
        register's only load is the normalizer
      - route_10's ``check-pivot``: 2.960 ns against the 3.0 ns reserve, ``u_ldl.pivot[6]`` driving
        189 fF toward the write data
-   * - the next commit
+   * - 9505c5b
      - The estimator's tree sums (level 1 of five terms, level 2 of three) as carry-save layers and one
        ``odm_adder`` each
      - route_11 after routing: ``u_estimator.level1[3][33]`` (-0.595 ns, the worst), a five-term sum
