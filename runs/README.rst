@@ -55,6 +55,7 @@ lists each run.
    a1_05       GDS (A1)     -0.228    -1.34      met         n/a         0      2.589 (68.0%)  a1_05.rst
    route_09    GDS          -0.172    -1.23      -0.003      0           0      n/a            route_09.rst
    route_10    GDS          -0.019    -0.025     met         0           0      2.593 (68.1%)  route_10.rst
+   a1_06       GDS (A1)     n/a       n/a        n/a         n/a         0      2.593 (68.1%)  route_10.rst, section 4
    route_11    GDS          -0.686    -1.92      met         0           0      n/a            route_11.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
@@ -92,7 +93,9 @@ the four checks that were run on it (route_09.rst). route_10 is the
 ``make signoff`` run of commit a434609, with the solver's adders kept as
 prefix adders, listed with its sign-off figures (its DRC had not ended
 when the record was written, and A1 was not built; route_10.rst).
-route_11 is the ``make signoff`` run of commit f7296c8 at six threads,
+a1_06 is revision A1 built on route_10's final database with commit
+0016964's ECO script; its sign-off had not run. route_11 is the ``make
+signoff`` run of commit f7296c8 at six threads,
 stopped after the final database and signed off without the decks
 (route_11.rst).
 

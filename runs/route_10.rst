@@ -136,5 +136,21 @@ The A1 ECO stopped at its first step::
 The script finds the pivot register's hold gates as ``nor2_1`` cells
 between each pivot bit and the load enable. The pivot's input logic now
 comes from the kept subtraction, and its hold is mapped in other gates,
-so the script has to find that structure again. A1 was not built, and
-its sign-off did not run.
+so the script has to find that structure again. The load enable that
+those gates yield serves only to rebuild a missing strobe register, and
+A0 keeps ``u_ldl.pivot_valid``, so commit 0016964 searches them only in
+that case. With it the ECO was run again on this run's final database
+(run a1_06, ``make a1-source a1-synth a1-eco a1-own-checks`` at four
+threads)::
+
+    [INFO FLW-0972] A1 ECO: 141 touched nets, 84 wires removed, 58 spares used, ...
+    [INFO FLW-0977] A1 ECO: antenna round 1, spare_status_diode1 on a1_guard_fire_status ...
+    [INFO FLW-0973] A1 ECO: detailed route took 3248 s.
+    [INFO FLW-0958] A1 ECO: after routing, 442344 instances, masters, locations and
+                    orientations as at the start.
+
+A1's own checks passed: the front-end XOR equal on 10 layers, the pivot
+stage with the guard +0.268 ns at the slow corner (a1_05: +0.726 ns), and
+the one net that the extraction splits routed in one piece. The far raw load of
+``pivot[15]`` (962 um) is driven through ``spare_c15_r05_mux1``. A1's
+sign-off had not run when this record was written.

@@ -62,9 +62,15 @@ mapped flat into a carry chain like the solver's sums before route_10.
                                                        rest that were run
    =====================  ===========================  =============================================
 
+``ir`` (VDD 0.52 %, VSS 0.15 %), ``power`` (133.5 mW), ``routing``,
+``lvs``, ``rtl`` and ``goals`` passed. ``record`` failed only on the setup
+slack against route_08's recorded -0.228 ns::
+
+    fail setup_slack_ns: -0.68627, recorded as -0.22828 (within 0.143)
+
 The estimator's sums are now prefix adders as well (commit 9505c5b),
-which no run has built yet. The slew inside the product adder and the
-load on the FFT register were not seen in route_10 and were not yet read
-for their cause; the next full run is read for them first. ``ir``,
-``power``, ``routing``, ``lvs``, ``rtl`` and ``record`` had not ended
-when this record was written.
+which no run has built yet. The slew inside the product adder comes from
+a ``nand2_1`` at x = 1,836 um whose two loads in the same adder stand at
+x = 561 um, 1.27 mm of wire that no repair buffered; its cause is not yet
+read, nor that of the load on the FFT register. Neither was seen in
+route_10; the next full run is read for them first.
