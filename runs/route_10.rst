@@ -101,7 +101,9 @@ checks but ``drc`` had ended when this record was written:
    every other check      pass                         bench, equiv, rtl, gatesim, mutants,
                                                        coverage, crossings, routing, antenna, grid,
                                                        corners, power, macros, sdc and the rest
-   drc                    running                      not ended when this record was written
+   drc                    running                      7 of its 9 parts ended with no marker (front,
+                                                       back, wells, extra 1, 2, 3 and 5); extra 0
+                                                       and 4 had not ended when this was written
    =====================  ===========================  =============================================
 
 The hclk tree has 63 sinks in a region of 216 x 76 um. The tree builder
