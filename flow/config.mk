@@ -55,6 +55,12 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export SYNTH_HIERARCHICAL     = 0
 
+# Constant operands and unused sums are propagated into the kept adders
+# and multipliers. Without it a tied carry input stayed a gate input, and
+# in route_11 such a gate, whose output was then constant, was placed
+# 1.27 mm from its loads and left unbuffered (2.99 ns of slew).
+export SYNTH_OPT_HIER         = 1
+
 # The phase table (512 x 33) and the small register arrays are meant to
 # become gates and flops, so the inferred-memory guard is raised above them.
 export SYNTH_MEMORY_MAX_BITS  = 32768
@@ -153,6 +159,9 @@ export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
+
+# The library's fanout limit, which antenna diodes count against
+export NET_MAX_FANOUT               = 8
 
 # Decap cells break the Metal1 spacing rule (M1.b) beside their
 # neighbours, so only plain fillers are used.

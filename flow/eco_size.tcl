@@ -49,11 +49,15 @@ foreach net [$block getNets] {
 source $flow_dir/fastroute.tcl
 source $flow_dir/route.tcl
 
+source $flow_dir/diode_fanout.tcl
 source $flow_dir/guides.tcl
 set guides $::env(RESULTS_DIR)/5_2_route_size.guide
 live_guides $::env(RESULTS_DIR)/route.guide $guides
 read_guides $guides
 global_route -start_incremental
+
+# The router's antenna repair may have put a net over the fanout limit
+set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 
 # Buffer removal merges nets, which the incremental route cannot follow
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
@@ -62,7 +66,8 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -73,7 +78,7 @@ foreach inst $held {
 }
 check_placement -verbose
 
-if {[llength [$block getInsts]] != [dict size $before]} {
+if {[llength [$block getInsts]] != [dict size $before] + $split_buffers} {
   utl::error FLW 980 "Sizing repair: the instance count changed."
 }
 
@@ -91,11 +96,12 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $before [$inst getName]] ||
+        [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       set moved 1
     }
   }
-  if {!$moved && [dict get $net_pins [$net getName]] eq [lsort $pins]} {
+  if {!$moved && [dict exists $net_pins [$net getName]] && [dict get $net_pins [$net getName]] eq [lsort $pins]} {
     continue
   }
   set wire [$net getWire]

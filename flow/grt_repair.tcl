@@ -10,6 +10,7 @@
 # (GRT-0703), so after a removal the design is routed globally again,
 # which takes about two minutes.
 source [file join [file dirname [file normalize [info script]]] rebuffer_strings.tcl]
+source [file join [file dirname [file normalize [info script]]] diode_fanout.tcl]
 
 if {[remove_rebuffer_strings] > 0} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -24,6 +25,15 @@ if {[remove_rebuffer_strings] > 0} {
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement -verbose
 }
+
+# Antenna diodes over the fanout limit
+global_route -start_incremental
+if {[split_diode_nets $::env(NET_MAX_FANOUT)] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

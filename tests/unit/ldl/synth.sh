@@ -31,6 +31,7 @@ export SYNTH_ARGS             = -booth -noabc
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export SYNTH_HIERARCHICAL     = 0
+export SYNTH_OPT_HIER         = 1
 MK
   echo "create_clock -name core_clk -period 7.142 [get_ports clk]" > "$work/odm_ldl.sdc"
   make -C "$FLOW_HOME" DESIGN_CONFIG="$work/config.mk" WORK_HOME="$work" NUM_CORES=2 synth \
