@@ -88,7 +88,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
  
    output logic        nm0_en,
    output logic        nm0_we,
-@@ -371,6 +372,7 @@
+@@ -398,6 +399,7 @@
    // The strobe has no load in A0. It is kept because the A1 pivot guard
    // qualifies its flag with it, using spare cells only.
    (* keep *) logic    pivot_valid;
@@ -96,7 +96,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
    logic [15:0]        magnitude;
    logic               negative;
    logic [3:0]         norm_shift;
-@@ -466,6 +468,16 @@
+@@ -493,6 +495,16 @@
      end
    end
  
@@ -113,7 +113,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
    // Normalizer, cycle 3
    // The magnitude is formed by a prefix OR rather than a negation, so the
    // stage after the pivot register keeps the slack reserved for the A1
-@@ -475,13 +487,13 @@
+@@ -502,13 +514,13 @@
    logic [15:0] pivot_magnitude;
    logic [3:0]  leading_zeros;
  
@@ -129,7 +129,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
  
    always_comb begin
      leading_zeros = 4'd15;
-@@ -495,7 +507,7 @@
+@@ -522,7 +534,7 @@
    always_ff @(posedge clk) begin
      if (factor_cycle_3) begin
        magnitude <= pivot_magnitude;
@@ -138,7 +138,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
        norm_shift <= leading_zeros;
      end
    end
-@@ -857,8 +869,6 @@
+@@ -884,8 +896,6 @@
    // Diagonal with REG, less |M_(j,j+2)|^2 r_(j+2)
    // REG of this block
    // A write of REG during a factorization takes effect from the next block.

@@ -1037,6 +1037,30 @@ module odm_estimator (
   logic signed [39:0] value_re;
   logic signed [39:0] value_im;
 
+  // Accumulator adders
+  // Mapped flat, the noise sum became a carry chain within 0.07 ns of the
+  // period after the clock tree (route_12).
+  logic signed [39:0] noise_next;
+  logic signed [39:0] accumulator_next;
+
+  odm_adder #(
+    .WIDTH (40)
+  ) u_noise_add (
+    .a        (noise),
+    .b        (value_re),
+    .carry_in (1'b0),
+    .sum      (noise_next)
+  );
+
+  odm_adder #(
+    .WIDTH (40)
+  ) u_accumulate_add (
+    .a        (accumulator),
+    .b        (value_re),
+    .carry_in (1'b0),
+    .sum      (accumulator_next)
+  );
+
   always_ff @(posedge clk) begin
     value_re <= sum_re;
     value_im <= sum_im;
@@ -1049,12 +1073,12 @@ module odm_estimator (
       num_b_im <= '0;
       noise    <= '0;
     end else begin
-      if (accumulate_select[0]) noise    <= noise + value_re;
-      if (accumulate_select[1]) den      <= accumulator + value_re;
-      if (accumulate_select[2]) num_b_re <= accumulator + value_re;
-      if (accumulate_select[3]) num_b_im <= accumulator + value_re;
-      if (accumulate_select[4]) num_a_re <= accumulator + value_re;
-      if (accumulate_select[5]) num_a_im <= accumulator + value_re;
+      if (accumulate_select[0]) noise    <= noise_next;
+      if (accumulate_select[1]) den      <= accumulator_next;
+      if (accumulate_select[2]) num_b_re <= accumulator_next;
+      if (accumulate_select[3]) num_b_im <= accumulator_next;
+      if (accumulate_select[4]) num_a_re <= accumulator_next;
+      if (accumulate_select[5]) num_a_im <= accumulator_next;
     end
   end
 

@@ -61,13 +61,9 @@ module odm_ldl (
   endfunction
 
   // Round half up and saturate a value already shifted by the shift less one.
-  // The increment covers only the bits that are kept, and the bits above them
-  // are tested for a copy of the sign, so the carry chain stays short.
-  function automatic logic signed [15:0] round_sat16(input logic signed [35:0] shifted);
-    logic [17:0] low;
-    logic [18:0] high;
-    low = {1'b0, shifted[16:0]} + 18'd1;
-    high = shifted[35:17];
+  // The increment of the kept bits comes from a prefix adder, and the bits
+  // above them are tested for a copy of the sign.
+  function automatic logic signed [15:0] round_sat16(input logic [17:0] low, input logic [18:0] high);
     if (low[17]) begin
       return &high ? 16'sd0 : {high[18], {15{!high[18]}}};
     end
@@ -77,11 +73,7 @@ module odm_ldl (
     return {high[18], {15{!high[18]}}};
   endfunction
 
-  function automatic logic signed [19:0] round_sat20(input logic signed [35:0] shifted);
-    logic [21:0] low;
-    logic [14:0] high;
-    low = {1'b0, shifted[20:0]} + 22'd1;
-    high = shifted[35:21];
+  function automatic logic signed [19:0] round_sat20(input logic [21:0] low, input logic [14:0] high);
     if (low[21]) begin
       return &high ? 20'sd0 : {high[14], {19{!high[14]}}};
     end
@@ -336,6 +328,41 @@ module odm_ldl (
   for (genvar i = 0; i < 4; i++) begin : g_shifted
     always_ff @(posedge clk) begin
       product_shifted[i] <= product[i] >>> lane_shift[i];
+    end
+  end
+
+  // Rounding increments
+  // Mapped from the flat netlist, the increment of U1 became a chain of 17
+  // gates in front of the multiplier operand select (-0.857 ns after the
+  // clock tree). Lanes 0, 2 and 3 round U1 and U2, lanes 1 and 2 round y.
+  logic [17:0] round16_low [4];
+  logic [21:0] round20_low [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_round
+    if (i != 1) begin : g_u
+      odm_adder #(
+        .WIDTH (18)
+      ) u_add (
+        .a        ({1'b0, product_shifted[i][16:0]}),
+        .b        (18'd0),
+        .carry_in (1'b1),
+        .sum      (round16_low[i])
+      );
+    end else begin : g_no_u
+      assign round16_low[i] = '0;
+    end
+
+    if (i == 1 || i == 2) begin : g_y
+      odm_adder #(
+        .WIDTH (22)
+      ) u_add (
+        .a        ({1'b0, product_shifted[i][20:0]}),
+        .b        (22'd0),
+        .carry_in (1'b1),
+        .sum      (round20_low[i])
+      );
+    end else begin : g_no_y
+      assign round20_low[i] = '0;
     end
   end
 
@@ -634,8 +661,8 @@ module odm_ldl (
   logic signed [17:0] u2_load_i;
   logic signed [17:0] u2_load_q;
 
-  assign u2_next_i = round_sat16(product_shifted[2]);
-  assign u2_next_q = round_sat16(product_shifted[3]);
+  assign u2_next_i = round_sat16(round16_low[2], product_shifted[2][35:17]);
+  assign u2_next_q = round_sat16(round16_low[3], product_shifted[3][35:17]);
   assign u2_load_i = first ? 18'sd0 : 18'(u2_next_i);
   assign u2_load_q = first ? 18'sd0 : 18'(u2_next_q);
 
@@ -658,8 +685,8 @@ module odm_ldl (
   logic signed [15:0] u1_i;
   logic signed [15:0] u1_q;
 
-  assign u1_i = first ? 16'sd0 : round_sat16(product_shifted[0]);
-  assign u1_q = first ? 16'sd0 : round_sat16(product_shifted[3]);
+  assign u1_i = first ? 16'sd0 : round_sat16(round16_low[0], product_shifted[0][35:17]);
+  assign u1_q = first ? 16'sd0 : round_sat16(round16_low[3], product_shifted[3][35:17]);
 
   // n, cycles 4 and 5
   // Only the bits above the rounding point are kept in cycle 4, with a
@@ -922,8 +949,8 @@ module odm_ldl (
   logic signed [19:0] y_i;
   logic signed [19:0] y_q;
 
-  assign y_i = round_sat20(product_shifted[1]);
-  assign y_q = round_sat20(product_shifted[2]);
+  assign y_i = round_sat20(round20_low[1], product_shifted[1][35:21]);
+  assign y_q = round_sat20(round20_low[2], product_shifted[2][35:21]);
 
   // ====================================================================
   // Back substitution
