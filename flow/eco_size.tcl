@@ -50,6 +50,7 @@ source $flow_dir/fastroute.tcl
 source $flow_dir/route.tcl
 
 source $flow_dir/diode_fanout.tcl
+source $flow_dir/electrical_size.tcl
 source $flow_dir/guides.tcl
 set guides $::env(RESULTS_DIR)/5_2_route_size.guide
 live_guides $::env(RESULTS_DIR)/route.guide $guides
@@ -62,6 +63,7 @@ set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 # Buffer removal merges nets, which the incremental route cannot follow
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
+size_electrical_drivers
 
 set held {}
 foreach inst [$block getInsts] {

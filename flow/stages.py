@@ -21,7 +21,7 @@ STAGES = [
            "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"]),
     ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
            "flow/link_hold.tcl"]),
-    ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl", "flow/eco_size.tcl", "flow/extract.tcl"]),
+    ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl", "flow/electrical_size.tcl", "flow/eco_size.tcl", "flow/extract.tcl"]),
     ("6", []),
 ]
 
