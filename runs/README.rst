@@ -57,6 +57,7 @@ lists each run.
    route_10    GDS          -0.019    -0.025     met         0           0      2.593 (68.1%)  route_10.rst
    a1_06       GDS (A1)     n/a       n/a        n/a         n/a         0      2.593 (68.1%)  route_10.rst, section 4
    route_11    GDS          -0.686    -1.92      met         0           0      n/a            route_11.rst
+   route_12    clock tree   -1.062    -14.9      0.100       n/a         n/a    n/a            route_12.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -97,7 +98,9 @@ a1_06 is revision A1 built on route_10's final database with commit
 0016964's ECO script; its sign-off had not run. route_11 is the ``make
 signoff`` run of commit f7296c8 at six threads,
 stopped after the final database and signed off without the decks
-(route_11.rst).
+(route_11.rst). route_12 is the ``make signoff`` run of commit 28c11ba,
+stopped in its global route after the clock tree had shown the rounding
+increment of the solver as a chain (route_12.rst).
 
 RTL Freeze
 ==========
@@ -114,7 +117,7 @@ runs in CI from this commit on.
 
 Changes after the freeze are listed in the following table, each with its
 reason. Every one is bit-exact. The bench, ``rtl`` and ``equiv`` passed on
-each.
+each, except where a row says otherwise.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -168,3 +171,9 @@ each.
        ``odm_adder`` each
      - route_11 after routing: ``u_estimator.level1[3][33]`` (-0.595 ns, the worst), a five-term sum
        mapped flat
+   * - 6c9113c
+     - The solver's rounding increments of U1, U2 and y each an ``odm_adder`` (18 and 22 bits), and the
+       estimator's noise and shared accumulator sums ``odm_adder`` instances
+     - route_12 after the clock tree: every failing endpoint an operand register ``u_ldl.mul_a``
+       (-0.857 ns), through the rounding increment mapped as a 17-gate chain; ``u_estimator.noise``
+       at +0.067 ns through a chain (the bench passed; ``rtl`` and ``equiv`` run in route_13)

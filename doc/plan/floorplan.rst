@@ -202,7 +202,9 @@ The flow is ORFS on ihp-sg13g2 with its own hooks, driven by make from
 the project root. Synthesis uses Yosys with booth multipliers and the ABC
 area script, and maps against the slow corner. The ABC buffers are
 removed at the floorplan. Placement uses the slow and fast corners with
-the SRAM views, at a target density of 0.65. After global placement the
+the SRAM views, at a target density of 0.65. The prefix adders and
+multipliers are kept modules, and constant operands and unused outputs
+are propagated into them before mapping. After global placement the
 SRAM read-data registers are put beside their macro pins, each link stage
 beside its pins (the west stage at the west edge, the east stage at the
 east edge), and the registers that carry a decoded control to a lane or
@@ -210,11 +212,15 @@ to the solver at the median of their loads. Every stage estimates wires
 with figures fitted to the extraction of route_04 (``flow/set_rc.tcl``),
 with the capacitance spread that sign-off applies to each corner (1.12 at
 the slow corner, 0.88 at the fast). Rebuffer strings that a setup repair
-leaves are removed after placement, the tree and the global route. After
-detailed routing the design is extracted in a session of its own, gates
-on the worst fifth of the failing setup endpoints are sized and like pins
-swapped with a margin of 0.1 ns, and only the nets of the changed cells are
-routed again before fill (``flow/eco_size.tcl``). The following table lists
+leaves are removed after placement, the tree and the global route. Each
+antenna diode counts as a load, so a net that the antenna repair takes
+over the library's fanout of 8 is split by buffers after the global route
+and again after the detailed route. After detailed routing the design is
+extracted in a session of its own, gates on the worst fifth of the failing
+setup endpoints are sized and like pins swapped with a margin of 0.1 ns,
+the driver of every net over its slew or capacitance limit takes the next
+drive strength, and only the nets of the changed cells are routed again
+before fill (``flow/eco_size.tcl``). The following table lists
 the commands that CI runs and their time with 6 threads.
 
 .. table:: Flow targets
