@@ -391,7 +391,8 @@ The draw follows the RTL. With the kept adders and the ingress terms
 (commits cbea762 to b9f3854) it held the solver's start test in its
 address logic in place of the hb1 write-through mutant; with the
 estimator's tree sums the draw is again the one of the table's first six
-rows. The start-test survivor was checked in the same way, in a copy of the RTL with the test
+rows, and with the solver's rounding adders (commit 6c9113c) it holds the
+start test again in place of the hb1 write-through. The start-test survivor was checked in the same way, in a copy of the RTL with the test
 held at 1 for both memory addresses, in all twelve runs of the bench
 under Verilator: every run passed, and the values of all 30 ports of
 ``clogher_odm`` at every change were the same as the unchanged RTL's.
