@@ -58,6 +58,7 @@ lists each run.
    a1_06       GDS (A1)     n/a       n/a        n/a         n/a         0      2.593 (68.1%)  route_10.rst, section 4
    route_11    GDS          -0.686    -1.92      met         0           0      n/a            route_11.rst
    route_12    clock tree   -1.062    -14.9      0.100       n/a         n/a    n/a            route_12.rst (stopped)
+   route_13    global rt.   -0.017    -0.022     0.100       0           n/a    n/a            route_13.rst (machine stop)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -100,7 +101,9 @@ signoff`` run of commit f7296c8 at six threads,
 stopped after the final database and signed off without the decks
 (route_11.rst). route_12 is the ``make signoff`` run of commit 28c11ba,
 stopped in its global route after the clock tree had shown the rounding
-increment of the solver as a chain (route_12.rst).
+increment of the solver as a chain (route_12.rst). route_13 is the
+``make signoff`` run of commit 50d5766, ended in detailed routing by a
+shutdown of the machine (route_13.rst).
 
 RTL Freeze
 ==========
