@@ -189,3 +189,4 @@ export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco_size.tcl
 export ECO_SETUP_MARGIN_NS = 0.1
 export ECO_TNS_END_PERCENT = 20
 export ECO_ANTENNA_ROUNDS  = 5
+export ECO_TIE_DISTANCE_UM = 20

@@ -3,9 +3,10 @@
 # Setup repair by sizing on extracted wires, touched nets rerouted
 # ----------------------------------------------------------------------
 
-# A repair that adds no cell: gates are sized and like pins swapped on
-# the extracted wires, only resized cells move, and only the nets of
-# changed cells are routed again against the first route's guides.
+# A repair on the extracted wires: gates are sized, like pins swapped and
+# buffers inserted, only new, resized and moved cells are legalized, and
+# only the nets of changed cells are routed again against the first
+# route's guides.
 set flow_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 
@@ -51,6 +52,7 @@ source $flow_dir/route.tcl
 
 source $flow_dir/diode_fanout.tcl
 source $flow_dir/electrical_size.tcl
+source $flow_dir/tie_cells.tcl
 source $flow_dir/guides.tcl
 set guides $::env(RESULTS_DIR)/5_2_route_size.guide
 live_guides $::env(RESULTS_DIR)/route.guide $guides
@@ -60,15 +62,21 @@ global_route -start_incremental
 # The router's antenna repair may have put a net over the fanout limit
 set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 
-# Buffer removal merges nets, which the incremental route cannot follow
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+move_ties_to_loads $::env(ECO_TIE_DISTANCE_UM)
+
+# Buffer removal merges nets, which the incremental route cannot follow.
+# Buffering stays, because a single-strength gate can drive a long wire
+# that sizing cannot repair (route_14: an o21ai_1 into 73 fF, 0.93 ns, on
+# the worst path).
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
 size_electrical_drivers
 
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -80,9 +88,21 @@ foreach inst $held {
 }
 check_placement -verbose
 
-if {[llength [$block getInsts]] != [dict size $before] + $split_buffers} {
-  utl::error FLW 980 "Sizing repair: the instance count changed."
+# Only buffers may be added, and nothing removed
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    utl::error FLW 980 "Sizing repair: [$inst getName] added as [[$inst getMaster] getName]."
+  }
+  incr added
 }
+if {[llength [$block getInsts]] != [dict size $before] + $added} {
+  utl::error FLW 980 "Sizing repair: instances were removed."
+}
+utl::info FLW 983 "Sizing repair: $added buffers added, $split_buffers of them for diode fanout."
 
 # ======================================================================
 # Routing of the touched nets

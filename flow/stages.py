@@ -12,24 +12,29 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Each stage's own inputs; a stage's key also covers every earlier stage.
+# Each stage's own inputs and the names of its files; a stage's key also
+# covers every earlier stage. The repair after routing is a stage of its
+# own, so a change to it keeps the global and detailed route.
 STAGES = [
-    ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk", "flow/set_rc.tcl"]),
+    ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk", "flow/set_rc.tcl"], ["1_*"]),
     ("2", ["flow/keep_registers.tcl", "flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
-           "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"]),
+           "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"], ["2_*"]),
     ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/local_registers.tcl", "flow/spares.tcl", "flow/scan_chains.tcl",
-           "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"]),
+           "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"], ["3_*"]),
     ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
-           "flow/link_hold.tcl"]),
-    ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl", "flow/electrical_size.tcl", "flow/eco_size.tcl", "flow/extract.tcl"]),
-    ("6", []),
+           "flow/link_hold.tcl"], ["4_*"]),
+    ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl"],
+     ["5_1_*", "5_2_route.*", "5_2_route.tmp.log", "5_route_drc.rpt*"]),
+    ("5_3", ["flow/electrical_size.tcl", "flow/tie_cells.tcl", "flow/eco_size.tcl", "flow/extract.tcl"],
+     ["5_2_route_size*", "5_2_size_drc.rpt", "5_3_*", "5_route.*", "congestion_size.rpt"]),
+    ("6", [], ["6_*"]),
 ]
 
 
 def stage_keys():
     keys = []
     digest = hashlib.sha256()
-    for name, patterns in STAGES:
+    for name, patterns, _ in STAGES:
         for pattern in patterns:
             files = sorted(ROOT.glob(pattern))
             if not files:
@@ -42,12 +47,14 @@ def stage_keys():
 
 
 def stage_files(work, name):
+    globs = dict((stage, names) for stage, _, names in STAGES)[name]
     found = []
     for folder in ("results", "logs", "reports"):
         base = work / folder / "ihp-sg13g2" / "clogher_odm" / "base"
         if base.is_dir():
-            found += sorted(base.glob(f"{name}_*"))
-    return found
+            for pattern in globs:
+                found += sorted(base.glob(pattern))
+    return sorted(set(found))
 
 
 def check(work):
