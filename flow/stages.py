@@ -13,10 +13,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Each stage's own inputs and the names of its files; a stage's key also
-# covers every earlier stage. The repair after routing is a stage of its
-# own, so a change to it keeps the global and detailed route.
+# covers every earlier stage. The clock period file belongs to synthesis,
+# because the flow remakes it, and all that follows, when the SDC is
+# newer. The repair after routing is a stage of its own, so a change to
+# it keeps the global and detailed route.
 STAGES = [
-    ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk", "flow/set_rc.tcl"], ["1_*"]),
+    ("1", ["rtl/*.sv", "constraints/clogher_odm.func.sdc", "flow/config.mk", "flow/set_rc.tcl"],
+     ["1_*", "clock_period.txt"]),
     ("2", ["flow/keep_registers.tcl", "flow/pins.tcl", "flow/scan_replace.tcl", "flow/read_constraints.tcl",
            "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"], ["2_*"]),
     ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/local_registers.tcl", "flow/spares.tcl", "flow/scan_chains.tcl",
@@ -24,7 +27,7 @@ STAGES = [
     ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
            "flow/link_hold.tcl"], ["4_*"]),
     ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl"],
-     ["5_1_*", "5_2_route.*", "5_2_route.tmp.log", "5_route_drc.rpt*"]),
+     ["5_1_*", "route.guide", "5_2_route.*", "5_route_drc.rpt*"]),
     ("5_3", ["flow/electrical_size.tcl", "flow/tie_cells.tcl", "flow/eco_size.tcl", "flow/extract.tcl"],
      ["5_2_route_size*", "5_2_size_drc.rpt", "5_3_*", "5_route.*", "congestion_size.rpt"]),
     ("6", [], ["6_*"]),
