@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 # A repair on the extracted wires: gates are sized, like pins swapped and
-# buffers inserted, only new, resized and moved cells are legalized, and
+# a few cells moved, only new, resized and moved cells are legalized, and
 # only the nets of changed cells are routed again against the first
 # route's guides.
 set flow_dir [file dirname [file normalize [info script]]]
@@ -53,6 +53,7 @@ source $flow_dir/route.tcl
 source $flow_dir/diode_fanout.tcl
 source $flow_dir/electrical_size.tcl
 source $flow_dir/tie_cells.tcl
+source $flow_dir/weak_drivers.tcl
 source $flow_dir/guides.tcl
 set guides $::env(RESULTS_DIR)/5_2_route_size.guide
 live_guides $::env(RESULTS_DIR)/route.guide $guides
@@ -64,13 +65,11 @@ set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 
 move_ties_to_loads $::env(ECO_TIE_DISTANCE_UM)
 
-# Buffer removal merges nets, which the incremental route cannot follow.
-# Buffering stays, because a single-strength gate can drive a long wire
-# that sizing cannot repair (route_14: an o21ai_1 into 73 fF, 0.93 ns, on
-# the worst path).
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal \
+# Buffer removal merges nets, which the incremental route cannot follow
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
 size_electrical_drivers
+pull_buffers_to_weak_drivers $::env(ECO_SETUP_MARGIN_NS) $::env(ECO_WEAK_DRIVER_UM) 200
 
 set held {}
 foreach inst [$block getInsts] {
