@@ -17,7 +17,8 @@ proc next_drive_cell {master} {
     if {$larger <= $strength || "$base$larger" in $dont_use} {
       continue
     }
-    set cell [get_lib_cells -quiet */$base$larger]
+    # One cell for each corner's library
+    set cell [lindex [get_lib_cells -quiet */$base$larger] 0]
     if {$cell ne ""} {
       return [get_name $cell]
     }
