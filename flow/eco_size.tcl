@@ -108,6 +108,7 @@ utl::info FLW 983 "Sizing repair: $added buffers added, $split_buffers of them f
 # ======================================================================
 
 set touched 0
+set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
@@ -129,8 +130,20 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+
+  # A net that the global-route hook made has no guide, and the
+  # incremental route left it without one (route_14 and route_15:
+  # diode_split_net_048742 open after a load was sized). Connecting a pin
+  # again puts the net on the incremental route's list.
+  if {![dict exists $guided_nets [$net getName]] && [llength [$net getITerms]] > 0} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr unguided
+  }
   incr touched
 }
+utl::info FLW 985 "Sizing repair: $unguided touched nets without a guide."
 utl::info FLW 981 "Sizing repair: $touched nets routed again."
 
 # The nets that the global-route hook built have no guides, so the
@@ -150,3 +163,17 @@ while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   incr antenna_rounds
 }
 
+# Every net with a driver and a load carries a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 986 "Sizing repair: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]."
+}

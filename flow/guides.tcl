@@ -6,7 +6,10 @@
 # The flow writes its guides before the global-route hook removes its
 # rebuffer strings, and read_guides stops on the first net that is gone
 # (GRT-0234). A repair after routing reads a copy without those nets.
+# The names of the nets that keep a guide are left in guided_nets.
 proc live_guides {source target} {
+  global guided_nets
+  set guided_nets [dict create]
   set block   [ord::get_db_block]
   set in      [open $source r]
   set out     [open $target w]
@@ -16,7 +19,9 @@ proc live_guides {source target} {
   while {[gets $in line] >= 0} {
     if {!$inside && $line ne "("} {
       set keep [expr {[$block findNet $line] ne "NULL"}]
-      if {!$keep} {
+      if {$keep} {
+        dict set guided_nets $line 1
+      } else {
         incr dropped
       }
     } elseif {$line eq "("} {
