@@ -135,7 +135,7 @@ foreach net [$block getNets] {
   # incremental route left it without one (route_14 and route_15:
   # diode_split_net_048742 open after a load was sized). Connecting a pin
   # again puts the net on the incremental route's list.
-  if {![dict exists $guided_nets [$net getName]] && [llength [$net getITerms]] > 0} {
+  if {![dict exists $::guided_nets [$net getName]] && [llength [$net getITerms]] > 0} {
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
     $iterm connect $net
