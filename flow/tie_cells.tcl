@@ -20,7 +20,7 @@ proc move_ties_to_loads {max_distance_um} {
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} ||
-        [$inst getPlacementStatus] ne "PLACED"} {
+        [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
       continue
     }
     set output ""
