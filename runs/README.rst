@@ -59,6 +59,10 @@ lists each run.
    route_11    GDS          -0.686    -1.92      met         0           0      n/a            route_11.rst
    route_12    clock tree   -1.062    -14.9      0.100       n/a         n/a    n/a            route_12.rst (stopped)
    route_13    global rt.   -0.017    -0.022     0.100       0           n/a    n/a            route_13.rst (machine stop)
+   route_14    GDS          -0.014    -0.014     0.059       0           0      2.598 (68.3%)  route_14.rst
+   a1_07       GDS (A1)     n/a       n/a        n/a         n/a         0      2.598 (68.3%)  route_14.rst, section 2
+   route_15    GDS          0.025     0          0.059       n/a         0      2.598 (68.3%)  route_15.rst
+   route_16    GDS          0.025     0          0.059       n/a         0      2.598 (68.3%)  route_15.rst, section 2
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -103,7 +107,12 @@ stopped after the final database and signed off without the decks
 stopped in its global route after the clock tree had shown the rounding
 increment of the solver as a chain (route_12.rst). route_13 is the
 ``make signoff`` run of commit 50d5766, ended in detailed routing by a
-shutdown of the machine (route_13.rst).
+shutdown of the machine (route_13.rst). route_14 is the ``make signoff``
+run of commit 160d039, signed off without the decks and stopped while
+they ran, and a1_07 is revision A1 built in the same run (route_14.rst).
+route_15 and route_16 repeat the repair after routing and the final
+stage on route_14's route with commits 5ec9994 and e111bfa, each
+signed off without the DRC deck (route_15.rst).
 
 RTL Freeze
 ==========
@@ -179,4 +188,4 @@ each, except where a row says otherwise.
        estimator's noise and shared accumulator sums ``odm_adder`` instances
      - route_12 after the clock tree: every failing endpoint an operand register ``u_ldl.mul_a``
        (-0.857 ns), through the rounding increment mapped as a 17-gate chain; ``u_estimator.noise``
-       at +0.067 ns through a chain (the bench passed; ``rtl`` and ``equiv`` run in route_13)
+       at +0.067 ns through a chain (bench, ``rtl`` and ``equiv`` passed in route_14)
