@@ -63,6 +63,7 @@ lists each run.
    a1_07       GDS (A1)     n/a       n/a        n/a         n/a         0      2.598 (68.3%)  route_14.rst, section 2
    route_15    GDS          0.025     0          0.059       n/a         0      2.598 (68.3%)  route_15.rst
    route_16    GDS          0.025     0          0.059       n/a         0      2.598 (68.3%)  route_15.rst, section 2
+   a1_08       GDS (A1)     0.024     0          0.060       n/a         0      2.598 (68.3%)  a1_08.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -113,6 +114,8 @@ they ran, and a1_07 is revision A1 built in the same run (route_14.rst).
 route_15 and route_16 repeat the repair after routing and the final
 stage on route_14's route with commits 5ec9994 and e111bfa, each
 signed off without the DRC deck (route_15.rst).
+a1_08 is revision A1 built on route_16's final database in route_16's
+checkout and signed off without the decks (a1_08.rst).
 
 RTL Freeze
 ==========
