@@ -92,4 +92,36 @@ The table lists the main ones.
 The verdict of that run was FAIL only on the pending rows of ``slack``
 and ``electrical``, which had nothing left to hold and were removed.
 The run wrote its figures to ``runs/signoff.csv`` (``--record``).
-LVS passed in a run of its own (12 of 12 items, 1,408 s). DRC was not run on route_16, and A1 was not built on it.
+LVS passed in a run of its own (12 of 12 items, 1,408 s). A1 was built
+on route_16 afterwards (a1_08.rst).
+
+3 DRC of route_16
+=================
+
+The kit's decks were run on route_16's GDS in a run of their own
+(``--only drc``, output ``build/signoff_drc``), while a flow and two
+sign-off runs of A1 shared the machine. Every part ended with no marker,
+and the GDS held every shape and cell of the database::
+
+    PASS  drc          3 of 3 items passed, 10333 s
+
+The following table gives the time of each part of the deck.
+
+.. table:: DRC parts on route_16
+
+   ===========  ===========  =======
+   Part         Time (s)     Markers
+   ===========  ===========  =======
+   extra0       9,852        0
+   extra1       1,151        0
+   extra2       1,939        0
+   extra3       1,944        0
+   extra4       9,705        0
+   extra5       1,010        0
+   front        810          0
+   back         733          0
+   wells        780          0
+   ===========  ===========  =======
+
+The kit's density rules were not run, since the configuration does not set
+``decks.density``; the same holds for every earlier DRC run.
