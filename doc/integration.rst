@@ -88,11 +88,11 @@ grid to them with TopVia2 wherever its straps cross, with no other connection. T
 (TM2.bR).
 
 The static drop inside the block is measured from its TopMetal1 straps at the workload's activity.
-Run route_08's final database gave 1.53% on VDD and 0.12% on VSS at 133 mW of workload power, against
-the block's limit of 3% per rail (route_07: 0.51% and 0.14%). The VDD figure comes from one row at
-y = 1,134 um along the top edge of the SRAM fb0: every node over 10 mV lies on its first 540 um from
-the west edge (18.3 mV at its west end). The cause has not been read yet. Drops add through the hierarchy, so the chip grid down to the
-straps must stay within its own share, which is the chip's IR budget less the block's figure.
+Run route_17's final database gave 1.17% on VDD and 0.11% on VSS at 133.8 mW of workload power,
+against the block's limit of 3% per rail (route_08: 1.53% and 0.12%). The worst VDD node (14.0 mV) lies
+at the west end of the row at y = 1,134 um, the row that held route_08's worst drop; the cause has not
+been read. Drops add through the hierarchy, so the chip grid down to the straps must stay within its
+own share, which is the chip's IR budget less the block's figure.
 
 4 Clocks and Resets
 ===================
@@ -128,8 +128,8 @@ pins, each within 100 um of its edge, so the wire across the die lies between th
 gives the link 3.9 ns of the period from
 ``core_clk`` to the west pins and takes 3.9 ns after the east pins, both counted from the mean register
 clock arrival inside the block. The west stage has a delay cell on each input whose fast-corner hold
-slack was under 0.15 ns after the tree. In run route_08 the latest link register is clocked 0.45 ns
-after the mean arrival of the port registers at the slow corner (route_07: 0.34 ns), within the 0.5 ns
+slack was under 0.15 ns after the tree. In run route_17 the latest link register is clocked 0.37 ns
+after the mean arrival of the port registers at the slow corner (route_08: 0.45 ns), within the 0.5 ns
 that the port budgets allow.
 
 6 Keep-outs
@@ -141,7 +141,8 @@ its own grid lands on the block's straps. The SRAMs inside keep a hard ring of 1
 7 Open Items
 ============
 
-The block is not signed off. The open items and their figures stand in ``signoff/pending`` and in the
-README's status section, which names the run and commit of each figure. The views are written from the
+Revision A0 is signed off (run route_17). Revision A1 has passed its own checks and LVS on the same
+build, and its sign-off in one run is still open. The open items stand in the README's status section,
+which names the run and commit of each figure, and in ``signoff/pending``. The views are written from the
 final database of the latest full run and carry its timing, so a block that misses setup at the slow
 corner shows the miss in its slow timing model.

@@ -64,6 +64,8 @@ lists each run.
    route_15    GDS          0.025     0          0.059       n/a         0      2.598 (68.3%)  route_15.rst
    route_16    GDS          0.025     0          0.059       n/a         0      2.598 (68.3%)  route_15.rst, section 2
    a1_08       GDS (A1)     0.024     0          0.060       n/a         0      2.598 (68.3%)  a1_08.rst
+   route_17    GDS          0.025     0          0.059       0           0      2.598 (68.3%)  route_17.rst
+   a1_09       GDS (A1)     n/a       n/a        n/a         n/a         0      2.598 (68.3%)  route_17.rst, section 3
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -115,7 +117,10 @@ route_15 and route_16 repeat the repair after routing and the final
 stage on route_14's route with commits 5ec9994 and e111bfa, each
 signed off without the DRC deck (route_15.rst).
 a1_08 is revision A1 built on route_16's final database in route_16's
-checkout and signed off without the decks (a1_08.rst).
+checkout and signed off without the decks (a1_08.rst). route_17 is the
+``make signoff`` run of commit 4ab3ae6 in a clean clone, whose A0
+sign-off ended in SIGNOFF PASS, and a1_09 is revision A1 built in the
+same run (route_17.rst); both databases equal route_16's and a1_08's.
 
 RTL Freeze
 ==========
