@@ -131,7 +131,13 @@ same configuration on the same build: the decks alone (``--only drc,lvs``,
 output ``build/signoff_a1_decks``), beside A0's decks, and every other
 check once A0's run had ended (output ``build/signoff_a1_nodrc``).
 
+The run of every check but the decks passed all 28 that it judged, with
+the figures of a1_08 (setup +0.024 ns, hold +0.060 ns, 133.8 mW), and its
+``record`` check held them to a1_08's rows::
+
+    PASS  frozen       9 of 9 items passed, 503 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PARTIAL clogher_odm_a1 (not signed off): 28 passed; not applicable: lock, rebuilt, levels, faults; not run: drc, lvs
+
 LVS passed in the decks run (12 of 12 items, 1,160 s). The DRC of that
-run and the run of the other checks had not ended when this record was
-written. a1_08, whose database is the same, passed every check but the
-decks (a1_08.rst).
+run had not ended when this record was written.
