@@ -97,14 +97,18 @@ views: views-a0 views-a1
 # ----------------------------------------------------------------------
 
 # A1's own checks: its pivot stage with the guard, the front-end XOR
-# against A0 and the spare note. A1's stage must meet setup with the
-# guard in it, so its reserve is zero; the 3 ns of A0 was kept for it.
+# against A0, the spare note and the guard bench. A1's stage must meet
+# setup with the guard in it, so its reserve is zero; the 3 ns of A0 was
+# kept for it. The guard bench runs here because a release counts only
+# the design's own bench, and a full sign-off runs the guard bench only
+# for coverage and mutants.
 a1-own-checks:
 	$(MAKE) --no-print-directory -k check-pivot FINAL_ODB=$(A1_RESULTS)/6_final.odb \
 	  FINAL_SPEF=$(A1_RESULTS)/6_final.spef CHECKS_WORK=$(CURDIR)/build/own_a1 PIVOT_RESERVE_NS=0.0
 	$(MAKE) --no-print-directory check-rc-split FINAL_SPEF=$(A1_RESULTS)/6_final.spef \
 	  FINAL_DEF=$(A1_RESULTS)/6_final.def CHECKS_WORK=$(CURDIR)/build/own_a1
 	$(MAKE) --no-print-directory a1-xor a1-spares
+	$(MAKE) --no-print-directory a1-guard
 
 # Both revisions are built, signed off and checked, and the target fails
 # when any step fails. A0's sign-off run (its decks take hours) goes on
