@@ -60,9 +60,9 @@ foreach inst [$block getInsts] {
   set point  [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[is_free $inst]} {
     dict incr free $master
-    if {$master eq "sg13g2_sdfrbpq_1"} {
+    if {[string match *_flop $name]} {
       lappend flops $point
-    } elseif {$master eq "sg13g2_nand2_1"} {
+    } elseif {[string match *_nand* $name]} {
       lappend gates $point
     }
   } else {

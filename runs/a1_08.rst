@@ -68,4 +68,8 @@ farthest probe from a free spare flop is 65.6 um after A1, at (2,410.08,
 973.35) um in band A. The note probes every other row band on a 20 um
 grid, which is not the probe of A0's own spare check (55.7 um on
 route_14, the figure that the budget sets), and the cause of the
-difference at that point was not looked into.
+difference at that point was not looked into in this run. The note took
+as spare flops only those of the single-strength master, and six free
+spare flops had been sized up in A0; with every free spare flop counted
+(commit after release 1.0), the note gives 55.7 um after A1, as A0's
+check does.
