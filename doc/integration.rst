@@ -10,7 +10,7 @@ Clogher-ODM Integration Notes
 ``clogher_odm`` is a hard block of 2,779.20 x 1,402.38 um in IHP SG13G2 with ten SRAMs inside. It uses
 Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its own supply grid, and never draws TopMetal2,
 which belongs to the chip grid. Both revisions, A0 and A1, have the same outline, pins, placement and
-clock tree. A1 differs from A0 only in Metal1 to TopMetal1 and their vias.
+clock tree. A1 differs from A0 only in Metal1 to Metal5 and the vias between them.
 
 1 Views
 =======
@@ -141,8 +141,11 @@ its own grid lands on the block's straps. The SRAMs inside keep a hard ring of 1
 7 Open Items
 ============
 
-Revision A0 is signed off (run route_17). Revision A1 has passed its own checks and LVS on the same
-build, and its sign-off in one run is still open. The open items stand in the README's status section,
-which names the run and commit of each figure, and in ``signoff/pending``. The views are written from the
-final database of the latest full run and carry its timing, so a block that misses setup at the slow
-corner shows the miss in its slow timing model.
+Both revisions are signed off as release 1.0 (commit 87e5e1d): the release runs of A0 and A1 ended in
+SIGNOFF PASS on the build of run route_17. The views of both revisions were written by that run's ``make
+signoff``. The open items stand in the README's status section, which names the run and commit of each
+figure, and in ``signoff/pending``. The block carries no metal or active density fill (only filler
+cells), and its sign-off leaves out the kit's density rules. Run once by hand on A0's GDS, the kit's
+density deck found every metal and Activ below its minimum (Activ 34.2%, Metal1 30.2%, Metal2 15.3%,
+Metal3 24.9%, Metal4 13.1%, Metal5 17.5%, TopMetal1 12.0%), so the chip's fill must cover the block's
+area (``runs/release_1_0.rst``, section 5).

@@ -66,6 +66,8 @@ lists each run.
    a1_08       GDS (A1)     0.024     0          0.060       n/a         0      2.598 (68.3%)  a1_08.rst
    route_17    GDS          0.025     0          0.059       0           0      2.598 (68.3%)  route_17.rst
    a1_09       GDS (A1)     n/a       n/a        n/a         n/a         0      2.598 (68.3%)  route_17.rst, section 3
+   release_a0  sign-off     0.025     0          0.059       n/a         0      2.598 (68.3%)  release_1_0.rst
+   release_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -121,6 +123,10 @@ checkout and signed off without the decks (a1_08.rst). route_17 is the
 ``make signoff`` run of commit 4ab3ae6 in a clean clone, whose A0
 sign-off ended in SIGNOFF PASS, and a1_09 is revision A1 built in the
 same run (route_17.rst); both databases equal route_16's and a1_08's.
+release_a0 and release_a1 are the release runs (``signoff run
+--release``) of A0 and A1 on route_17's build, in the checkout of the
+release commit 87e5e1d, after a first pair on commit eacc74a with the same
+figures (release_1_0.rst). All four ended in SIGNOFF PASS.
 
 RTL Freeze
 ==========
@@ -134,6 +140,11 @@ a reason from a report, a review finding or a failing test, and is listed
 here with it. The outline was derived again on the frozen netlist and
 kept (section 11.1 of the specification). Coverage of lines and branches
 runs in CI from this commit on.
+
+Release 1.0 is commit 87e5e1d, judged by the release runs release_a0
+and release_a1 on the build of route_17, whose flow inputs equal the
+release commit's. The RTL of the release is the frozen RTL with the
+bit-exact changes below.
 
 Changes after the freeze are listed in the following table, each with its
 reason. Every one is bit-exact. The bench, ``rtl`` and ``equiv`` passed on

@@ -140,4 +140,7 @@ the figures of a1_08 (setup +0.024 ns, hold +0.060 ns, 133.8 mW), and its
     SIGNOFF PARTIAL clogher_odm_a1 (not signed off): 28 passed; not applicable: lock, rebuilt, levels, faults; not run: drc, lvs
 
 LVS passed in the decks run (12 of 12 items, 1,160 s). The DRC of that
-run had not ended when this record was written.
+run was stopped unfinished with the machine's session, so it judged
+nothing. A1 was later signed off on the same build in one run at the
+release bars, and judged again in one full run with every rule of the
+kit's decks (``release_1_0.rst``).
