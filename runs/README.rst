@@ -68,6 +68,7 @@ lists each run.
    a1_09       GDS (A1)     n/a       n/a        n/a         n/a         0      2.598 (68.3%)  route_17.rst, section 3
    release_a0  sign-off     0.025     0          0.059       n/a         0      2.598 (68.3%)  release_1_0.rst
    release_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
+   signoff_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -126,7 +127,9 @@ same run (route_17.rst); both databases equal route_16's and a1_08's.
 release_a0 and release_a1 are the release runs (``signoff run
 --release``) of A0 and A1 on route_17's build, in the checkout of the
 release commit 87e5e1d, after a first pair on commit eacc74a with the same
-figures (release_1_0.rst). All four ended in SIGNOFF PASS.
+figures (release_1_0.rst). All four ended in SIGNOFF PASS. signoff_a1 is
+A1's full sign-off on the same build, with every rule of the kit's decks,
+which ended in SIGNOFF PASS.
 
 RTL Freeze
 ==========

@@ -108,9 +108,18 @@ free and a reach of 55.7 um, equal to A0's.
 A0's full sign-off in route_17 ran all 862 rules of the kit's decks with
 no marker (10,526 s). A1's full sign-off on the same build, in the
 checkout of commit eacc74a, was started after the first pair of release
-runs (output ``build/signoff_a1``). Every check but the DRC had passed
-when this was written, LVS among them (12 of 12 items, 1,622 s); the two
-long parts of the DRC were still running.
+runs (output ``build/signoff_a1``), and ran beside the second pair. It
+ended in SIGNOFF PASS in 9,657 s, its DRC with no marker on any of the 862
+rules::
+
+    PASS  lvs          12 of 12 items passed, 1622 s
+    PASS  drc          3 of 3 items passed, 9640 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS clogher_odm_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal the release runs' but for the mutant and coverage
+scores, which count the guard bench as well: 93.3% of all mutants
+(75.0% of control), 98.7% of lines and 97.6% of branches.
 
 5 Density
 =========
