@@ -31,6 +31,12 @@ outside the checkout cannot do. The DRC leaves out the kit's extra rules
 for a design of over 10,000 cells (590 rules run, against 862 in a full
 run); section 4 gives the full runs that include them.
 
+A1's own bench is A0's bench on the patched RTL without the cases
+illcond and fade16, whose expected outputs are A0's. At A1's release it
+caught 27 of 30 mutants, one fewer than in a full run: the mutant of
+``u_estimator.scale`` bit 15 stuck at 1 is caught only by the guard
+bench. This is a weakness of A1's own bench.
+
 2 Results
 =========
 
