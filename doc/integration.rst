@@ -144,7 +144,7 @@ its own grid lands on the block's straps. The SRAMs inside keep a hard ring of 1
 Both revisions are signed off as release 1.0 (commit 87e5e1d): the release runs of A0 and A1 ended in
 SIGNOFF PASS on the build of run route_17. The views of both revisions were written by that run's ``make
 signoff``. The open items stand in the README's status section, which names the run and commit of each
-figure, and in ``signoff/pending``. The block carries no metal or active density fill (only filler
+figure, and in ``tb/pending``. The block carries no metal or active density fill (only filler
 cells), and its sign-off leaves out the kit's density rules. Run once by hand on A0's GDS, the kit's
 density deck found every metal and Activ below its minimum (Activ 34.2%, Metal1 30.2%, Metal2 15.3%,
 Metal3 24.9%, Metal4 13.1%, Metal5 17.5%, TopMetal1 12.0%), so the chip's fill must cover the block's

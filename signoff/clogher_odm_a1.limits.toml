@@ -95,3 +95,13 @@ max    = 18000
 [[goal]]
 figure = "die_area_um2"
 max    = 3900000
+
+# ----------------------------------------------------------------------
+# Energy
+# ----------------------------------------------------------------------
+
+# Energy of the whole workload run, 20% below release 1.0 (63,086 nJ,
+# 133.78 mW over 471.6 us); the block period goal keeps the throughput
+[[goal]]
+figure = "workload_energy_nj"
+max    = 50400
