@@ -18,12 +18,15 @@ A1_CONFIG        := signoff/clogher_odm_a1.toml
 
 # The tree is built afresh in a staging folder and copied over by
 # content, so files that did not change keep their dates and the
-# synthesis below is not rerun for nothing.
+# synthesis below is not rerun for nothing. The testbench patch adds
+# STATUS.GUARD to the register model of the A0 testbench's copy, so that
+# the design's bench can run the cases with guarded pivots.
 a1-source:
 	rm -rf $(A1_STAGE)
 	mkdir -p $(A1_STAGE) $(A1_SOURCE)
 	cp -r rtl tb tests model $(A1_STAGE)/
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(A1_STAGE) < eco/a1.patch
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(A1_STAGE) < eco/a1_tb.patch
 	cp eco/odm_a1_tb.sv $(A1_STAGE)/tb/
 	rsync -rc --delete --exclude __pycache__ $(A1_STAGE)/ $(A1_SOURCE)/
 	python3 eco/a1_design.py design.json $(A1_SOURCE) tests/cases > $(A1_STAGE)/design.json

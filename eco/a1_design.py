@@ -46,23 +46,26 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
 
     # A0 vectors of cases with a non-positive pivot no longer hold, because
-    # the guard changes the reciprocal and GUARD reads 1 after them.
-    dropped = guarded_cases(args.cases)
-    kept = []
+    # the guard changes the reciprocal and GUARD reads 1 after them. Each
+    # such case is run from its A1 copy, a1_NAME, which model/gen_a1_cases.py
+    # writes from the same stimulus and REG with the guard on.
+    guarded = guarded_cases(args.cases)
+    runs = []
     for plusargs in bench["plusargs"]:
         match = re.search(r"\+case=(\S+)", plusargs)
         if not match:
-            kept.append(plusargs)
+            runs.append(plusargs)
             continue
-        cases = match.group(1).split(",")
-        left = [name for name in cases if name not in dropped]
-        for name in cases:
-            if name in dropped:
-                print("a1_design: case %s left out of %s, its vectors are those of A0" % (name, plusargs),
-                      file=sys.stderr)
-        if left:
-            kept.append(plusargs.replace(match.group(0), "+case=" + ",".join(left)))
-    bench["plusargs"] = kept
+        cases = []
+        for name in match.group(1).split(","):
+            if name in guarded:
+                name = "a1_" + name
+                if not os.path.isfile(os.path.join(args.cases, name, "case.txt")):
+                    sys.exit("a1_design: %s needs the A1 vectors %s/%s" % (plusargs, args.cases, name))
+                print("a1_design: %s runs %s in place of the A0 vectors" % (plusargs, name), file=sys.stderr)
+            cases.append(name)
+        runs.append(plusargs.replace(match.group(0), "+case=" + ",".join(cases)))
+    bench["plusargs"] = runs
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")

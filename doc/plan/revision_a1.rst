@@ -77,12 +77,19 @@ returns the guarded carriers in ``guarded``, ``odm.demodulate`` and
 ---------------
 
 The cases with a pivot of zero or below are written to ``tests/cases`` by
-``python3 model/gen_a1_cases.py``. Each is the first block of a case of
-section 12.5, with the same seed, demodulated with the guard and the REG
-value given below. Besides the files of section 12.5, each folder holds
+``python3 model/gen_a1_cases.py`` (all cases, or the names given). Each
+takes the input of a case of section 12.5, with the same seed, and is
+demodulated with the guard and the REG value given below. ``a1_zero``,
+``a1_negative`` and ``a1_saturate`` hold the first block of their source.
+``a1_illcond`` and ``a1_fade16`` hold every block of it, at the REG value
+with which the A0 testbench runs the source, and replace it in the bench
+of A1 (section 15.5). Besides the files of section 12.5, each folder holds
 ``guard.mem``, which gives REG and then the number of guarded carriers of
 each block. The generator fails when the first guarded carrier, its pivot
-or its subtraction differ from the values in the table.
+or its subtraction differ from the values in the table. For a case that
+holds every block, it also fails when the input beats differ from the
+source's ``stream_in.mem``, when the symbols without the guard differ from
+the source's ``symbols_out.mem``, or when the guard changes no symbol.
 
 =============== ======== ======== ========= ======== ============ =========
 Case            Source   REG      Carrier   Pivot    Subtraction  Guarded
@@ -90,27 +97,48 @@ Case            Source   REG      Carrier   Pivot    Subtraction  Guarded
 a1_zero         fade16   5,402    239       0        0            49
 a1_negative     fade16   64       253       -4,088   -4,088       254
 a1_saturate     illcond  64       186       -32,768  -388,099     187
+a1_illcond      illcond  64       186       -32,768  -388,099     187 136
+a1_fade16       fade16   64       253       -4,088   -4,088       254 0
 =============== ======== ======== ========= ======== ============ =========
 
 The carrier, pivot and subtraction columns belong to the first guarded
-carrier of the block. In ``a1_zero`` no carrier before 239 is guarded, so
-its exact zero is the same in A0, and the REG value was found by a search
-over REG with the model. ``a1_negative`` and ``a1_saturate`` end with the
-pivot of carrier 0 at -32,768, which the pivot register holds after the
-block.
+carrier of block 0, and the guarded column gives the count of each block.
+In ``a1_zero`` no carrier before 239 is guarded, so its exact zero is the
+same in A0, and the REG value was found by a search over REG with the
+model. ``a1_negative`` and ``a1_saturate`` end with the pivot of carrier 0
+at -32,768, which the pivot register holds after the block.
+
+The first block of ``a1_illcond`` and ``a1_fade16`` gives the symbols of
+``a1_saturate`` and ``a1_negative``. The second block of ``a1_illcond`` is
+guarded from carrier 135 (pivot -8,247) down. The second block of
+``a1_fade16`` has no pivot of zero or below, so its symbols are those of
+``fade16``.
 
 15.5 Verification
 -----------------
 
 ``make a1-source`` builds the A1 tree in ``build/a1/src`` (the RTL with the
 patch applied, the benches, the cases and the model) and writes
-``build/a1/design.json``. Its bench is the A0 testbench, with every run of
-section 13.4 except ``+test=cases +case=illcond,fade16``, whose A0 vectors
-hold pivots below zero. ``make a1-bench`` runs the sign-off command's
-design and bench checks with ``signoff/clogher_odm_a1.toml`` and then the
-runs of the A1 testbench, ``odm_a1_tb``, which the configuration lists as
-an extra bench. ``make a1-synth`` synthesizes the A1 tree with the flow
-settings of A0.
+``build/a1/design.json``. Its bench is the A0 testbench with the patch
+``eco/a1_tb.patch``, with the twelve runs of section 13.4. The A0 vectors
+of ``illcond`` and ``fade16`` hold pivots below zero, so
+``eco/a1_design.py`` puts ``a1_illcond`` and ``a1_fade16`` in their place,
+and the run becomes ``+test=cases +case=whole,hot,a1_illcond,a1_fade16``.
+It fails when a case to be replaced has no A1 folder. The testbench reads
+every case from ``tests/cases/NAME`` under the project root, as in A0.
+
+The patch adds GUARD to the testbench's model of STATUS, and every STATUS
+check compares the bit with it. The model clears GUARD on a core reset and
+on a write of bit 2, and sets it at the end of a case whose ``guard.mem``
+counts a guarded carrier in the blocks that were run. The REG value in
+``guard.mem`` must be the one that the run writes. Without the patch, the
+end-of-case check of ``a1_illcond`` fails with STATUS reading 0x00000E05
+against 0x00000E01.
+
+``make a1-bench`` runs the sign-off command's design and bench checks with
+``signoff/clogher_odm_a1.toml`` and then the runs of the A1 testbench,
+``odm_a1_tb``, which the configuration lists as an extra bench.
+``make a1-synth`` synthesizes the A1 tree with the flow settings of A0.
 
 ``odm_a1_tb`` drives the ports only, with the clocks, plusargs and vector
 format of section 13. Its AHB-Lite master makes one transfer at a time,
@@ -167,3 +195,33 @@ the valid strobe. Four of the five runs failed. GUARD read 1 after
 power-on reset, because the pivot register starts at zero in the
 simulator, and in ``guard_ahb`` a clear of GUARD did not hold while the
 pivot register kept the last pivot of -32,768.
+
+All twelve runs of the design's bench pass (``signoff run
+signoff/clogher_odm_a1.toml --only design,bench``). Run one after another,
+beside other jobs on the machine, they took 31.1 s of CPU time, 3.7 s of it
+in the run with the guarded cases, within the 40 s that the sign-off
+command allows. The five runs of ``make a1-guard`` pass. A release counts
+the design's bench alone, and the sign-off command runs no release with
+``--only``, so the mutant and coverage checks were run with a copy of the
+configuration without the extra bench. The table compares them with A1's
+release run of release 1.0, whose bench left out ``illcond`` and
+``fade16``.
+
+.. table:: Mutants and coverage of A1's design bench
+
+   =========================  ==============  ====================
+   Figure                     Release 1.0     With the A1 cases
+   =========================  ==============  ====================
+   Mutants caught, all        27 of 30        29 of 30
+   Mutants caught, control    15 of 20        15 of 20
+   Lines                      98.6%           98.7%
+   Branches                   97.0%           97.6%
+   =========================  ==============  ====================
+
+The run with the guarded cases catches two mutants that pass every run of
+the previous bench. ``u_estimator.scale`` bit 15 stuck at 1 changes the
+symbols of the first block of ``a1_illcond``. Bit 2 of the estimator's sum
+``sum_re``, inverted where it subtracts, changes only the second block of
+``a1_fade16``, in which no carrier is guarded. The one survivor of the
+whole draw is the acknowledge synchronizer of section 13.7. The netlist
+runs of the design's bench with the A1 cases were not made.

@@ -349,7 +349,10 @@ are checked only in part.
   7.142 ns.
 - The loop timing of the factorization (DR-4) is seen only through the
   block period. The A1 pivot guard and its STATUS bit (DR-5, DR-6) have no
-  run in A0.
+  run in A0. In A1 a copy of this testbench that models STATUS.GUARD runs
+  ``a1_illcond`` and ``a1_fade16`` in place of ``illcond`` and ``fade16``,
+  and the guard bench checks how the bit is set, cleared and reset
+  (section 15.5).
 - SRAM timing follows the kit's functional models without delays.
 
 13.7 Surviving Mutants
