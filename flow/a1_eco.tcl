@@ -12,7 +12,7 @@ set reports_dir $::env(A1_REPORTS_DIR)
 
 foreach file [list $start_odb $start_sdc $start_guide] {
   if {![file exists $file]} {
-    utl::error FLW 950 "A1 ECO: no $file."
+    utl::error FLW 990 "A1 ECO: no $file."
   }
 }
 file mkdir $results_dir $reports_dir
@@ -50,14 +50,14 @@ proc register {pattern} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 951 "A1 ECO: [llength $found] registers match $pattern."
+    utl::error FLW 991 "A1 ECO: [llength $found] registers match $pattern."
   }
   return [lindex $found 0]
 }
 
 proc instance {name} {
   if {![dict exists $::insts_by_name $name]} {
-    utl::error FLW 952 "A1 ECO: no instance $name."
+    utl::error FLW 992 "A1 ECO: no instance $name."
   }
   return [dict get $::insts_by_name $name]
 }
@@ -65,7 +65,7 @@ proc instance {name} {
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 953 "A1 ECO: [plain_name $inst]/$pin has no net."
+    utl::error FLW 993 "A1 ECO: [plain_name $inst]/$pin has no net."
   }
   return [$iterm getNet]
 }
@@ -205,7 +205,7 @@ proc touch {net} {
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    utl::error FLW 954 "A1 ECO: [plain_name $inst] has no pin $pin."
+    utl::error FLW 994 "A1 ECO: [plain_name $inst] has no pin $pin."
   }
   set keep [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -223,7 +223,7 @@ proc connect {inst pin net} {
 
 proc new_net {name} {
   if {[$::block findNet $name] ne "NULL"} {
-    utl::error FLW 955 "A1 ECO: net $name exists already."
+    utl::error FLW 995 "A1 ECO: net $name exists already."
   }
   return [odb::dbNet_create $::block $name]
 }
@@ -277,7 +277,7 @@ proc take_spare {masters point} {
       return $best
     }
   }
-  utl::error FLW 956 "A1 ECO: no free spare of $masters."
+  utl::error FLW 996 "A1 ECO: no free spare of $masters."
 }
 
 proc midpoint {nets} {
@@ -331,9 +331,9 @@ proc check_placement {start when} {
     }
   }
   if {[dict size $now] != [dict size $start] || [llength $changed]} {
-    utl::error FLW 957 "A1 ECO: $when, [dict size $now] instances against [dict size $start], changed or removed: [lrange $changed 0 9]."
+    utl::error FLW 997 "A1 ECO: $when, [dict size $now] instances against [dict size $start], changed or removed: [lrange $changed 0 9]."
   }
-  utl::info FLW 958 "A1 ECO: $when, [dict size $now] instances, masters, locations and orientations as at the start."
+  utl::info FLW 998 "A1 ECO: $when, [dict size $now] instances, masters, locations and orientations as at the start."
 }
 
 set start_state [placement_state]
@@ -608,7 +608,7 @@ proc take_grid_spare {master point} {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 983 "A1 ECO: no free spare $master in the grid."
+    utl::error FLW 999 "A1 ECO: no free spare $master in the grid."
   }
   dict set ::used_spares [plain_name $best] $master
   return $best
@@ -798,7 +798,7 @@ if {$merge_master eq "sg13g2_a22oi_1"} {
   }
   set value_pair [expr {$hold_pair eq {A1 A2} ? {B1 B2} : {A1 A2}}]
   if {$hold_pair eq {}} {
-    utl::error FLW 970 "A1 ECO: no hold term on [plain_name $merge]."
+    utl::error FLW 936 "A1 ECO: no hold term on [plain_name $merge]."
   }
   set access_registers {u_csr.req_last* u_csr.u_req_sync*}
   set value_pin ""
@@ -970,7 +970,7 @@ for {set round 1} {$round <= 2} {incr round} {
   utl::info FLW 977 "A1 ECO: antenna round $round, [join $diode_records {; }]."
   detailed_route {*}$route_args
 }
-utl::info FLW 973 "A1 ECO: detailed route took [expr {[clock seconds] - $route_start}] s."
+utl::info FLW 937 "A1 ECO: detailed route took [expr {[clock seconds] - $route_start}] s."
 
 # ======================================================================
 # Results
@@ -994,7 +994,7 @@ if {[llength $kept_antennas]} {
 }
 if {$violations || [llength $new_antennas]} {
   write_db $reports_dir/a1_failed.odb
-  utl::error FLW 974 "A1 ECO: $violations routing violations, antenna violations on [join $new_antennas {, }]."
+  utl::error FLW 938 "A1 ECO: $violations routing violations, antenna violations on [join $new_antennas {, }]."
 }
 check_placement $start_state "after routing"
 

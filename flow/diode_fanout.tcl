@@ -67,6 +67,6 @@ proc split_diode_nets {limit} {
     incr split
   }
 
-  utl::info FLW 953 "Nets over $limit loads with antenna diodes split: $split, with $buffer_count buffers."
+  utl::info FLW 948 "Nets over $limit loads with antenna diodes split: $split, with $buffer_count buffers."
   return $buffer_count
 }

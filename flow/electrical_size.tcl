@@ -58,7 +58,7 @@ proc size_electrical_drivers {} {
     set master [[$inst getMaster] getName]
     set larger [next_drive_cell $master]
     if {$larger eq ""} {
-      utl::warn FLW 955 "No larger cell for $name ($master)."
+      utl::warn FLW 949 "No larger cell for $name ($master)."
       continue
     }
     replace_cell [get_cells $name] [get_lib_cells */$larger]

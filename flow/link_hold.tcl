@@ -23,7 +23,7 @@ foreach inst [get_cells -filter "ref_name =~ sg13g2_sdf*" u_link.west_stage*] {
   }
 }
 if {[llength $link_pins] != 144} {
-  utl::error FLW 952 "Link hold: [llength $link_pins] west stage inputs found, 144 expected."
+  utl::error FLW 947 "Link hold: [llength $link_pins] west stage inputs found, 144 expected."
 }
 
 foreach pin $link_pins {

@@ -53,6 +53,6 @@ foreach pattern $::env(LOCAL_REGISTERS) {
 
 # A pattern that names no register means the netlist changed under it
 if {[llength $unmatched] > 0} {
-  utl::error FLW 945 "Local registers: no register matches [join $unmatched {, }]."
+  utl::error FLW 943 "Local registers: no register matches [join $unmatched {, }]."
 }
 utl::info FLW 944 "Registers moved to the median of their loads: $moved."

@@ -52,7 +52,7 @@ proc remove_rebuffer_strings {} {
       incr strings
     }
   }
-  utl::info FLW 930 "[llength $string_buffers] rebuffer cells in $strings strings."
+  utl::info FLW 933 "[llength $string_buffers] rebuffer cells in $strings strings."
 
   # Wires of a routed design are taken off first, because the merged net
   # would keep pieces that reach no pin (GRT-0703).

@@ -134,7 +134,7 @@ dict for {inst port} $::flops {
   switch $port {
     core_clk { lappend core_flops $inst }
     hclk     { lappend ahb_flops $inst }
-    default  { utl::error FLW 940 "Scan: [$inst getName] is clocked from no clock port." }
+    default  { utl::error FLW 942 "Scan: [$inst getName] is clocked from no clock port." }
   }
 }
 

@@ -8,7 +8,7 @@ set output_file $::env(SPARE_DOC)
 set revision    $::env(SPARE_REVISION)
 
 if {![file exists $odb_file]} {
-  utl::error FLW 980 "Spare report: no $odb_file."
+  utl::error FLW 934 "Spare report: no $odb_file."
 }
 read_db $odb_file
 set block [ord::get_db_block]
@@ -192,4 +192,4 @@ puts $handle ""
 puts $handle [format "The farthest probe from both lies at (%.2f, %.2f) um." {*}$worst_at]
 close $handle
 
-utl::info FLW 981 "Spare report: [llength $used] used, $total free, reach [format %.1f $worst] um, written to $output_file."
+utl::info FLW 935 "Spare report: [llength $used] used, $total free, reach [format %.1f $worst] um, written to $output_file."
