@@ -60,25 +60,6 @@ live_guides $::env(RESULTS_DIR)/route.guide $guides
 read_guides $guides
 global_route -start_incremental
 
-# Cells on nets that the global-route hook made stay as they are. Those
-# nets have no guide, and once their wire is removed the incremental
-# route does not route them again, even with a pin reconnected (route_14
-# and route_15: diode_split_net_048742 left open after a load was sized).
-set unguided_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $::guided_nets [$net getName]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend unguided_cells $inst
-    }
-  }
-}
-utl::info FLW 985 "Sizing repair: [llength $unguided_cells] cells on nets without a guide held."
-
 # The router's antenna repair may have put a net over the fanout limit
 set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 
@@ -89,9 +70,6 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
 size_electrical_drivers
 pull_buffers_to_weak_drivers $::env(ECO_SETUP_MARGIN_NS) $::env(ECO_WEAK_DRIVER_UM) 200
-foreach inst $unguided_cells {
-  $inst setDoNotTouch 0
-}
 
 set held {}
 foreach inst [$block getInsts] {
@@ -121,7 +99,7 @@ foreach inst [$block getInsts] {
   incr added
 }
 if {[llength [$block getInsts]] != [dict size $before] + $added} {
-  utl::error FLW 980 "Sizing repair: instances were removed."
+  utl::error FLW 989 "Sizing repair: instances were removed."
 }
 utl::info FLW 983 "Sizing repair: $added buffers added, $split_buffers of them for diode fanout."
 
@@ -156,10 +134,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 981 "Sizing repair: $touched nets routed again."
 
-# The nets that the global-route hook built have no guides, so the
-# incremental route sees less than the router will, and it may end with
-# congestion where the first route had none. The detailed route settles
-# the few touched nets there.
+# The incremental route may end with congestion where the first route had
+# none, and the detailed route settles the few touched nets there.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_size.rpt
 

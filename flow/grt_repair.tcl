@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # grt_repair.tcl
-# Rebuffer strings removed after the global-route repair
+# Repairs after the global route and its guide file
 # ----------------------------------------------------------------------
 
 # The stock repair of the global route stage strings rebuffer cells in
@@ -39,3 +39,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# Guide file
+# The flow writes route.guide before this hook, without the nets that the
+# diode split makes and with those that the string removal takes away. It
+# is written again from the final global route for the repair after routing.
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -3,13 +3,11 @@
 # Global-route guides of the nets that still exist
 # ----------------------------------------------------------------------
 
-# The flow writes its guides before the global-route hook removes its
-# rebuffer strings, and read_guides stops on the first net that is gone
-# (GRT-0234). A repair after routing reads a copy without those nets.
-# The names of the nets that keep a guide are left in guided_nets.
+# A guide file and the database it is read into come from different
+# steps (A1 reads A0's guides into A0's final database), and read_guides
+# stops on the first net that is gone (GRT-0234). A repair after routing
+# reads a copy without such nets.
 proc live_guides {source target} {
-  global guided_nets
-  set guided_nets [dict create]
   set block   [ord::get_db_block]
   set in      [open $source r]
   set out     [open $target w]
@@ -19,9 +17,7 @@ proc live_guides {source target} {
   while {[gets $in line] >= 0} {
     if {!$inside && $line ne "("} {
       set keep [expr {[$block findNet $line] ne "NULL"}]
-      if {$keep} {
-        dict set guided_nets $line 1
-      } else {
+      if {!$keep} {
         incr dropped
       }
     } elseif {$line eq "("} {
