@@ -121,6 +121,23 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 
+# Buffers by level. Left to itself the tree builder used buf_16 at every
+# level, also for leaves of seven or eight sinks, and with the dummy loads
+# that balance it the tree took 52 mW of release 1.0's 134 mW. A buf_4
+# drives a leaf of eight clock pins within the clock-pin slew limit, buf_8
+# the branches and buf_16 only the root. The dummy loads are left out:
+# without them the latest register clock arrival at the slow corner fell
+# from 4.83 to 4.66 ns (runs/cts_03.rst).
+export CTS_ROOT_BUFFER        = sg13g2_buf_16
+export CTS_TREE_BUFFER        = sg13g2_buf_8
+export CTS_LEAF_BUFFER        = sg13g2_buf_4
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                -root_buf $(CTS_ROOT_BUFFER) -buf_list $(CTS_TREE_BUFFER) \
+                                -sink_clustering_buffer $(CTS_LEAF_BUFFER) -dont_use_dummy_load
+
 # The stock repair after the tree runs against budgets taken before it,
 # so repair runs in the hook after the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1

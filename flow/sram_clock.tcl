@@ -139,6 +139,14 @@ foreach inst [$block getInsts] {
     set old_arrival [arrival_at $net]
     $iterm disconnect
     $iterm connect $best
+
+    # The branch buffer is sized for its own loads, and the SRAM pin with
+    # its wire of up to 260 um read 125 ps of slew at the typical corner
+    # (cts_03), so the buffer that drives it is sized up to the root's.
+    set best_driver [[driver_of $best] getInst]
+    if {[[$best_driver getMaster] getName] ne $::env(CTS_ROOT_BUFFER)} {
+      $best_driver swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    }
     puts [format "sram_clock: %-24s %-28s -> %-28s %.3f -> %.3f ns, %.0f um" \
       [$iterm getName /] [$net getName] [$best getName] $old_arrival [arrival_at $best] \
       [expr {double($best_cost) / $dbu}]]
