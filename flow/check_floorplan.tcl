@@ -458,7 +458,11 @@ verdict chains [expr {![llength $chain_faults] && $unchained == 0}] \
 set spare_flops {}
 set spare_gates {}
 set spare_cells 0
+# The gates and leaf buffers of the spare clocks are no spares
 foreach inst [$block getInsts] {
+  if {[string match spare_clock_* [$inst getName]]} {
+    continue
+  }
   if {[string match spare_* [$inst getName]] && ![string match *_tie* [$inst getName]] && ![string match *_diode* [$inst getName]]} {
     incr spare_cells
     set box [$inst getBBox]

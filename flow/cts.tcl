@@ -16,6 +16,7 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -digits 3
 
 source [file join [file dirname [file normalize [info script]]] sram_clock.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_clocks.tcl]
 
 estimate_parasitics -placement
 source [file join [file dirname [file normalize [info script]]] clock_sinks.tcl]

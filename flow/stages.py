@@ -24,7 +24,7 @@ STAGES = [
            "flow/macros.tcl", "flow/pdn.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"], ["2_*"]),
     ("3", ["flow/place.tcl", "flow/sram_registers.tcl", "flow/local_registers.tcl", "flow/link_registers.tcl",
            "flow/spares.tcl", "flow/scan_chains.tcl", "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"], ["3_*"]),
-    ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
+    ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/spare_clocks.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
            "flow/link_hold.tcl"], ["4_*"]),
     ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl"],
      ["5_1_*", "route.guide", "5_2_route.*", "5_route_drc.rpt*"]),
