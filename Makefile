@@ -23,7 +23,7 @@ ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HO
        FLOW_VARIANT=base \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place check-floorplan timing early cts route finish views views-a0 views-a1 signoff own-checks a1-own-checks
+.PHONY: synth floorplan place check-floorplan timing early cts clock-power route finish views views-a0 views-a1 signoff own-checks a1-own-checks
 .PHONY: clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------
@@ -65,6 +65,11 @@ early: place
 cts: place
 	$(ORFS) cts
 	$(STAGES) record $(WORK_HOME)
+
+# Tree power by group at full clock activity, to compare trees
+clock-power: cts
+	PROJECT_ROOT=$(CURDIR) POWER_ODB=$(RESULTS)/4_cts.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(REPORTS)/clock_power.log flow/clock_power.tcl
 
 route: cts
 	$(ORFS) route

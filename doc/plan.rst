@@ -231,3 +231,5 @@ next block's ingress overlaps the rest of the final transform and the estimator.
 .. include:: plan/signoff.rst
 
 .. include:: plan/revision_a1.rst
+
+.. include:: plan/power.rst

@@ -1,0 +1,188 @@
+16 Power
+========
+
+The workload energy is the sign-off command's power of the final netlist
+over the whole workload run of the testbench (``+test=workload``), with
+extracted parasitics, at the typical corner and the signed-off period. The
+run is 471.6 us, or 66,028 cycles of ``core_clk``, and its block period is
+15,197 cycles. The specification's goal is at most 50,400 nJ, 20% below the
+63,086 nJ (133.78 mW) of release 1.0, at the same function, clock, outline
+and block period.
+
+16.1 Release 1.0
+----------------
+
+The power of release 1.0 by group is given in the following table, summed
+from the command's ``power/instances.tsv`` by instance name and cell. The
+groups overlap, since the units' figures hold their own flip-flops.
+
+.. list-table:: Workload power of release 1.0 by group
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Group
+     - Cells
+     - mW
+     - Share
+   * - Clock tree: 2,439 ``sg13g2_buf_16`` (1,557 leaves, 882 above), 194
+       sink buffers and 461 dummy loads
+     - 3,094
+     - 52.1
+     - 39%
+   * - Flip-flops, internal power (mostly the clock pin)
+     - 10,389
+     - 43.2
+     - 32%
+   * - SRAMs, ``fb0`` to ``fb3`` 2.28 mW each
+     - 10
+     - 9.5
+     - 7%
+   * - Spare cells, 726 spare flops on leaf buffers of their own
+     - 5,110
+     - 4.5
+     - 3%
+   * - Units with their flip-flops: ``u_fft`` 19.5, ``u_estimator`` 8.1,
+       ``u_link`` 3.2, ``u_ldl`` 2.8, ``u_ingress`` 2.3, unnamed logic 12.9,
+       repair buffers about 14
+     -
+     - about 63
+     - overlaps
+
+Every buffer of the tree is the library's largest, at about seven sinks a
+leaf, and 31 mW of the tree is those buffers' own internal power. Only the
+three unit clocks of section 10.2 are gated.
+
+16.2 Unit Activity
+------------------
+
+The sequencer's phases give each unit's busy cycles in the block period of
+15,197 cycles. The duty of each unit clock enable was measured over the
+whole workload run on the RTL. The results are given in the following
+table.
+
+.. list-table:: Unit activity in the workload run
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Unit clock
+     - Busy in a block period
+     - Enable duty
+     - Idle edges
+   * - ``fft_clk``
+     - trials 8,520, final 2,059, estimator service 4,609
+     - 92.1%
+     - 316
+   * - ``est_clk``
+     - estimator 4,609
+     - 27.9%
+     - 4
+   * - ``ldl_clk``
+     - factorization and substitution 3,341
+     - 20.3%
+     - 4
+   * - ``core_clk``
+     - ingress about 1,286 beats, link and control every cycle
+     - 100%
+     -
+
+Idle edges are those on which the unit clock runs with nothing for the
+unit to do. Of the 316 of ``fft_clk``, 312 fall in the estimator phase.
+Within a unit, most registers with a load enable take a new value in only
+a few percent of the unit's cycles, while their clock pins toggle in every
+one of them (section 16.3).
+
+16.3 Plan by Group
+------------------
+
+The changes are chosen from the breakdown, largest first. Each keeps the
+function bit-exact at the ports, the clock of 140 MHz at the slow corner,
+the outline and the block period.
+
+Clock tree
+  The tree builder is given its buffers by level: ``sg13g2_buf_16`` at
+  the root, ``sg13g2_buf_8`` on the branches and ``sg13g2_buf_4`` at the
+  leaves, which drives eight clock pins of a 60 um cluster within the
+  clock-pin slew limit of 150 ps at the typical corner. The dummy loads
+  that balance the tree are left out. The branch buffer that an SRAM clock
+  pin joins (section 10.6) is sized to ``sg13g2_buf_16`` for the slew at
+  the macro pin.
+
+Register groups
+  Every group of at least 16 bits that shares a load enable and loads in
+  under half of its unit's cycles gets an ``odm_clock_gate`` of its own,
+  under the unit clock where there is one, and loses its feedback mux.
+  Port registers, the link, the crossings, the reset synchronizers,
+  ``u_csr`` and the pivot register with its valid strobe are not gated.
+  The gated groups are listed in section 10.2.
+
+Spare flops
+  The grid spare flops stay on clock leaves and in the chains. After the
+  tree is built, each block of two by two grid flops gets a clock gate and
+  a leaf buffer tapped from the leaf of one of them. The gate's enable is
+  the Q of a flop of the block, whose D is tied low, so the gate closes on
+  the first edge and stays closed in ``func``. ``scan_en`` opens it in
+  ``shift``. The STATUS cluster and the guard group, which revision A1
+  uses, keep ``core_clk``. A metal change that needs a grid flop moves its
+  gate's enable to the cluster's tie-high net.
+
+SRAMs and datapath
+  The SRAM enables are already driven only on accesses, and the FFT banks
+  are read and written in every cycle of a transform. The operand
+  registers of the lanes load in 99% of the FFT clock's cycles and the
+  estimator's multiplier operands in 98% of the estimator's, so holding
+  them gains nothing. No change is planned.
+
+Placement and repair buffers
+  The repair buffers (about 14 mW) and the long wires between the solver's
+  multipliers are left as they are in this release. A compact solver region
+  changes the timing closure of every stage, and the energy goal is met
+  without it (section 16.4).
+
+16.4 Energy Budget
+------------------
+
+The budget is given in the following table. The tree figure scales release
+1.0's tree by the ratio of the tree's own power before and after the change,
+each estimated on the same placement at full clock activity (82.6 and
+39.9 mW, ``runs/cts_03.rst``). The spare figure removes the spare flops'
+clock pins and their leaf buffers and adds 209 clock gates. The register
+groups' figure counts the flip-flop clock edges that the gates remove in
+the workload (1,740 of the 10,389 flops' edges on an average cycle) at the
+flip-flops' mean clock power of release 1.0, with their share of the leaf
+nets.
+
+.. list-table:: Energy budget of the workload run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 1.0 (mW)
+     - Plan (mW)
+     - Change (mW)
+   * - Clock tree
+     - 52.1
+     - 25.2
+     - -26.9
+   * - Spare cells
+     - 4.5
+     - 0.8
+     - -3.7
+   * - Flip-flops, gated register groups
+     - 43.2
+     - 34.2
+     - -9.0
+   * - SRAMs, logic and repair buffers
+     - 33.98
+     - 33.98
+     - 0
+   * - Total
+     - 133.78
+     - 94.2
+     - -39.6
+   * - Energy over 471.6 us
+     - 63,086 nJ
+     - 44,420 nJ
+     - -29.6%
+
+The plan leaves 12% of margin under the goal of 50,400 nJ. The tree change
+alone would give 50,400 nJ to within 0.5%, so the goal does not rest on it.
