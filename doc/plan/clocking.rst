@@ -216,7 +216,18 @@ The tree settings are given in the following table.
      - About one spare grid pitch
    * - Buffer distance
      - 100 um
-     - Keeps the slew of the long trunks across the 2.76 mm core low
+     - Keeps the slew of the long trunks across the 2.76 mm core low. At
+       200 um the builder repaired long branches with ``sg13g2_buf_16`` and
+       an SRAM clock pin read 191 ps at the typical corner (cts_03)
+   * - Buffers
+     - root ``sg13g2_buf_16``, branches ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``
+     - A buf_4 drives a leaf of eight clock pins within the clock-pin slew
+       limit. The tree's power at full clock activity fell from 82.6 to
+       39.9 mW (cts_03)
+   * - Dummy loads
+     - none
+     - Without them the latest register arrival at the slow corner fell by
+       0.17 ns and the tree by 2.5 mW (cts_03)
    * - SRAM offset
      - 600 ps
      - Section 10.6
@@ -228,6 +239,23 @@ The tree settings are given in the following table.
      - 100 ps
      - A register that the tree hangs on a branch net gets a leaf buffer of
        its own where its clock slew at the slow corner exceeds this value
+
+The branch buffer that an SRAM clock pin joins (section 10.6) is sized to
+``sg13g2_buf_16``, because the macro's clock pin and its wire of up to
+260 um are a heavier load than the branch's own.
+
+After the tree is built, the grid spare flops move behind clock gates of
+their own (``flow/spare_clocks.tcl``). Each block of two by two grid flops
+gets an ``sg13g2_slgcp_1`` and an ``sg13g2_buf_4`` leaf buffer, tapped from
+the leaf net of one of its flops, and leaf buffers left without a load are
+removed. The gate's GATE input is the Q of one flop of the block, whose D is
+tied low, so the gate closes by the first edge after power-up and stays
+closed in ``func``. SCE is ``scan_en``, so the flops shift in ``shift``.
+A tie cell on GATE would stop the clock in timing and leave the flops
+unclocked, so the enable comes from a flop. The STATUS cluster keeps
+``core_clk``, because revision A1 uses its flop. Gates placed before
+the tree were balanced with the registers, and the builder delayed every
+other leaf to match (section 16.3).
 
 The stock repair after the tree is skipped. The flow reads the constraints
 again after the tree is built, because the port budgets count from the mean
