@@ -7,7 +7,7 @@ Clogher-ODM Design Review Findings
 
 The plan was reviewed by reading, against the requirements, before design work started, and a second
 reading of the plan added DR-15 to DR-18. The specification that followed changed the plan (section 4 of the
-specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. Each finding below gives the failing case, its severity, the fix
+specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. The power plan of the specification (section 16) was reviewed in the same way before its changes were taken as done, which added DR-33 to DR-36. Each finding below gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that covers it. A finding is marked
 "not yet covered" until that test or run has been carried out on the design as it stands.
 
@@ -215,3 +215,38 @@ now in the specification (or the reason for none) and the test or run that cover
      - FFT banks at the west and east edges of the core, which opens the middle of the die (section 11.2
        of the specification).
      - Run place_12 (WNS -0.171 ns after placement) and the placement of every CI run
+   * - DR-33
+     - The register-group gates remove the load enable of the normalizer registers, so the A1 patch's hunk
+       that changes ``negative <= pivot[15]`` into the guarded pivot no longer applies (``Hunk #5 FAILED``),
+       and ``make a1-source`` stops. A rebase that dropped the hunk would give carrier 253 of ``a1_negative``
+       the reciprocal -1/64 instead of +1/64, against the ECO netlist, which moves every normalizer load.
+     - Serious
+     - The A1 patch is rebased onto the gated RTL with the same change, and ``make a1-source`` applies it with
+       ``--fuzz=0``, so a patch that no longer fits stops the build.
+     - ``make a1-source`` and A1's design bench (run ``cases`` on ``a1_illcond``, ``a1_fade16``), the guard
+       bench and A1's build and sign-off in ``make signoff``
+   * - DR-34
+     - The energy budget scaled the tree by an estimate made on release 1.0's netlist with three clock gates,
+       and said that the goal did not rest on the tree. The goal needs at least 11.7 mW from the tree, and the
+       gated RTL adds 62 gates before the tree. Gates placed before the tree raised it by 28% in cts_03 (X7),
+       which would leave 46,560 nJ.
+     - Serious
+     - Section 16.4 states what the goal rests on. The tree is estimated again on the placement of the gated
+       RTL, and gated groups are kept within one region.
+     - ``make clock-power`` on the tree of the gated RTL, and the sign-off power of its routed run
+   * - DR-35
+     - The register-group saving counted 1,738 flip-flop edges from groups that the RTL does not build (one
+       gate serves the 408-bit gain window), priced an edge at the mean power of a flip-flop rather than of a
+       clock edge, and counted the leaf nets that the tree figure already holds.
+     - Minor
+     - Recomputed with the RTL's enables: 1,656 edges on an average cycle at 7.07 uW an edge, leaf nets in
+       the tree figure only.
+     - The sign-off power of the routed run of the gated RTL
+   * - DR-36
+     - The specification no longer said which clocks are gated: section 10.2 listed only the unit gates and
+       called every gate an ``odm_clock_gate`` fed from the sequencer, and the sequencer's ports lacked
+       ``scan_en``.
+     - Minor
+     - Section 10.2 lists every gated group with its enable and parent clock, and states that the spare
+       gates are kit cells placed by the flow. Section 5.2 lists ``scan_en``.
+     - A document change with nothing to test

@@ -143,13 +143,15 @@ Placement and repair buffers
 
 The budget is given in the following table. The tree figure scales release
 1.0's tree by the ratio of the tree's own power before and after the change,
-each estimated on the same placement at full clock activity (82.6 and
+each estimated on release 1.0's placement at full clock activity (82.6 and
 39.9 mW, ``runs/cts_03.rst``). The spare figure removes the spare flops'
 clock pins and their leaf buffers and adds 209 clock gates. The register
-groups' figure counts the flip-flop clock edges that the gates remove in
-the workload (1,740 of the 10,389 flops' edges on an average cycle) at the
-flip-flops' mean clock power of release 1.0, with their share of the leaf
-nets.
+groups' figure counts the flip-flop clock edges that the gates remove in the
+workload run, 1,656 on an average cycle with the enables that the RTL uses,
+at 7.07 uW an edge. That is release 1.0's flip-flop power (43.2 mW) over its
+6,110 flip-flop clock edges on an average cycle, since most of the
+estimator's and the solver's flip-flops were already gated off. Their leaf
+nets are counted in the tree figure only.
 
 .. list-table:: Energy budget of the workload run
    :header-rows: 1
@@ -167,22 +169,30 @@ nets.
      - 4.5
      - 0.8
      - -3.7
-   * - Flip-flops, gated register groups
+   * - Flip-flops, gated register groups, less the new gates
      - 43.2
-     - 34.2
-     - -9.0
+     - 31.7
+     - -11.5
    * - SRAMs, logic and repair buffers
      - 33.98
      - 33.98
      - 0
    * - Total
      - 133.78
-     - 94.2
-     - -39.6
+     - 91.7
+     - -42.1
    * - Energy over 471.6 us
      - 63,086 nJ
-     - 44,420 nJ
-     - -29.6%
+     - 43,240 nJ
+     - -31.5%
 
-The plan leaves 12% of margin under the goal of 50,400 nJ. The tree change
-alone would give 50,400 nJ to within 0.5%, so the goal does not rest on it.
+The goal of 50,400 nJ is 106.87 mW over the run. The spare and register
+changes give 15.2 mW of the 26.9 mW needed, so the goal rests on the tree
+giving at least 11.7 mW, a tree of at most 40.4 mW in the workload. The
+tree estimate above was made on release 1.0's netlist, with three clock
+gates. The gated RTL adds 62 gates before the tree, and cts_03's try with
+gates before the tree (X7) raised the tree by 28%, which would leave the
+tree at 32.3 mW and the energy at 46,560 nJ. The tree is therefore
+estimated again on the placement of the gated RTL before the budget is
+taken as met, and each gated group is kept within one region of the
+floorplan (one write-data gate per memory, for example).
