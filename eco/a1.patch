@@ -17,7 +17,7 @@ diff -ruN a/rtl/clogher_odm.sv b/rtl/clogher_odm.sv
      .busy              (busy),
      .offset_index      (offset_index),
      .offset_valid      (offset_valid)
-@@ -516,6 +518,7 @@
+@@ -511,6 +513,7 @@
      .busy        (ldl_busy),
      .nm_free     (ldl_nm_free),
      .reg_value   (reg_value),
@@ -80,7 +80,7 @@ diff -ruN a/rtl/odm_csr.sv b/rtl/odm_csr.sv
 diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
 --- a/rtl/odm_ldl.sv
 +++ b/rtl/odm_ldl.sv
-@@ -11,6 +11,7 @@
+@@ -10,6 +10,7 @@
    output logic        busy,
    output logic        nm_free,
    input  logic [15:0] reg_value,
@@ -88,7 +88,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
  
    output logic        nm0_en,
    output logic        nm0_we,
-@@ -399,6 +400,7 @@
+@@ -398,6 +399,7 @@
    // The strobe has no load in A0. It is kept because the A1 pivot guard
    // qualifies its flag with it, using spare cells only.
    (* keep *) logic    pivot_valid;
@@ -96,7 +96,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
    logic [15:0]        magnitude;
    logic               negative;
    logic [3:0]         norm_shift;
-@@ -501,6 +503,16 @@
+@@ -493,6 +495,16 @@
      end
    end
  
@@ -113,7 +113,7 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
    // Normalizer, cycle 3
    // The magnitude is formed by a prefix OR rather than a negation, so the
    // stage after the pivot register keeps the slack reserved for the A1
-@@ -510,13 +522,13 @@
+@@ -502,13 +514,13 @@
    logic [15:0] pivot_magnitude;
    logic [3:0]  leading_zeros;
  
@@ -129,16 +129,16 @@ diff -ruN a/rtl/odm_ldl.sv b/rtl/odm_ldl.sv
  
    always_comb begin
      leading_zeros = 4'd15;
-@@ -538,7 +550,7 @@
- 
-   always_ff @(posedge cycle_3_clk) begin
-     magnitude <= pivot_magnitude;
--    negative <= pivot[15];
-+    negative <= pivot_guarded[15];
-     norm_shift <= leading_zeros;
+@@ -522,7 +534,7 @@
+   always_ff @(posedge clk) begin
+     if (factor_cycle_3) begin
+       magnitude <= pivot_magnitude;
+-      negative <= pivot[15];
++      negative <= pivot_guarded[15];
+       norm_shift <= leading_zeros;
+     end
    end
- 
-@@ -979,8 +991,6 @@
+@@ -884,8 +896,6 @@
    // Diagonal with REG, less |M_(j,j+2)|^2 r_(j+2)
    // REG of this block
    // A write of REG during a factorization takes effect from the next block.

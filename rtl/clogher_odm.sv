@@ -154,7 +154,6 @@ module clogher_odm (
   odm_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
-    .scan_en        (scan_en),
     .ctrl_enable    (ctrl_enable),
     .ing_enable     (ing_enable),
     .ing_block_done (ing_block_done),
@@ -273,7 +272,6 @@ module clogher_odm (
   odm_ingress u_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_n_sync),
-    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tid    (s_axis_tid),
     .s_axis_tlast  (s_axis_tlast),
@@ -318,7 +316,6 @@ module clogher_odm (
   odm_fft u_fft (
     .clk            (fft_clk),
     .rst_n          (core_rst_n_sync),
-    .scan_en        (scan_en),
     .start          (fft_start),
     .final_pass     (fft_final),
     .offset         (fft_offset),
@@ -424,7 +421,6 @@ module clogher_odm (
   odm_estimator u_estimator (
     .clk        (est_clk),
     .rst_n      (core_rst_n_sync),
-    .scan_en    (scan_en),
     .start      (est_start),
     .done       (est_done),
     .busy       (est_busy),
@@ -511,7 +507,6 @@ module clogher_odm (
   odm_ldl u_ldl (
     .clk         (ldl_clk),
     .rst_n       (core_rst_n_sync),
-    .scan_en     (scan_en),
     .start       (ldl_start),
     .busy        (ldl_busy),
     .nm_free     (ldl_nm_free),

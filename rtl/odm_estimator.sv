@@ -6,7 +6,6 @@
 module odm_estimator (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         start,
   output logic         done,
   output logic         busy,
@@ -995,37 +994,29 @@ module odm_estimator (
     // noise sum is updated in two consecutive cycles and has its own adder.
     accumulate_select <= '0;
     case (op_stage[6].code)
-      OP_NOISE:    accumulate_select <= 6'b000001;
-      OP_DEN:      accumulate_select <= 6'b000010;
-      OP_NUM_B_RE: accumulate_select <= 6'b000100;
-      OP_NUM_B_IM: accumulate_select <= 6'b001000;
-      OP_NUM_A_RE: accumulate_select <= 6'b010000;
-      OP_NUM_A_IM: accumulate_select <= 6'b100000;
+      OP_NOISE: accumulate_select <= 6'b000001;
+      OP_DEN: begin
+        accumulate_select <= 6'b000010;
+        accumulator       <= den;
+      end
+      OP_NUM_B_RE: begin
+        accumulate_select <= 6'b000100;
+        accumulator       <= num_b_re;
+      end
+      OP_NUM_B_IM: begin
+        accumulate_select <= 6'b001000;
+        accumulator       <= num_b_im;
+      end
+      OP_NUM_A_RE: begin
+        accumulate_select <= 6'b010000;
+        accumulator       <= num_a_re;
+      end
+      OP_NUM_A_IM: begin
+        accumulate_select <= 6'b100000;
+        accumulator       <= num_a_im;
+      end
       default: begin
       end
-    endcase
-  end
-
-  // Accumulator clock
-  logic accumulator_load;
-  logic accumulator_clk;
-
-  assign accumulator_load = op_stage[6].code inside {OP_DEN, OP_NUM_B_RE, OP_NUM_B_IM, OP_NUM_A_RE, OP_NUM_A_IM};
-
-  odm_clock_gate u_accumulator_clock_gate (
-    .clk         (clk),
-    .enable      (accumulator_load),
-    .test_enable (scan_en),
-    .gclk        (accumulator_clk)
-  );
-
-  always_ff @(posedge accumulator_clk) begin
-    case (op_stage[6].code)
-      OP_DEN:      accumulator <= den;
-      OP_NUM_B_RE: accumulator <= num_b_re;
-      OP_NUM_B_IM: accumulator <= num_b_im;
-      OP_NUM_A_RE: accumulator <= num_a_re;
-      default:     accumulator <= num_a_im;
     endcase
   end
 
@@ -1073,29 +1064,23 @@ module odm_estimator (
   always_ff @(posedge clk) begin
     value_re <= sum_re;
     value_im <= sum_im;
+
+    if (start && !busy) begin
+      den      <= '0;
+      num_a_re <= '0;
+      num_a_im <= '0;
+      num_b_re <= '0;
+      num_b_im <= '0;
+      noise    <= '0;
+    end else begin
+      if (accumulate_select[0]) noise    <= noise_next;
+      if (accumulate_select[1]) den      <= accumulator_next;
+      if (accumulate_select[2]) num_b_re <= accumulator_next;
+      if (accumulate_select[3]) num_b_im <= accumulator_next;
+      if (accumulate_select[4]) num_a_re <= accumulator_next;
+      if (accumulate_select[5]) num_a_im <= accumulator_next;
+    end
   end
-
-  // Sum clocks, one for each accumulate select
-  logic       clear_sums;
-  logic [5:0] sum_clk;
-
-  assign clear_sums = start && !busy;
-
-  for (genvar k = 0; k < 6; k++) begin : g_sum_clock
-    odm_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (clear_sums || accumulate_select[k]),
-      .test_enable (scan_en),
-      .gclk        (sum_clk[k])
-    );
-  end
-
-  always_ff @(posedge sum_clk[0]) noise    <= clear_sums ? '0 : noise_next;
-  always_ff @(posedge sum_clk[1]) den      <= clear_sums ? '0 : accumulator_next;
-  always_ff @(posedge sum_clk[2]) num_b_re <= clear_sums ? '0 : accumulator_next;
-  always_ff @(posedge sum_clk[3]) num_b_im <= clear_sums ? '0 : accumulator_next;
-  always_ff @(posedge sum_clk[4]) num_a_re <= clear_sums ? '0 : accumulator_next;
-  always_ff @(posedge sum_clk[5]) num_a_im <= clear_sums ? '0 : accumulator_next;
 
   op_t                result_op;
   logic signed [39:0] result_re;
@@ -1144,163 +1129,56 @@ module odm_estimator (
   always_ff @(posedge clk) begin
     c1_sum_re <= 19'(rho_b_re) + 19'(rho_a_re);
     c1_sum_im <= 19'(rho_b_im) - 19'(rho_a_im);
-  end
 
-  // Constant and row clocks
-  logic c1_clk;
-  logic c2_clk;
-  logic scale1_clk;
-  logic scale2_clk;
-
-  odm_clock_gate u_c1_clock_gate (
-    .clk         (clk),
-    .enable      ((phase == PHASE_CONST && step == 5'd1) || pair_op.code == OP_C1),
-    .test_enable (scan_en),
-    .gclk        (c1_clk)
-  );
-
-  odm_clock_gate u_c2_clock_gate (
-    .clk         (clk),
-    .enable      (pair_op.code == OP_C2),
-    .test_enable (scan_en),
-    .gclk        (c2_clk)
-  );
-
-  odm_clock_gate u_scale1_clock_gate (
-    .clk         (clk),
-    .enable      (pair_op.code == OP_SCALE1),
-    .test_enable (scan_en),
-    .gclk        (scale1_clk)
-  );
-
-  odm_clock_gate u_scale2_clock_gate (
-    .clk         (clk),
-    .enable      (pair_op.code == OP_SCALE2),
-    .test_enable (scan_en),
-    .gclk        (scale2_clk)
-  );
-
-  always_ff @(posedge c1_clk) begin
-    if (pair_op.code == OP_C1) begin
-      c1_re <= sat_const(pair_round[0]);
-      c1_im <= sat_const(pair_round[1]);
-    end else begin
+    if (phase == PHASE_CONST && step == 5'd1) begin
       c1_re <= sat_const(40'(c1_sum_re));
       c1_im <= sat_const(40'(c1_sum_im));
     end
-  end
 
-  always_ff @(posedge c2_clk) begin
-    c2_re <= sat_const(pair_round[0]);
-    c2_im <= sat_const(pair_round[1]);
-  end
+    case (pair_op.code)
+      OP_RATIOS: begin
+        cross2_re <= sat_const(pair_round[2]);
+        cross2_im <= sat_const(pair_round[3]);
+      end
+      OP_C1: begin
+        c1_re     <= sat_const(pair_round[0]);
+        c1_im     <= sat_const(pair_round[1]);
+      end
+      OP_C2: begin
+        c2_re     <= sat_const(pair_round[0]);
+        c2_im     <= sat_const(pair_round[1]);
+      end
+      OP_SCALE1: begin
+        m1_re <= sat16(pair_round[0]);
+        m2_re <= sat16(pair_round[1]);
+        m1_im <= sat16(pair_round[2]);
+        m2_im <= sat16(pair_round[3]);
+      end
+      OP_SCALE2: begin
+        z_re <= sat16(pair_round[0]);
+        z_im <= sat16(pair_round[2]);
+        if (diagonal_sum > 40'sd32767) begin
+          diagonal <= 15'h7FFF;
+        end else if (diagonal_sum < 40'sd0) begin
+          diagonal <= '0;
+        end else begin
+          diagonal <= diagonal_sum[14:0];
+        end
+      end
+      default: begin
+      end
+    endcase
 
-  always_ff @(posedge scale1_clk) begin
-    m1_re <= sat16(pair_round[0]);
-    m2_re <= sat16(pair_round[1]);
-    m1_im <= sat16(pair_round[2]);
-    m2_im <= sat16(pair_round[3]);
-  end
+    // Energy and scale are never negative, so sat18 only limits them above.
+    if (result_target[TARGET_ENERGY])    energy    <= limited_re;
+    if (result_target[TARGET_CROSS1_RE]) cross1_re <= limited_re;
+    if (result_target[TARGET_CROSS1_IM]) cross1_im <= limited_re;
+    if (result_target[TARGET_CROSS2_RE]) cross2_re <= limited_re;
+    if (result_target[TARGET_CROSS2_IM]) cross2_im <= limited_re;
+    if (result_target[TARGET_MATCH_RE])  match_re  <= limited_re;
+    if (result_target[TARGET_MATCH_IM])  match_im  <= limited_re;
+    if (result_target[TARGET_SCALE])     scale     <= limited_re;
 
-  always_ff @(posedge scale2_clk) begin
-    z_re <= sat16(pair_round[0]);
-    z_im <= sat16(pair_round[2]);
-    if (diagonal_sum > 40'sd32767) begin
-      diagonal <= 15'h7FFF;
-    end else if (diagonal_sum < 40'sd0) begin
-      diagonal <= '0;
-    end else begin
-      diagonal <= diagonal_sum[14:0];
-    end
-  end
-
-  // Row sum clocks
-  logic energy_clk;
-  logic cross1_re_clk;
-  logic cross1_im_clk;
-  logic cross2_re_clk;
-  logic cross2_im_clk;
-  logic match_re_clk;
-  logic match_im_clk;
-  logic scale_clk;
-
-  odm_clock_gate u_energy_clock_gate (
-    .clk         (clk),
-    .enable      (result_target[TARGET_ENERGY]),
-    .test_enable (scan_en),
-    .gclk        (energy_clk)
-  );
-
-  odm_clock_gate u_cross1_re_clock_gate (
-    .clk         (clk),
-    .enable      (result_target[TARGET_CROSS1_RE]),
-    .test_enable (scan_en),
-    .gclk        (cross1_re_clk)
-  );
-
-  odm_clock_gate u_cross1_im_clock_gate (
-    .clk         (clk),
-    .enable      (result_target[TARGET_CROSS1_IM]),
-    .test_enable (scan_en),
-    .gclk        (cross1_im_clk)
-  );
-
-  odm_clock_gate u_cross2_re_clock_gate (
-    .clk         (clk),
-    .enable      (pair_op.code == OP_RATIOS || result_target[TARGET_CROSS2_RE]),
-    .test_enable (scan_en),
-    .gclk        (cross2_re_clk)
-  );
-
-  odm_clock_gate u_cross2_im_clock_gate (
-    .clk         (clk),
-    .enable      (pair_op.code == OP_RATIOS || result_target[TARGET_CROSS2_IM]),
-    .test_enable (scan_en),
-    .gclk        (cross2_im_clk)
-  );
-
-  odm_clock_gate u_match_re_clock_gate (
-    .clk         (clk),
-    .enable      (result_target[TARGET_MATCH_RE]),
-    .test_enable (scan_en),
-    .gclk        (match_re_clk)
-  );
-
-  odm_clock_gate u_match_im_clock_gate (
-    .clk         (clk),
-    .enable      (result_target[TARGET_MATCH_IM]),
-    .test_enable (scan_en),
-    .gclk        (match_im_clk)
-  );
-
-  odm_clock_gate u_scale_clock_gate (
-    .clk         (clk),
-    .enable      (result_target[TARGET_SCALE]),
-    .test_enable (scan_en),
-    .gclk        (scale_clk)
-  );
-
-  // Energy and scale are never negative, so sat18 only limits them above.
-  always_ff @(posedge energy_clk)    energy    <= limited_re;
-  always_ff @(posedge cross1_re_clk) cross1_re <= limited_re;
-  always_ff @(posedge cross1_im_clk) cross1_im <= limited_re;
-  always_ff @(posedge cross2_re_clk) cross2_re <= result_target[TARGET_CROSS2_RE] ? limited_re : sat_const(pair_round[2]);
-  always_ff @(posedge cross2_im_clk) cross2_im <= result_target[TARGET_CROSS2_IM] ? limited_re : sat_const(pair_round[3]);
-  always_ff @(posedge match_re_clk)  match_re  <= limited_re;
-  always_ff @(posedge match_im_clk)  match_im  <= limited_re;
-  always_ff @(posedge scale_clk)     scale     <= limited_re;
-
-  // Combined spectra clock
-  logic combined_clk;
-
-  odm_clock_gate u_combined_clock_gate (
-    .clk         (clk),
-    .enable      (|combine_target),
-    .test_enable (scan_en),
-    .gclk        (combined_clk)
-  );
-
-  always_ff @(posedge combined_clk) begin
     for (int h = 0; h < 4; h++) begin
       if (combine_target[h]) begin
         combined_re[h] <= limited_re;
@@ -1314,20 +1192,8 @@ module odm_estimator (
   // ----------------------------------------------------------------------
 
   // Interpolated gains stay below 1.29 * 32768 in magnitude, so 17 bits hold them.
-  logic gain_shift;
-  logic gain_clk;
-
-  assign gain_shift = phase == PHASE_MAIN && step == 5'd1;
-
-  odm_clock_gate u_gain_clock_gate (
-    .clk         (clk),
-    .enable      (gain_shift || (|read_gain) || (|interp_target)),
-    .test_enable (scan_en),
-    .gclk        (gain_clk)
-  );
-
-  always_ff @(posedge gain_clk) begin
-    if (gain_shift) begin
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_MAIN && step == 5'd1) begin
       for (int h = 0; h < 4; h++) begin
         gain_re[0][h] <= gain_re[1][h];
         gain_im[0][h] <= gain_im[1][h];
@@ -1357,28 +1223,7 @@ module odm_estimator (
   // Pilot and spectrum windows
   // ----------------------------------------------------------------------
 
-  // Window clocks
-  // Each array takes one clock for all its words and keeps the word
-  // selects, because synthesis leaves an array that is written on several
-  // clocks unmapped.
-  logic pilot_clk;
-  logic spectrum_clk;
-
-  odm_clock_gate u_pilot_clock_gate (
-    .clk         (clk),
-    .enable      ((|read_pilot) || read_pilot_shift),
-    .test_enable (scan_en),
-    .gclk        (pilot_clk)
-  );
-
-  odm_clock_gate u_spectrum_clock_gate (
-    .clk         (clk),
-    .enable      (phase == PHASE_CONST || read_spectrum_shift),
-    .test_enable (scan_en),
-    .gclk        (spectrum_clk)
-  );
-
-  always_ff @(posedge pilot_clk) begin
+  always_ff @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
       for (int m = 0; m < 4; m++) begin
         if (read_pilot[m]) begin
@@ -1395,17 +1240,13 @@ module odm_estimator (
         pilot_re[3][h] <= rd_data[32*h +: 16];
         pilot_im[3][h] <= rd_data[32*h + 16 +: 16];
       end
-    end
-  end
 
-  always_ff @(posedge spectrum_clk) begin
-    for (int h = 0; h < 4; h++) begin
       // Carrier -1 must read as zero in the first row, so the entry slot is
       // cleared before the main pass.
       if (phase == PHASE_CONST) begin
         spectrum_re[2][h] <= '0;
         spectrum_im[2][h] <= '0;
-      end else begin
+      end else if (read_spectrum_shift) begin
         spectrum_re[0][h] <= spectrum_re[1][h];
         spectrum_im[0][h] <= spectrum_im[1][h];
         spectrum_re[1][h] <= spectrum_re[2][h];
@@ -1439,7 +1280,6 @@ module odm_estimator (
 
   odm_estimator_divider u_divider (
     .clk         (clk),
-    .scan_en     (scan_en),
     .load        (divide_load),
     .numerator   (divide_numerator),
     .denominator (den),
@@ -1450,46 +1290,16 @@ module odm_estimator (
 
   assign noise_round = round_shift(noise, 18);
 
-  // Ratio clocks
-  logic rho_b_re_clk;
-  logic rho_b_im_clk;
-  logic rho_a_re_clk;
-  logic rho_a_im_clk;
-
-  odm_clock_gate u_rho_b_re_clock_gate (
-    .clk         (clk),
-    .enable      (divide_capture && division == 3'd1),
-    .test_enable (scan_en),
-    .gclk        (rho_b_re_clk)
-  );
-
-  odm_clock_gate u_rho_b_im_clock_gate (
-    .clk         (clk),
-    .enable      (divide_capture && division == 3'd2),
-    .test_enable (scan_en),
-    .gclk        (rho_b_im_clk)
-  );
-
-  odm_clock_gate u_rho_a_re_clock_gate (
-    .clk         (clk),
-    .enable      (divide_capture && division == 3'd3),
-    .test_enable (scan_en),
-    .gclk        (rho_a_re_clk)
-  );
-
-  odm_clock_gate u_rho_a_im_clock_gate (
-    .clk         (clk),
-    .enable      (divide_capture && !(division inside {3'd1, 3'd2, 3'd3})),
-    .test_enable (scan_en),
-    .gclk        (rho_a_im_clk)
-  );
-
-  always_ff @(posedge rho_b_re_clk) rho_b_re <= quotient;
-  always_ff @(posedge rho_b_im_clk) rho_b_im <= quotient;
-  always_ff @(posedge rho_a_re_clk) rho_a_re <= quotient;
-  always_ff @(posedge rho_a_im_clk) rho_a_im <= quotient;
-
   always_ff @(posedge clk) begin
+    if (divide_capture) begin
+      case (division)
+        3'd1: rho_b_re <= quotient;
+        3'd2: rho_b_im <= quotient;
+        3'd3: rho_a_re <= quotient;
+        default: rho_a_im <= quotient;
+      endcase
+    end
+
     if (divide_load && division == 3'd0) begin
       noise_m <= noise_round > 40'sd32767 ? 15'h7FFF : noise_round[14:0];
     end

@@ -5,7 +5,6 @@
 
 module odm_estimator_divider (
   input  logic               clk,
-  input  logic               scan_en,
   input  logic               load,
   input  logic signed [39:0] numerator,
   input  logic        [39:0] denominator,
@@ -59,30 +58,17 @@ module odm_estimator_divider (
     end
 
     if (load) begin
+      divisor   <= denominator;
+      magnitude <= numerator[39] ? ~numerator : numerator;
       bits      <= '0;
+      negative  <= numerator[39];
+      zero      <= numerator == '0;
     end else if (absolute) begin
       trial     <= initial_trial;
     end else begin
       trial     <= trial[40] ? trial_add : trial_subtract;
       bits      <= {bits[15:0], !trial[40]};
     end
-  end
-
-  // Operand clock
-  logic load_clk;
-
-  odm_clock_gate u_load_clock_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gclk        (load_clk)
-  );
-
-  always_ff @(posedge load_clk) begin
-    divisor   <= denominator;
-    magnitude <= numerator[39] ? ~numerator : numerator;
-    negative  <= numerator[39];
-    zero      <= numerator == '0;
   end
 
   // Sign and limit

@@ -6,7 +6,6 @@
 module odm_fft (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         start,
   input  logic         final_pass,
   input  logic [1:0]   offset,
@@ -452,7 +451,6 @@ module odm_fft (
     odm_fft_lane u_lane (
       .clk               (clk),
       .rst_n             (rst_n),
-      .scan_en           (scan_en),
       .hb_frame0         (hb_rdata[64*l +: 32]),
       .hb_frame1         (hb_rdata[64*l+32 +: 32]),
       .even_a_rdata      (fb_a_rdata[64*l +: 32]),
@@ -547,34 +545,9 @@ module odm_fft (
   assign nulls_e5     = pipe_valid[5] && pipe[5].kind == KIND_NULLS;
   assign null_last_e8 = nulls_e8 && pipe[8].last;
 
-  // Null pass clocks
-  logic partial_clk;
-  logic null_sum_clk;
-  logic null_energy_clk;
-
-  odm_clock_gate u_partial_clock_gate (
-    .clk         (clk),
-    .enable      (nulls_e5),
-    .test_enable (scan_en),
-    .gclk        (partial_clk)
-  );
-
-  odm_clock_gate u_null_sum_clock_gate (
-    .clk         (clk),
-    .enable      ((state == IDLE && start) || nulls_e6),
-    .test_enable (scan_en),
-    .gclk        (null_sum_clk)
-  );
-
-  odm_clock_gate u_null_energy_clock_gate (
-    .clk         (clk),
-    .enable      (null_last_e8),
-    .test_enable (scan_en),
-    .gclk        (null_energy_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    partial <= level3;
+  always_ff @(posedge clk) begin
+    if (nulls_e5)
+      partial <= level3;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -595,14 +568,14 @@ module odm_fft (
   assign level6[2]              = level5[3];
   assign {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
 
-  always_ff @(posedge null_sum_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       null_sum   <= '0;
       null_carry <= '0;
     end else if (state == IDLE && start) begin
       null_sum   <= '0;
       null_carry <= '0;
-    end else begin
+    end else if (nulls_e6) begin
       null_sum   <= level7[0];
       null_carry <= level7[1];
     end
@@ -613,10 +586,10 @@ module odm_fft (
     null_low <= {1'b0, null_sum[19:0]} + {1'b0, null_carry[19:0]};
   end
 
-  always_ff @(posedge null_energy_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       null_energy <= '0;
-    else
+    else if (null_last_e8)
       null_energy <= {null_sum[39:20] + null_carry[39:20] + 20'(null_low[20]), null_low[19:0]};
   end
 

@@ -6,7 +6,6 @@
 module odm_fft_lane (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
 
   // hydrophone buffers and banks of the lane
   input  logic [31:0]         hb_frame0,
@@ -347,29 +346,13 @@ module odm_fft_lane (
   logic               right_subtract_re;
   logic               right_subtract_im;
 
-  // Pair and difference clocks
-  logic pair_clk;
-  logic quad_clk;
-
-  odm_clock_gate u_pair_clock_gate (
-    .clk         (clk),
-    .enable      (pair_load),
-    .test_enable (scan_en),
-    .gclk        (pair_clk)
-  );
-
-  odm_clock_gate u_quad_clock_gate (
-    .clk         (clk),
-    .enable      (quad_load),
-    .test_enable (scan_en),
-    .gclk        (quad_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    pair_sum_re  <= even_re;
-    pair_sum_im  <= even_im;
-    pair_diff_re <= odd_re;
-    pair_diff_im <= odd_im;
+  always_ff @(posedge clk) begin
+    if (pair_load) begin
+      pair_sum_re  <= even_re;
+      pair_sum_im  <= even_im;
+      pair_diff_re <= odd_re;
+      pair_diff_im <= odd_im;
+    end
   end
 
   // Second-level operands come straight from registers, the right one
@@ -377,21 +360,18 @@ module odm_fft_lane (
   // to the bank of the group's parity, 2 and 1 to the other one.
   always_ff @(posedge clk) begin
     if (quad_load) begin
-      left_re  <= pair_sum_re;
-      left_im  <= pair_sum_im;
-      right_re <= even_re ^ {24{right_invert_re}};
-      right_im <= even_im ^ {24{right_invert_im}};
+      left_re      <= pair_sum_re;
+      left_im      <= pair_sum_im;
+      right_re     <= even_re ^ {24{right_invert_re}};
+      right_im     <= even_im ^ {24{right_invert_im}};
+      quad_diff_re <= odd_re;
+      quad_diff_im <= odd_im;
     end else begin
       left_re  <= pair_diff_re;
       left_im  <= pair_diff_im;
       right_re <= quad_diff_im ^ {24{right_invert_re}};
       right_im <= quad_diff_re ^ {24{right_invert_im}};
     end
-  end
-
-  always_ff @(posedge quad_clk) begin
-    quad_diff_re <= odd_re;
-    quad_diff_im <= odd_im;
   end
 
   // The carry-in of the second level is registered in each lane, with a

@@ -6,7 +6,6 @@
 module odm_ingress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic [31:0]  s_axis_tdata,
   input  logic [1:0]   s_axis_tid,
   input  logic         s_axis_tlast,
@@ -385,54 +384,30 @@ module odm_ingress (
   assign re_scaled = (26'(re_times_five) <<< 5) + (26'(re_times_five) <<< 2) + 26'(s2_re) + 26'sd128;
   assign im_scaled = (26'(im_times_five) <<< 5) + (26'(im_times_five) <<< 2) + 26'(s2_im) + 26'sd128;
 
-  // Stage clocks
-  logic s1_clk;
-  logic s2_clk;
-  logic s3_clk;
+  always_ff @(posedge clk) begin
+    if (issue_tail) begin
+      s1_tid <= head_tid;
+      s1_word <= beat_index[5:0];
+      s1_rotate <= prev_valid;
+      s1_offset <= prev_offset;
+      s1_i <= head_data[15:0];
+      s1_q <= head_data[31:16];
+    end
 
-  odm_clock_gate u_s1_clock_gate (
-    .clk         (clk),
-    .enable      (issue_tail),
-    .test_enable (scan_en),
-    .gclk        (s1_clk)
-  );
+    if (s1_valid) begin
+      s2_tid <= s1_tid;
+      s2_word <= s1_word;
+      s2_rotate <= s1_rotate;
+      s2_re <= rotated_re;
+      s2_im <= rotated_im;
+    end
 
-  odm_clock_gate u_s2_clock_gate (
-    .clk         (clk),
-    .enable      (s1_valid),
-    .test_enable (scan_en),
-    .gclk        (s2_clk)
-  );
-
-  odm_clock_gate u_s3_clock_gate (
-    .clk         (clk),
-    .enable      (s2_valid),
-    .test_enable (scan_en),
-    .gclk        (s3_clk)
-  );
-
-  always_ff @(posedge s1_clk) begin
-    s1_tid <= head_tid;
-    s1_word <= beat_index[5:0];
-    s1_rotate <= prev_valid;
-    s1_offset <= prev_offset;
-    s1_i <= head_data[15:0];
-    s1_q <= head_data[31:16];
-  end
-
-  always_ff @(posedge s2_clk) begin
-    s2_tid <= s1_tid;
-    s2_word <= s1_word;
-    s2_rotate <= s1_rotate;
-    s2_re <= rotated_re;
-    s2_im <= rotated_im;
-  end
-
-  always_ff @(posedge s3_clk) begin
-    s3_tid <= s2_tid;
-    s3_word <= s2_word;
-    s3_re <= s2_rotate ? re_scaled[24:8] : s2_re[16:0];
-    s3_im <= s2_rotate ? im_scaled[24:8] : s2_im[16:0];
+    if (s2_valid) begin
+      s3_tid <= s2_tid;
+      s3_word <= s2_word;
+      s3_re <= s2_rotate ? re_scaled[24:8] : s2_re[16:0];
+      s3_im <= s2_rotate ? im_scaled[24:8] : s2_im[16:0];
+    end
   end
 
   // ====================================================================
@@ -492,25 +467,15 @@ module odm_ingress (
     end
   end
 
-  // Buffer port clocks
-  logic [3:0] port_clk;
-
-  for (genvar h = 0; h < 4; h++) begin : g_port
-    odm_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (complete[h] | issue[h] | pad_active[h]),
-      .test_enable (scan_en),
-      .gclk        (port_clk[h])
-    );
-
-    always_ff @(posedge port_clk[h]) begin
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
       if (complete[h]) begin
         hb_addr[8*h +: 8] <= {2'b00, s3_word};
         hb_wdata[32*h +: 32] <= {overlap_im[h], overlap_re[h]};
       end else if (issue[h]) begin
         hb_addr[8*h +: 8] <= beat_index[7:0];
         hb_wdata[32*h +: 32] <= head_data;
-      end else begin
+      end else if (pad_active[h]) begin
         hb_addr[8*h +: 8] <= count[h][7:0];
         hb_wdata[32*h +: 32] <= 32'd0;
       end

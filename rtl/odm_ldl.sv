@@ -6,7 +6,6 @@
 module odm_ldl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   output logic        busy,
   output logic        nm_free,
@@ -443,22 +442,15 @@ module odm_ldl (
 
   assign leak_scaled = (38'(product[0]) <<< 2) >>> leak_shift;
 
-  logic cycle_1_clk;
-
-  odm_clock_gate u_cycle_1_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_1),
-    .test_enable (scan_en),
-    .gclk        (cycle_1_clk)
-  );
-
-  always_ff @(posedge cycle_1_clk) begin
-    if (first) begin
-      leak <= '0;
-    end else if (leak_clamp) begin
-      leak <= product[0][35] ? -38'sd1 <<< 36 : 38'sd1 <<< 36;
-    end else begin
-      leak <= leak_scaled;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_1) begin
+      if (first) begin
+        leak <= '0;
+      end else if (leak_clamp) begin
+        leak <= product[0][35] ? -38'sd1 <<< 36 : 38'sd1 <<< 36;
+      end else begin
+        leak <= leak_scaled;
+      end
     end
   end
 
@@ -527,19 +519,12 @@ module odm_ldl (
     end
   end
 
-  logic cycle_3_clk;
-
-  odm_clock_gate u_cycle_3_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_3),
-    .test_enable (scan_en),
-    .gclk        (cycle_3_clk)
-  );
-
-  always_ff @(posedge cycle_3_clk) begin
-    magnitude <= pivot_magnitude;
-    negative <= pivot[15];
-    norm_shift <= leading_zeros;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_3) begin
+      magnitude <= pivot_magnitude;
+      negative <= pivot[15];
+      norm_shift <= leading_zeros;
+    end
   end
 
   // Seed, cycle 4
@@ -580,22 +565,13 @@ module odm_ldl (
     .sum      (quotient_full)
   );
 
-  logic reciprocal_clk;
-
-  odm_clock_gate u_reciprocal_clock_gate (
-    .clk         (clk),
-    .enable      ((start && state == IDLE) || factor_cycle_8),
-    .test_enable (scan_en),
-    .gclk        (reciprocal_clk)
-  );
-
-  always_ff @(posedge reciprocal_clk) begin
+  always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       recip <= '0;
       recip_shift <= '0;
       u_shift <= 5'd16;
       y_shift <= 5'd17;
-    end else begin
+    end else if (factor_cycle_8) begin
       recip <= negative ? -18'($signed({1'b0, quotient})) : 18'($signed({1'b0, quotient}));
       recip_shift <= norm_shift;
       u_shift <= 5'd16 - 5'(norm_shift);
@@ -646,17 +622,10 @@ module odm_ldl (
     .sum      (energy_sum)
   );
 
-  logic cycle_8_clk;
-
-  odm_clock_gate u_cycle_8_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_8),
-    .test_enable (scan_en),
-    .gclk        (cycle_8_clk)
-  );
-
-  always_ff @(posedge cycle_8_clk) begin
-    energy <= energy_sum;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_8) begin
+      energy <= energy_sum;
+    end
   end
 
   // The mantissa goes straight into the multiplier in cycle 9
@@ -675,18 +644,11 @@ module odm_ldl (
 
   assign exponent_sum = 6'(energy_exponent) + 6'(recip_shift);
 
-  logic cycle_10_clk;
-
-  odm_clock_gate u_cycle_10_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_10),
-    .test_enable (scan_en),
-    .gclk        (cycle_10_clk)
-  );
-
-  always_ff @(posedge cycle_10_clk) begin
-    leak_clamp <= exponent_sum > 6'd19;
-    leak_shift <= 5'(6'd19 - exponent_sum);
+  always_ff @(posedge clk) begin
+    if (factor_cycle_10) begin
+      leak_clamp <= exponent_sum > 6'd19;
+      leak_shift <= 5'(6'd19 - exponent_sum);
+    end
   end
 
   // ====================================================================
@@ -704,22 +666,13 @@ module odm_ldl (
   assign u2_load_i = first ? 18'sd0 : 18'(u2_next_i);
   assign u2_load_q = first ? 18'sd0 : 18'(u2_next_q);
 
-  logic u2_clk;
-
-  odm_clock_gate u_u2_clock_gate (
-    .clk         (clk),
-    .enable      ((start && state == IDLE) || (factor_cycle_2 && !first) || tail_cycle_2),
-    .test_enable (scan_en),
-    .gclk        (u2_clk)
-  );
-
-  always_ff @(posedge u2_clk) begin
+  always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       u2_i <= '0;
       u2_q <= '0;
       u2_old_i <= '0;
       u2_old_q <= '0;
-    end else begin
+    end else if ((factor_cycle_2 && !first) || tail_cycle_2) begin
       u2_i <= u2_next_i;
       u2_q <= u2_next_q;
       u2_old_i <= u2_i;
@@ -774,21 +727,14 @@ module odm_ldl (
     .sum      (n_product_q)
   );
 
-  logic cycle_4_clk;
-
-  odm_clock_gate u_cycle_4_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_4),
-    .test_enable (scan_en),
-    .gclk        (cycle_4_clk)
-  );
-
-  always_ff @(posedge cycle_4_clk) begin
-    n_high_i   <= n_product_i[36:14];
-    n_high_q   <= n_product_q[36:14];
-    n_borrow_i <= n_product_i[13:0] > 14'h2000;
-    n_borrow_q <= n_product_q[13:0] > 14'h2000;
-    b_zero     <= carrier == 8'd0;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_4) begin
+      n_high_i   <= n_product_i[36:14];
+      n_high_q   <= n_product_q[36:14];
+      n_borrow_i <= n_product_i[13:0] > 14'h2000;
+      n_borrow_q <= n_product_q[13:0] > 14'h2000;
+      b_zero     <= carrier == 8'd0;
+    end
   end
 
   // The b = 0 test of carrier 0 is registered in cycle 4 and placed beside
@@ -816,20 +762,11 @@ module odm_ldl (
     .sum      (n_sum_q)
   );
 
-  logic n_held_clk;
-
-  odm_clock_gate u_n_held_clock_gate (
-    .clk         (clk),
-    .enable      ((start && state == IDLE) || factor_cycle_5),
-    .test_enable (scan_en),
-    .gclk        (n_held_clk)
-  );
-
-  always_ff @(posedge n_held_clk) begin
+  always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       n_held_i <= '0;
       n_held_q <= '0;
-    end else begin
+    end else if (factor_cycle_5) begin
       n_held_i <= n_sum_i;
       n_held_q <= n_sum_q;
     end
@@ -894,35 +831,20 @@ module odm_ldl (
     .sum      (partial_sum_q)
   );
 
-  logic cycle_5_clk;
-  logic w_clk;
-
-  odm_clock_gate u_cycle_5_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_5),
-    .test_enable (scan_en),
-    .gclk        (cycle_5_clk)
-  );
-
-  odm_clock_gate u_w_clock_gate (
-    .clk         (clk),
-    .enable      ((start && state == IDLE) || factor_cycle_9),
-    .test_enable (scan_en),
-    .gclk        (w_clk)
-  );
-
-  always_ff @(posedge cycle_5_clk) begin
-    partial_w_i <= partial_sum_i;
-    partial_w_q <= partial_sum_q;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_5) begin
+      partial_w_i <= partial_sum_i;
+      partial_w_q <= partial_sum_q;
+    end
   end
 
-  always_ff @(posedge w_clk) begin
+  always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       w_a_held_i <= '0;
       w_a_held_q <= '0;
       w_b_i <= '0;
       w_b_q <= '0;
-    end else begin
+    end else if (factor_cycle_9) begin
       w_a_held_i <= w_sum_i[36:14];
       w_a_held_q <= w_sum_q[36:14];
       w_b_i <= w_a_i;
@@ -934,43 +856,26 @@ module odm_ldl (
   assign w_a_q = sat18(40'(w_a_held_q));
 
   // z and M_(j,j+2) from the memory, held for later carriers
-  logic z_a_clk;
-  logic z_b_clk;
-
-  odm_clock_gate u_z_a_clock_gate (
-    .clk         (clk),
-    .enable      ((state == PROLOGUE && step == 4'd4) || factor_cycle_9),
-    .test_enable (scan_en),
-    .gclk        (z_a_clk)
-  );
-
-  odm_clock_gate u_z_b_clock_gate (
-    .clk         (clk),
-    .enable      ((state == PROLOGUE && step == 4'd3) || factor_cycle_9),
-    .test_enable (scan_en),
-    .gclk        (z_b_clk)
-  );
-
-  always_ff @(posedge z_a_clk) begin
-    z_a_i <= rd_z_i;
-    z_a_q <= rd_z_q;
-  end
-
-  always_ff @(posedge z_b_clk) begin
-    if (factor_cycle_9) begin
-      z_b_i <= z_a_i;
-      z_b_q <= z_a_q;
-    end else begin
+  always_ff @(posedge clk) begin
+    if (state == PROLOGUE && step == 4'd3) begin
       z_b_i <= rd_z_i;
       z_b_q <= rd_z_q;
+    end else if (state == PROLOGUE && step == 4'd4) begin
+      z_a_i <= rd_z_i;
+      z_a_q <= rd_z_q;
+    end else if (factor_cycle_9) begin
+      z_a_i <= rd_z_i;
+      z_a_q <= rd_z_q;
+      z_b_i <= z_a_i;
+      z_b_q <= z_a_q;
     end
   end
 
-  always_ff @(posedge w_clk) begin
+  always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
       e_i <= '0;
       e_q <= '0;
-    end else begin
+    end else if (factor_cycle_9) begin
       e_i <= rd_c_i;
       e_q <= rd_c_q;
     end
@@ -1008,8 +913,10 @@ module odm_ldl (
     .sum      (leak_far_sum)
   );
 
-  always_ff @(posedge cycle_10_clk) begin
-    leak_far <= leak_far_sum;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_10) begin
+      leak_far <= leak_far_sum;
+    end
   end
 
   // AR less the far leak
@@ -1030,19 +937,10 @@ module odm_ldl (
   );
 
   // The memory still holds the word of the previous carrier in cycle 1
-  logic diagonal_clk;
-
-  odm_clock_gate u_diagonal_clock_gate (
-    .clk         (clk),
-    .enable      ((state == PROLOGUE && step == 4'd3) || (factor_cycle_1 && !first)),
-    .test_enable (scan_en),
-    .gclk        (diagonal_clk)
-  );
-
-  always_ff @(posedge diagonal_clk) begin
+  always_ff @(posedge clk) begin
     if (state == PROLOGUE && step == 4'd3) begin
       diagonal_term <= diagonal_scaled;
-    end else begin
+    end else if (factor_cycle_1 && !first) begin
       diagonal_term <= diagonal_sum_full;
     end
   end
@@ -1072,38 +970,15 @@ module odm_ldl (
   logic signed [17:0] x1_i;
   logic signed [17:0] x1_q;
 
-  logic back_1_clk;
-  logic back_sum_clk;
-  logic back_2_clk;
-
-  odm_clock_gate u_back_1_clock_gate (
-    .clk         (clk),
-    .enable      (back_cycle_1),
-    .test_enable (scan_en),
-    .gclk        (back_1_clk)
-  );
-
-  odm_clock_gate u_back_sum_clock_gate (
-    .clk         (clk),
-    .enable      (back_advance),
-    .test_enable (scan_en),
-    .gclk        (back_sum_clk)
-  );
-
-  odm_clock_gate u_back_2_clock_gate (
-    .clk         (clk),
-    .enable      (back_cycle_2),
-    .test_enable (scan_en),
-    .gclk        (back_2_clk)
-  );
-
-  always_ff @(posedge back_1_clk) begin
-    u1_back_i <= nm0_rdata[47:32];
-    u1_back_q <= nm0_rdata[63:48];
-    y_back_i <= nm1_rdata[19:0];
-    y_back_q <= nm1_rdata[39:20];
-    pivot_next <= nm1_rdata[55:40];
-    pivot_out <= pivot_next;
+  always_ff @(posedge clk) begin
+    if (back_cycle_1) begin
+      u1_back_i <= nm0_rdata[47:32];
+      u1_back_q <= nm0_rdata[63:48];
+      y_back_i <= nm1_rdata[19:0];
+      y_back_q <= nm1_rdata[39:20];
+      pivot_next <= nm1_rdata[55:40];
+      pivot_out <= pivot_next;
+    end
   end
 
   // The rounding constant also holds the negation ones of both halves,
@@ -1134,9 +1009,11 @@ module odm_ldl (
     .sum      (back_next_q)
   );
 
-  always_ff @(posedge back_sum_clk) begin
-    back_sum_i <= back_next_i;
-    back_sum_q <= back_next_q;
+  always_ff @(posedge clk) begin
+    if (back_advance) begin
+      back_sum_i <= back_next_i;
+      back_sum_q <= back_next_q;
+    end
   end
 
   logic [79:0]        x_rows_i;
@@ -1167,9 +1044,11 @@ module odm_ldl (
     .sum      (x_sum_q)
   );
 
-  always_ff @(posedge back_2_clk) begin
-    x1_held_i <= window_in_range ? x_sum_i[39:14] : 26'sd0;
-    x1_held_q <= window_in_range ? x_sum_q[39:14] : 26'sd0;
+  always_ff @(posedge clk) begin
+    if (back_cycle_2) begin
+      x1_held_i <= window_in_range ? x_sum_i[39:14] : 26'sd0;
+      x1_held_q <= window_in_range ? x_sum_q[39:14] : 26'sd0;
+    end
   end
 
   assign x1_i = sat18(40'(x1_held_i));
@@ -1183,8 +1062,10 @@ module odm_ldl (
   // operand selects of cycle 9, for the same reason as the b = 0 test.
   logic c_zero;
 
-  always_ff @(posedge cycle_8_clk) begin
-    c_zero <= carrier < 8'd2;
+  always_ff @(posedge clk) begin
+    if (factor_cycle_8) begin
+      c_zero <= carrier < 8'd2;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1307,34 +1188,11 @@ module odm_ldl (
 
   // The pivot register moves on at the end of cycle 2, one cycle before the
   // write request, so D of the written carrier is taken here.
-  logic write_pivot_clk;
-  logic write_clk;
-
-  odm_clock_gate u_write_pivot_clock_gate (
-    .clk         (clk),
-    .enable      (factor_cycle_2 || tail_cycle_2),
-    .test_enable (scan_en),
-    .gclk        (write_pivot_clk)
-  );
-
-  odm_clock_gate u_write_clock_gate (
-    .clk         (clk),
-    .enable      ((factor_cycle_3 && !first) || tail_write),
-    .test_enable (scan_en),
-    .gclk        (write_clk)
-  );
-
-  always_ff @(posedge write_pivot_clk) begin
-    nm1_wdata[55:40] <= pivot_write;
-  end
-
-  always_ff @(posedge write_clk) begin
-    nm0_wdata <= {u1_q, u1_i, u2_q, u2_i};
-    nm1_wdata[63:56] <= 8'd0;
-    nm1_wdata[39:0] <= {y_q, y_i};
-  end
-
   always_ff @(posedge clk) begin
+    if (factor_cycle_2 || tail_cycle_2) begin
+      nm1_wdata[55:40] <= pivot_write;
+    end
+
     if (start && state == IDLE) begin
       nm0_addr <= 8'd255;
       nm1_addr <= 8'd255;
@@ -1346,6 +1204,9 @@ module odm_ldl (
     end else if ((factor_cycle_3 && !first) || tail_write) begin
       nm0_addr <= tail_write ? 8'd0 : carrier + 8'd1;
       nm1_addr <= tail_write ? 8'd0 : carrier + 8'd1;
+      nm0_wdata <= {u1_q, u1_i, u2_q, u2_i};
+      nm1_wdata[63:56] <= 8'd0;
+      nm1_wdata[39:0] <= {y_q, y_i};
     end else if (back_cycle_1) begin
       nm0_addr <= back_read[7:0];
       nm1_addr <= back_read[7:0];
@@ -1376,19 +1237,12 @@ module odm_ldl (
     end
   end
 
-  logic symbol_clk;
-
-  odm_clock_gate u_symbol_clock_gate (
-    .clk         (clk),
-    .enable      (back_advance && window >= 10'sd1),
-    .test_enable (scan_en),
-    .gclk        (symbol_clk)
-  );
-
-  always_ff @(posedge symbol_clk) begin
-    sym_carrier <= 8'(window - 10'sd1);
-    sym_data <= {pivot_out, x_out_q, x_out_i};
-    sym_last <= window == 10'sd256;
+  always_ff @(posedge clk) begin
+    if (back_advance && window >= 10'sd1) begin
+      sym_carrier <= 8'(window - 10'sd1);
+      sym_data <= {pivot_out, x_out_q, x_out_i};
+      sym_last <= window == 10'sd256;
+    end
   end
 
 endmodule

@@ -6,7 +6,6 @@
 module odm_sequencer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        ctrl_enable,
   output logic        ing_enable,
   input  logic        ing_block_done,
@@ -169,17 +168,10 @@ module odm_sequencer (
     end
   end
 
-  logic energy_clk;
-
-  odm_clock_gate u_energy_clock_gate (
-    .clk         (clk),
-    .enable      (load_energy),
-    .test_enable (scan_en),
-    .gclk        (energy_clk)
-  );
-
-  always_ff @(posedge energy_clk) begin
-    best_energy <= null_energy;
+  always_ff @(posedge clk) begin
+    if (load_energy) begin
+      best_energy <= null_energy;
+    end
   end
 
   // ====================================================================

@@ -48,7 +48,6 @@ Port                 Dir   Width Description
 ==================== ===== ===== ==========================================================
 ``clk``              in    1     core clock
 ``rst_n``            in    1     asynchronous reset, active low
-``scan_en``          in    1     test enable of the clock gate of ``best_energy``
 ``ctrl_enable``      in    1     CTRL.ENABLE
 ``ing_enable``       out   1     ingress owns the buffers and may open a block
 ``ing_block_done``   in    1     pulse from ingress

@@ -17,8 +17,7 @@ python3 "$here/gen_vectors.py"
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH \
   --top-module tb_odm_estimator_divider --Mdir "$build/obj" -o tb_odm_estimator_divider \
-  "$rtl" "$root/rtl/odm_clock_gate.sv" "$root/tb/models/sg13g2_slgcp_1.v" \
-  "$here/tb_odm_estimator_divider.sv" > "$build/verilator.log" 2>&1 \
+  "$rtl" "$here/tb_odm_estimator_divider.sv" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
 failed=0
@@ -39,8 +38,7 @@ check verilator "$build/verilator_run.log"
 
 # Four-state run, so an unknown that reaches a quotient fails the compare
 iverilog -g2012 -o "$build/tb_odm_estimator_divider.vvp" -s tb_odm_estimator_divider \
-  "$rtl" "$root/rtl/odm_clock_gate.sv" "$root/tb/models/sg13g2_slgcp_1.v" \
-  "$here/tb_odm_estimator_divider.sv" > "$build/iverilog.log" 2>&1 \
+  "$rtl" "$here/tb_odm_estimator_divider.sv" > "$build/iverilog.log" 2>&1 \
   || { tail -20 "$build/iverilog.log"; exit 1; }
 vvp -n "$build/tb_odm_estimator_divider.vvp" > "$build/icarus_run.log" 2>&1 || true
 check icarus "$build/icarus_run.log"

@@ -22,7 +22,6 @@ module tb_odm_estimator_divider;
 
   odm_estimator_divider dut (
     .clk         (clk),
-    .scan_en     (1'b0),
     .load        (load),
     .numerator   (numerator),
     .denominator (denominator),

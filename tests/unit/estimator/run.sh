@@ -18,7 +18,6 @@ mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH \
   --top-module tb_odm_estimator --Mdir "$build/obj" -o tb_odm_estimator \
   rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_estimator_divider.sv rtl/odm_estimator.sv \
-  rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v \
   "$here/tb_odm_estimator.sv" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 

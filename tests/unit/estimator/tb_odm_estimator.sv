@@ -39,7 +39,6 @@ module tb_odm_estimator;
   odm_estimator dut (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (1'b0),
     .start      (start),
     .done       (done),
     .busy       (busy),

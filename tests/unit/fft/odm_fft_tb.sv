@@ -59,7 +59,6 @@ module odm_fft_tb;
   odm_fft dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
     .start          (start),
     .final_pass     (final_pass),
     .offset         (offset),

@@ -20,7 +20,6 @@ diff -r -q "$BUILD/vectors" tests/cases/unit_fft || { echo "FAIL: vectors are st
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module odm_fft_tb -Mdir "$BUILD/obj" -o odm_fft_tb \
   rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_phase_rom.sv rtl/odm_fft_lane.sv rtl/odm_fft.sv \
-  rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v \
   rtl/odm_sram_sp256x32.sv rtl/odm_sram_dp256x32.sv \
   "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

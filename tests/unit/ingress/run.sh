@@ -18,8 +18,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH \
   --top-module tb_odm_ingress --Mdir "$build/obj" -o tb_odm_ingress \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  rtl/odm_sram_sp256x32.sv rtl/odm_adder.sv rtl/odm_ingress.sv \
-  rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v "$here/tb_odm_ingress.sv" \
+  rtl/odm_sram_sp256x32.sv rtl/odm_adder.sv rtl/odm_ingress.sv "$here/tb_odm_ingress.sv" \
   > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 

@@ -84,7 +84,6 @@ module tb_odm_ingress;
   odm_ingress dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tid    (s_axis_tid),
     .s_axis_tlast  (s_axis_tlast),

@@ -20,7 +20,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH \
   --top-module tb_odm_ldl --Mdir "$build/obj" -o tb_odm_ldl \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   rtl/odm_sram_sp256x64.sv rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_ldl.sv \
-  rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v \
   "$here/tb_odm_ldl.sv" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
@@ -48,8 +47,7 @@ run flat_heavy_stall +case=tests/cases/unit_ldl/flat +stall=90 +seed=5
 # Four-state run, so an unknown that reaches a symbol fails the compare
 iverilog -g2012 -o "$build/tb_odm_ldl.vvp" -s tb_odm_ldl \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  rtl/odm_sram_sp256x64.sv rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_ldl.sv \
-  rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v "$here/tb_odm_ldl.sv" \
+  rtl/odm_sram_sp256x64.sv rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_ldl.sv "$here/tb_odm_ldl.sv" \
   > "$build/iverilog.log" 2>&1 || { tail -20 "$build/iverilog.log"; exit 1; }
 vvp -n "$build/tb_odm_ldl.vvp" +case=tests/cases/unit_ldl/wrap40k +stall=40 +seed=9 \
   > "$build/icarus_wrap40k.log" 2>&1 || true

@@ -52,7 +52,6 @@ module tb_odm_ldl;
   odm_ldl dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (1'b0),
     .start       (start),
     .busy        (busy),
     .nm_free     (nm_free),

@@ -16,7 +16,7 @@ python3 "$here/gen_vectors.py"
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH \
   --top-module tb_odm_sequencer --Mdir "$build/obj" -o tb_odm_sequencer \
-  rtl/odm_sequencer.sv rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v "$here/tb_odm_sequencer.sv" \
+  rtl/odm_sequencer.sv "$here/tb_odm_sequencer.sv" \
   > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 

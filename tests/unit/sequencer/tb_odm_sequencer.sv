@@ -42,7 +42,6 @@ module tb_odm_sequencer;
   // Unit
   // ====================================================================
 
-  logic        scan_en = 1'b0;
   logic        ctrl_enable;
   logic        ing_enable;
   logic        ing_block_done;
