@@ -221,32 +221,33 @@ now in the specification (or the reason for none) and the test or run that cover
        and ``make a1-source`` stops. A rebase that dropped the hunk would give carrier 253 of ``a1_negative``
        the reciprocal -1/64 instead of +1/64, against the ECO netlist, which moves every normalizer load.
      - Serious
-     - The A1 patch is rebased onto the gated RTL with the same change, and ``make a1-source`` applies it with
-       ``--fuzz=0``, so a patch that no longer fits stops the build.
-     - ``make a1-source`` and A1's design bench (run ``cases`` on ``a1_illcond``, ``a1_fade16``), the guard
-       bench and A1's build and sign-off in ``make signoff``
+     - The patch was rebased onto the gated RTL, and A1's design bench and guard bench passed on it. The
+       gates were then taken out of the release (DR-34), so the patch of release 1.0 stands.
+       ``make a1-source`` applies the patch with ``--fuzz=0``, so a patch that no longer fits stops the build.
+     - ``make a1-source``, A1's design bench and guard bench on the gated RTL (commit 01d5117) and on the
+       release RTL
    * - DR-34
      - The energy budget scaled the tree by an estimate made on release 1.0's netlist with three clock gates,
-       and said that the goal did not rest on the tree. The goal needs at least 11.7 mW from the tree, and the
-       gated RTL adds 62 gates before the tree. Gates placed before the tree raised it by 28% in cts_03 (X7),
-       which would leave 46,560 nJ.
+       and said that the goal did not rest on the tree. The gated RTL adds 62 gates before the tree, and gates
+       placed before the tree raised it by 28% in cts_03 (X7).
      - Serious
-     - Section 16.4 states what the goal rests on. The tree is estimated again on the placement of the gated
-       RTL, and gated groups are kept within one region.
-     - ``make clock-power`` on the tree of the gated RTL, and the sign-off power of its routed run
+     - Confirmed on the placement of the gated RTL (route_20): 378 delay buffers and a tree of 66.2 mW against
+       40.1 mW at full clock activity. The gates are left out of this release, and section 16.4 states that
+       the goal rests on the tree and the spare change alone.
+     - route_20 (tree estimate of the gated RTL) and the sign-off power of the routed run of the tree change
    * - DR-35
      - The register-group saving counted 1,738 flip-flop edges from groups that the RTL does not build (one
        gate serves the 408-bit gain window), priced an edge at the mean power of a flip-flop rather than of a
        clock edge, and counted the leaf nets that the tree figure already holds.
      - Minor
-     - Recomputed with the RTL's enables: 1,656 edges on an average cycle at 7.07 uW an edge, leaf nets in
-       the tree figure only.
-     - The sign-off power of the routed run of the gated RTL
+     - Recomputed with the RTL's enables: 1,656 edges on an average cycle at 7.07 uW an edge (section 16.5).
+       The saving is not in this release's budget.
+     - A figure with nothing to test until the gates return
    * - DR-36
      - The specification no longer said which clocks are gated: section 10.2 listed only the unit gates and
        called every gate an ``odm_clock_gate`` fed from the sequencer, and the sequencer's ports lacked
        ``scan_en``.
      - Minor
-     - Section 10.2 lists every gated group with its enable and parent clock, and states that the spare
-       gates are kit cells placed by the flow. Section 5.2 lists ``scan_en``.
+     - With the group gates out of the release, section 10.2 lists the three unit gates again, and section
+       10.7 describes the spare flops' gates, which are kit cells placed by the flow.
      - A document change with nothing to test

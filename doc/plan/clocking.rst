@@ -42,7 +42,7 @@ the block.
 10.2 Clock Gates
 ----------------
 
-Every clock gate is an instance of ``odm_clock_gate``, which wraps the kit
+Every clock gate of the RTL is an instance of ``odm_clock_gate``, which wraps the kit
 cell ``sg13g2_slgcp_1`` (latch on the low phase, ``GCLK`` = ``CLK`` AND the
 latched ``GATE`` OR ``SCE``). The top gates three unit clocks by activity, as
 the following table shows. The enables come from flip-flops of the sequencer
@@ -66,7 +66,9 @@ on ``core_clk``.
      - Factorization and substitution
 
 ``scan_en`` drives ``SCE`` of every gate, so every flip-flop shifts in
-``shift`` mode. The gated clocks are timed as part of ``core_clk``.
+``shift`` mode. The gated clocks are timed as part of ``core_clk``. The
+grid spare flops have gates of their own, kit cells that the flow places
+after the tree (section 10.7).
 
 10.3 Resets
 -----------

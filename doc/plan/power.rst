@@ -109,11 +109,13 @@ Clock tree
 
 Register groups
   Every group of at least 16 bits that shares a load enable and loads in
-  under half of its unit's cycles gets an ``odm_clock_gate`` of its own,
-  under the unit clock where there is one, and loses its feedback mux.
-  Port registers, the link, the crossings, the reset synchronizers,
-  ``u_csr`` and the pivot register with its valid strobe are not gated.
-  The gated groups are listed in section 10.2.
+  under half of its unit's cycles was given an ``odm_clock_gate`` of its
+  own (62 gates, 4,260 bits, about 1,656 flip-flop clock edges fewer on an
+  average cycle of the workload). The RTL passed the bench bit-exact, but
+  the tree builder balanced the gates' deeper branches against the
+  ungated leaves with 378 delay buffers of the root's size, which took
+  the tree from 40.1 to 66.2 mW at full clock activity (route_20). The
+  gates are not in this release (section 16.5).
 
 Spare flops
   The grid spare flops stay on clock leaves and in the chains. After the
@@ -143,15 +145,9 @@ Placement and repair buffers
 
 The budget is given in the following table. The tree figure scales release
 1.0's tree by the ratio of the tree's own power before and after the change,
-each estimated on release 1.0's placement at full clock activity (82.6 and
+each estimated at full clock activity on release 1.0's placement (82.6 and
 39.9 mW, ``runs/cts_03.rst``). The spare figure removes the spare flops'
-clock pins and their leaf buffers and adds 209 clock gates. The register
-groups' figure counts the flip-flop clock edges that the gates remove in the
-workload run, 1,656 on an average cycle with the enables that the RTL uses,
-at 7.07 uW an edge. That is release 1.0's flip-flop power (43.2 mW) over its
-6,110 flip-flop clock edges on an average cycle, since most of the
-estimator's and the solver's flip-flops were already gated off. Their leaf
-nets are counted in the tree figure only.
+clock pins and their leaf buffers and adds 209 clock gates.
 
 .. list-table:: Energy budget of the workload run
    :header-rows: 1
@@ -169,30 +165,42 @@ nets are counted in the tree figure only.
      - 4.5
      - 0.8
      - -3.7
-   * - Flip-flops, gated register groups, less the new gates
+   * - Flip-flops
      - 43.2
-     - 31.7
-     - -11.5
+     - 43.2
+     - 0
    * - SRAMs, logic and repair buffers
      - 33.98
      - 33.98
      - 0
    * - Total
      - 133.78
-     - 91.7
-     - -42.1
+     - 103.2
+     - -30.6
    * - Energy over 471.6 us
      - 63,086 nJ
-     - 43,240 nJ
-     - -31.5%
+     - 48,660 nJ
+     - -22.9%
 
-The goal of 50,400 nJ is 106.87 mW over the run. The spare and register
-changes give 15.2 mW of the 26.9 mW needed, so the goal rests on the tree
-giving at least 11.7 mW, a tree of at most 40.4 mW in the workload. The
-tree estimate above was made on release 1.0's netlist, with three clock
-gates. The gated RTL adds 62 gates before the tree, and cts_03's try with
-gates before the tree (X7) raised the tree by 28%, which would leave the
-tree at 32.3 mW and the energy at 46,560 nJ. The tree is therefore
-estimated again on the placement of the gated RTL before the budget is
-taken as met, and each gated group is kept within one region of the
-floorplan (one write-data gate per memory, for example).
+The goal of 50,400 nJ is 106.87 mW over the run, so the plan leaves 3.5% of
+margin. The goal rests on the tree giving at least 23.2 mW with the spare
+change, that is on a workload tree of at most 28.9 mW. The figure for the
+tree is an estimate that scales a full-activity ratio onto the workload, and
+the routed run of the changed tree measures it (``runs/route_19.rst``).
+
+16.5 Register Group Gates
+-------------------------
+
+The gates of section 16.3 would remove about 11.7 mW of flip-flop clock
+power (1,656 edges on an average cycle at 7.07 uW an edge, release 1.0's
+flip-flop power over its 6,110 flip-flop clock edges on an average cycle).
+They need a tree in which a gate's branch is not balanced by delaying every
+other branch. Two ways were tried on the placement of the gated RTL. Gates
+cloned to clusters of at most eight registers within 60 um (1,181 gates)
+drew 972 delay buffers. The same clones with the tree builder told to build
+only the port and unit clock nets left the clones' registers unbalanced, at
+-4.05 ns of setup and -2.72 ns of hold before repair. A gate could instead
+take its clock from an earlier net of its unit's tree, as the SRAM clock
+pins do (section 10.6), by the latency that its own branch adds. That is the
+next step for the register groups, and the RTL of the gates stays in the
+project's history (commit 01d5117).
