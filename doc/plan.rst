@@ -171,6 +171,88 @@ with buffers left out as above. The multipliers are the 18 x 18 Booth trees (``o
      - 9,670
      - 12
 
+Three counts of the same build are quoted in different places: the sign-off command's ``synth_cells``
+(every cell of the synthesized netlist but the SRAMs, 184,416), the planned size (logic, flip-flops and
+clock gates, 90,566) and the placed cells of the final floorplan check (127,650, without the SRAMs). The
+following table gives the counts by kind at each stage of run route_18, the flow of release 1.0, from
+``flow/cell_counts.tcl``. Inverters count as logic, and filler cells are left out.
+
+.. list-table:: Cells by kind and stage (route_18)
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Kind
+     - Synthesis
+     - Floorplan
+     - Placement
+     - Clock tree
+     - Final
+   * - Logic
+     - 80,900
+     - 78,760
+     - 78,760
+     - 79,036
+     - 79,036
+   * - Flip-flops and clock gates
+     - 9,666
+     - 9,666
+     - 9,666
+     - 9,666
+     - 9,666
+   * - Buffers that synthesis inserts and the floorplan removes
+     - 93,810
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Repair buffers (placement, hold after the tree, repair after routing)
+     - 0
+     - 0
+     - 14,702
+     - 16,880
+     - 17,147
+   * - Tie cells (a reset pin tied high on every flip-flop without reset)
+     - 40
+     - 11,004
+     - 10,988
+     - 10,988
+     - 10,988
+   * - Clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 2,654
+     - 2,654
+   * - Spare cells, their ties and their diodes
+     - 0
+     - 0
+     - 8,029
+     - 8,029
+     - 8,029
+   * - Antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 129
+   * - SRAMs
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+   * - Total
+     - 184,426
+     - 99,441
+     - 122,156
+     - 127,264
+     - 127,660
+
+The planned size is the first two rows at synthesis. The floorplan first removes 8,704 cells that drive
+nothing, the 2,140 logic cells among them, and then the remaining synthesis buffers (87,283). The scan
+replacement then ties the reset pin of 10,964 flip-flops high.
+The spare budget counts 5,110 spare cells without their ties and diodes.
+
 The block is 2.6 times the 32,900 cells of the first plan. The kit has no full-adder or half-adder cell,
 so every adder and multiplier is built from simple gates, and one multiplier takes 1,955 cells. The twelve
 multipliers alone take 23,460 cells, 24% of the total. About 9,600 flip-flops are needed, 3,790 of them in
