@@ -61,7 +61,7 @@ proc size_electrical_drivers {} {
       utl::warn FLW 949 "No larger cell for $name ($master)."
       continue
     }
-    replace_cell [get_cells $name] [get_lib_cells */$larger]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
     utl::info FLW 956 "$name sized from $master to $larger for its slew or load."
     incr sized
   }
