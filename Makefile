@@ -14,7 +14,10 @@ include checks/checks.mk
 -include flow/a1.mk
 
 # Results are kept or cleared by the content of each stage's inputs, not
-# by their dates, so a fresh checkout reuses a matching build.
+# by their dates, so a fresh checkout reuses a matching build. The stamps
+# are written after a failed target too: a failure in the repair after
+# routing left the route without a stamp, and the next make deleted it
+# (route_19).
 STAGES = python3 flow/stages.py
 
 ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -31,16 +34,13 @@ ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HO
 # ----------------------------------------------------------------------
 
 synth:
-	$(ORFS) synth
-	$(STAGES) record $(WORK_HOME)
+	$(ORFS) synth; status=$$?; $(STAGES) record $(WORK_HOME); exit $$status
 
 floorplan: synth
-	$(ORFS) floorplan
-	$(STAGES) record $(WORK_HOME)
+	$(ORFS) floorplan; status=$$?; $(STAGES) record $(WORK_HOME); exit $$status
 
 place: floorplan
-	$(ORFS) place
-	$(STAGES) record $(WORK_HOME)
+	$(ORFS) place; status=$$?; $(STAGES) record $(WORK_HOME); exit $$status
 
 # ----------------------------------------------------------------------
 # Checks on the placed database
@@ -63,8 +63,7 @@ early: place
 # ----------------------------------------------------------------------
 
 cts: place
-	$(ORFS) cts
-	$(STAGES) record $(WORK_HOME)
+	$(ORFS) cts; status=$$?; $(STAGES) record $(WORK_HOME); exit $$status
 
 # Tree power by group at full clock activity, to compare trees
 clock-power: cts
@@ -72,12 +71,10 @@ clock-power: cts
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(REPORTS)/clock_power.log flow/clock_power.tcl
 
 route: cts
-	$(ORFS) route
-	$(STAGES) record $(WORK_HOME)
+	$(ORFS) route; status=$$?; $(STAGES) record $(WORK_HOME); exit $$status
 
 finish: route
-	$(ORFS) finish
-	$(STAGES) record $(WORK_HOME)
+	$(ORFS) finish; status=$$?; $(STAGES) record $(WORK_HOME); exit $$status
 
 # ----------------------------------------------------------------------
 # Hand-off views
