@@ -12,45 +12,88 @@ and block period.
 16.1 Release 1.0
 ----------------
 
-The power of release 1.0 by group is given in the following table, summed
-from the command's ``power/instances.tsv`` by instance name and cell. The
-groups overlap, since the units' figures hold their own flip-flops.
+Run route_18 rebuilt release 1.0's flow (commit a500b79) and its sign-off
+power gave the same 133.78 mW as release 1.0. The following table gives that
+power by group, summed from the command's ``power/instances.tsv`` by
+``flow/power_groups.py`` from each instance's name and cell.
 
-.. list-table:: Workload power of release 1.0 by group
+.. list-table:: Workload power of release 1.0 by group (route_18)
    :header-rows: 1
-   :widths: 58 14 14 14
+   :widths: 52 16 16 16
 
    * - Group
      - Cells
      - mW
      - Share
-   * - Clock tree: 2,439 ``sg13g2_buf_16`` (1,557 leaves, 882 above), 194
-       sink buffers and 461 dummy loads
-     - 3,094
-     - 52.1
-     - 39%
-   * - Flip-flops, internal power (mostly the clock pin)
-     - 10,389
-     - 43.2
-     - 32%
-   * - SRAMs, ``fb0`` to ``fb3`` 2.28 mW each
+   * - Clock tree: ``sg13g2_buf_16`` at every level, the leaf buffers of
+       single registers and the dummy loads
+     - 3,115
+     - 52.56
+     - 39.3%
+   * - Flip-flops, without the spare flops
+     - 9,663
+     - 38.70
+     - 28.9%
+   * - Repair buffers of placement, the tree stage and routing
+     - 16,963
+     - 14.33
+     - 10.7%
+   * - Logic
+     - 89,877
+     - 14.28
+     - 10.7%
+   * - SRAMs
      - 10
-     - 9.5
-     - 7%
-   * - Spare cells, 726 spare flops on leaf buffers of their own
-     - 5,110
-     - 4.5
-     - 3%
-   * - Units with their flip-flops: ``u_fft`` 19.5, ``u_estimator`` 8.1,
-       ``u_link`` 3.2, ``u_ldl`` 2.8, ``u_ingress`` 2.3, unnamed logic 12.9,
-       repair buffers about 14
-     -
-     - about 63
-     - overlaps
+     - 9.37
+     - 7.0%
+   * - Spare flops
+     - 726
+     - 4.53
+     - 3.4%
+   * - Clock gates, spare gates and ties
+     - 7,306
+     - 0.02
+     - 0.0%
+   * - Total
+     - 127,660
+     - 133.78
+     - 100%
+
+The flip-flops are given by unit in the next table. The flat netlist keeps
+the register names but not the gates' units, so the logic and buffers are
+not split by unit.
+
+.. list-table:: Flip-flop power by unit (route_18)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - mW
+     - Unit
+     - mW
+   * - ``u_fft``
+     - 18.94
+     - ``u_egress``
+     - 0.57
+   * - ``u_estimator``
+     - 7.70
+     - ``u_sequencer``
+     - 0.39
+   * - ``u_link``
+     - 3.18
+     - ``u_csr``
+     - 0.37
+   * - SRAM wrappers
+     - 2.88
+     - ``u_ahb_bridge``
+     - 0.13
+   * - ``u_ingress``
+     - 2.29
+     - ``u_ldl``
+     - 2.24
 
 Every buffer of the tree is the library's largest, at about seven sinks a
-leaf, and 31 mW of the tree is those buffers' own internal power. Only the
-three unit clocks of section 10.2 are gated.
+leaf. Only the three unit clocks of section 10.2 are gated.
 
 16.2 Unit Activity
 ------------------
@@ -158,35 +201,32 @@ clock pins and their leaf buffers and adds 209 clock gates.
      - Plan (mW)
      - Change (mW)
    * - Clock tree
-     - 52.1
-     - 25.2
-     - -26.9
-   * - Spare cells
-     - 4.5
+     - 52.56
+     - 25.39
+     - -27.17
+   * - Spare flops, with their gates from this release
+     - 4.53
      - 0.8
-     - -3.7
-   * - Flip-flops
-     - 43.2
-     - 43.2
-     - 0
-   * - SRAMs, logic and repair buffers
-     - 33.98
-     - 33.98
+     - -3.73
+   * - Flip-flops, repair buffers, logic, SRAMs and the unit gates
+     - 76.69
+     - 76.69
      - 0
    * - Total
      - 133.78
-     - 103.2
-     - -30.6
+     - 102.88
+     - -30.90
    * - Energy over 471.6 us
      - 63,086 nJ
-     - 48,660 nJ
-     - -22.9%
+     - 48,520 nJ
+     - -23.1%
 
-The goal of 50,400 nJ is 106.87 mW over the run, so the plan leaves 3.5% of
+The goal of 50,400 nJ is 106.87 mW over the run, so the plan leaves 3.7% of
 margin. The goal rests on the tree giving at least 23.2 mW with the spare
-change, that is on a workload tree of at most 28.9 mW. The figure for the
+change, that is on a workload tree of at most 29.4 mW. The figure for the
 tree is an estimate that scales a full-activity ratio onto the workload, and
-the routed run of the changed tree measures it (``runs/route_19.rst``).
+the routed run of the changed tree and spare clocks measures it
+(``runs/route_21.rst``).
 
 16.5 Register Group Gates
 -------------------------
