@@ -45,6 +45,7 @@ The tries are compared in the following table.
    X4      16, 8, 4                         39.9       4.661      125 ps    -0.356    -7.42
    X5      as X4, buffers every 200 um      40.6       4.116      191 ps    -0.343    -4.75
    X6      as X4, buffers every 150 um      44.5       4.537      125 ps    -0.438    -6.62
+   X9      as X5, SRAM branch buffers 16    40.7       4.007      127 ps    -0.343    -4.92
    ======  ===============================  =========  =========  ========  ========  =======
 
 Slew is the largest clock-pin slew at the typical corner, in every try at
@@ -63,6 +64,19 @@ X4 was taken into ``flow/config.mk``. Its SRAM pin at 125 ps leaves
 little for routing, which added about a quarter to this estimate in
 route_17 (90 ps here, 112 ps routed), so the branch buffer that an SRAM
 clock pin joins is now sized to ``sg13g2_buf_16`` (``flow/sram_clock.tcl``).
+The tree of route_19, built so, read 97 ps at its worst clock pin, a
+register's.
+
+route_19 then read -0.241 ns at global route, where release 1.0's flow
+reads -0.017 ns. The buf_8 branches add about 0.04 ns a level over buf_16,
+so the mean register arrival rose from 3.62 to 3.99 ns, and the 5% derate
+on the part of two clock paths that they do not share grows with it. A
+later try (X9) took the buffer distance of X5 (200 um) with the SRAM
+branch buffers sized up. It gave the lowest arrivals of all, mean 3.40 ns
+and latest 4.01 ns, 40.7 mW, WNS -0.343 ns and TNS -4.92 ns before repair,
+but the SRAM pin of ``hb2`` hung on a net 534 um away read 127 ps at the
+typical corner. X9 is the next tree to route, with a buffer beside each
+SRAM clock pin that moves that far.
 
 2 Spare Flop Clocks
 ===================
