@@ -118,20 +118,24 @@ a1-own-checks:
 # own checks run; its output is printed when it ends. A1's sign-off starts
 # only then: two sign-off processes (about 10 GB each) with their decks
 # (about 14 GB each) exceed the machine's 47 GB, and route_07's A1 run
-# was killed for lack of memory.
+# was killed for lack of memory. The memory of each run is sampled into
+# build/signoff_a0.memory and build/signoff_a1.memory.
 signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory views-a0 || status=1; \
 	mkdir -p build; rm -f build/signoff_a0.rc; \
 	{ signoff run signoff/clogher_odm.toml --out build/signoff >build/signoff_a0.log 2>&1; \
 	  echo $$? >build/signoff_a0.rc; } & a0=$$!; \
+	python3 flow/memory_trace.py $$a0 build/signoff_a0.memory & \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory a1-source a1-synth a1-eco A1_THREADS=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory views-a1 A1_THREADS=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k a1-own-checks || status=1; \
 	wait $$a0; cat build/signoff_a0.log; \
 	test "$$(cat build/signoff_a0.rc 2>/dev/null)" = 0 || status=1; \
-	signoff run signoff/clogher_odm_a1.toml --out build/signoff_a1 || status=1; \
+	signoff run signoff/clogher_odm_a1.toml --out build/signoff_a1 & a1=$$!; \
+	python3 flow/memory_trace.py $$a1 build/signoff_a1.memory & \
+	wait $$a1 || status=1; \
 	exit $$status
 
 # Restart from a stage after its scripts or settings changed

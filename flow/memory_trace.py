@@ -27,6 +27,15 @@ def processes():
     return found
 
 
+def system_used():
+    values = {}
+    with open("/proc/meminfo") as handle:
+        for line in handle:
+            name, value = line.split(":", 1)
+            values[name] = int(value.split()[0]) * 1024
+    return values["MemTotal"] - values["MemAvailable"]
+
+
 def tree(root, found):
     members = {root}
     grown = True
@@ -63,7 +72,7 @@ def main():
     peak_total = 0
     start = time.time()
     with open(args.log, "w") as log:
-        log.write("seconds total_gb largest\n")
+        log.write("seconds total_gb machine_gb largest\n")
         while os.path.exists(f"/proc/{args.pid}"):
             found = processes()
             members = tree(args.pid, found)
@@ -79,8 +88,8 @@ def main():
                 peaks[name] = max(peaks.get(name, 0), resident)
             peak_total = max(peak_total, total)
             largest = sorted(by_label.items(), key=lambda item: -item[1])[:4]
-            log.write("%.0f %.2f %s\n" % (time.time() - start, total / 1e9,
-                                          "; ".join(f"{name} {resident / 1e9:.2f}" for name, resident in largest)))
+            log.write("%.0f %.2f %.2f %s\n" % (time.time() - start, total / 1e9, system_used() / 1e9,
+                                               "; ".join(f"{name} {resident / 1e9:.2f}" for name, resident in largest)))
             log.flush()
             time.sleep(args.every)
         log.write(f"peak total {peak_total / 1e9:.2f} GB\n")
