@@ -90,8 +90,14 @@ grid to them with TopVia2 wherever its straps cross, with no other connection. T
 The static drop inside the block is measured from its TopMetal1 straps at the workload's activity.
 Run route_17's final database gave 1.17% on VDD and 0.11% on VSS at 133.8 mW of workload power,
 against the block's limit of 3% per rail (route_08: 1.53% and 0.12%). The worst VDD node (14.0 mV) lies
-at the west end of the row at y = 1,134 um, the row that held route_08's worst drop; the cause has not
-been read. Drops add through the hierarchy, so the chip grid down to the straps must stay within its
+at the west end of the row at y = 1,134 um, the row that held route_08's worst drop. That row's Metal1
+rail lies about 10 um above the top edge of ``fb0`` and ``fb2`` (y = 1,123.5 um), within the macros'
+keep-out. Read from route_18's final database, the rail has a via stack to each TopMetal1 strap from
+x = 744 um to x = 2,055 um, and none above the two banks. West of x = 744 um it is fed only through about
+730 um of 0.44 um Metal1, about 220 ohm, which carries the current of every cell on that part of the
+row. The east end above ``fb2`` has the same gap and a smaller drop. The neighboring rails
+have a stack at every strap and drop under 0.5 mV. The grid generator most likely leaves the stacks out
+inside the keep-out; that was not traced in its code. Drops add through the hierarchy, so the chip grid down to the straps must stay within its
 own share, which is the chip's IR budget less the block's figure.
 
 4 Clocks and Resets
