@@ -69,6 +69,10 @@ lists each run.
    release_a0  sign-off     0.025     0          0.059       n/a         0      2.598 (68.3%)  release_1_0.rst
    release_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
    signoff_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
+   route_18    sign-off     n/a       n/a        n/a         0           n/a    n/a            route_18.rst
+   cts_03      clock tree   -0.343    -4.92      -0.524      n/a         n/a    n/a            cts_03.rst
+   route_19    det. route   -0.355    -6.12      0.066       0           0      n/a            route_19.rst (stopped)
+   route_20    clock tree   -0.312    -4.78      0.099       n/a         n/a    n/a            route_20.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -131,6 +135,19 @@ figures (release_1_0.rst). All four ended in SIGNOFF PASS. signoff_a1 is
 A1's full sign-off on the same build, with every rule of the kit's decks,
 which ended in SIGNOFF PASS.
 
+Release 1.1's runs start with route_18, ``make NUM_CORES=8 finish`` of
+commit a500b79 (release 1.0's flow) from an empty build and its full
+sign-off, listed without the deck figures, which had not ended when the
+row was written (route_18.rst). cts_03 lists the trees built on route_18's
+placement without timing repair, with try X10's figures before repair
+(cts_03.rst). route_19 is commit 092ce3d (tree by level), stopped in the
+repair after routing and listed with the flow's figures before that
+repair. route_20 is commit be31882 with the register-group clock gates,
+stopped in global route and listed with its tree stage's figures.
+route_21 (commit 31e4f08, the tree of route_19 with the spare flop
+clocks) and route_22 (commit 16f9506, buffers every 200 um) were running
+when this table was last written.
+
 RTL Freeze
 ==========
 
@@ -148,6 +165,14 @@ Release 1.0 is commit 87e5e1d, judged by the release runs release_a0
 and release_a1 on the build of route_17, whose flow inputs equal the
 release commit's. The RTL of the release is the frozen RTL with the
 bit-exact changes below.
+
+Release 1.1 changes no RTL so far. The register-group clock gates of
+commit 01d5117 passed the bench, coverage, the mutant draw and an
+equivalence proof of the two RTLs (flattened, gates as enables, SRAMs cut
+out, registers matched by name) bit-exact, for the flip-flop clock power
+of section 16.5 of the specification. They were taken out by commit
+1c5c578, because the tree builder balanced them with 378 delay buffers
+(route_20.rst).
 
 Changes after the freeze are listed in the following table, each with its
 reason. Every one is bit-exact. The bench, ``rtl`` and ``equiv`` passed on
