@@ -12,10 +12,14 @@ register groups a clock gate of their own in the RTL (commit 01d5117),
 with the tree of cts_03 and the spare flop clocks. The RTL passed the
 bench bit-exact (12 runs, ``block_cycles`` 15,197), the unit benches,
 coverage (98.7% of lines, 97.4% of branches) and the mutant draw (96.7%
-of all, 75% of control, as on release 1.0's RTL). A sequential
-equivalence run of the two RTLs by Yosys and ABC left 10,420 cells
-unproven, so it proves nothing. The run was stopped in global route once
-the tree's figures were read.
+of all, 75% of control, as on release 1.0's RTL). Both RTLs, flattened
+with the clock gates as enables and the SRAMs cut out, were proved equal
+register by register (10,513 bits matched by name) by Yosys's ``sat
+-prove`` on a miter of every next state, output and macro input in
+748 s, and a copy with one gate deliberately opened in the wrong cycle
+gave a counterexample. A first try with ``equiv_induct`` had not ended
+after 20 minutes. The run was stopped in global route once the tree's
+figures were read.
 
 1 Placement and Tree
 ====================
