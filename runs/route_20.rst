@@ -55,7 +55,8 @@ The slew of 177 ps at ``u_ldl.sym_data[31]`` breaks the limit of 150 ps.
 =============================
 
 Three ways of building the tree around the gates were tried on route_20's
-placement, each with the flow's tree stage at 4 or 6 threads.
+placement, each with the flow's tree stage at 4 or 6 threads, and a
+fourth was begun.
 
 .. table:: Tree tries with the register-group gates
 
@@ -72,6 +73,17 @@ of three buffers and balanced them all. The derate setting (C3) changed
 nothing in this version of the tree builder. With only the port and unit
 clock nets built (C4), the clones drove their registers directly and the
 hold slack before repair read -2.72 ns. C4 was stopped in its repair.
+
+A fourth try (G1) took the delay buffers out after the tree and hung each
+gate's clock pin on an earlier net of its own branch, by the latency that
+the gate's registers add, as the SRAM clock pins are hung. With the delay
+buffers gone the ungated registers' mean arrival was 3.12 ns. The gates
+sit below the unit gates, whose outputs already arrive late, and 35 of the
+first 36 gates could not be hung early enough, by more than 0.3 ns each
+(the registers of ``u_fft.partial`` need their gate at 1.47 ns, and the
+best net with room on their branch arrived at 5.64 ns). G1 was stopped before its
+timing was read. The unit gates would have to move up first, and no try
+of that was made.
 
 3 Outcome
 =========
