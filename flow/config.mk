@@ -116,11 +116,10 @@ export CAP_MARGIN               = 20
 # ----------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold
-# at most 8 sinks. With buf_8 branches, buffers every 200 um gave lower
-# clock arrivals than every 100 um (cts_03, X9 against X4).
+# at most 8 sinks.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 200
+export CTS_BUF_DISTANCE       = 100
 
 # Buffers by level. Left to itself the tree builder used buf_16 at every
 # level, also for leaves of seven or eight sinks, and with the dummy loads
@@ -160,10 +159,6 @@ export TNS_END_PERCENT        = 20
 # SRAM clock pins are moved up the tree to arrive this much before the
 # registers (doc/plan/clocking.rst).
 export SRAM_CLOCK_OFFSET_PS   = 600
-
-# An SRAM clock pin moved farther than this from its new driver gets a
-# buffer beside it, for its slew.
-export SRAM_CLOCK_BUFFER_UM   = 250
 
 # ----------------------------------------------------------------------
 # Routing layers

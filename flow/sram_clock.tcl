@@ -61,7 +61,6 @@ puts [format "sram_clock: %d registers, mean latency %.3f ns, SRAM target %.3f n
   $latency_count $mean_latency $target]
 
 # Move each SRAM clock pin
-set far_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -148,33 +147,10 @@ foreach inst [$block getInsts] {
     if {[[$best_driver getMaster] getName] ne $::env(CTS_ROOT_BUFFER)} {
       $best_driver swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
     }
-
-    if {$best_cost > $::env(SRAM_CLOCK_BUFFER_UM) * $dbu} {
-      lappend far_pins [list $iterm $best $pin_x $pin_y]
-    }
-
     puts [format "sram_clock: %-24s %-28s -> %-28s %.3f -> %.3f ns, %.0f um" \
       [$iterm getName /] [$net getName] [$best getName] $old_arrival [arrival_at $best] \
       [expr {double($best_cost) / $dbu}]]
   }
-}
-
-# A pin hung far from its new driver gets a buffer beside it. With
-# buffers every 200 um, hb2's pin moved 534 um and read 127 ps (cts_03).
-# The buffers are made in the database after every arrival is read.
-set sram_buffers 0
-foreach far $far_pins {
-  lassign $far iterm best pin_x pin_y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TREE_BUFFER)] clkbuf_sram_$sram_buffers]
-  set buffered [odb::dbNet_create $block clknet_sram_$sram_buffers]
-  $buffered setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $buffered
-  $iterm connect $buffered
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  incr sram_buffers
 }
 
 # Tree buffers left without a load
@@ -202,4 +178,4 @@ while {$removed} {
     }
   }
 }
-puts "sram_clock: $removed_count unloaded tree buffers removed, $sram_buffers buffers beside far SRAM clock pins"
+puts "sram_clock: $removed_count unloaded tree buffers removed"

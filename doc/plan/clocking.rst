@@ -217,13 +217,10 @@ The tree settings are given in the following table.
      - 60 um
      - About one spare grid pitch
    * - Buffer distance
-     - 200 um
-     - With buf_8 branches, fewer levels than at 100 um: mean register
-       arrival 3.40 ns against 3.99 ns at the slow corner (cts_03, X10)
-   * - SRAM pin buffer
-     - beyond 250 um
-     - An SRAM clock pin moved farther from its new driver gets a buf_8
-       beside it. At 534 um one read 127 ps at the typical corner (X9)
+     - 100 um
+     - Keeps the slew of the long trunks across the 2.76 mm core low. At
+       200 um the builder repaired long branches with ``sg13g2_buf_16`` and
+       an SRAM clock pin read 191 ps at the typical corner (cts_03)
    * - Buffers
      - root ``sg13g2_buf_16``, branches ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``
      - A buf_4 drives a leaf of eight clock pins within the clock-pin slew
