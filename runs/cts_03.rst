@@ -46,6 +46,7 @@ The tries are compared in the following table.
    X5      as X4, buffers every 200 um      40.6       4.116      191 ps    -0.343    -4.75
    X6      as X4, buffers every 150 um      44.5       4.537      125 ps    -0.438    -6.62
    X9      as X5, SRAM branch buffers 16    40.7       4.007      127 ps    -0.343    -4.92
+   X10     as X9, buffers at far SRAM pins      40.7       3.996      96 ps     -0.343    n/a
    ======  ===============================  =========  =========  ========  ========  =======
 
 Slew is the largest clock-pin slew at the typical corner, in every try at
@@ -75,8 +76,15 @@ later try (X9) took the buffer distance of X5 (200 um) with the SRAM
 branch buffers sized up. It gave the lowest arrivals of all, mean 3.40 ns
 and latest 4.01 ns, 40.7 mW, WNS -0.343 ns and TNS -4.92 ns before repair,
 but the SRAM pin of ``hb2`` hung on a net 534 um away read 127 ps at the
-typical corner. X9 is the next tree to route, with a buffer beside each
-SRAM clock pin that moves that far.
+typical corner. X10 added a ``sg13g2_buf_8`` beside each SRAM clock pin
+moved more than 250 um (six of them): mean arrival 3.40 ns, latest
+3.996 ns, 40.7 mW, and 96 ps at the worst clock pin at the typical corner.
+
+X10 was routed as route_22 beside route_21, which has X4's tree and the
+spare flop clocks of section 2. The lower arrivals did not carry to the
+global route, which read -0.175 ns (TNS -1.230 ns) in route_22 against
+-0.044 ns (TNS -0.127 ns) in route_21, so the flow keeps buffers every
+100 um.
 
 2 Spare Flop Clocks
 ===================

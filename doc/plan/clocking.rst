@@ -219,8 +219,8 @@ The tree settings are given in the following table.
    * - Buffer distance
      - 100 um
      - Keeps the slew of the long trunks across the 2.76 mm core low. At
-       200 um the builder repaired long branches with ``sg13g2_buf_16`` and
-       an SRAM clock pin read 191 ps at the typical corner (cts_03)
+       200 um, with buffers beside the far SRAM clock pins, the global route
+       read -0.175 ns against -0.044 ns at 100 um (route_22, route_21)
    * - Buffers
      - root ``sg13g2_buf_16``, branches ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``
      - A buf_4 drives a leaf of eight clock pins within the clock-pin slew

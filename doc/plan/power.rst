@@ -143,13 +143,12 @@ the outline and the block period.
 
 Clock tree
   The tree builder is given its buffers by level: ``sg13g2_buf_16`` at
-  the root, ``sg13g2_buf_8`` on the branches every 200 um and
+  the root, ``sg13g2_buf_8`` on the branches every 100 um and
   ``sg13g2_buf_4`` at the leaves, which drives eight clock pins of a 60 um
   cluster within the clock-pin slew limit of 150 ps at the typical corner.
   The dummy loads that balance the tree are left out. The branch buffer
   that an SRAM clock pin joins (section 10.6) is sized to
-  ``sg13g2_buf_16``, and a pin moved more than 250 um gets a buffer beside
-  it, for the slew at the macro pin.
+  ``sg13g2_buf_16`` for the slew at the macro pin.
 
 Register groups
   Every group of at least 16 bits that shares a load enable and loads in
@@ -190,8 +189,7 @@ Placement and repair buffers
 The budget is given in the following table. The tree figure scales release
 1.0's tree by the ratio of the tree's own power before and after the change,
 each estimated at full clock activity on release 1.0's placement (82.6 and
-39.9 mW, ``runs/cts_03.rst``). The tree with buffers every 200 um (X10)
-read 40.7 mW, within 2% of that. The spare figure removes the spare flops'
+39.9 mW, ``runs/cts_03.rst``). The spare figure removes the spare flops'
 clock pins and their leaf buffers and adds 209 clock gates.
 
 .. list-table:: Energy budget of the workload run
