@@ -73,6 +73,7 @@ lists each run.
    cts_03      clock tree   -0.343    -4.92      -0.524      n/a         n/a    n/a            cts_03.rst
    route_19    det. route   -0.355    -6.12      0.066       0           0      n/a            route_19.rst (stopped)
    route_20    clock tree   -0.312    -4.78      0.099       n/a         n/a    n/a            route_20.rst (stopped)
+   route_22    global rt.   -0.175    -1.23      0.100       n/a         n/a    n/a            route_22.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -144,9 +145,10 @@ placement without timing repair, with try X10's figures before repair
 repair after routing and listed with the flow's figures before that
 repair. route_20 is commit be31882 with the register-group clock gates,
 stopped in global route and listed with its tree stage's figures.
-route_21 (commit 31e4f08, the tree of route_19 with the spare flop
-clocks) and route_22 (commit 16f9506, buffers every 200 um) were running
-when this table was last written.
+route_22 is commit 16f9506 (buffers every 200 um), stopped in the
+detailed route and listed with its global-route figures. route_21 (commit
+31e4f08, the tree of route_19 with the spare flop clocks) is listed in its
+own record.
 
 RTL Freeze
 ==========
