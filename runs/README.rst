@@ -73,6 +73,7 @@ lists each run.
    cts_03      clock tree   -0.343    -4.92      -0.524      n/a         n/a    n/a            cts_03.rst
    route_19    det. route   -0.355    -6.12      0.066       0           0      n/a            route_19.rst (stopped)
    route_20    clock tree   -0.312    -4.78      0.099       n/a         n/a    n/a            route_20.rst (stopped)
+   route_21    global rt.   -0.044    -0.127     0.100       n/a         n/a    n/a            route_21.rst
    route_22    global rt.   -0.175    -1.23      0.100       n/a         n/a    n/a            route_22.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
