@@ -73,7 +73,7 @@ lists each run.
    cts_03      clock tree   -0.343    -4.92      -0.524      n/a         n/a    n/a            cts_03.rst
    route_19    det. route   -0.355    -6.12      0.066       0           0      n/a            route_19.rst (stopped)
    route_20    clock tree   -0.312    -4.78      0.099       n/a         n/a    n/a            route_20.rst (stopped)
-   route_21    global rt.   -0.044    -0.127     0.100       n/a         n/a    n/a            route_21.rst
+   route_21    global rt.   -0.044    -0.127     0.100       n/a         n/a    n/a            route_21.rst (DRT-0206)
    route_22    global rt.   -0.175    -1.23      0.100       n/a         n/a    n/a            route_22.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
@@ -148,8 +148,9 @@ repair. route_20 is commit be31882 with the register-group clock gates,
 stopped in global route and listed with its tree stage's figures.
 route_22 is commit 16f9506 (buffers every 200 um), stopped in the
 detailed route and listed with its global-route figures. route_21 (commit
-31e4f08, the tree of route_19 with the spare flop clocks) is listed in its
-own record.
+31e4f08, the tree of route_19 with the spare flop clocks) is listed with
+its global-route figures; its detailed route stopped twice on the
+router's connectivity check (route_21.rst).
 
 RTL Freeze
 ==========

@@ -56,4 +56,16 @@ with 11,538 violations left::
 
 The router's own check found a net of four pins whose wires it had not
 joined. The detailed route was run again from the same global route at 7
-threads.
+threads. It gave the same violation counts after each iteration (37,717
+and 12,917) and stopped on the same net in the same iteration, so the
+fault follows from the route's input, not from the thread count. The
+net's four pins are inputs of two ``sg13g2_a21oi_1`` and a
+``sg13g2_buf_1`` from the placement repair.
+
+3 Not Done
+==========
+
+No detailed route, repair after routing, final database or sign-off power
+exists for route_21, so release 1.1's workload energy was not measured.
+The router's seed (``OR_SEED``) or a changed global route would give the
+router another input; neither was tried in the time left.
