@@ -46,10 +46,10 @@ The tries are compared in the following table.
    X5      as X4, buffers every 200 um      40.6       4.116      191 ps    -0.343    -4.75
    X6      as X4, buffers every 150 um      44.5       4.537      125 ps    -0.438    -6.62
    X9      as X5, SRAM branch buffers 16    40.7       4.007      127 ps    -0.343    -4.92
-   X10     as X9, buffers at far SRAM pins      40.7       3.996      96 ps     -0.343    n/a
+   X10     as X9, SRAM pin buffers          40.7       3.996      96 ps     -0.343    n/a
    ======  ===============================  =========  =========  ========  ========  =======
 
-Slew is the largest clock-pin slew at the typical corner, in every try at
+Slew is the largest clock-pin slew at the typical corner, in every try but X10 at
 an SRAM clock pin that the offset step moved onto a branch net (``hb2`` or
 ``hb3``), against the limit of 150 ps. With a list of four sizes (X1) the
 builder still characterized with ``sg13g2_buf_16`` and used it on every
