@@ -181,6 +181,13 @@ odm_ldl. The diodes serve a metal-only change, whose new nets can break
 the antenna rule where no cell may be added. Gates and ties are dont_touch, flops
 are not, so the clock tree can reach them.
 
+Once the tree is built, each block of two by two grid flops hangs on a clock
+gate and a leaf buffer of its own, and the gate closes after the first clock
+edge (section 10.7). A metal change that uses a grid flop moves its gate's
+GATE pin from the block's enable flop to the tie-high net of the flop's own
+cluster, which opens the gate for the whole block, or moves the flop's CLK
+to a nearby clock leaf. The STATUS cluster's flop stays on ``core_clk``.
+
 11.7 Scan
 ---------
 
