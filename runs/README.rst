@@ -69,7 +69,7 @@ lists each run.
    release_a0  sign-off     0.025     0          0.059       n/a         0      2.598 (68.3%)  release_1_0.rst
    release_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
    signoff_a1  sign-off     0.024     0          0.060       n/a         0      2.598 (68.3%)  release_1_0.rst
-   route_18    sign-off     n/a       n/a        n/a         0           n/a    n/a            route_18.rst
+   route_18    sign-off     0.025     0          0.059       0           0      2.598 (68.3%)  route_18.rst
    cts_03      clock tree   -0.343    -4.92      -0.524      n/a         n/a    n/a            cts_03.rst
    route_19    det. route   -0.355    -6.12      0.066       0           0      n/a            route_19.rst (stopped)
    route_20    clock tree   -0.312    -4.78      0.099       n/a         n/a    n/a            route_20.rst (stopped)
@@ -139,8 +139,8 @@ which ended in SIGNOFF PASS.
 
 Release 1.1's runs start with route_18, ``make NUM_CORES=8 finish`` of
 commit a500b79 (release 1.0's flow) from an empty build and its full
-sign-off, listed without the deck figures, which had not ended when the
-row was written (route_18.rst). cts_03 lists the trees built on route_18's
+sign-off, which ended in SIGNOFF PASS with release 1.0's figures
+(route_18.rst). cts_03 lists the trees built on route_18's
 placement without timing repair, with try X10's figures before repair
 (cts_03.rst). route_19 is commit 092ce3d (tree by level), stopped in the
 repair after routing and listed with the flow's figures before that

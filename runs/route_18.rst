@@ -33,14 +33,21 @@ the specification (184,426 cells at synthesis, 127,660 placed at the end).
 2 Sign-off
 ==========
 
-Every check that had ended when this record was written passed, among
-them the power, IR, LVS, timing and bench checks::
+The sign-off of route_18's build passed every check it judged, with all
+862 rules of the kit's decks, in 2 h 31 min::
 
     PASS  slack        36 of 36 items passed, 345 s
-    PASS  gatesim      24 of 24 items passed, 559 s
     PASS  power        4 of 4 items passed, 677 s
     PASS  ir           2 of 2 items passed, 946 s
     PASS  lvs          12 of 12 items passed, 1303 s
+    PASS  drc          3 of 3 items passed, 8620 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS clogher_odm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable in a checkout outside the project's own, where
+the locked files are not found. The limits of commit a500b79 hold no
+energy goal, and ``record`` held every figure to release 1.0's rows of
+``runs/signoff.csv``.
 
 The workload power is 133.78 mW, release 1.0's figure. Summed by
 ``flow/power_groups.py``, it is the table of section 16.1 of the
@@ -58,20 +65,25 @@ at that moment.
 
 .. table:: Memory of route_18's sign-off
 
-   ============  ========  ==============================================================
-   Span (s)      Peak GB   Largest processes (GB)
-   ============  ========  ==============================================================
-   0 to 300      17.3      timing 8.8, command 6.4, mutant proofs 2.2
-   300 to 600    19.4      command 10.3, IR tile 7.0, audit 1.5
-   600 to 900    33.3      command 9.8, IR tile 6.7, deck part extra0 5.5, extra2 2.9
-   900 to 1,200  35.1      command 10.3, IR tile 7.6, extra0 5.5, extra2 3.0
-   1,200 on      24.9      command 9.8, extra0 4.5, extra4 3.2, extra2 2.9
-   ============  ========  ==============================================================
+   ================  ========  ==============================================================
+   Span (s)          Peak GB   Largest processes (GB)
+   ================  ========  ==============================================================
+   0 to 300          17.3      timing 8.8, command 6.4, mutant proofs 2.2
+   300 to 600        19.4      command 10.3, IR tile 7.0, audit 1.5
+   600 to 900        33.3      command 9.8, IR tile 6.7, deck part extra0 5.5, extra2 2.9
+   900 to 1,200      35.1      command 10.3, IR tile 7.6, extra0 5.5, extra2 3.0
+   1,200 to 1,500    24.9      command 9.8, extra0 4.5, extra4 3.2, extra2 2.9
+   1,500 to 4,500    25.4      command 9.8, main deck part 5.6, extra0 4.5, extra5 4.4
+   4,500 to 9,030    18.6      command 9.8, extra0 4.9, extra4 4.0
+   ================  ========  ==============================================================
 
 The deck parts start within the first 15 minutes and run beside the IR
-analysis, so one sign-off alone peaks at about 35 GB. Once the short deck
-parts end, the run holds about 18 to 22 GB until its two long deck parts
-(extra0 and extra4, about 9,600 s each in route_17) end. A second sign-off
-started then would add its own peak of about 35 GB, over the machine's
-47 GB, which is how route_07's and route_17's second runs were killed.
-``make signoff`` therefore keeps A1's sign-off after A0's.
+analysis, so one sign-off alone peaks at about 35 GB. After 75 minutes
+only the two long deck parts (extra0 and extra4) run beside the command,
+at about 18 GB, until the end at 9,030 s. A second sign-off started
+then would add its own peak of about 35 GB, over the machine's 47 GB, which is how route_07's and route_17's second runs were killed.
+``make signoff`` therefore keeps A1's sign-off after A0's. With route_18's
+times, that is about 2 h 20 min of flow, 10 minutes of views and two
+sign-offs of about 2 h 30 min each, some 7 h 30 min in all when nothing
+else runs beside it, against the 9 h or so of route_17, whose decks ran
+beside A1's build.
