@@ -65,7 +65,13 @@ net's four pins are inputs of two ``sg13g2_a21oi_1`` and a
 3 Not Done
 ==========
 
+A third detailed route at 8 threads with the router's seed set
+(``OR_SEED`` 7, passed as ``-or_seed 7``) gave the same counts and stopped
+on the same net in the same iteration, so the seed does not reach this
+fault.
+
 No detailed route, repair after routing, final database or sign-off power
-exists for route_21, so release 1.1's workload energy was not measured.
-The router's seed (``OR_SEED``) or a changed global route would give the
-router another input; neither was tried in the time left.
+exists for route_21, so release 1.1's workload energy was not measured. A
+changed global route, or the placement of the net's four cells moved by a
+site before it, would give the router another input; neither was tried in
+the time left.
