@@ -119,12 +119,17 @@ minus j, over the square root of two) and uses shift and add.
 3.1 Size
 --------
 
-The planned size is 86,000 cells. The flat synthesis of the frozen RTL (commit 2ffede4) gives 86,297 cells
-without the buffers that ABC inserts and the floorplan removes. The flat netlist keeps no unit names, so
-the share of each unit is taken from a synthesis of the same RTL with the flow's settings and every
-module boundary kept (``SYNTH_HIERARCHICAL=1``). Its total of 98,848 cells is 14.5% above the flat count,
-since synthesis cannot optimize across the kept boundaries. The shares are given in the following table,
-with buffers left out as above. The multipliers are the 18 x 18 Booth trees (``odm_mul``) of each unit.
+The requirements give a size of about 32,000 cells, and the synthesis of release 1.0 (run route_18)
+measures 90,566 cells of logic, flip-flops and clock gates, about 2.8 times as many. The requirements also
+accept a transform of one lane, with which the estimator would take 8,806 cycles and the block period
+about 29,890 cycles (section 5.4). That design has not been built, and its size is not known.
+
+The flat synthesis of the frozen RTL (commit 2ffede4) gives 86,297 cells without the buffers that ABC
+inserts and the floorplan removes. The flat netlist keeps no unit names, so the share of each unit is
+taken from a synthesis of the same RTL with the flow's settings and every module boundary kept
+(``SYNTH_HIERARCHICAL=1``). Its total of 98,848 cells is 14.5% above the flat count, since synthesis
+cannot optimize across the kept boundaries. The shares are given in the following table, with buffers left
+out as above. The multipliers are the 18 x 18 Booth trees (``odm_mul``) of each unit.
 
 .. list-table:: Synthesized size by unit
    :header-rows: 1
@@ -172,10 +177,11 @@ with buffers left out as above. The multipliers are the 18 x 18 Booth trees (``o
      - 12
 
 Three counts of the same build are quoted in different places: the sign-off command's ``synth_cells``
-(every cell of the synthesized netlist but the SRAMs, 184,416), the planned size (logic, flip-flops and
-clock gates, 90,566) and the placed cells of the final floorplan check (127,650, without the SRAMs). The
-following table gives the counts by kind at each stage of run route_18, the flow of release 1.0, from
-``flow/cell_counts.tcl``. Inverters count as logic, and filler cells are left out.
+(every cell of the synthesized netlist but the SRAMs, 184,416), the size that the size check compares with
+the plan (logic, flip-flops and clock gates, 90,566) and the placed cells of the final floorplan check
+(127,650, without the SRAMs). The following table gives the counts by kind at each stage of run route_18,
+the flow of release 1.0, from ``flow/cell_counts.tcl``. Inverters count as logic, and filler cells are
+left out.
 
 .. list-table:: Cells by kind and stage (route_18)
    :header-rows: 1
@@ -248,16 +254,16 @@ following table gives the counts by kind at each stage of run route_18, the flow
      - 127,264
      - 127,660
 
-The planned size is the first two rows at synthesis. The floorplan first removes 8,704 cells that drive
+The checked size is the first two rows at synthesis. The floorplan first removes 8,704 cells that drive
 nothing, the 2,140 logic cells among them, and then the remaining synthesis buffers (87,283). The scan
 replacement then ties the reset pin of 10,964 flip-flops high.
 The spare budget counts 5,110 spare cells without their ties and diodes.
 
-The block is 2.6 times the 32,900 cells of the first plan. The kit has no full-adder or half-adder cell,
-so every adder and multiplier is built from simple gates, and one multiplier takes 1,955 cells. The twelve
-multipliers alone take 23,460 cells, 24% of the total. About 9,600 flip-flops are needed, 3,790 of them in
-the estimator's windows and product registers (section 8.9). The block period of 18,000 cycles also needs
-two transform lanes (section 5.4), which doubles the lane logic and its multipliers.
+The kit has no full-adder or half-adder cell, so every adder and multiplier is built from simple gates,
+and one multiplier takes 1,955 cells. The twelve multipliers alone take 23,460 cells, 24% of the total.
+About 9,600 flip-flops are needed, 3,790 of them in the estimator's windows and product registers
+(section 8.9). The block period of 18,000 cycles also needs two transform lanes (section 5.4), which
+doubles the lane logic and its multipliers.
 
 4 Memories
 ==========

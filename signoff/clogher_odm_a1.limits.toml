@@ -3,9 +3,10 @@
 # Sign-off limits of the demodulator block, revision A1
 # ----------------------------------------------------------------------
 
+# Planned size: the requirements' figure of about 32,000 cells
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 86000
+cells = 32000
 
 [limits]
 ir_drop_pct = 3
