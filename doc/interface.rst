@@ -292,7 +292,7 @@ as a 16-bit two's complement value.
      - BLOCKS
      - RO
      - 0x00000000
-     - Bits 15:0 blocks completed since core reset, wraps at 65,535
+     - Bits 15:0 blocks completed since core reset, counts modulo 65,536
 
 The fields of STATUS are listed in the next table. The reset value of the
 live fields follows the units, which are idle after reset.
@@ -312,7 +312,10 @@ live fields follows the units, which are idle after reset.
    * - 1
      - FRAMING_ERROR
      - W1C
-     - Set on any framing fault of section 6.2
+     - Set on any framing fault of section 6.2, within 8 ``core_clk`` cycles after the handshake of the beat at
+       which the fault is found. A missing ``s_axis_tlast`` or a hydrophone without beats is found at hydrophone
+       3's ``s_axis_tlast`` beat or at the hydrophone 0 beat that closes the block. A beat held in the input
+       buffer when a hydrophone 0 beat closes a block or ends a drop is judged when it enters the next block
    * - 2
      - GUARD
      - W1C
@@ -406,11 +409,11 @@ and each hydrophone's frame ends with its ``s_axis_tlast``. Hydrophone 0
 starts every block and the ``s_axis_tlast`` of hydrophone 3 is its last
 beat. The hydrophones may arrive interleaved, with hydrophone 0 first at
 sample index 0 and hydrophone 3 last at index 319, or each whole in the
-order 0, 1, 2, 3. Interleaved arrival in the same order at every index is
-never stalled by the tail additions. When the order changes between indices,
-a tail beat that comes three cycles after its hydrophone's previous one is
-held for one cycle. When one hydrophone is sent whole, ``s_axis_tready`` can
-be low in every other cycle of its tail.
+order 0, 1, 2, 3. No other order is allowed. Interleaved arrival in the same
+order at every index is never stalled by the tail additions. When the order
+changes between indices, a tail beat that comes three cycles after its
+hydrophone's previous one is held for one cycle. When one hydrophone is sent
+whole, ``s_axis_tready`` can be low in every other cycle of its tail.
 
 ``s_axis_tready`` is low while ``core_rst_n`` or the internal core reset is
 asserted, while ingress is not enabled by the sequencer (CTRL.ENABLE is 0
@@ -436,11 +439,15 @@ beats that may not come.
    * - Hydrophone without ``s_axis_tlast`` when hydrophone 3 ends the block
      - Padded with zeros, block handed over
    * - First beat of a block not from hydrophone 0
-     - Beats are discarded up to and including hydrophone 3's ``s_axis_tlast``, block dropped
+     - Beats are discarded up to and including hydrophone 3's ``s_axis_tlast``, block dropped. A beat from
+       hydrophone 0 after hydrophone 0's ``s_axis_tlast`` ends the drop instead, without FRAMING_ERROR, and
+       opens the next block
    * - Beat from hydrophone 0 after its frame has ended in this block
      - Ends the block as hydrophone 3's ``s_axis_tlast`` would (padding, block handed over). The beat opens the next block
    * - Beat from hydrophone 1 or 2 after its frame has ended in this block
-     - Beats are discarded up to and including hydrophone 3's ``s_axis_tlast``, block dropped
+     - Beats are discarded up to and including hydrophone 3's ``s_axis_tlast``, block dropped. A beat from
+       hydrophone 0 after hydrophone 0's ``s_axis_tlast`` ends the drop instead, without FRAMING_ERROR, and
+       opens the next block
 
 6.3 Symbol stream
 -----------------
@@ -506,7 +513,7 @@ interfaces is given in the following table.
      - Reset to the values of section 4
      - Unchanged, except by an access in flight (below)
    * - AHB transfer in flight
-     - Completes with ERROR, and its write has no effect after the reset. A transfer whose acknowledge the bridge detects before its copy of the core reset asserts completes OKAY, and its write is undone by the reset
+     - Completes with ERROR, and its write has no effect after the reset. A transfer whose acknowledge the bridge detects before its copy of the core reset asserts completes OKAY, and its write is undone by the reset. A read returns the value from before the reset
      - Abandoned with the master. Its write may have taken effect, once at most
    * - AHB transfer during the reset
      - ERROR
