@@ -15,7 +15,7 @@ from carriers import CARRIERS, HYDROPHONES, NULLS, PHASE_STEPS, TRIAL_EIGHTHS
 
 ONE = 1 << 16
 OCTANT_STEPS = PHASE_STEPS // 8
-ZEROED_HEAD = 64
+ZEROED_HEAD = 32
 FRAMES_PER_LANE = 2
 
 # radix-2 stages that end with a shift right by one
@@ -107,7 +107,7 @@ def times_minus_j(x, e):
 # Passes
 # ----------------------------------------------------------------------
 
-def rotation_pass(buffer, offset, trial):
+def rotation_pass(buffer, offset, zero_head):
     """Rotation and the first two stages, in place order."""
     points = [None] * CARRIERS
     half = 1 << FRACTION
@@ -115,7 +115,7 @@ def rotation_pass(buffer, offset, trial):
         rotated = []
         for i in range(4):
             n = m + 64 * i
-            x = (0, 0) if trial and n < ZEROED_HEAD else buffer[n]
+            x = (0, 0) if zero_head and n < ZEROED_HEAD else buffer[n]
             rotated.append(rotate(x, cos_sin(rotation_phase(offset, n))))
         p = bit_reverse(m, 8)
         for q in range(4):
@@ -152,9 +152,9 @@ def radix2_stage(points, stage):
         points[p], points[q] = butterfly(points[p], points[q], twiddle_phase(k), shift)
 
 
-def spectrum(buffer, offset, trial):
+def spectrum(buffer, offset, zero_head):
     """One frame transformed as the unit does it, natural carrier order."""
-    points = rotation_pass(buffer, offset, trial)
+    points = rotation_pass(buffer, offset, zero_head)
     for stage in range(2, 8):
         radix2_stage(points, stage)
     return points
@@ -184,17 +184,18 @@ def null_energy(spectra):
     return sum(re * re + im * im for spectrum_ in spectra for re, im in (spectrum_[k] for k in NULLS))
 
 
-def transform(buffers, offset, final):
+def transform(buffers, offset, final, zero_head=False):
     """Run one transform.
 
     buffers holds four lists of 256 (I, Q) pairs, offset is the trial
-    index 0..3 and final selects the full buffer. Returns the four banks
-    as lists of 256 packed {Q, I} words and the null energy (None for a
-    final transform).
+    index 0..3 and final selects the final transform. zero_head, the
+    ingress flag of a strong tail, leaves out words 0 to 31 in a trial
+    transform. Returns the four banks as lists of 256 packed {Q, I} words
+    and the null energy (None for a final transform).
     """
     for buffer in buffers:
         assert all(-32768 <= x <= 32767 for sample in buffer for x in sample)
-    spectra = [spectrum(buffer, offset, not final) for buffer in buffers]
+    spectra = [spectrum(buffer, offset, zero_head and not final) for buffer in buffers]
     banks = [[0] * CARRIERS for _ in range(4)]
     for h in range(HYDROPHONES):
         for k in range(CARRIERS):
@@ -216,9 +217,9 @@ def spectra_from_banks(banks):
     return spectra
 
 
-def search(buffers):
+def search(buffers, zero_head=False):
     """Null energy of every trial and the chosen offset, ties to the lowest."""
-    energies = [transform(buffers, offset, False)[1] for offset in range(len(TRIAL_EIGHTHS))]
+    energies = [transform(buffers, offset, False, zero_head)[1] for offset in range(len(TRIAL_EIGHTHS))]
     best = min(range(len(energies)), key=lambda t: (energies[t], t))
     return best, energies
 

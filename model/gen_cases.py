@@ -204,10 +204,10 @@ CASE_LIST = [
     {"name": "quiet",
      "text": "Four blocks of receiver noise alone (channel gain 0), 54.5 dB below the "
              "nominal pilot level, about 2.7 LSB rms per component. The best two null "
-             "metrics are 13, 105, 65 and 15 counts apart, so the trial choice rests on "
+             "metrics are 20, 101, 4 and 183 counts apart, so the trial choice rests on "
              "the exact 40-bit comparison.",
      "paths": scaled(single_path(), 0.0), "offsets": 0.0, "snr_db": 54.5,
-     "blocks": [good() for _ in range(4)], "trials": [1, 1, 0, 1]},
+     "blocks": [good() for _ in range(4)], "trials": [0, 0, 2, 0]},
 
     {"name": "fade16",
      "text": "Two blocks through two equal paths 16 samples apart on every hydrophone, "

@@ -6,6 +6,7 @@
 from carriers import BLOCK_SAMPLES, CARRIERS, HYDROPHONES
 
 TAIL_ROTATION_SCALE = 181          # 1/sqrt(2) in units of 1/256
+TAIL_LEVEL_SHIFT = 5               # tail strong above 1/32 of the head level
 LAST_HYDROPHONE = HYDROPHONES - 1
 
 # Rotation by exp(-j*2*pi*eps), eps = -3/8, -1/8, +1/8, +3/8, before the
@@ -26,6 +27,10 @@ def scale_tail(value):
     return (value * TAIL_ROTATION_SCALE + 128) >> 8
 
 
+def beat_level(i, q):
+    return abs(i) + abs(q)
+
+
 def rotate_tail(i, q, prev_offset, prev_valid):
     if not prev_valid:
         return i, q
@@ -41,7 +46,8 @@ def rotate_tail(i, q, prev_offset, prev_valid):
 
 class Ingress:
     """Beat-level model. push() takes one accepted beat and returns the
-    events that it raises: 'error' and, at a hand-over, ('block', buffers)."""
+    events that it raises: 'error' and, at a hand-over, ('block', buffers,
+    tail_strong)."""
 
     def __init__(self):
         self.buffers = [[(0, 0)] * CARRIERS for _ in range(HYDROPHONES)]
@@ -63,12 +69,16 @@ class Ingress:
         self.state = "block"
         self.count = [0] * HYDROPHONES
         self.ended = [False] * HYDROPHONES
+        self.head_level = 0
+        self.tail_level = 0
 
     def _store(self, tid, i, q):
         n = self.count[tid]
         if n < CARRIERS:
+            self.head_level += beat_level(i, q)
             self.buffers[tid][n] = (i, q)
         else:
+            self.tail_level += beat_level(i, q)
             word = n - CARRIERS
             rotated_i, rotated_q = rotate_tail(i, q, self.prev_offset, self.prev_valid)
             head_i, head_q = self.buffers[tid][word]
@@ -82,7 +92,8 @@ class Ingress:
             for word in range(self.count[tid], CARRIERS):
                 self.buffers[tid][word] = (0, 0)
         self.state = "idle"
-        return error, [list(buffer) for buffer in self.buffers]
+        tail_strong = (self.tail_level << TAIL_LEVEL_SHIFT) > self.head_level
+        return error, [list(buffer) for buffer in self.buffers], tail_strong
 
     def closes_on(self, tid):
         """A beat of hydrophone 0 after its TLAST ends the open or discarded
@@ -95,8 +106,8 @@ class Ingress:
 
         if self.closes_on(tid):
             if self.state == "block":
-                _, buffers = self._hand_over()
-                events += ["error", ("block", buffers)]
+                _, buffers, tail_strong = self._hand_over()
+                events += ["error", ("block", buffers, tail_strong)]
             self.state = "idle"
 
         if self.state == "idle":
@@ -135,11 +146,11 @@ class Ingress:
             self.ended[tid] = True
 
         if block_end:
-            missing, buffers = self._hand_over()
+            missing, buffers, tail_strong = self._hand_over()
             error = error or missing
             if error:
                 events.append("error")
-            events.append(("block", buffers))
+            events.append(("block", buffers, tail_strong))
         elif error:
             events.append("error")
         return events
@@ -187,6 +198,7 @@ def run(beats, chosen_offsets=(), resets=()):
             events.append(("done", len(blocks)))
             blocks.append({
                 "buffers": event[1],
+                "tail_strong": event[2],
                 "prev_valid": unit.prev_valid,
                 "prev_offset": unit.prev_offset if unit.prev_valid else None,
             })

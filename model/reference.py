@@ -16,7 +16,8 @@ TRIAL_OFFSETS = [eighths / 8.0 for eighths in TRIAL_EIGHTHS]
 # the register value 0x40 becomes this regularization.
 REG_DEFAULT = 0x40 * 2.0 ** M_SHIFT
 PILOT_SIGNS = np.array([pilot_sign(i) for i in range(len(PILOTS))], dtype=float)
-ZEROED_HEAD = 64
+ZEROED_HEAD = 32
+TAIL_LEVEL_RATIO = 32
 
 
 # ----------------------------------------------------------------------
@@ -108,6 +109,13 @@ def transform(buffer, eps, zero_head):
 
 def null_metric(spectra):
     return sum(float(np.sum(np.abs(spectrum[NULLS]) ** 2)) for spectrum in spectra)
+
+
+def tail_strong(frames):
+    """Tail level above 1/32 of the head level, levels as |I| + |Q|."""
+    samples = np.array(frames, dtype=complex)
+    level = np.abs(samples.real) + np.abs(samples.imag)
+    return TAIL_LEVEL_RATIO * level[:, CARRIERS:].sum() > level[:, :CARRIERS].sum()
 
 
 def search(buffers, zero_head=True):
@@ -225,7 +233,7 @@ def pivots(matrix):
 class ReferenceDemodulator:
     """Same steps as the fixed-point chain, in double precision."""
 
-    def __init__(self, tail_rotation=True, zero_head=True, taps=None, pre_rotate=True,
+    def __init__(self, tail_rotation=True, zero_head="tail", taps=None, pre_rotate=True,
                  reg=REG_DEFAULT):
         self.tail_rotation = tail_rotation
         self.zero_head = zero_head
@@ -237,7 +245,8 @@ class ReferenceDemodulator:
     def demodulate_frames(self, frames, trial=None):
         """Demodulate one block; trial, when given, overrides the search."""
         buffers = overlap_add(frames, self.prev_offset, self.tail_rotation)
-        best, metrics = search(buffers, self.zero_head)
+        zero_head = tail_strong(frames) if self.zero_head == "tail" else self.zero_head
+        best, metrics = search(buffers, zero_head)
         if trial is not None:
             best = trial
         eps = TRIAL_OFFSETS[best]

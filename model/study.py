@@ -116,13 +116,13 @@ CLEAR_MARGIN = 1.0 / 16
 def offset_search(trials=16):
     print("Study 3: offset search, drift +0.125 to +0.375 over %d blocks, dominant path at 32,"
           " SNR 25 dB, %d channels" % (len(DRIFT), trials))
-    print("  %-14s %-11s %14s %14s %16s" % ("tail rotation", "zero 0..63", "wrong (clear)",
+    print("  %-14s %-11s %14s %14s %16s" % ("tail rotation", "zero 0..31", "wrong (clear)",
                                           "wrong (near)", "mean |residual|"))
     clear = [abs(eps - TRIAL_OFFSETS[nearest_trial(eps)]) <= CLEAR_MARGIN for eps in DRIFT]
     best = np.mean([abs(eps - TRIAL_OFFSETS[nearest_trial(eps)]) for eps in DRIFT])
 
     for tail_rotation in (True, False):
-        for zero_head in (True, False):
+        for zero_head in ("tail", True, False):
             wrong_clear = wrong_near = 0
             residuals = []
             for seed in range(trials):
@@ -139,7 +139,8 @@ def offset_search(trials=16):
                         wrong_near += wrong
                     residuals.append(abs(eps - TRIAL_OFFSETS[result["trial"]]))
             print("  %-14s %-11s %9d/%-4d %9d/%-4d %16.3f"
-                  % ("yes" if tail_rotation else "no", "yes" if zero_head else "no",
+                  % ("yes" if tail_rotation else "no",
+                     {"tail": "strong tail", True: "always", False: "never"}[zero_head],
                      wrong_clear, trials * sum(clear), wrong_near,
                      trials * (len(DRIFT) - sum(clear)), np.mean(residuals)))
     print("  Clear blocks lie within 1/16 of a trial offset. The smallest possible mean")

@@ -71,6 +71,7 @@ module clogher_odm (
   logic [15:0] reg_value;
   logic        block_done;
   logic        framing_error;
+  logic        tail_strong;
   logic        busy;
   logic [1:0]  offset_index;
   logic        offset_valid;
@@ -286,7 +287,8 @@ module clogher_odm (
     .hb_wdata      (ing_hb_wdata),
     .hb_rdata      (hb_rdata),
     .block_done    (ing_block_done),
-    .framing_error (framing_error)
+    .framing_error (framing_error),
+    .tail_strong   (tail_strong)
   );
 
   // ====================================================================
@@ -319,6 +321,7 @@ module clogher_odm (
     .start          (fft_start),
     .final_pass     (fft_final),
     .offset         (fft_offset),
+    .zero_head      (tail_strong),
     .busy           (fft_busy),
     .src_done       (fft_src_done),
     .done           (fft_done),

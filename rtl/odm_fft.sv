@@ -9,6 +9,7 @@ module odm_fft (
   input  logic         start,
   input  logic         final_pass,
   input  logic [1:0]   offset,
+  input  logic         zero_head,
   output logic         busy,
   output logic         src_done,
   output logic         done,
@@ -77,6 +78,7 @@ module odm_fft (
   logic [2:0] stage;
   logic       final_reg;
   logic [1:0] offset_reg;
+  logic       zero_head_reg;
 
   assign busy = (state != IDLE);
 
@@ -87,6 +89,7 @@ module odm_fft (
       stage      <= 3'd2;
       final_reg  <= 1'b0;
       offset_reg <= 2'd0;
+      zero_head_reg <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -95,6 +98,7 @@ module odm_fft (
             count      <= '0;
             final_reg  <= final_pass;
             offset_reg <= offset;
+            zero_head_reg <= zero_head;
           end
         end
 
@@ -219,7 +223,7 @@ module odm_fft (
         issue.kind   = KIND_ROTATE;
         issue.frame  = count[8];
         issue.step   = count[1:0];
-        issue.zero   = !final_reg && count[1:0] == 2'd0;
+        issue.zero   = !final_reg && zero_head_reg && count[1:0] == 2'd0 && !group[5];
         issue.parity = ^group;
         issue.addr_p = {group[0], group[1], group[2], group[3], group[4], group[5], 1'b0};
         issue.last   = (count == 9'd511);

@@ -20,7 +20,8 @@ module odm_ingress (
   output logic [127:0] hb_wdata,
   input  logic [127:0] hb_rdata,
   output logic         block_done,
-  output logic         framing_error
+  output logic         framing_error,
+  output logic         tail_strong
 );
 
   typedef enum logic [2:0] {
@@ -64,10 +65,10 @@ module odm_ingress (
   assign spare_valid_next = (spare_valid & ~pop) | (accept & ~head_take_input);
 
   // Input closes at the block's last TLAST, so no beat of the next block
-  // enters until this one is handed over or dropped. A block closed by a
-  // hydrophone 0 beat keeps the input closed until that beat opens the
-  // next block, because it must wait for enable after the hand-over.
-  assign closed_next = reopen ? 1'b0 : (closed | (accept & s_axis_tlast & (s_axis_tid == 2'd3)) | close_early);
+  // enters until this one is handed over or dropped. A block or a drop
+  // ended by a hydrophone 0 beat keeps the input closed until that beat
+  // opens the next block, because it must wait for enable.
+  assign closed_next = reopen ? 1'b0 : (closed | (accept & s_axis_tlast & (s_axis_tid == 2'd3)) | restart);
   assign started_next = (state_next == BLOCK) | (state_next == DISCARD) | head_valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,6 +124,7 @@ module odm_ingress (
   logic        pipe_empty;
   logic        tail_blocked;
   logic        drained;
+  logic        level_valid;
 
   logic        s1_valid;
   logic        s2_valid;
@@ -220,7 +222,7 @@ module odm_ingress (
     end
   end
 
-  assign drained = pipe_empty & ~(|pad_active) & ~(|hb_en);
+  assign drained = pipe_empty & ~(|pad_active) & ~(|hb_en) & ~level_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,6 +409,85 @@ module odm_ingress (
       s3_word <= s2_word;
       s3_re <= s2_rotate ? re_scaled[24:8] : s2_re[16:0];
       s3_im <= s2_rotate ? im_scaled[24:8] : s2_im[16:0];
+    end
+  end
+
+  // ====================================================================
+  // Tail level
+  // ====================================================================
+
+  // The level of a beat is |I| + |Q|. The trial transforms leave out
+  // words 0 to 31 only for a block whose tail level, times 32, exceeds its
+  // head level, because only a strong tail can carry a rotation error
+  // that sways the search.
+  logic [15:0] level_i;
+  logic [15:0] level_q;
+  logic [16:0] beat_level;
+  logic [16:0] level_sum;
+  logic        level_extra;
+  logic        level_tail;
+  logic [26:0] head_level;
+  logic [24:0] tail_level;
+  logic [26:0] head_level_next;
+  logic [24:0] tail_level_next;
+
+  assign level_i = head_data[15:0] ^ {16{head_data[15]}};
+  assign level_q = head_data[31:16] ^ {16{head_data[31]}};
+
+  odm_adder #(
+    .WIDTH (17)
+  ) u_beat_level (
+    .a        ({1'b0, level_i}),
+    .b        ({1'b0, level_q}),
+    .carry_in (head_data[15]),
+    .sum      (beat_level)
+  );
+
+  odm_adder #(
+    .WIDTH (27)
+  ) u_head_level (
+    .a        (head_level),
+    .b        ({10'd0, level_sum}),
+    .carry_in (level_extra),
+    .sum      (head_level_next)
+  );
+
+  odm_adder #(
+    .WIDTH (25)
+  ) u_tail_level (
+    .a        (tail_level),
+    .b        ({8'd0, level_sum}),
+    .carry_in (level_extra),
+    .sum      (tail_level_next)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_valid <= 1'b0;
+      level_tail <= 1'b0;
+      level_sum <= '0;
+      level_extra <= 1'b0;
+      head_level <= '0;
+      tail_level <= '0;
+      tail_strong <= 1'b0;
+    end else begin
+      level_valid <= pop & (store_head | store_tail);
+      level_tail <= store_tail;
+      if (pop) begin
+        level_sum <= beat_level;
+        level_extra <= head_data[31];
+      end
+      if (state_next == IDLE) begin
+        head_level <= '0;
+        tail_level <= '0;
+      end else if (level_valid & level_tail) begin
+        tail_level <= tail_level_next;
+      end else if (level_valid) begin
+        head_level <= head_level_next;
+      end
+      if ((state == CLOSE) & drained) begin
+        tail_strong <= {tail_level, 5'd0} > {3'd0, head_level};
+      end
     end
   end
 

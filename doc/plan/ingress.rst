@@ -187,10 +187,10 @@ until it is handed over and ``enable`` has been seen low. ``s_axis_tready``
 is also low during reset and while ``enable`` is low with no block open.
 No beat of the next block can enter while a block is being closed.
 
-A block closed by a hydrophone 0 beat keeps that beat, and possibly one more,
-in the input buffer. ``s_axis_tready`` then stays low until the hand-over is
-complete and ``enable`` has returned high, and the held beat opens the next
-block.
+A block closed or a drop ended by a hydrophone 0 beat keeps that beat, and
+possibly one more, in the input buffer. ``s_axis_tready`` then stays low
+until any hand-over is complete and ``enable`` is high, and the held beat
+opens the next block.
 
 ``prev_offset`` is sampled for each tail beat. The sequencer changes it only
 when it hands the buffers back, so it is constant over a block.
