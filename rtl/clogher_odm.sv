@@ -71,7 +71,6 @@ module clogher_odm (
   logic [15:0] reg_value;
   logic        block_done;
   logic        framing_error;
-  logic        tail_strong;
   logic        busy;
   logic [1:0]  offset_index;
   logic        offset_valid;
@@ -130,6 +129,7 @@ module clogher_odm (
 
   logic        ing_enable;
   logic        ing_block_done;
+  logic        tail_strong;
   logic [1:0]  prev_offset;
   logic        prev_valid;
   logic        hb_owner_fft;
