@@ -27,6 +27,7 @@ ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HO
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place check-floorplan timing early cts clock-power route finish views views-a0 views-a1 signoff own-checks a1-own-checks
+.PHONY: enable-bench
 .PHONY: clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------
@@ -93,6 +94,16 @@ views-a1:
 	flow/views.sh $(A1_RESULTS) $(HANDOFF)/a1 $(NUM_CORES)
 
 views: views-a0 views-a1
+
+# ----------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------
+
+# CTRL.ENABLE cleared during a dropped block, on the RTL
+ENABLE_BENCH_WORK ?= build/enable_bench
+
+enable-bench:
+	tests/bench/run_extra.sh signoff/clogher_odm.toml design.json odm_enable_tb $(ENABLE_BENCH_WORK)
 
 # ----------------------------------------------------------------------
 # Sign-off

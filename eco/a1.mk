@@ -10,7 +10,7 @@ A1_SYNTH_WORK    := $(CURDIR)/$(A1_DIR)/flow
 A1_SYNTH_RESULTS := $(A1_SYNTH_WORK)/results/ihp-sg13g2/clogher_odm/a1
 A1_CONFIG        := signoff/clogher_odm_a1.toml
 
-.PHONY: a1-source a1-synth a1-bench a1-guard
+.PHONY: a1-source a1-synth a1-bench a1-guard a1-enable-bench
 
 # ----------------------------------------------------------------------
 # Patched source tree and design description
@@ -51,14 +51,19 @@ a1-synth: a1-source
 # Bench
 # ----------------------------------------------------------------------
 
-# The sign-off command runs the A0 bench on the patched RTL. The A1
-# bench is an extra bench of the sign-off configuration, which only its
-# coverage and mutant checks run, so its runs are also made here.
+# The sign-off command runs the A0 bench on the patched RTL. The guard
+# bench and the enable bench are extra benches of the sign-off
+# configuration, which only its coverage and mutant checks run, so their
+# runs are also made here.
 a1-bench: a1-source
 	status=0; \
 	signoff run $(A1_CONFIG) --only design,bench --out $(A1_DIR)/signoff_bench || status=1; \
 	$(MAKE) --no-print-directory a1-guard || status=1; \
+	$(MAKE) --no-print-directory a1-enable-bench || status=1; \
 	exit $$status
 
 a1-guard: a1-source
-	eco/a1_bench.sh $(A1_CONFIG) $(A1_DIR)/design.json $(A1_DIR)/guard_bench
+	tests/bench/run_extra.sh $(A1_CONFIG) $(A1_DIR)/design.json odm_a1_tb $(A1_DIR)/guard_bench
+
+a1-enable-bench: a1-source
+	tests/bench/run_extra.sh $(A1_CONFIG) $(A1_DIR)/design.json odm_enable_tb $(A1_DIR)/enable_bench

@@ -171,3 +171,22 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Enable bench
+# ----------------------------------------------------------------------
+
+# CTRL.ENABLE cleared while a block is dropped, the drop ended by
+# hydrophone 0. The next block must wait in the input buffer until ENABLE
+# is set again. The control run keeps ENABLE set throughout.
+[[extra_bench]]
+top      = "odm_enable_tb"
+files    = ["tb/odm_enable_tb.sv"]
+plusargs = ["+test=disable +lead=interleaved +clear_at=10 +seed=1",
+            "+test=disable +lead=interleaved +clear_at=800 +seed=2",
+            "+test=disable +lead=whole +clear_at=10 +seed=3",
+            "+test=disable +lead=whole +clear_at=800 +seed=4",
+            "+test=disable +lead=repeat1 +clear_at=800 +seed=5",
+            "+test=disable +lead=repeat2 +clear_at=10 +seed=6",
+            "+test=control +lead=interleaved +seed=7",
+            "+test=control +lead=repeat1 +seed=8"]

@@ -227,3 +227,22 @@ plusargs = ["+test=guard_cases +case=a1_zero,a1_negative,a1_saturate",
             "+test=guard_ahb +case=a1_negative +seed=3",
             "+test=guard_reset +case=a1_saturate +seed=4",
             "+test=guard_clear +case=a1_zero +seed=5"]
+
+# ----------------------------------------------------------------------
+# Enable bench
+# ----------------------------------------------------------------------
+
+# The A0 bench of CTRL.ENABLE cleared during a dropped block, from the
+# copy that a1-source makes of the tb folder. Its vectors come from an
+# A0 case without a pivot of zero or below, so GUARD must stay 0.
+[[extra_bench]]
+top      = "odm_enable_tb"
+files    = ["build/a1/src/tb/odm_enable_tb.sv"]
+plusargs = ["+test=disable +lead=interleaved +clear_at=10 +seed=1",
+            "+test=disable +lead=interleaved +clear_at=800 +seed=2",
+            "+test=disable +lead=whole +clear_at=10 +seed=3",
+            "+test=disable +lead=whole +clear_at=800 +seed=4",
+            "+test=disable +lead=repeat1 +clear_at=800 +seed=5",
+            "+test=disable +lead=repeat2 +clear_at=10 +seed=6",
+            "+test=control +lead=interleaved +seed=7",
+            "+test=control +lead=repeat1 +seed=8"]
