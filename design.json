@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=cases +case=basic,delay32,residual",
+      "+test=cases +case=basic,delay32,residual,clean_trials",
       "+test=cases +case=offset38,quiet",
       "+test=cases +case=drift,reg",
       "+test=cases +case=whole,hot,illcond,fade16",

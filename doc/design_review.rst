@@ -7,7 +7,7 @@ Clogher-ODM Design Review Findings
 
 The plan was reviewed by reading, against the requirements, before design work started, and a second
 reading of the plan added DR-15 to DR-18. The specification that followed changed the plan (section 4 of the
-specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. The power plan of the specification (section 16) was reviewed in the same way before its changes were taken as done, which added DR-33 to DR-36. Each finding below gives the failing case, its severity, the fix
+specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. The power plan of the specification (section 16) was reviewed in the same way before its changes were taken as done, which added DR-33 to DR-36. DR-37 and DR-38 were found in the design by its own benches and model studies, and judged in the same way. Each finding below gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that covers it. A finding is marked
 "not yet covered" until that test or run has been carried out on the design as it stands.
 
@@ -130,9 +130,9 @@ now in the specification (or the reason for none) and the test or run that cover
        raises the null energy of the correct trial above that of the old one, so the search keeps 1/8 in
        every block.
      - Serious
-     - The four trial transforms replace buffer samples 0 to 63 by zero. The final transform uses the full
+     - When the block's tail is strong (32 times its level ``|I| + |Q|`` above the head's), the four trial transforms replace buffer samples 0 to 31 by zero, and otherwise they read the full buffer. The final transform uses the full
        buffer.
-     - Model study 3 (3 of 64 wrong choices against 25 of 64) and bench case drift
+     - Model study 3 (0 of 64 wrong choices against 25 of 64) and bench case drift
    * - DR-18
      - The copy of one domain's reset, asserted asynchronously in the running domain, can clear an edge
        detector while a register samples its strobe (a partly loaded REG value), or cut an ERROR response.
@@ -251,3 +251,19 @@ now in the specification (or the reason for none) and the test or run that cover
      - With the group gates out of the release, section 10.2 lists the three unit gates again, and section
        10.7 describes the spare flops' gates, which are kit cells placed by the flow.
      - A document change with nothing to test
+   * - DR-37
+     - A drop ended by a hydrophone 0 beat (a block opened by another hydrophone, or a repeated hydrophone 1
+       or 2 beat) left the input open, so the next block was taken and sent with CTRL.ENABLE low.
+     - Serious
+     - The input closes at every end of a block or a drop by a hydrophone 0 beat, and the held beat opens the
+       next block only with ``enable`` high (section 6.6).
+     - Enable bench (``tb/odm_enable_tb.sv``, ``make enable-bench``), six runs that fail on the RTL before
+       the fix
+   * - DR-38
+     - Zeroing samples 0 to 63 in every trial transform made a 192-sample window whose leakage into the nulls
+       was larger than the difference between the right trial and its neighbor, so about 0.7% of clean
+       blocks on a trial chose the neighbor (a block at +1/8 chose -1/8 with an EVM of -6.7 dB).
+     - Serious
+     - Ingress flags a strong tail (32 times its ``|I| + |Q|`` above the head's), and only then do the trial
+       transforms zero samples 0 to 31. Other blocks are searched over the full buffer (sections 6.3 and 7.1).
+     - Bench case clean_trials (fails on the RTL before the fix), model study 6 and bench case drift

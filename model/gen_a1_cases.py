@@ -105,7 +105,7 @@ def write_case(a1_case):
     whole = a1_case.get("whole", False)
     case, seed = source_case(a1_case["source"], whole)
     reg_value = a1_case["reg"]
-    beats, _ = build_stream(case, seed)
+    beats = build_stream(case, seed)[0]
     outputs, blocks = demodulate(beats, reg_value, guard=True)
     handed = [block for block in blocks if not block["dropped"]]
 

@@ -11,11 +11,11 @@ import os
 import random
 import sys
 
-from carriers import BLOCK_SAMPLES, DATA, HYDROPHONES, TRIAL_EIGHTHS
+from carriers import BLOCK_SAMPLES, CARRIERS, DATA, HYDROPHONES, TRIAL_EIGHTHS, carrier_kind, pilot_sign
 from channel import Channel, normalize, random_paths
 from odm import (STATUS_BLOCK_DONE, STATUS_FRAMING_ERROR, demodulate, format_beat,
                  format_symbol)
-from transmitter import Transmitter
+from transmitter import DATA_LEVEL, PILOT_LEVEL, Transmitter, modulate
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -116,6 +116,57 @@ def fade16_paths():
 
 def single_path():
     return [normalize([(4 * h, cmath.rect(1.0, 0.7 * h))]) for h in range(HYDROPHONES)]
+
+
+# ----------------------------------------------------------------------
+# Clean blocks
+# ----------------------------------------------------------------------
+
+def bit_spectrum(text):
+    """Carrier values with the data signs read from a hex string.
+
+    Bits are taken from the top bit of the first digit on, an I bit then
+    a Q bit for each data carrier in ascending order, 1 for negative.
+    """
+    bits = iter(bin(int(text, 16))[2:].zfill(4 * len(text)))
+    spectrum = [0j] * CARRIERS
+    pilot = 0
+    for k in range(CARRIERS):
+        kind = carrier_kind(k)
+        if kind == "pilot":
+            spectrum[k] = PILOT_LEVEL * pilot_sign(pilot)
+            pilot += 1
+        elif kind == "data":
+            sign_i = 1 - 2 * int(next(bits))
+            sign_q = 1 - 2 * int(next(bits))
+            spectrum[k] = complex(DATA_LEVEL * sign_i, DATA_LEVEL * sign_q)
+    return spectrum
+
+
+def round_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+def clean_samples(block):
+    """One block without channel or noise, the same on every hydrophone.
+
+    block gives the data as "bits" (a hex string) or as a transmitter
+    "seed", the offset in "eighths" of a carrier spacing and the starting
+    phase in units of pi.
+    """
+    if "bits" in block:
+        spectrum = bit_spectrum(block["bits"])
+    else:
+        spectrum = Transmitter(block["seed"]).next_block()["spectrum"]
+    samples = []
+    for n, value in enumerate(modulate(spectrum)):
+        value *= cmath.exp(1j * math.pi * (block["phase"] + block["eighths"] * n / 1024.0))
+        samples.append((round_away(value.real), round_away(value.imag)))
+    return [samples] * HYDROPHONES
+
+
+CLEAN_BITS = "D0984610D12A7DA87840A6EAB07D57EDF4CD5EB9E064D58CE8C39EE12C2D9A47"
+CLEAN_LOW_BITS = "F1A4BD5EB569EA81BDA3953973F2CF045DA3AEEF58D996796F02730DA4D1F216"
 
 
 # ----------------------------------------------------------------------
@@ -226,6 +277,20 @@ CASE_LIST = [
      "paths": moderate_paths(11), "offsets": 0.14, "snr_db": 25.0,
      "blocks": [good() for _ in range(4)], "trials": [2, 2, 2, 2],
      "reg": [0x5555, 0x5555, 0x2AAA, 0x0000]},
+
+    {"name": "clean_trials",
+     "text": "Four clean blocks at offsets +1/8, -3/8, -1/8 and +3/8 exactly, with the same "
+             "samples on every hydrophone and no channel or noise. Every tail is zero, so "
+             "the trial transforms read the full buffer. With words 0 to 63 left out of "
+             "every trial, each block chose the trial below its own, by 0.02 to 5 percent "
+             "of the null metric. The data of the first block come from a fixed bit string "
+             "and those of the second from a bit search, because random data at -3/8 never "
+             "made that choice. The last two use transmitter seeds 341 and 141.",
+     "clean": [{"bits": CLEAN_BITS, "eighths": 1, "phase": 0.3125},
+               {"bits": CLEAN_LOW_BITS, "eighths": -3, "phase": 1.4375},
+               {"seed": 341, "eighths": -1, "phase": 0.625},
+               {"seed": 141, "eighths": 3, "phase": 1.625}],
+     "blocks": [good() for _ in range(4)], "trials": [2, 0, 1, 3]},
 ]
 
 
@@ -234,15 +299,24 @@ CASE_LIST = [
 # ----------------------------------------------------------------------
 
 def build_stream(case, seed):
-    transmitter = Transmitter(seed)
-    channel = Channel(case["paths"], case["offsets"], case["snr_db"], seed + 1)
+    """Beats of a case, its input peak and its count of clipped components."""
+    if "clean" in case:
+        received = [clean_samples(block) for block in case["clean"]]
+        parts = [abs(part) for samples in received for sample in samples[0] for part in sample]
+        peak = max(parts)
+        clipped = HYDROPHONES * sum(part > 32767 for part in parts)
+    else:
+        transmitter = Transmitter(seed)
+        channel = Channel(case["paths"], case["offsets"], case["snr_db"], seed + 1)
+        received = [channel.receive(transmitter.next_block()["samples"]) for _ in case["blocks"]]
+        peak, clipped = channel.peak, channel.clipped
+
     rng = random.Random(seed + 2)
     beats = []
-    for block in case["blocks"]:
-        received = channel.receive(transmitter.next_block()["samples"])
-        beats.extend(block_beats(received, block["order"], block["first"], block["lengths"],
+    for block, samples in zip(case["blocks"], received):
+        beats.extend(block_beats(samples, block["order"], block["first"], block["lengths"],
                                  block["no_tlast"], rng))
-    return beats, channel
+    return beats, peak, clipped
 
 
 def write_lines(path, lines):
@@ -291,7 +365,7 @@ def reg_problems(reg_values, runs):
 
 
 def write_case(case, seed, reg_value):
-    beats, channel = build_stream(case, seed)
+    beats, peak, clipped = build_stream(case, seed)
     if "reg" in case:
         outputs, blocks, runs = demodulate_by_block(beats, case["reg"])
     else:
@@ -339,7 +413,7 @@ def write_case(case, seed, reg_value):
         "Sticky STATUS[1:0]   %d" % counts[3],
         "Chosen trials        %s" % " ".join(str(block["offset"]) for block in handed),
         "Chosen offsets       %s" % " ".join(eighths),
-        "Input peak           %d (clipped components %d)" % (channel.peak, channel.clipped),
+        "Input peak           %d (clipped components %d)" % (peak, clipped),
         "Pivots <= 0          %d" % negative,
         "Pivot overflows      %d below -32768, %d above 32767" % (low, high),
         "",
@@ -365,8 +439,8 @@ def write_case(case, seed, reg_value):
     if high < case.get("high_overflows", 0):
         problems.append("%d high pivot overflows, expected at least %d"
                         % (high, case["high_overflows"]))
-    if channel.clipped:
-        problems.append("%d input components clipped" % channel.clipped)
+    if clipped:
+        problems.append("%d input components clipped" % clipped)
     if "reg" in case:
         if len(case["reg"]) != len(handed):
             problems.append("%d REG values for %d blocks" % (len(case["reg"]), len(handed)))

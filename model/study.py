@@ -12,10 +12,14 @@ import random
 import numpy as np
 
 import estimator
-from carriers import CARRIERS, DATA, HYDROPHONES, OUTER_NULLS, PILOTS, carrier_kind, pilot_sign
+import fft
+import ingress
+from carriers import (CARRIERS, DATA, HYDROPHONES, OUTER_NULLS, PILOTS, TRIAL_EIGHTHS, carrier_kind,
+                      pilot_sign)
 from channel import Channel, random_paths
-from gen_cases import block_beats, dominant32_paths
+from gen_cases import block_beats, clean_samples, dominant32_paths
 from odm import demodulate
+from sequencer import choose_offset
 from reference import (TRIAL_OFFSETS, ReferenceDemodulator, estimator_taps,
                        interpolate, linear_taps)
 from transmitter import PILOT_LEVEL, Transmitter
@@ -240,8 +244,58 @@ def noise_bias(trials=4):
     print()
 
 
+# ----------------------------------------------------------------------
+# Study 6: offset search on clean blocks
+# ----------------------------------------------------------------------
+
+def clean_metrics(buffers, zero_head):
+    """Null metric of every trial, bit-exact, for four equal frames."""
+    assert all(buffer == buffers[0] for buffer in buffers)
+    return [HYDROPHONES * fft.null_energy([fft.spectrum(buffers[0], trial, zero_head)])
+            for trial in range(len(TRIAL_EIGHTHS))]
+
+
+def clean_search(blocks=500):
+    print("Study 6: offset search on clean blocks, %d blocks at each trial offset, random QPSK and"
+          " phase, flat channel, no noise, bit-exact model" % blocks)
+    print("  %-12s %7s %7s %7s %7s %11s %22s" % ("zero 0..31", "-3/8", "-1/8", "+1/8", "+3/8", "wrong",
+                                                "runner-up / chosen"))
+    settings = ("strong tail", "always", "never", "0..63 always")
+    wrong = {setting: [0] * len(TRIAL_EIGHTHS) for setting in settings}
+    smallest = {setting: math.inf for setting in settings}
+    strong = 0
+    rng = random.Random(600)
+
+    for trial, eighths in enumerate(TRIAL_EIGHTHS):
+        for number in range(blocks):
+            block = {"seed": 6000 + blocks * trial + number, "eighths": eighths,
+                     "phase": rng.uniform(0.0, 2.0)}
+            handed = ingress.run(block_beats(clean_samples(block)))["blocks"][0]
+            strong += handed["tail_strong"]
+
+            # the rule gives one of the other two settings, so each is run once
+            metrics = {zero_head: clean_metrics(handed["buffers"], zero_head) for zero_head in (True, False)}
+
+            # words 0 to 63 zeroed, the window that the rule replaced
+            head64 = [[(0, 0)] * 64 + buffer[64:] for buffer in handed["buffers"]]
+            metrics["64"] = clean_metrics(head64, False)
+            for setting, zero_head in zip(settings, (handed["tail_strong"], True, False, "64")):
+                ranked = sorted(metrics[zero_head])
+                chosen = choose_offset(metrics[zero_head])
+                wrong[setting][trial] += chosen != trial
+                smallest[setting] = min(smallest[setting], ranked[1] / ranked[0] if ranked[0] else math.inf)
+
+    total = blocks * len(TRIAL_EIGHTHS)
+    for setting in settings:
+        print("  %-12s %7d %7d %7d %7d %6d/%-4d %22.6g"
+              % ((setting,) + tuple(wrong[setting]) + (sum(wrong[setting]), total, smallest[setting])))
+    print("  %d of %d tails were strong. Every hydrophone carries the same samples, so one" % (strong, total))
+    print("  frame per trial gives the null metric, four times over.")
+    print()
+
+
 STUDIES = {"1": interpolation_error, "2": neighbor_ratio_error, "3": offset_search,
-           "4": chain_quality, "5": noise_bias}
+           "4": chain_quality, "5": noise_bias, "6": clean_search}
 
 
 def main():

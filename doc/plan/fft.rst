@@ -17,13 +17,19 @@ runs three passes:
 1. The rotation pass reads each buffer once, one sample per cycle and lane,
    multiplies sample ``n`` by ``exp(-j 2 pi eps n / 256)`` on the lane's
    complex multiplier and combines the first two radix-2 stages as a
-   radix-4 butterfly built from adders. In a trial transform the samples
-   ``n = 0..63`` are replaced by zero and not read.
+   radix-4 butterfly built from adders. In a trial transform with
+   ``zero_head`` set, the samples ``n = 0..31`` are replaced by zero and
+   not read.
 2. Six radix-2 stages (stages 2 to 7) run in place in the banks. In each
    stage a lane transforms frame 0 and then frame 1, so the writes of one
    frame drain while the other frame is read.
 3. In a trial transform only, the null pass reads the 64 null carriers of
    all four spectra and sums ``I^2 + Q^2`` exactly into ``null_energy``.
+
+``zero_head`` is ingress's ``tail_strong`` (section 6.3). A tail that was
+rotated for another offset would sway the search, and a shortened window
+leaks every carrier into the nulls, so only a block with a strong tail has
+its words 0 to 31 left out.
 
 After a final transform the four spectra stay in the banks in natural
 carrier order, where the estimator reads them. While the unit is idle it
@@ -46,6 +52,7 @@ Port                Dir   Width  Description
 ``start``           in    1      pulse, sampled only while ``busy`` is low
 ``final_pass``      in    1      final transform when 1, trial when 0
 ``offset``          in    2      trial offset index ``t``, sampled with ``start``
+``zero_head``       in    1      strong tail from ingress, sampled with ``start``
 ``busy``            out   1      high from the cycle after ``start`` up to and including ``done``
 ``src_done``        out   1      pulse, every buffer read of the transform is complete
 ``done``            out   1      pulse, last cycle of ``busy``
@@ -111,7 +118,7 @@ points ``p`` and ``q = p + 2^stage`` of a butterfly, ``fl(v)`` is
 ============= ======== ==================================================================
 Quantity      Bits     Definition
 ============= ======== ==================================================================
-x             16 + 16  buffer sample ``{Q, I}``, zero for ``n < 64`` in a trial transform
+x             16 + 16  buffer sample ``{Q, I}``, zero for ``n < 32`` in a trial with ``zero_head``
 (c, s)        18 + 18  phase table, 1.0 = 65,536
 r             22 + 22  ``(fl(xI c) - fl(xQ s), fl(xI s) + fl(xQ c))``, 1 = 1/16 LSB
 acc(q)        24 + 24  ``16 + sum_i r_i (-j)^(q i)``, i = 0..3, sample ``n = m + 64 i``
@@ -237,8 +244,8 @@ can be made on each service. Requests while ``busy`` is high are ignored.
 7.8 Memory Use
 --------------
 
-A trial transform reads 192 samples of each buffer and a final transform
-all 256. In each radix-2 stage every bank is read 256 times on port A and
+A trial transform reads 224 samples of each buffer when ``zero_head`` is
+set and all 256 otherwise, as the final transform does. In each radix-2 stage every bank is read 256 times on port A and
 written 256 times on port B. The rotation pass writes every bank 256 times,
 two writes per bank in every four cycles. The null pass reads each bank 32
 times on each port. ``hb`` is never written by the unit.
@@ -247,7 +254,7 @@ times on each port. ``hb`` is never written by the unit.
 ------------
 
 The model was compared with ``numpy.fft.fft / 16`` of the rotated (and, for
-trials, head-zeroed) buffer for uniform random buffers of up to 12,000 per
+trials with ``zero_head``, head-zeroed) buffer for uniform random buffers of up to 12,000 per
 component, which do not saturate, over all four offsets and both pass
 kinds. The error magnitude is given below in output LSBs.
 

@@ -48,6 +48,7 @@ Port               Dir   Width Description
 ``hb_rdata``       in    128   four ``{Q, I}`` words from the wrappers
 ``block_done``     out   1     pulse, the block is complete and every write performed
 ``framing_error``  out   1     pulse, once for each framing event of table 3
+``tail_strong``    out   1     level, the last handed-over block has a strong tail (section 6.3)
 ================== ===== ===== =====================================================
 
 6.3 Tail Rotation and Overlap-Add
@@ -83,6 +84,28 @@ added unrotated, ``r = I`` and ``r = Q``. The buffer word becomes
 ``saturate16(head + r)`` per component, where ``saturate16`` clips to
 -32,768 and 32,767. ``model/ingress.py`` gives the same arithmetic bit for
 bit.
+
+The tail is rotated for the previous block's offset, which is wrong for the
+other trials of the search, and the error grows with the tail's energy.
+Ingress therefore sums the level ``|I| + |Q|`` of every stored beat, head
+beats (0 to 255) and tail beats (256 to 319) apart, over the four frames.
+At each hand-over ``tail_strong`` is set when 32 times the tail sum exceeds
+the head sum, and it holds until the next hand-over. The sums are cleared
+whenever the state returns to idle, so the beats of a dropped block never
+count. The FFT unit leaves words 0 to 31 out of its trial transforms only
+for a block with a strong tail (section 7.1). A weak tail is kept, because a
+shortened window leaks every carrier into the nulls. A channel within the
+stated delay spread of 32 samples puts its tail into words 0 to 31 only.
+The sums are sized as follows.
+
+==================== ======== ============================================
+Quantity             Bits     Definition
+==================== ======== ============================================
+beat level           17       ``|I| + |Q|`` of the beat before rotation
+head sum             27       over every head beat of the block
+tail sum             25       over every tail beat of the block
+``tail_strong``      1        ``32 * tail sum > head sum``
+==================== ======== ============================================
 
 6.4 Pipeline and Throughput
 ---------------------------

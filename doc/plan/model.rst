@@ -117,7 +117,7 @@ Case            Blocks Channel                              Offset           SNR
 basic           1      one path per hydrophone              +1/8             none     2
 workload        4      4 paths up to 20 samples             +0.14            25       2 2 2 2
 delay32         2      paths at 0 and 32, 5 in all          -1/8             30       1 1
-residual        3      4 paths up to 20 samples             0                30       2 1 2
+residual        3      4 paths up to 20 samples             0                30       1 1 1
 offset38        4      4 paths up to 20 samples             +3/8             25       3 3 3 3
 drift           4      dominant path at 32                  +0.125 to +0.375 25       2 2 3 3
 whole           2      4 paths, hydrophones whole           -3/8             25       0 0
@@ -125,8 +125,9 @@ framing         4      319 beats, good, 321 beats, good     +1/8             25 
 framing_tlast   4      no TLAST, good, wrong first, good    -1/8             25       1 1 (dropped) 1
 hot             2      4 paths, 8 dB above nominal          -1/8             30       1 1
 illcond         2      4 paths up to 20 samples             +1               30       3 3
-quiet           4      gain 0, receiver noise only          0                54.5     1 1 0 1
+quiet           4      gain 0, receiver noise only          0                54.5     0 0 2 0
 fade16          2      two equal paths 16 samples apart     -1/8             30       1 1
+clean_trials    4      same samples, no channel             each trial       none     2 0 1 3
 =============== ====== ==================================== ================ ======== ==================
 
 The cases cover the following points.
@@ -136,8 +137,8 @@ The cases cover the following points.
 * ``delay32`` fills the stated delay spread of 32 samples, where a plain
   linear interpolation of the pilots fails.
 * ``residual`` sits at a residual offset of 1/8 from the two nearest trials,
-  so the neighbor gains carry the leakage. The search alternates between
-  the two trials.
+  so the neighbor gains carry the leakage. Either neighboring trial is
+  right.
 * ``offset38`` keeps an offset of 3/8. The first block is added without tail
   rotation (135 degrees of tail error), the later ones with it.
 * ``drift`` moves the offset from trial 2 to trial 3 under a dominant path at
@@ -156,12 +157,17 @@ The cases cover the following points.
   indefinite and the pivot subtraction overflows in both directions, so the
   saturation must keep the sign of each wrapped pivot.
 * ``quiet`` holds receiver noise alone, about 2.7 LSB rms per component.
-  The best two null metrics of its blocks are 13, 105, 65 and 15 counts
+  The best two null metrics of its blocks are 20, 101, 4 and 183 counts
   apart, so the trial choice rests on the exact null-energy sum.
 * ``fade16`` puts a null on carrier 16m + 8, the centre pilot of every
   cluster, so the pilot energy behind the neighbor ratios falls to about
   1/70 and 1/900 of the workload's, and the low bits of the ratio sums
   reach the symbols.
+* ``clean_trials`` sends four clean blocks with zero tails, one on each
+  trial offset, the same samples on every hydrophone. Each chose the trial
+  below the right one when every trial transform zeroed samples 0 to 63.
+  The first is built from the carrier map of section 2 and a fixed bit
+  string, at +1/8. The data of the block at -3/8 come from a bit search.
 
 Every case folder holds the files below. Each ``.mem`` file starts with a
 ``//`` comment line saying that it is generated, which ``$readmemh`` skips.
@@ -180,7 +186,7 @@ File                Content
 ------------
 
 The studies are run by ``python3 model/study.py N`` (all when no number is
-given). Each takes less than 20 s. The figures below are their output.
+given). Each takes less than 20 s, but study 6 about 4 minutes. The figures below are their output.
 
 12.6.1 Direct-gain interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,21 +245,22 @@ channels. A block is clear when its offset lies within 1/16 of a trial.
 Command ``python3 model/study.py 3``.
 
 ============== ============ ============= ============ ===============
-Tail rotation  Zero 0..63   Wrong, clear  Wrong, near  Mean residual
+Tail rotation  Zero 0..31   Wrong, clear  Wrong, near  Mean residual
 ============== ============ ============= ============ ===============
-yes            yes          3/64          9/32         0.059
-yes            no           25/64         16/32        0.103
-no             yes          3/64          9/32         0.059
-no             no           27/64         16/32        0.109
+yes            strong tail  0/64          6/32         0.053
+yes            always       0/64          6/32         0.053
+yes            never        25/64         16/32        0.103
+no             strong tail  0/64          6/32         0.053
+no             always       0/64          6/32         0.053
+no             never        27/64         16/32        0.109
 ============== ============ ============= ============ ===============
 
 The smallest possible mean residual is 0.050. Without the zeroed head the
 search tends to stay on the offset whose rotation was applied to the tail,
-and misses about 40 % of the clear blocks. With samples 0 to 63 zeroed the
-metric does not depend on the tail, so the tail rotation makes no
-difference to the search. Note that the zeroed window leaks on its own, so
-the null energies of neighboring trials differ by only 5 to 10 % under this
-channel, and a block near the midpoint between trials can go either way.
+and misses about 40 % of the clear blocks. The dominant path at delay 32
+makes every tail of this study strong, so the rule zeroes samples 0 to 31
+in every block, and the metric then does not depend on the tail rotation.
+A block near the midpoint between trials can go either way.
 
 12.6.4 Bit-exact chain against the reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,6 +310,28 @@ At a residual of 1/8 the noise term is nine times the true noise of a 25 dB
 channel, so the equalizer regularizes as if the SNR were 15.5 dB. Against a
 diagonal of about ``4 P²`` (four hydrophones) the bias is 0.7 %, so its
 effect on the solution is small.
+
+12.6.6 Offset search on clean blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five hundred blocks of random data and phase at each trial offset pass a
+flat channel without noise through the bit-exact search. Command
+``python3 model/study.py 6``.
+
+=================== ======== =========================
+Zero 0..31          Wrong    Runner-up over chosen
+=================== ======== =========================
+strong tail         0/2000   125,284
+always              0/2000   1.126
+never               0/2000   125,284
+0..63 always        6/2000   1.005
+=================== ======== =========================
+
+No tail of these blocks is strong, so the rule reads the full buffer, and
+the runner-up's null energy is at least 125,000 times the chosen one's.
+With samples 0 to 31 zeroed in every block the margin falls to 12.6 %. The
+last row zeroes samples 0 to 63 in every block, the window that the rule
+replaced (DR-38), and six blocks then choose the trial below the right one.
 
 12.7 Limits
 -----------

@@ -27,6 +27,7 @@ module odm_fft_tb;
   logic         start = 1'b0;
   logic         final_pass = 1'b0;
   logic [1:0]   offset = 2'd0;
+  logic         zero_head = 1'b0;
   logic         busy;
   logic         src_done;
   logic         done;
@@ -62,6 +63,7 @@ module odm_fft_tb;
     .start          (start),
     .final_pass     (final_pass),
     .offset         (offset),
+    .zero_head      (zero_head),
     .busy           (busy),
     .src_done       (src_done),
     .done           (done),
@@ -210,12 +212,16 @@ module odm_fft_tb;
     start      = 1'b1;
     final_pass = param[44];
     offset     = param[41:40];
+    zero_head  = param[45];
     @(posedge clk);
     #1;
     start_cycle = cycle;
     start       = 1'b0;
     final_pass  = 1'b0;
     source_seen = 1'b0;
+
+    // zero_head is taken with start only, so it is inverted for the rest of the pass
+    zero_head = !param[45];
 
     // A second start while busy must be ignored
     repeat (100) @(posedge clk);
@@ -241,8 +247,8 @@ module odm_fft_tb;
     end
     done_cycles = cycle - start_cycle + 1;
     expected_cycles = trial ? TRIAL_CYCLES : FINAL_CYCLES;
-    $display("case %0d  %s offset %0d  src_done %0d  done %0d cycles", index,
-             trial ? "trial" : "final", param[41:40], source_cycles, done_cycles);
+    $display("case %0d  %s offset %0d  zero_head %0d  src_done %0d  done %0d cycles", index,
+             trial ? "trial" : "final", param[41:40], param[45], source_cycles, done_cycles);
     if (done_cycles != expected_cycles)
       fail($sformatf("case %0d done after %0d cycles, expected %0d", index, done_cycles, expected_cycles));
     if (source_cycles != SOURCE_CYCLES)

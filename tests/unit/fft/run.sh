@@ -6,7 +6,7 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/fft
+BUILD=${UNIT_BUILD:-$ROOT/build/fft}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cd "$ROOT"
 mkdir -p "$BUILD"

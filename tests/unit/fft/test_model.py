@@ -22,14 +22,28 @@ WORST_ERROR_LIMIT = 8.0
 RMS_ERROR_LIMIT = 1.5
 
 
-def float_spectrum(buffer, offset, trial):
+# the head is always 32 words, so a model with another length fails
+ZEROED_HEAD = 32
+
+# (final, zero_head) of every transform checked
+PASSES = ((False, False), (False, True), (True, False), (True, True))
+
+
+def float_spectrum(buffer, offset, zero_head):
     x = np.array([complex(re, im) for re, im in buffer])
     n = np.arange(carriers.CARRIERS)
     eps = carriers.TRIAL_EIGHTHS[offset] / 8.0
     x = x * np.exp(-2j * np.pi * eps * n / carriers.CARRIERS)
-    if trial:
-        x[:fft.ZEROED_HEAD] = 0
+    if zero_head:
+        x[:ZEROED_HEAD] = 0
     return np.fft.fft(x) / fft.SPECTRUM_DIVIDER
+
+
+def worst_error(buffers, offset, final, zero_head):
+    banks, _ = fft.transform(buffers, offset, final, zero_head)
+    reference = float_spectrum(buffers[0], offset, zero_head and not final)
+    got = np.array([complex(re, im) for re, im in fft.spectra_from_banks(banks)[0]])
+    return float(np.max(np.abs(got - reference)))
 
 
 def main():
@@ -57,12 +71,12 @@ def main():
         buffers = [[(int(rng.integers(-level, level + 1)), int(rng.integers(-level, level + 1)))
                     for _ in range(carriers.CARRIERS)] for _ in range(4)]
         for offset in range(4):
-            for final in (False, True):
-                banks, energy = fft.transform(buffers, offset, final)
+            for final, zero_head in PASSES:
+                banks, energy = fft.transform(buffers, offset, final, zero_head)
                 spectra = fft.spectra_from_banks(banks)
                 exact = 0.0
                 for h in range(4):
-                    reference = float_spectrum(buffers[h], offset, not final)
+                    reference = float_spectrum(buffers[h], offset, zero_head and not final)
                     got = np.array([complex(re, im) for re, im in spectra[h]])
                     error = np.abs(got - reference)
                     worst = max(worst, float(np.max(error)))
@@ -80,12 +94,19 @@ def main():
     # a bad model must be caught: drop the final shift and compare again
     saved = fft.SHIFT_STAGES
     fft.SHIFT_STAGES = (2, 4)
-    banks, _ = fft.transform(buffers, 0, True)
+    error = worst_error(buffers, 0, True, False)
     fft.SHIFT_STAGES = saved
-    reference = float_spectrum(buffers[0], 0, False)
-    got = np.array([complex(re, im) for re, im in fft.spectra_from_banks(banks)[0]])
-    if np.max(np.abs(got - reference)) <= WORST_ERROR_LIMIT:
+    if error <= WORST_ERROR_LIMIT:
         print("error check missed a wrong scale")
+        failures += 1
+
+    # and so must a model that leaves out 64 words
+    saved = fft.ZEROED_HEAD
+    fft.ZEROED_HEAD = 64
+    error = worst_error(buffers, 2, False, True)
+    fft.ZEROED_HEAD = saved
+    if error <= WORST_ERROR_LIMIT:
+        print("error check missed a wrong head length")
         failures += 1
 
     print("MODEL PASS" if failures == 0 else "MODEL FAIL %d" % failures)

@@ -47,6 +47,11 @@ def whole(rng, lengths=(320, 320, 320, 320), lasts=(True, True, True, True), ord
 
 def interleaved(rng, shuffle=False, full_scale=True, lengths=(320, 320, 320, 320)):
     frames = [frame(rng, tid, lengths[tid], full_scale=full_scale) for tid in range(4)]
+    return interleave(frames, rng, shuffle)
+
+
+def interleave(frames, rng=None, shuffle=False):
+    lengths = [len(beats) for beats in frames]
     beats = []
     for n in range(max(lengths)):
         order = [0, 1, 2, 3]
@@ -62,6 +67,49 @@ def interleaved(rng, shuffle=False, full_scale=True, lengths=(320, 320, 320, 320
             order.append(3)
         beats += [frames[tid][n] for tid in order if n < lengths[tid]]
     return beats
+
+
+def sample_frame(tid, samples):
+    return [(tid, n == len(samples) - 1, i, q) for n, (i, q) in enumerate(samples)]
+
+
+def level(samples):
+    return sum(ingress.beat_level(i, q) for i, q in samples)
+
+
+def tail_samples(total, rng):
+    """64 tail samples of mixed signs whose levels add up to total."""
+    samples = []
+    for n in range(64):
+        share = total // (64 - n)
+        part_i = rng.randint(max(0, share - 32767), min(share, 32767))
+        samples.append((part_i * rng.choice((-1, 1)), (share - part_i) * rng.choice((-1, 1))))
+        total -= share
+    return samples
+
+
+def small_heads(rng, limit=1000):
+    return [[(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(256)]
+            for _ in range(4)]
+
+
+def round_heads(rng):
+    """Small heads whose level is a multiple of 32."""
+    heads = small_heads(rng)
+    heads[0][0] = (0, 0)
+    missing = -sum(level(head) for head in heads) % 32
+    heads[0][0] = (-missing, 0)
+    return heads
+
+
+def level_block(rng, heads, tail_total, shuffle=False):
+    """Interleaved block of the given heads whose four tails add up to tail_total."""
+    frames = []
+    for tid in range(4):
+        share = tail_total // (4 - tid)
+        tail_total -= share
+        frames.append(sample_frame(tid, heads[tid] + tail_samples(share, rng)))
+    return interleave(frames, rng, shuffle)
 
 
 # ----------------------------------------------------------------------
@@ -140,6 +188,58 @@ def case_short_last(rng):
     return beats, interleaved(rng), [1, 3, 0, 2], "good, interleaved with 319 beats of hydrophone 3, good"
 
 
+def case_tail_level(rng):
+    heads = round_heads(rng)
+    threshold = sum(level(head) for head in heads) // 32
+    assert 32 * threshold == sum(level(head) for head in heads)
+    lower = [list(head) for head in heads]
+    i, q = lower[1][5]
+    assert i != 0
+    lower[1][5] = (i - 1 if i > 0 else i + 1, q)
+
+    full_head = [[(-32768, -32768)] * 256 for _ in range(4)]
+    full_tail = [sample_frame(tid, [(0, 0)] * 256 + [(-32768, -32768)] * 64) for tid in range(4)]
+    silent = [sample_frame(tid, [(0, 0)] * 320) for tid in range(4)]
+
+    beats = level_block(rng, small_heads(rng, 4000), 0)
+    beats += level_block(rng, heads, threshold, shuffle=True)
+    beats += level_block(rng, lower, threshold)
+    beats += level_block(rng, full_head, 1 << 21)
+    beats += level_block(rng, full_head, (1 << 21) + 1, shuffle=True)
+    beats += interleave(full_tail)
+    beats += interleave(silent)
+    description = ("tail level against head level: zero tail, 32 x tail equal to the head level, "
+                   "the same with the head level 1 lower, full-scale heads at and 1 above the "
+                   "threshold, full-scale tails after a zero head, all zero")
+    return beats, [1, 2, 3, 0, 1, 2], [], description
+
+
+def case_tail_framing(rng):
+    samples = [head + [(0, 0)] * 64 for head in small_heads(rng)]
+    samples[2].append((-32768, -32768))
+    beats = [beat for tid in range(4) for beat in sample_frame(tid, samples[tid])]
+
+    beats += whole(rng, order=(1, 2, 3))
+    beats += level_block(rng, small_heads(rng), 0)
+
+    repeated = whole(rng)
+    repeated.insert(640, (1, False, -32768, -32768))
+    beats += repeated
+    beats += level_block(rng, small_heads(rng), 0)
+
+    beats += whole(rng, lengths=(320, 320, 320, 0))
+    beats += level_block(rng, small_heads(rng), 0)
+
+    reset = len(beats) + 1101
+    beats += interleaved(rng)
+    beats += level_block(rng, small_heads(rng), 0)
+    description = ("levels of beats that do not count: a full-scale 321st beat after a zero tail, "
+                   "a block dropped whole, a block dropped at a repeated beat, a block closed "
+                   "by hydrophone 0 with hydrophone 3 missing and a core reset in a tail, each "
+                   "followed by a block with a zero tail")
+    return beats, [0, 1, 2, 3, 0, 1], [reset], description
+
+
 def check_intact(result, good, first_good):
     """The good block after a framing fault must come out as if sent alone."""
     block = result["blocks"][-1]
@@ -149,7 +249,7 @@ def check_intact(result, good, first_good):
     alone = []
     for tid, last, i, q in good:
         alone += unit.push(tid, last, i, q)
-    assert alone == [("block", block["buffers"])], "good block after a fault differs"
+    assert alone == [("block", block["buffers"], block["tail_strong"])], "good block after a fault differs"
     assert result["events"][-1][0] == "done"
     assert all(position <= first_good for kind, position in result["events"] if kind == "error")
 
@@ -161,6 +261,9 @@ def closing_case(build):
     return run
 
 
+# tail_strong of every block handed over, where the case is built for it
+TAILS = {"tail_level": [0, 0, 1, 0, 1, 1, 0], "tail_framing": [0, 0, 0, 1, 0, 0]}
+
 CASE_LIST = [
     ("interleaved", case_interleaved),
     ("shuffled", case_shuffled),
@@ -170,6 +273,8 @@ CASE_LIST = [
     ("random", case_random),
     ("unclosed", closing_case(case_unclosed)),
     ("short_last", closing_case(case_short_last)),
+    ("tail_level", case_tail_level),
+    ("tail_framing", case_tail_framing),
 ]
 
 
@@ -209,6 +314,7 @@ def write_case(name, beats, offsets, resets, description):
     write_lines(os.path.join(folder, "resets.mem"), ["%08x" % r for r in resets] + ["ffffffff"])
     write_lines(os.path.join(folder, "events.mem"), ["%x" % e for e in events])
     write_lines(os.path.join(folder, "buffers.mem"), words)
+    write_lines(os.path.join(folder, "tails.mem"), ["%x" % block["tail_strong"] for block in result["blocks"]])
     write_lines(os.path.join(folder, "counts.mem"),
                 ["%x" % len(beats), "%x" % len(events), "%x" % len(result["blocks"]),
                  "%x" % len(offsets), "%x" % len(resets)])
@@ -218,6 +324,8 @@ def write_case(name, beats, offsets, resets, description):
         handle.write(description + ".\n")
         handle.write("%d beats, %d blocks handed over, %d framing errors, dropped beat ranges %s.\n" % (
             len(beats), len(result["blocks"]), events.count(EVENT_ERROR), result["dropped"]))
+        handle.write("tail_strong by block: %s.\n" % " ".join(str(int(block["tail_strong"]))
+                                                        for block in result["blocks"]))
     return result
 
 
@@ -228,9 +336,13 @@ def main():
         result = write_case(name, beats, offsets, resets, description)
         if good:
             check_intact(result, *good[0])
-        print("%-12s beats %5d  blocks %d  errors %d" % (
+        if name in TAILS:
+            tails = [int(block["tail_strong"]) for block in result["blocks"]]
+            assert tails == TAILS[name], "%s: tail_strong %s, built for %s" % (name, tails, TAILS[name])
+        print("%-12s beats %5d  blocks %2d  errors %2d  tail_strong %s" % (
             name, len(beats), len(result["blocks"]),
-            sum(1 for kind, _ in result["events"] if kind == "error")))
+            sum(1 for kind, _ in result["events"] if kind == "error"),
+            "".join(str(int(block["tail_strong"])) for block in result["blocks"])))
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ing2/unit"
+build="${UNIT_BUILD:-$root/build/ing2/unit}"
 here="$root/tests/unit/ingress"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cd "$root"

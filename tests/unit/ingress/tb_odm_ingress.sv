@@ -26,6 +26,7 @@ module tb_odm_ingress;
   logic [31:0] buffers [MAX_BLOCKS * 1024];
   logic [3:0]  events [MAX_EVENTS];
   logic [3:0]  offsets [MAX_BLOCKS];
+  logic [3:0]  tails [MAX_BLOCKS];
   logic [31:0] resets [8];
   logic [31:0] counts [5];
 
@@ -51,6 +52,7 @@ module tb_odm_ingress;
     $readmemh({case_dir, "/buffers.mem"}, buffers);
     $readmemh({case_dir, "/events.mem"}, events);
     $readmemh({case_dir, "/offsets.mem"}, offsets);
+    $readmemh({case_dir, "/tails.mem"}, tails);
     $readmemh({case_dir, "/resets.mem"}, resets);
     $readmemh({case_dir, "/counts.mem"}, counts);
     beat_count = int'(counts[0]);
@@ -80,6 +82,7 @@ module tb_odm_ingress;
   logic [127:0] hb_rdata;
   logic         block_done;
   logic         framing_error;
+  logic         tail_strong;
 
   odm_ingress dut (
     .clk           (clk),
@@ -98,7 +101,8 @@ module tb_odm_ingress;
     .hb_wdata      (hb_wdata),
     .hb_rdata      (hb_rdata),
     .block_done    (block_done),
-    .framing_error (framing_error)
+    .framing_error (framing_error),
+    .tail_strong   (tail_strong)
   );
 
   // The bench reads the buffers back through the same ports while it
@@ -232,12 +236,21 @@ module tb_odm_ingress;
         end
         if (block_index >= block_count) begin
           fail("more blocks than the model hands over");
+        end else if (tail_strong !== tails[block_index][0]) begin
+          fail($sformatf("block %0d: tail_strong %b at the hand-over, model %0d", block_index, tail_strong,
+                         tails[block_index]));
         end
         $display("FIGURE ingress_cycles %0d", cycle - block_start);
         enable <= 1'b0;
         bench_owns <= 1'b1;
         read_step <= 0;
       end else if (bench_owns) begin
+
+        // The transform samples tail_strong at each start, so it must hold
+        // until the buffers are handed back.
+        if (tail_strong !== tails[block_index][0]) begin
+          fail($sformatf("block %0d: tail_strong changed to %b while handed over", block_index, tail_strong));
+        end
 
         // read back 256 words, data two edges later
         read_en <= (read_step < 256);
