@@ -63,7 +63,7 @@
       "+test=cases +case=basic,delay32,residual,clean_trials",
       "+test=cases +case=offset38,quiet",
       "+test=cases +case=drift,reg",
-      "+test=cases +case=whole,hot,illcond,fade16",
+      "+test=cases +case=whole,hot,illcond,fade16,full_tail",
       "+test=cases +case=framing,framing_tlast",
       "+test=backpressure +case=offset38 +seed=2",
       "+test=busy +case=workload",

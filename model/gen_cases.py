@@ -152,7 +152,8 @@ def clean_samples(block):
 
     block gives the data as "bits" (a hex string) or as a transmitter
     "seed", the offset in "eighths" of a carrier spacing and the starting
-    phase in units of pi.
+    phase in units of pi. A "tail" sample, when given, fills beats 256 to
+    319 in place of zero.
     """
     if "bits" in block:
         spectrum = bit_spectrum(block["bits"])
@@ -162,6 +163,8 @@ def clean_samples(block):
     for n, value in enumerate(modulate(spectrum)):
         value *= cmath.exp(1j * math.pi * (block["phase"] + block["eighths"] * n / 1024.0))
         samples.append((round_away(value.real), round_away(value.imag)))
+    if "tail" in block:
+        samples[CARRIERS:] = [block["tail"]] * (len(samples) - CARRIERS)
     return [samples] * HYDROPHONES
 
 
@@ -291,6 +294,14 @@ CASE_LIST = [
                {"seed": 341, "eighths": -1, "phase": 0.625},
                {"seed": 141, "eighths": 3, "phase": 1.625}],
      "blocks": [good() for _ in range(4)], "trials": [2, 0, 1, 3]},
+
+    {"name": "full_tail",
+     "text": "One clean block at -1/8 (transmitter seed 1) whose 64 tail beats are all "
+             "(-32768, -32768) on every hydrophone, the largest tail level. The tail sum "
+             "reaches 2^24, its top bit. The strong tail leaves words 0 to 31 out of the "
+             "search, which then chooses -1/8; over the full buffer it would choose -3/8.",
+     "clean": [{"seed": 1, "eighths": -1, "phase": 0.25, "tail": (-32768, -32768)}],
+     "blocks": [good()], "trials": [1]},
 ]
 
 
@@ -302,9 +313,9 @@ def build_stream(case, seed):
     """Beats of a case, its input peak and its count of clipped components."""
     if "clean" in case:
         received = [clean_samples(block) for block in case["clean"]]
-        parts = [abs(part) for samples in received for sample in samples[0] for part in sample]
-        peak = max(parts)
-        clipped = HYDROPHONES * sum(part > 32767 for part in parts)
+        parts = [part for samples in received for sample in samples[0] for part in sample]
+        peak = max(abs(part) for part in parts)
+        clipped = HYDROPHONES * sum(not -32768 <= part <= 32767 for part in parts)
     else:
         transmitter = Transmitter(seed)
         channel = Channel(case["paths"], case["offsets"], case["snr_db"], seed + 1)
