@@ -57,6 +57,13 @@ A1_CASE_LIST = [
              "runs them. Block 0 is guarded from carrier 253 down, as in a1_negative. "
              "Block 1 has no pivot of zero or below, so its symbols are those of A0. "
              "Revision A1's design bench runs this case in place of fade16."},
+
+    {"name": "a1_full_tail", "source": "full_tail", "reg": 0x40, "whole": True,
+     "first": (254, -32705, -32705),
+     "text": "The block of full_tail with REG at its reset value, as the A0 testbench "
+             "runs it. Its saturated tail makes pivots of zero and below, and the block is "
+             "guarded from carrier 254 down. Revision A1's design bench runs this case "
+             "in place of full_tail."},
 ]
 
 
