@@ -170,7 +170,9 @@ and release_a1 on the build of route_17, whose flow inputs equal the
 release commit's. The RTL of the release is the frozen RTL with the
 bit-exact changes below.
 
-Release 1.1 changes no RTL so far. The register-group clock gates of
+Release 1.1 mends two functional faults of release 1.0, which change
+its outputs and are listed at the end of the table below (DR-37 and
+DR-38). The register-group clock gates of
 commit 01d5117 passed the bench, coverage, the mutant draw and an
 equivalence proof of the two RTLs (flattened, gates as enables, SRAMs cut
 out, registers matched by name) bit-exact, for the flip-flop clock power
@@ -179,8 +181,8 @@ of section 16.5 of the specification. They were taken out by commit
 (route_20.rst).
 
 Changes after the freeze are listed in the following table, each with its
-reason. Every one is bit-exact. The bench, ``rtl`` and ``equiv`` passed on
-each, except where a row says otherwise.
+reason. Every one up to release 1.0 is bit-exact. The bench, ``rtl`` and
+``equiv`` passed on each, except where a row says otherwise.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -240,3 +242,14 @@ each, except where a row says otherwise.
      - route_12 after the clock tree: every failing endpoint an operand register ``u_ldl.mul_a``
        (-0.857 ns), through the rounding increment mapped as a 17-gate chain; ``u_estimator.noise``
        at +0.067 ns through a chain (bench, ``rtl`` and ``equiv`` passed in route_14)
+   * - fdea2ff
+     - Ingress closes its input at every end of a drop by a hydrophone 0 beat, as at an early close of a
+       block
+     - DR-37: a block after such a drop was taken and sent with CTRL.ENABLE low (enable bench, six runs
+       failing before). Not bit-exact by intent
+   * - fdea2ff, b503e29
+     - Ingress sums ``|I| + |Q|`` of head and tail beats and flags a strong tail; the trial transforms
+       zero words 0 to 31 only for such a block, else read the full buffer
+     - DR-38: the 192-sample window of every trial chose a neighbor trial on about 0.7% of clean
+       blocks (case clean_trials failing before, cases quiet and residual generated again). Not
+       bit-exact by intent
