@@ -75,6 +75,8 @@ lists each run.
    route_20    clock tree   -0.312    -4.78      0.099       n/a         n/a    n/a            route_20.rst (stopped)
    route_21    global rt.   -0.044    -0.127     0.100       n/a         n/a    n/a            route_21.rst (DRT-0206)
    route_22    global rt.   -0.175    -1.23      0.100       n/a         n/a    n/a            route_22.rst (stopped)
+   route_23    sign-off     -0.008    -0.008     met         n/a         0      n/a            route_23.rst, route_23.png
+   route_24    global rt.   -0.158    -0.382     0.100       congested   n/a    n/a            route_24.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -150,7 +152,11 @@ route_22 is commit 16f9506 (buffers every 200 um), stopped in the
 detailed route and listed with its global-route figures. route_21 (commit
 31e4f08, the tree of route_19 with the spare flop clocks) is listed with
 its global-route figures; its detailed route stopped twice on the
-router's connectivity check (route_21.rst).
+router's connectivity check (route_21.rst). route_23 is commit 7836ead,
+the mended RTL of DR-37 and DR-38 with route_21's flow, routed clean and
+listed with its sign-off figures (every check but the decks). route_24 is
+the same commit with release 1.0's tree, stopped in global route and
+listed with its tree stage's figures.
 
 RTL Freeze
 ==========

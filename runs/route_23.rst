@@ -73,8 +73,16 @@ The following lines are the checks that did not pass::
 
 Every other check that ran passed: lock, design, bench, gatesim (24 runs),
 structure, antenna, placement, crossings, equiv, grid, macros, electrical,
-corners, constrained, exceptions, sdc, power, ir, routing and rtl, with
-the checks named in section 4.
+corners, constrained, exceptions, sdc, power, ir (0.42%, 5.1 mV), routing,
+rtl, lvs (12 of 12) and goals. ``record`` held cell area, power and wire
+length open against release 1.0's rows (``tb/pending``). Hold is +0.050 ns
+at the fast corner and the clock-pin slew 109 ps. The verdict line was::
+
+    SIGNOFF FAIL clogher_odm (not signed off): 22 passed; failed: parasitics, slack, clocks;
+    open: size, record; not applicable: frozen, rebuilt, levels, faults; not run: coverage, mutants, drc
+
+The rows for slack, clocks and parasitics were added to ``tb/pending``
+after this run.
 
 * Size: the synthesized size is open in ``tb/pending``, now 91,770 cells
   (the tail level adds about 1,200).
@@ -95,8 +103,9 @@ the checks named in section 4.
 ==================
 
 The workload power of the sign-off's ``power`` check is 102.26 mW, a
-workload energy of 48,224 nJ over 471.6 us (goal at most 50,400 nJ;
-release 1.0, route_18: 133.78 mW, 63,086 nJ). The following table sums it
+workload energy of 48,221 nJ over its workload of 471.57 us, and the
+``goals`` check passed (goal at most 50,400 nJ; release 1.0, route_18:
+133.78 mW, 63,086 nJ). The following table sums it
 by group with ``flow/power_groups.py``.
 
 .. table:: Workload power by group, route_18 and route_23
