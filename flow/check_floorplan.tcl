@@ -294,8 +294,11 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# The tree by level with a buffer every 100 um, a spare gate and its leaf
+# buffer put 32 drivers between a grid spare flop and core_clk in route_23,
+# so the walk stops only at 128, which no tree reaches.
 proc clock_port {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 128} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
