@@ -77,6 +77,7 @@ lists each run.
    route_22    global rt.   -0.175    -1.23      0.100       n/a         n/a    n/a            route_22.rst (stopped)
    route_23    sign-off     -0.008    -0.008     met         n/a         0      n/a            route_23.rst, route_23.png
    route_24    global rt.   -0.158    -0.382     0.100       congested   n/a    n/a            route_24.rst (stopped)
+   a1_10       sign-off     -0.017    -0.017     0.050       n/a         0      n/a            a1_10.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
