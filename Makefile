@@ -9,6 +9,13 @@ WORK_HOME  := $(CURDIR)/build/flow
 RESULTS    := $(WORK_HOME)/results/ihp-sg13g2/clogher_odm/base
 REPORTS    := $(WORK_HOME)/reports/ihp-sg13g2/clogher_odm/base
 
+# A0 is the ECO (flow/eco.mk) on the base flow's final database, whose
+# last stage writes the a0 variant; A1 and the own checks start from it.
+STAGES = python3 flow/stages.py
+include flow/eco.mk
+FINAL_RESULTS := $(A0_FINAL_RESULTS)
+A0_RESULTS    := $(A0_FINAL_RESULTS)
+
 include checks/checks.mk
 -include eco/a1.mk
 -include flow/a1.mk
@@ -18,7 +25,6 @@ include checks/checks.mk
 # are written after a failed target too: a failure in the repair after
 # routing left the route without a stamp, and the next make deleted it
 # (route_19).
-STAGES = python3 flow/stages.py
 
 ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -85,8 +91,8 @@ finish: route
 # each corner's Liberty in a session of its own.
 HANDOFF := build/handoff
 
-views-a0: finish
-	flow/views.sh $(RESULTS) $(HANDOFF)/a0 $(NUM_CORES)
+views-a0: a0-final
+	flow/views.sh $(A0_FINAL_RESULTS) $(HANDOFF)/a0 $(NUM_CORES)
 
 # A1's database comes from make a1-eco, which the sign-off target runs
 views-a1:
@@ -131,7 +137,7 @@ a1-own-checks:
 # (about 14 GB each) exceed the machine's 47 GB, and route_07's A1 run
 # was killed for lack of memory. The memory of each run is sampled into
 # build/signoff_a0.memory and build/signoff_a1.memory.
-signoff: finish
+signoff: a0-final
 	status=0; \
 	$(MAKE) --no-print-directory views-a0 || status=1; \
 	mkdir -p build; rm -f build/signoff_a0.rc; \

@@ -6,12 +6,13 @@
 CHECKS_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_WORK      ?= $(CURDIR)/build/own
 
+FINAL_RESULTS    ?= $(RESULTS)
 SYNTH_NETLIST    ?= $(RESULTS)/1_2_yosys.v
-FINAL_NETLIST    ?= $(RESULTS)/6_final.v
-FINAL_ODB        ?= $(RESULTS)/6_final.odb
-FINAL_SPEF       ?= $(RESULTS)/6_final.spef
-FINAL_DEF        ?= $(RESULTS)/6_final.def
-FINAL_GDS        ?= $(RESULTS)/6_final.gds
+FINAL_NETLIST    ?= $(FINAL_RESULTS)/6_final.v
+FINAL_ODB        ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF       ?= $(FINAL_RESULTS)/6_final.spef
+FINAL_DEF        ?= $(FINAL_RESULTS)/6_final.def
+FINAL_GDS        ?= $(FINAL_RESULTS)/6_final.gds
 PIVOT_RESERVE_NS ?= 3.0
 
 RUN_CHECK = $(CHECKS_DIR)/run_check.sh

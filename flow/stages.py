@@ -6,6 +6,7 @@
 
 import hashlib
 import os
+import shutil
 import sys
 import time
 from pathlib import Path
@@ -31,7 +32,20 @@ STAGES = [
     ("5_3", ["flow/electrical_size.tcl", "flow/tie_cells.tcl", "flow/weak_drivers.tcl", "flow/eco_size.tcl", "flow/extract.tcl"],
      ["5_2_route_size*", "5_2_size_drc.rpt", "5_3_*", "5_route.*", "congestion_size.rpt"]),
     ("6", [], ["6_*"]),
+    # The A0 ECO on the base flow's final database (make a0-eco), in the
+    # eco variant: the edits, then the repair with the flow's last steps
+    ("eco_edit", ["flow/a0_eco_lib.tcl", "flow/a0_eco_edit.tcl"],
+     ["6_0_start*", "6_0_edit.odb", "6_0_edit.guide", "6_0_edit.log", "eco_edit*"]),
+    ("eco_size", ["flow/a0_eco_size.tcl", "flow/extract.tcl"],
+     ["6_0_edit*.spef", "6_0_size*", "6_1*", "6_final*", "6_report*", "route.guide", "eco_size*", "final*",
+      "signoff_parasitics"]),
+    # The last two repairs, on the sign-off command's parasitics (make a0-final)
+    ("a0_round1", ["flow/a0_eco_final.tcl", "flow/eco.mk"], ["*"]),
+    ("a0_final", [], ["*"]),
 ]
+
+# Stages whose files lie in a flow variant of their own
+VARIANTS = {"eco_edit": "eco", "eco_size": "eco", "a0_round1": "a0_r1", "a0_final": "a0"}
 
 
 def stage_keys():
@@ -53,7 +67,7 @@ def stage_files(work, name):
     globs = dict((stage, names) for stage, _, names in STAGES)[name]
     found = []
     for folder in ("results", "logs", "reports"):
-        base = work / folder / "ihp-sg13g2" / "clogher_odm" / "base"
+        base = work / folder / "ihp-sg13g2" / "clogher_odm" / VARIANTS.get(name, "base")
         if base.is_dir():
             for pattern in globs:
                 found += sorted(base.glob(pattern))
@@ -77,7 +91,9 @@ def check(work):
         stale = True
         stamp.unlink(missing_ok=True)
         for path in stage_files(work, name):
-            if path.is_file():
+            if path.is_dir():
+                shutil.rmtree(path)
+            elif path.is_file():
                 path.unlink()
 
 

@@ -7,10 +7,16 @@ include = "signoff/clogher_odm.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A0's final results: the last stage of the ECO on the base flow
+# (flow/eco.mk); the ECO reads the command's parasitics of its eco
+# variant with -D final=...
+[vars]
+final = "build/flow/results/ihp-sg13g2/clogher_odm/a0"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/clogher_odm/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/clogher_odm/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/clogher_odm/base/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

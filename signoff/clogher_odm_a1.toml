@@ -9,7 +9,7 @@ patience = 4
 
 # Result folders of A0 and A1, for runs on copies (-D a0=... -D a1=...)
 [vars]
-a0 = "build/flow/results/ihp-sg13g2/clogher_odm/base"
+a0 = "build/flow/results/ihp-sg13g2/clogher_odm/a0"
 a1 = "build/flow/results/ihp-sg13g2/clogher_odm/a1"
 
 [files]

@@ -264,3 +264,47 @@ again after the tree is built, because the port budgets count from the mean
 clock arrival, and repairs setup and hold against them. The scan enable is
 left free in the flow stages, so it is buffered to the fanout limit and the
 scan paths get their hold repair on the same tree as the ``shift`` mode.
+
+10.8 Port Clocks After Routing
+------------------------------
+
+The port budgets of section 10.7 count from the mean clock arrival of the
+``core_clk`` registers, and a port register may arrive at most 0.5 ns from
+that mean. The tree builder places each level-7 buffer of the register
+tree beside its level-6 parent, while the four to six leaves that it drives
+may lie 400 to 700 um away. At the die edges, where the link stages, the
+reset synchronizers and the control registers that face the ports sit,
+that last branch has the longest wire of the tree, and in route_23 those
+registers arrived up to 0.63 ns after the mean. The grid spare flops at the
+ends of six scan chains, which count as port registers through
+``scan_in`` and ``scan_out``, came a further 0.36 ns later through their
+own gate and leaf buffer.
+
+A0 is therefore built as an ECO on the base flow's final database
+(``flow/eco.mk``, ``make a0-final``), in stages that each save their
+database in a flow variant of their own:
+
+* ``flow/a0_eco_edit.tcl`` moves every gated grid spare flop at a chain
+  end inward, behind the first (or ahead of the last) flop on a plain
+  leaf, with the hold and repair buffers of each scan path moved along;
+  it then takes each level-7 buffer above a port register that arrives
+  more than 0.30 ns (derated) after the mean, connects its input to the
+  input of its level-6 parent, moves it halfway to its leaves and sizes
+  it to ``sg13g2_buf_16``, sizes its ``sg13g2_buf_4`` leaves to
+  ``sg13g2_buf_8`` and the driver of its new input net to
+  ``sg13g2_buf_16``. It also routes the three spare tie nets again that
+  route_23's extraction split;
+* ``flow/a0_eco_size.tcl`` extracts the edit, repairs setup (margin
+  0.1 ns) and hold (margin 0.08 ns) on the extracted wires, sizes up any
+  driver over a slew or load limit, and routes the touched nets again;
+* ``flow/a0_eco_final.tcl`` runs twice, each time on the sign-off
+  command's own parasitics of the stage before (slow corner for setup,
+  fast for hold), with sizing and pin swaps for setup (margins 0.05 ns,
+  then 0.1 ns) and buffers for hold. The flow's extraction read the
+  solver's worst path 0.3 ns better than the command's in route_25.
+
+Every stage legalizes only new, moved and resized cells, and route again
+only the nets whose pins or cells changed. With placement parasitics on
+route_23's tree, the edit took the latest port register from 0.521 ns to
+0.330 ns after the mean (derated, slow corner); the routed figures are in
+the run record of route_25.
