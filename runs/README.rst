@@ -78,6 +78,9 @@ lists each run.
    route_23    sign-off     -0.008    -0.008     met         n/a         0      n/a            route_23.rst, route_23.png
    route_24    global rt.   -0.158    -0.382     0.100       congested   n/a    n/a            route_24.rst (stopped)
    a1_10       sign-off     -0.017    -0.017     0.050       n/a         0      n/a            a1_10.rst
+   route_25    sign-off     -0.095    -0.299     0.036       n/a         0      n/a            route_25.rst (base flow)
+   route_25    release      -0.027    -0.044     0.071       n/a         0      1.789 (67.2%)  route_25.rst, route_25.png (A0)
+   route_25    release      -0.027    -0.044     0.072       n/a         0      1.789 (67.2%)  route_25.rst (A1)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -158,6 +161,10 @@ the mended RTL of DR-37 and DR-38 with route_21's flow, routed clean and
 listed with its sign-off figures (every check but the decks). route_24 is
 the same commit with release 1.0's tree, stopped in global route and
 listed with its tree stage's figures.
+route_25 is commit 426ec93's base flow, rebuilt from an empty build and
+listed with the sign-off command's figures on its final database (slack,
+clocks, parasitics and electrical only), then the A0 ECO of the next
+commit and A1 built from it, each listed with its release run's figures.
 
 RTL Freeze
 ==========
