@@ -71,6 +71,16 @@ rerouted nets took 0.065 ns from other endpoints of the same register
 (-0.013 ns at ``u_ldl.w_a_held_i[9]``), so the second keeps a margin of
 0.1 ns.
 
+Each stage ends with ``eco_route_checks`` (``flow/a0_eco_lib.tcl``):
+no routing or antenna violation and no net with a driver and a load
+left without a wire. It was seen to fail once, on A0's final database
+with the wire of one net removed (FLW-0821, one net without a wire).
+The edit stage's own guards stopped its first try on this build, when
+the fillers that it removes counted as removed instances (FLW-0813),
+and the stage was mended to count after the fillers are removed. The
+read-back of each edited scan chain (FLW-0806, FLW-0815) was not seen
+to fail; the own scan checks traced and shifted the new chains.
+
 The picture of A0's final database is ``route_25.png``.
 
 3 Release Runs

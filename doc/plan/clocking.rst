@@ -305,6 +305,6 @@ database in a flow variant of their own:
 
 Every stage legalizes only new, moved and resized cells, and route again
 only the nets whose pins or cells changed. With placement parasitics on
-route_23's tree, the edit took the latest port register from 0.521 ns to
+route_25's tree after the tree stage, the edit took the latest port register from 0.521 ns to
 0.330 ns after the mean (derated, slow corner); the routed figures are in
 the run record of route_25.
