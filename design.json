@@ -13,7 +13,9 @@
     "rtl/odm_ahb_bridge.sv",
     "rtl/odm_csr.sv",
     "rtl/odm_sequencer.sv",
-    "rtl/odm_ingress.sv",
+    "rtl/odm_tail_rotate.sv",
+  "rtl/odm_tail_store.sv",
+  "rtl/odm_ingress.sv",
     "rtl/odm_phase_rom.sv",
     "rtl/odm_fft_lane.sv",
     "rtl/odm_fft.sv",
@@ -60,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=cases +case=basic,delay32,residual,clean_trials",
+      "+test=cases +case=basic,delay32,residual,clean_trials,strong_tail",
       "+test=cases +case=offset38,quiet",
       "+test=cases +case=drift,reg",
       "+test=cases +case=whole,hot,illcond,fade16,full_tail",

@@ -96,7 +96,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 # Registers put at the median of their loads (flow/local_registers.tcl)
 export LOCAL_REGISTERS        = u_fft.g_lane*.u_lane.nulls_load* u_fft.g_lane*.u_lane.data_load* \
                                 u_fft.g_lane*.u_lane.idle* u_fft.g_lane*.u_lane.select_sample* \
-                                u_fft.g_lane*.u_lane.operand_frame* u_fft.g_lane*.u_lane.operand_zero* \
+                                u_fft.g_lane*.u_lane.frame_select* \
                                 u_fft.g_lane*.u_lane.read_parity* u_ldl.b_zero* u_ldl.c_zero*
 
 # Setup repair after the stock slew and load repair of placement

@@ -129,7 +129,11 @@ module clogher_odm (
 
   logic        ing_enable;
   logic        ing_block_done;
-  logic        tail_strong;
+  logic [3:0]  tail_we;
+  logic [3:0]  tail_zero;
+  logic [31:0] tail_wdata;
+  logic [3:0]  tail_shift;
+  logic [127:0] tail_word;
   logic [1:0]  prev_offset;
   logic        prev_valid;
   logic        hb_owner_fft;
@@ -288,7 +292,19 @@ module clogher_odm (
     .hb_rdata      (hb_rdata),
     .block_done    (ing_block_done),
     .framing_error (framing_error),
-    .tail_strong   (tail_strong)
+    .tail_we       (tail_we),
+    .tail_zero     (tail_zero),
+    .tail_wdata    (tail_wdata)
+  );
+
+  odm_tail_store u_tail_store (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .write_en    (tail_we),
+    .write_zero  (tail_zero),
+    .write_data  (tail_wdata),
+    .read_shift  (tail_shift),
+    .tail_word   (tail_word)
   );
 
   // ====================================================================
@@ -321,7 +337,6 @@ module clogher_odm (
     .start          (fft_start),
     .final_pass     (fft_final),
     .offset         (fft_offset),
-    .zero_head      (tail_strong),
     .busy           (fft_busy),
     .src_done       (fft_src_done),
     .done           (fft_done),
@@ -330,6 +345,8 @@ module clogher_odm (
     .hb_en          (fft_hb_en),
     .hb_addr        (fft_hb_addr),
     .hb_rdata       (hb_rdata),
+    .tail_shift     (tail_shift),
+    .tail_word      (tail_word),
     .fb_a_en        (fb_a_en),
     .fb_a_we        (fb_a_we),
     .fb_a_addr      (fb_a_addr),

@@ -9,7 +9,6 @@ module odm_fft (
   input  logic         start,
   input  logic         final_pass,
   input  logic [1:0]   offset,
-  input  logic         zero_head,
   output logic         busy,
   output logic         src_done,
   output logic         done,
@@ -19,6 +18,8 @@ module odm_fft (
   output logic [3:0]   hb_en,
   output logic [31:0]  hb_addr,
   input  logic [127:0] hb_rdata,
+  output logic [3:0]   tail_shift,
+  input  logic [127:0] tail_word,
 
   output logic [3:0]   fb_a_en,
   output logic [3:0]   fb_a_we,
@@ -62,7 +63,6 @@ module odm_fft (
     logic       frame;
     logic       parity;
     logic [1:0] step;
-    logic       zero;
     logic       shift;
     logic [6:0] addr_p;
     logic [6:0] addr_q;
@@ -78,7 +78,6 @@ module odm_fft (
   logic [2:0] stage;
   logic       final_reg;
   logic [1:0] offset_reg;
-  logic       zero_head_reg;
 
   assign busy = (state != IDLE);
 
@@ -89,7 +88,6 @@ module odm_fft (
       stage      <= 3'd2;
       final_reg  <= 1'b0;
       offset_reg <= 2'd0;
-      zero_head_reg <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -98,7 +96,6 @@ module odm_fft (
             count      <= '0;
             final_reg  <= final_pass;
             offset_reg <= offset;
-            zero_head_reg <= zero_head;
           end
         end
 
@@ -223,7 +220,6 @@ module odm_fft (
         issue.kind   = KIND_ROTATE;
         issue.frame  = count[8];
         issue.step   = count[1:0];
-        issue.zero   = !final_reg && zero_head_reg && count[1:0] == 2'd0 && !group[5];
         issue.parity = ^group;
         issue.addr_p = {group[0], group[1], group[2], group[3], group[4], group[5], 1'b0};
         issue.last   = (count == 9'd511);
@@ -346,18 +342,36 @@ module odm_fft (
   assign read_mask      = issue.parity ? 4'b1010 : 4'b0101;
 
   // Hydrophone buffers
+  // A sample is read one cycle ahead of its issue, which gives the lanes a
+  // stage to add the tail word before the operand registers.
+  logic       read_next;
+  logic [8:0] read_count;
+  logic [7:0] read_sample;
+
+  assign read_next   = (state == IDLE && start) || (state == ROTATE && count != 9'd511);
+  assign read_count  = (state == ROTATE) ? count + 9'd1 : 9'd0;
+  assign read_sample = {read_count[0], read_count[1], read_count[7:2]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       hb_en <= '0;
-    else if (issue_valid && issue.kind == KIND_ROTATE && !issue.zero)
-      hb_en <= issue.frame ? 4'b1010 : 4'b0101;
+    else if (read_next)
+      hb_en <= read_count[8] ? 4'b1010 : 4'b0101;
     else
       hb_en <= '0;
   end
 
   always_ff @(posedge clk) begin
-    hb_addr <= {4{sample}};
+    hb_addr <= {4{read_sample}};
   end
+
+  // Tail store
+  // Words 0 to 31 of each frame take a tail word rotated by the pass's
+  // offset. The store moves on as each word is issued, in word order.
+  logic tail_take;
+
+  assign tail_take  = issue_valid && issue.kind == KIND_ROTATE && count[1:0] == 2'd0 && !group[5];
+  assign tail_shift = tail_take ? (issue.frame ? 4'b1010 : 4'b0101) : 4'b0000;
 
   // Port A reads
   always_ff @(posedge clk or negedge rst_n) begin
@@ -457,6 +471,12 @@ module odm_fft (
       .rst_n             (rst_n),
       .hb_frame0         (hb_rdata[64*l +: 32]),
       .hb_frame1         (hb_rdata[64*l+32 +: 32]),
+      .tail_frame0       (tail_word[64*l +: 32]),
+      .tail_frame1       (tail_word[64*l+32 +: 32]),
+      .tail_take         (tail_take),
+      .tail_frame        (issue.frame),
+      .tail_offset       (offset_reg),
+      .sample_frame      (pipe[1].frame),
       .even_a_rdata      (fb_a_rdata[64*l +: 32]),
       .odd_a_rdata       (fb_a_rdata[64*l+32 +: 32]),
       .even_b_rdata      (fb_b_rdata[64*l +: 32]),
@@ -467,8 +487,6 @@ module odm_fft (
       .sine              (sine),
       .early_valid       (pipe_valid[2]),
       .early_kind        (pipe[2].kind),
-      .early_frame       (pipe[2].frame),
-      .early_zero        (pipe[2].zero),
       .early_parity      (pipe[2].parity),
       .idle_next         (idle_next),
       .est_mul_en        (est_mul_en),

@@ -10,6 +10,8 @@ module odm_fft_lane (
   // hydrophone buffers and banks of the lane
   input  logic [31:0]         hb_frame0,
   input  logic [31:0]         hb_frame1,
+  input  logic [31:0]         tail_frame0,
+  input  logic [31:0]         tail_frame1,
   input  logic [31:0]         even_a_rdata,
   input  logic [31:0]         odd_a_rdata,
   input  logic [31:0]         even_b_rdata,
@@ -21,11 +23,15 @@ module odm_fft_lane (
   input  logic signed [17:0]  cosine,
   input  logic signed [17:0]  sine,
 
+  // tail word at issue, sample select one stage ahead
+  input  logic                tail_take,
+  input  logic                tail_frame,
+  input  logic [1:0]          tail_offset,
+  input  logic                sample_frame,
+
   // operand stage, one cycle ahead
   input  logic                early_valid,
   input  logic [1:0]          early_kind,
-  input  logic                early_frame,
-  input  logic                early_zero,
   input  logic                early_parity,
   input  logic                idle_next,
   input  logic                est_mul_en,
@@ -64,8 +70,6 @@ module odm_fft_lane (
   logic nulls_load;
   logic data_load;
   logic select_sample;
-  logic operand_frame;
-  logic operand_zero;
   logic read_parity;
   logic idle;
   logic est_load;
@@ -77,21 +81,122 @@ module odm_fft_lane (
       data_load     <= 1'b0;
       idle          <= 1'b1;
       select_sample <= 1'b0;
-      operand_frame <= 1'b0;
-      operand_zero  <= 1'b0;
       read_parity   <= 1'b0;
     end else begin
       nulls_load    <= early_valid && early_kind == KIND_NULLS;
       data_load     <= early_valid && early_kind != KIND_NULLS;
       idle          <= idle_next;
       select_sample <= early_kind == KIND_ROTATE;
-      operand_frame <= early_frame;
-      operand_zero  <= early_zero;
       read_parity   <= early_parity;
     end
   end
 
   assign est_load = est_mul_en && idle;
+
+  // ====================================================================
+  // Tail term
+  // ====================================================================
+
+  // The tail word is rotated by the offset of the pass, because it
+  // arrived one block length after the head word it is added to. It is
+  // zero for every other word.
+  logic [31:0]        tail_source;
+  logic signed [17:0] tail_rotated_re;
+  logic signed [17:0] tail_rotated_im;
+  logic signed [17:0] tail_re;
+  logic signed [17:0] tail_im;
+  logic signed [20:0] tail_re_times_five;
+  logic signed [20:0] tail_im_times_five;
+  logic signed [25:0] tail_re_scaled;
+  logic signed [25:0] tail_im_scaled;
+  logic signed [16:0] tail_term_re;
+  logic signed [16:0] tail_term_im;
+
+  assign tail_source = tail_frame ? tail_frame1 : tail_frame0;
+
+  odm_tail_rotate u_tail_rotate (
+    .i      (tail_source[15:0]),
+    .q      (tail_source[31:16]),
+    .rotate (1'b1),
+    .offset (tail_offset),
+    .re     (tail_rotated_re),
+    .im     (tail_rotated_im)
+  );
+
+  always_ff @(posedge clk) begin
+    tail_re <= tail_take ? tail_rotated_re : 18'sd0;
+    tail_im <= tail_take ? tail_rotated_im : 18'sd0;
+  end
+
+  // 181/256 as (5 * 36 + 1) / 256, rounded half up
+  assign tail_re_times_five = 21'(tail_re) + (21'(tail_re) <<< 2);
+  assign tail_im_times_five = 21'(tail_im) + (21'(tail_im) <<< 2);
+  assign tail_re_scaled     = (26'(tail_re_times_five) <<< 5) + (26'(tail_re_times_five) <<< 2)
+                            + 26'(tail_re) + 26'sd128;
+  assign tail_im_scaled     = (26'(tail_im_times_five) <<< 5) + (26'(tail_im_times_five) <<< 2)
+                            + 26'(tail_im) + 26'sd128;
+
+  always_ff @(posedge clk) begin
+    tail_term_re <= tail_re_scaled[24:8];
+    tail_term_im <= tail_im_scaled[24:8];
+  end
+
+  // ====================================================================
+  // Sample register
+  // ====================================================================
+
+  // The buffer word plus the tail term, saturated to 16 bits. The sum
+  // fits in 18 bits, so it is in range exactly when its top three bits
+  // agree.
+  logic               frame_select;
+  logic [31:0]        hb_word;
+  logic signed [17:0] sample_sum_re;
+  logic signed [17:0] sample_sum_im;
+  logic [15:0]        sample_re;
+  logic [15:0]        sample_im;
+  logic [31:0]        hb_sample;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_select <= 1'b0;
+    else
+      frame_select <= sample_frame;
+  end
+
+  assign hb_word = frame_select ? hb_frame1 : hb_frame0;
+
+  odm_adder #(
+    .WIDTH (18)
+  ) u_sample_add_re (
+    .a        (18'(signed'(hb_word[15:0]))),
+    .b        (18'(tail_term_re)),
+    .carry_in (1'b0),
+    .sum      (sample_sum_re)
+  );
+
+  odm_adder #(
+    .WIDTH (18)
+  ) u_sample_add_im (
+    .a        (18'(signed'(hb_word[31:16]))),
+    .b        (18'(tail_term_im)),
+    .carry_in (1'b0),
+    .sum      (sample_sum_im)
+  );
+
+  always_comb begin
+    sample_re = sample_sum_re[15:0];
+    if ((sample_sum_re[17] != sample_sum_re[16]) | (sample_sum_re[17] != sample_sum_re[15]))
+      sample_re = {sample_sum_re[17], {15{~sample_sum_re[17]}}};
+
+    sample_im = sample_sum_im[15:0];
+    if ((sample_sum_im[17] != sample_sum_im[16]) | (sample_sum_im[17] != sample_sum_im[15]))
+      sample_im = {sample_sum_im[17], {15{~sample_sum_im[17]}}};
+  end
+
+  always_ff @(posedge clk) begin
+    hb_sample <= {sample_im, sample_re};
+  end
 
   // ====================================================================
   // Read selection
@@ -102,12 +207,10 @@ module odm_fft_lane (
   assign read_frame1 = read_parity ? odd_b_rdata : even_b_rdata;
 
   // Point p of a butterfly sits in the bank of its parity, point q in the other
-  logic [31:0] hb_sample;
   logic [31:0] point_p;
   logic [31:0] point_q;
   logic [31:0] data_word;
 
-  assign hb_sample = operand_zero ? 32'd0 : (operand_frame ? hb_frame1 : hb_frame0);
   assign point_p   = read_parity ? odd_a_rdata : even_a_rdata;
   assign point_q   = read_parity ? even_a_rdata : odd_a_rdata;
   assign data_word = select_sample ? hb_sample : point_q;

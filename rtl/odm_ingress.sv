@@ -21,7 +21,9 @@ module odm_ingress (
   input  logic [127:0] hb_rdata,
   output logic         block_done,
   output logic         framing_error,
-  output logic         tail_strong
+  output logic [3:0]   tail_we,
+  output logic [3:0]   tail_zero,
+  output logic [31:0]  tail_wdata
 );
 
   typedef enum logic [2:0] {
@@ -114,6 +116,8 @@ module odm_ingress (
   logic        frame_beat;
   logic        store_head;
   logic        store_tail;
+  logic        store_ring;
+  logic        store_add;
   logic        wrong_first;
   logic        repeat_beat;
   logic        restart;
@@ -124,7 +128,8 @@ module odm_ingress (
   logic        pipe_empty;
   logic        tail_blocked;
   logic        drained;
-  logic        level_valid;
+  logic [3:0]  pad_head;
+  logic [3:0]  pad_ring;
 
   logic        s1_valid;
   logic        s2_valid;
@@ -144,6 +149,10 @@ module odm_ingress (
   assign store_head = frame_beat & ~beat_index[8];
   assign store_tail = frame_beat & beat_index[8] & (beat_index < 9'd320);
 
+  // Samples 256 to 287 go to the tail store, 288 to 319 are overlap-added
+  assign store_ring = store_tail & ~beat_index[5];
+  assign store_add = store_tail & beat_index[5];
+
   // A hydrophone 0 beat after its TLAST ends the block as if hydrophone
   // 3's TLAST had come, and stays in the buffer to open the next block.
   assign restart = head_valid & (head_tid == 2'd0) & ended[0] & ((state == BLOCK) | (state == DISCARD));
@@ -161,7 +170,7 @@ module odm_ingress (
   // cycles earlier takes the port, since that write lands on the same edge
   // as this beat's read would.
   assign pipe_empty = ~s1_valid & ~s2_valid & ~s3_valid;
-  assign tail_blocked = store_tail & s3_valid & (s3_tid == head_tid);
+  assign tail_blocked = store_add & s3_valid & (s3_tid == head_tid);
 
   always_comb begin
     pop = 1'b0;
@@ -215,14 +224,17 @@ module odm_ingress (
   end
 
   // Padding reuses a frame's beat count as the address of the next zero
-  // word, so a short frame is finished in 256 - count cycles.
+  // word, so a short frame is finished in 288 - count cycles. Counts 256
+  // to 287 pad the tail store, which must hold exactly 32 words.
   always_comb begin
     for (int h = 0; h < 4; h++) begin
-      pad_active[h] = (((state == BLOCK) & ended[h]) | (state == CLOSE)) & ~count[h][8];
+      pad_active[h] = (((state == BLOCK) & ended[h]) | (state == CLOSE)) & ~(count[h][8] & (|count[h][7:5]));
+      pad_head[h] = pad_active[h] & ~count[h][8];
+      pad_ring[h] = pad_active[h] & count[h][8];
     end
   end
 
-  assign drained = pipe_empty & ~(|pad_active) & ~(|hb_en) & ~level_valid;
+  assign drained = pipe_empty & ~(|pad_active) & ~(|hb_en) & ~(|tail_we);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,14 +291,6 @@ module odm_ingress (
   logic signed [16:0] s3_re;
   logic signed [16:0] s3_im;
 
-  logic [17:0]        i_wide;
-  logic [17:0]        q_wide;
-  logic [17:0]        re_first;
-  logic [17:0]        re_second;
-  logic [1:0]         re_ones;
-  logic [17:0]        im_first;
-  logic [17:0]        im_second;
-  logic [1:0]         im_ones;
   logic signed [17:0] rotated_re;
   logic signed [17:0] rotated_im;
   logic signed [20:0] re_times_five;
@@ -294,7 +298,7 @@ module odm_ingress (
   logic signed [25:0] re_scaled;
   logic signed [25:0] im_scaled;
 
-  assign issue_tail = pop & store_tail;
+  assign issue_tail = pop & store_add;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,75 +313,13 @@ module odm_ingress (
   end
 
   // multiply by (+-1 +-j)
-  // Each part is one sum of +-I and +-Q. A negated term enters as its
-  // complement, and its one goes into the free low bit of the carry row
-  // or into the adder's carry-in, so no part takes an add and then a
-  // negation in series.
-  assign i_wide = 18'(s1_i);
-  assign q_wide = 18'(s1_q);
-
-  always_comb begin
-    re_first  = i_wide;
-    re_second = '0;
-    re_ones   = 2'd0;
-    im_first  = '0;
-    im_second = q_wide;
-    im_ones   = 2'd0;
-    if (s1_rotate) begin
-      case (s1_offset)
-        2'd0: begin
-          re_first  = ~i_wide;
-          re_second = ~q_wide;
-          re_ones   = 2'd2;
-          im_first  = i_wide;
-          im_second = ~q_wide;
-          im_ones   = 2'd1;
-        end
-        2'd1: begin
-          re_first  = i_wide;
-          re_second = ~q_wide;
-          re_ones   = 2'd1;
-          im_first  = i_wide;
-          im_second = q_wide;
-          im_ones   = 2'd0;
-        end
-        2'd2: begin
-          re_first  = i_wide;
-          re_second = q_wide;
-          re_ones   = 2'd0;
-          im_first  = ~i_wide;
-          im_second = q_wide;
-          im_ones   = 2'd1;
-        end
-        default: begin
-          re_first  = ~i_wide;
-          re_second = q_wide;
-          re_ones   = 2'd1;
-          im_first  = ~i_wide;
-          im_second = ~q_wide;
-          im_ones   = 2'd2;
-        end
-      endcase
-    end
-  end
-
-  // Half-adder row, then one prefix adder per part
-  odm_adder #(
-    .WIDTH (18)
-  ) u_rotate_re (
-    .a        (re_first ^ re_second),
-    .b        ({re_first[16:0] & re_second[16:0], re_ones[1]}),
-    .carry_in (re_ones[1] | re_ones[0]),
-    .sum      (rotated_re)
-  );
-
-  odm_adder #(
-    .WIDTH (18)
-  ) u_rotate_im (
-    .a        (im_first ^ im_second),
-    .b        ({im_first[16:0] & im_second[16:0], im_ones[1]}),
-    .carry_in (im_ones[1] | im_ones[0]),
-    .sum      (rotated_im)
+  odm_tail_rotate u_rotate (
+    .i      (s1_i),
+    .q      (s1_q),
+    .rotate (s1_rotate),
+    .offset (s1_offset),
+    .re     (rotated_re),
+    .im     (rotated_im)
   );
 
   // 181/256 as (5 * 36 + 1) / 256, rounded half up
@@ -409,85 +351,6 @@ module odm_ingress (
       s3_word <= s2_word;
       s3_re <= s2_rotate ? re_scaled[24:8] : s2_re[16:0];
       s3_im <= s2_rotate ? im_scaled[24:8] : s2_im[16:0];
-    end
-  end
-
-  // ====================================================================
-  // Tail level
-  // ====================================================================
-
-  // The level of a beat is |I| + |Q|. The trial transforms leave out
-  // words 0 to 31 only for a block whose tail level, times 32, exceeds its
-  // head level, because only a strong tail can carry a rotation error
-  // that sways the search.
-  logic [15:0] level_i;
-  logic [15:0] level_q;
-  logic [16:0] beat_level;
-  logic [16:0] level_sum;
-  logic        level_extra;
-  logic        level_tail;
-  logic [26:0] head_level;
-  logic [24:0] tail_level;
-  logic [26:0] head_level_next;
-  logic [24:0] tail_level_next;
-
-  assign level_i = head_data[15:0] ^ {16{head_data[15]}};
-  assign level_q = head_data[31:16] ^ {16{head_data[31]}};
-
-  odm_adder #(
-    .WIDTH (17)
-  ) u_beat_level (
-    .a        ({1'b0, level_i}),
-    .b        ({1'b0, level_q}),
-    .carry_in (head_data[15]),
-    .sum      (beat_level)
-  );
-
-  odm_adder #(
-    .WIDTH (27)
-  ) u_head_level (
-    .a        (head_level),
-    .b        ({10'd0, level_sum}),
-    .carry_in (level_extra),
-    .sum      (head_level_next)
-  );
-
-  odm_adder #(
-    .WIDTH (25)
-  ) u_tail_level (
-    .a        (tail_level),
-    .b        ({8'd0, level_sum}),
-    .carry_in (level_extra),
-    .sum      (tail_level_next)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level_valid <= 1'b0;
-      level_tail <= 1'b0;
-      level_sum <= '0;
-      level_extra <= 1'b0;
-      head_level <= '0;
-      tail_level <= '0;
-      tail_strong <= 1'b0;
-    end else begin
-      level_valid <= pop & (store_head | store_tail);
-      level_tail <= store_tail;
-      if (pop) begin
-        level_sum <= beat_level;
-        level_extra <= head_data[31];
-      end
-      if (state_next == IDLE) begin
-        head_level <= '0;
-        tail_level <= '0;
-      end else if (level_valid & level_tail) begin
-        tail_level <= tail_level_next;
-      end else if (level_valid) begin
-        head_level <= head_level_next;
-      end
-      if ((state == CLOSE) & drained) begin
-        tail_strong <= {tail_level, 5'd0} > {3'd0, head_level};
-      end
     end
   end
 
@@ -532,7 +395,7 @@ module odm_ingress (
   always_comb begin
     for (int h = 0; h < 4; h++) begin
       complete[h] = s3_valid & (s3_tid == 2'(h));
-      issue[h] = pop & (store_head | store_tail) & (head_tid == 2'(h));
+      issue[h] = pop & (store_head | store_add) & (head_tid == 2'(h));
     end
   end
 
@@ -542,8 +405,8 @@ module odm_ingress (
       hb_we <= 4'b0000;
     end else begin
       for (int h = 0; h < 4; h++) begin
-        hb_en[h] <= complete[h] | issue[h] | pad_active[h];
-        hb_we[h] <= complete[h] | (issue[h] & store_head) | pad_active[h];
+        hb_en[h] <= complete[h] | issue[h] | pad_head[h];
+        hb_we[h] <= complete[h] | (issue[h] & store_head) | pad_head[h];
       end
     end
   end
@@ -556,10 +419,32 @@ module odm_ingress (
       end else if (issue[h]) begin
         hb_addr[8*h +: 8] <= beat_index[7:0];
         hb_wdata[32*h +: 32] <= head_data;
-      end else if (pad_active[h]) begin
+      end else if (pad_head[h]) begin
         hb_addr[8*h +: 8] <= count[h][7:0];
         hb_wdata[32*h +: 32] <= 32'd0;
       end
+    end
+  end
+
+  // ====================================================================
+  // Tail store writes
+  // ====================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_we <= 4'b0000;
+      tail_zero <= 4'b0000;
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        tail_we[h] <= (pop & store_ring & (head_tid == 2'(h))) | pad_ring[h];
+        tail_zero[h] <= pad_ring[h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop & store_ring) begin
+      tail_wdata <= head_data;
     end
   end
 
