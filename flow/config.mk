@@ -89,7 +89,11 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.65
+# The target stands about seven points above the placer's utilization
+# (64.7% with the tail store), because at 0.65 the pocket between hb3,
+# fb2 and the north-east corner was packed to 95% and the legalizer of
+# the clock-tree stage could not place five ring flops there.
+export PLACE_DENSITY          = 0.72
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl

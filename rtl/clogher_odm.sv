@@ -299,6 +299,7 @@ module clogher_odm (
 
   odm_tail_store u_tail_store (
     .clk         (core_clk),
+    .rst_n       (core_rst_n_sync),
     .test_enable (scan_en),
     .write_en    (tail_we),
     .write_zero  (tail_zero),

@@ -14,6 +14,9 @@ module odm_fft_tb;
   localparam int    WATCHDOG     = 200000;
   localparam string CASES        = "tests/cases/unit_fft/";
 
+  localparam string VECTOR_FILES [6] = '{"count.mem", "hb.mem", "tails.mem", "banks.mem", "spectra.mem",
+                                         "params.mem"};
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   real  period_ns = 7.142;
@@ -27,7 +30,6 @@ module odm_fft_tb;
   logic         start = 1'b0;
   logic         final_pass = 1'b0;
   logic [1:0]   offset = 2'd0;
-  logic         zero_head = 1'b0;
   logic         busy;
   logic         src_done;
   logic         done;
@@ -37,6 +39,8 @@ module odm_fft_tb;
   logic [3:0]   fft_hb_en;
   logic [31:0]  fft_hb_addr;
   logic [127:0] hb_rdata;
+  logic [3:0]   tail_shift;
+  logic [127:0] tail_word;
   logic [3:0]   fb_a_en;
   logic [3:0]   fb_a_we;
   logic [31:0]  fb_a_addr;
@@ -63,7 +67,6 @@ module odm_fft_tb;
     .start          (start),
     .final_pass     (final_pass),
     .offset         (offset),
-    .zero_head      (zero_head),
     .busy           (busy),
     .src_done       (src_done),
     .done           (done),
@@ -72,6 +75,8 @@ module odm_fft_tb;
     .hb_en          (fft_hb_en),
     .hb_addr        (fft_hb_addr),
     .hb_rdata       (hb_rdata),
+    .tail_shift     (tail_shift),
+    .tail_word      (tail_word),
     .fb_a_en        (fb_a_en),
     .fb_a_we        (fb_a_we),
     .fb_a_addr      (fb_a_addr),
@@ -92,10 +97,24 @@ module odm_fft_tb;
     .est_mul_carry  (est_mul_carry)
   );
 
-  // Buffers are filled by the bench through their own port, as ingress does
+  // Buffers and tail store are filled by the bench through their own
+  // ports, as ingress does
   logic         load_en = 1'b0;
   logic [7:0]   load_addr = 8'd0;
   logic [127:0] load_data = '0;
+  logic [3:0]   tail_write = 4'd0;
+  logic [31:0]  tail_data = '0;
+
+  odm_tail_store u_store (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .write_en    (tail_write),
+    .write_zero  (4'd0),
+    .write_data  (tail_data),
+    .read_shift  (tail_shift),
+    .tail_word   (tail_word)
+  );
 
   for (genvar i = 0; i < 4; i++) begin : g_hb
     odm_sram_sp256x32 u_hb (
@@ -133,12 +152,22 @@ module odm_fft_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] ring_word(int hydrophone, int word);
+    case (hydrophone)
+      0:       return u_store.g_ring[0].ring[32*word +: 32];
+      1:       return u_store.g_ring[1].ring[32*word +: 32];
+      2:       return u_store.g_ring[2].ring[32*word +: 32];
+      default: return u_store.g_ring[3].ring[32*word +: 32];
+    endcase
+  endfunction
+
   // ====================================================================
   // Vectors
   // ====================================================================
 
   logic [7:0]   case_count [1];
   logic [31:0]  hb_vector [MAX_CASES * 1024];
+  logic [31:0]  tail_vector [MAX_CASES * 128];
   logic [31:0]  bank_vector [MAX_CASES * 1024];
   logic [127:0] spectrum_vector [MAX_CASES * 256];
   logic [47:0]  param_vector [MAX_CASES];
@@ -160,6 +189,7 @@ module odm_fft_tb;
 
   int  start_cycle = 0;
   bit  source_seen = 1'b0;
+  int  shift_count [4];
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -171,8 +201,11 @@ module odm_fft_tb;
         fail("port A written");
       if (source_seen && fft_hb_en != 4'd0)
         fail("buffer read after src_done");
-      if (!busy && (fft_hb_en != 4'd0 || (fb_b_we != 4'd0)))
+      if (!busy && (fft_hb_en != 4'd0 || fb_b_we != 4'd0 || tail_shift != 4'd0))
         fail("memory access while idle");
+      for (int h = 0; h < 4; h++)
+        if (tail_shift[h])
+          shift_count[h]++;
       if (null_valid && !done)
         fail("null_valid without done");
     end
@@ -196,6 +229,25 @@ module odm_fft_tb;
     load_en = 1'b0;
   endtask
 
+  logic [31:0] tail_loaded [4][32];
+
+  task automatic load_tails(int index, bit corrupt);
+    for (int h = 0; h < 4; h++) begin
+      for (int n = 0; n < 32; n++) begin
+        @(posedge clk);
+        #1;
+        tail_write = 4'(1 << h);
+        tail_data  = tail_vector[index * 128 + h * 32 + n];
+        if (corrupt && h == 1 && n == 5)
+          tail_data = tail_data ^ 32'h0000_0100;
+        tail_loaded[h][n] = tail_data;
+      end
+    end
+    @(posedge clk);
+    #1;
+    tail_write = 4'd0;
+  endtask
+
   task automatic run_transform(int index, bit corrupt);
     logic [47:0] param;
     int          expected_cycles;
@@ -212,7 +264,7 @@ module odm_fft_tb;
     start      = 1'b1;
     final_pass = param[44];
     offset     = param[41:40];
-    zero_head  = param[45];
+    shift_count = '{default: 0};
     @(posedge clk);
     #1;
     start_cycle = cycle;
@@ -220,8 +272,8 @@ module odm_fft_tb;
     final_pass  = 1'b0;
     source_seen = 1'b0;
 
-    // zero_head is taken with start only, so it is inverted for the rest of the pass
-    zero_head = !param[45];
+    // offset is sampled with start, so it is inverted for the rest of the pass
+    offset = ~param[41:40];
 
     // A second start while busy must be ignored
     repeat (100) @(posedge clk);
@@ -247,8 +299,8 @@ module odm_fft_tb;
     end
     done_cycles = cycle - start_cycle + 1;
     expected_cycles = trial ? TRIAL_CYCLES : FINAL_CYCLES;
-    $display("case %0d  %s offset %0d  zero_head %0d  src_done %0d  done %0d cycles", index,
-             trial ? "trial" : "final", param[41:40], param[45], source_cycles, done_cycles);
+    $display("case %0d  %s offset %0d  src_done %0d  done %0d cycles", index,
+             trial ? "trial" : "final", param[41:40], source_cycles, done_cycles);
     if (done_cycles != expected_cycles)
       fail($sformatf("case %0d done after %0d cycles, expected %0d", index, done_cycles, expected_cycles));
     if (source_cycles != SOURCE_CYCLES)
@@ -257,6 +309,16 @@ module odm_fft_tb;
       fail($sformatf("case %0d null_valid %0b", index, null_valid));
     if (trial && null_energy != param[39:0])
       fail($sformatf("case %0d null energy %0d, expected %0d", index, null_energy, param[39:0]));
+
+    // The pass must take every tail word once and leave the store as loaded
+    for (int h = 0; h < 4; h++) begin
+      if (shift_count[h] != 32)
+        fail($sformatf("case %0d hydrophone %0d tail shifted %0d times", index, h, shift_count[h]));
+      for (int n = 0; n < 32; n++)
+        if (ring_word(h, n) !== tail_loaded[h][n])
+          fail($sformatf("case %0d hydrophone %0d tail word %0d: %08h after the pass, loaded %08h",
+                         index, h, n, ring_word(h, n), tail_loaded[h][n]));
+    end
 
     @(negedge clk);
     if (busy || done || null_valid)
@@ -339,13 +401,24 @@ module odm_fft_tb;
   // ====================================================================
 
   initial begin
-    bit corrupt;
-    int count;
+    string corrupt;
+    int    count;
 
-    corrupt = $test$plusargs("corrupt");
+    // +corrupt=bank flips an expected bank word, +corrupt=tail a loaded tail word
+    if (!$value$plusargs("corrupt=%s", corrupt))
+      corrupt = "";
     void'($value$plusargs("period_ns=%f", period_ns));
+    foreach (VECTOR_FILES[i]) begin
+      int file;
+      file = $fopen({CASES, VECTOR_FILES[i]}, "r");
+      if (file == 0)
+        fail({"missing ", CASES, VECTOR_FILES[i]});
+      else
+        $fclose(file);
+    end
     $readmemh({CASES, "count.mem"}, case_count);
     $readmemh({CASES, "hb.mem"}, hb_vector);
+    $readmemh({CASES, "tails.mem"}, tail_vector);
     $readmemh({CASES, "banks.mem"}, bank_vector);
     $readmemh({CASES, "spectra.mem"}, spectrum_vector);
     $readmemh({CASES, "params.mem"}, param_vector);
@@ -360,7 +433,8 @@ module odm_fft_tb;
 
     for (int index = 0; index < count; index++) begin
       load_buffers(index);
-      run_transform(index, corrupt);
+      load_tails(index, corrupt == "tail");
+      run_transform(index, corrupt == "bank");
       read_spectra(index);
     end
 

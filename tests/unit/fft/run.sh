@@ -19,7 +19,8 @@ diff -r -q "$BUILD/vectors" tests/cases/unit_fft || { echo "FAIL: vectors are st
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module odm_fft_tb -Mdir "$BUILD/obj" -o odm_fft_tb \
-  rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_phase_rom.sv rtl/odm_fft_lane.sv rtl/odm_fft.sv \
+  rtl/odm_mul.sv rtl/odm_adder.sv rtl/odm_phase_rom.sv rtl/odm_tail_rotate.sv rtl/odm_fft_lane.sv rtl/odm_fft.sv \
+  rtl/odm_tail_store.sv rtl/odm_clock_gate.sv tb/models/sg13g2_slgcp_1.v \
   rtl/odm_sram_sp256x32.sv rtl/odm_sram_dp256x32.sv \
   "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -31,11 +32,13 @@ if grep -q "BENCH FAIL" "$BUILD/run.log" || ! grep -q "^BENCH PASS$" "$BUILD/run
   exit 1
 fi
 
-# The bench must reject a wrong expected word
-"$BUILD/obj/odm_fft_tb" +corrupt > "$BUILD/corrupt.log" || true
-if grep -q "^BENCH PASS$" "$BUILD/corrupt.log"; then
-  echo "FAIL: bench passed a corrupted expected vector"
-  exit 1
-fi
-grep -m1 "BENCH FAIL" "$BUILD/corrupt.log"
-echo "corrupted vector rejected"
+# The bench must reject a wrong expected bank word and a wrong tail word
+for vector in bank tail; do
+  "$BUILD/obj/odm_fft_tb" +corrupt=$vector > "$BUILD/corrupt_$vector.log" || true
+  if grep -q "^BENCH PASS$" "$BUILD/corrupt_$vector.log" || ! grep -q "BENCH FAIL" "$BUILD/corrupt_$vector.log"; then
+    echo "FAIL: bench passed a corrupted $vector vector"
+    exit 1
+  fi
+  grep -m1 "BENCH FAIL" "$BUILD/corrupt_$vector.log"
+  echo "corrupted $vector vector rejected"
+done

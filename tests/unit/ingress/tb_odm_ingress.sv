@@ -13,6 +13,9 @@ module tb_odm_ingress;
   localparam int EVENT_ERROR = 1;
   localparam int EVENT_DONE  = 2;
 
+  localparam string VECTOR_FILES [7] = '{"stream_in.mem", "buffers.mem", "events.mem", "offsets.mem",
+                                         "tails.mem", "resets.mem", "counts.mem"};
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -26,7 +29,7 @@ module tb_odm_ingress;
   logic [31:0] buffers [MAX_BLOCKS * 1024];
   logic [3:0]  events [MAX_EVENTS];
   logic [3:0]  offsets [MAX_BLOCKS];
-  logic [3:0]  tails [MAX_BLOCKS];
+  logic [31:0] tails [MAX_BLOCKS * 128];
   logic [31:0] resets [8];
   logic [31:0] counts [5];
 
@@ -37,6 +40,7 @@ module tb_odm_ingress;
   int          event_count;
   int          block_count;
   int          offset_count;
+  string       corrupt;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -47,6 +51,18 @@ module tb_odm_ingress;
     end
     if (!$value$plusargs("toggle=%d", toggle)) begin
       toggle = 0;
+    end
+    if (!$value$plusargs("corrupt=%s", corrupt)) begin
+      corrupt = "";
+    end
+    foreach (VECTOR_FILES[i]) begin
+      int file;
+      file = $fopen({case_dir, "/", VECTOR_FILES[i]}, "r");
+      if (file == 0) begin
+        fail({"missing ", case_dir, "/", VECTOR_FILES[i]});
+      end else begin
+        $fclose(file);
+      end
     end
     $readmemh({case_dir, "/stream_in.mem"}, stream);
     $readmemh({case_dir, "/buffers.mem"}, buffers);
@@ -59,6 +75,13 @@ module tb_odm_ingress;
     event_count = int'(counts[1]);
     block_count = int'(counts[2]);
     offset_count = int'(counts[3]);
+
+    // +corrupt=buffer or +corrupt=tail flips one expected word of the first block
+    if (corrupt == "buffer") begin
+      buffers[2 * 256 + 40] ^= 32'h0000_0004;
+    end else if (corrupt == "tail") begin
+      tails[3 * 32 + 7] ^= 32'h0004_0000;
+    end
     $display("case %s: %0d beats, %0d events, %0d blocks, gaps %0d%%", case_dir, beat_count,
              event_count, block_count, gaps);
   end
@@ -82,7 +105,10 @@ module tb_odm_ingress;
   logic [127:0] hb_rdata;
   logic         block_done;
   logic         framing_error;
-  logic         tail_strong;
+  logic [3:0]   tail_we;
+  logic [3:0]   tail_zero;
+  logic [31:0]  tail_wdata;
+  logic [127:0] tail_word;
 
   odm_ingress dut (
     .clk           (clk),
@@ -102,7 +128,20 @@ module tb_odm_ingress;
     .hb_rdata      (hb_rdata),
     .block_done    (block_done),
     .framing_error (framing_error),
-    .tail_strong   (tail_strong)
+    .tail_we       (tail_we),
+    .tail_zero     (tail_zero),
+    .tail_wdata    (tail_wdata)
+  );
+
+  odm_tail_store u_store (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .write_en    (tail_we),
+    .write_zero  (tail_zero),
+    .write_data  (tail_wdata),
+    .read_shift  (4'b0000),
+    .tail_word   (tail_word)
   );
 
   // The bench reads the buffers back through the same ports while it
@@ -133,6 +172,30 @@ module tb_odm_ingress;
     errors++;
     if (errors <= 10) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  function automatic logic [1023:0] ring(int hydrophone);
+    case (hydrophone)
+      0:       return u_store.g_ring[0].ring;
+      1:       return u_store.g_ring[1].ring;
+      2:       return u_store.g_ring[2].ring;
+      default: return u_store.g_ring[3].ring;
+    endcase
+  endfunction
+
+  task automatic check_tails(int block);
+    for (int h = 0; h < 4; h++) begin
+      for (int n = 0; n < 32; n++) begin
+        logic [31:0] seen;
+        logic [31:0] expected;
+        seen = ring(h)[32*n +: 32];
+        expected = tails[block * 128 + h * 32 + n];
+        if (seen !== expected) begin
+          fail($sformatf("block %0d hydrophone %0d tail word %0d: %08x, model %08x", block, h, n, seen,
+                         expected));
+        end
+      end
     end
   endtask
 
@@ -229,6 +292,9 @@ module tb_odm_ingress;
       if (bench_owns && (hb_en != 4'b0000)) begin
         fail("buffer access while the buffers are handed over");
       end
+      if (bench_owns && (tail_we != 4'b0000)) begin
+        fail("tail store written while the buffers are handed over");
+      end
 
       if (block_done) begin
         if (bench_owns) begin
@@ -236,21 +302,14 @@ module tb_odm_ingress;
         end
         if (block_index >= block_count) begin
           fail("more blocks than the model hands over");
-        end else if (tail_strong !== tails[block_index][0]) begin
-          fail($sformatf("block %0d: tail_strong %b at the hand-over, model %0d", block_index, tail_strong,
-                         tails[block_index]));
+        end else begin
+          check_tails(block_index);
         end
         $display("FIGURE ingress_cycles %0d", cycle - block_start);
         enable <= 1'b0;
         bench_owns <= 1'b1;
         read_step <= 0;
       end else if (bench_owns) begin
-
-        // The transform samples tail_strong at each start, so it must hold
-        // until the buffers are handed back.
-        if (tail_strong !== tails[block_index][0]) begin
-          fail($sformatf("block %0d: tail_strong changed to %b while handed over", block_index, tail_strong));
-        end
 
         // read back 256 words, data two edges later
         read_en <= (read_step < 256);
