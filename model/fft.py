@@ -7,7 +7,8 @@
 import math
 import sys
 
-from carriers import CARRIERS, HYDROPHONES, NULLS, PHASE_STEPS, TRIAL_EIGHTHS
+from carriers import CARRIERS, HYDROPHONES, NULLS, PHASE_STEPS, TAIL_WORDS, TRIAL_EIGHTHS
+from ingress import rotate_tail
 
 # ----------------------------------------------------------------------
 # Constants
@@ -15,7 +16,6 @@ from carriers import CARRIERS, HYDROPHONES, NULLS, PHASE_STEPS, TRIAL_EIGHTHS
 
 ONE = 1 << 16
 OCTANT_STEPS = PHASE_STEPS // 8
-ZEROED_HEAD = 32
 FRAMES_PER_LANE = 2
 
 # radix-2 stages that end with a shift right by one
@@ -107,7 +107,16 @@ def times_minus_j(x, e):
 # Passes
 # ----------------------------------------------------------------------
 
-def rotation_pass(buffer, offset, zero_head):
+def buffer_word(buffer, tail, offset, n):
+    """Word n as the transform reads it. The stored tail is added to words
+    0 to 31, rotated for this transform's own offset."""
+    if n >= TAIL_WORDS:
+        return buffer[n]
+    rotated_i, rotated_q = rotate_tail(tail[n][0], tail[n][1], offset, True)
+    return sat16(buffer[n][0] + rotated_i), sat16(buffer[n][1] + rotated_q)
+
+
+def rotation_pass(buffer, tail, offset):
     """Rotation and the first two stages, in place order."""
     points = [None] * CARRIERS
     half = 1 << FRACTION
@@ -115,7 +124,7 @@ def rotation_pass(buffer, offset, zero_head):
         rotated = []
         for i in range(4):
             n = m + 64 * i
-            x = (0, 0) if zero_head and n < ZEROED_HEAD else buffer[n]
+            x = buffer_word(buffer, tail, offset, n)
             rotated.append(rotate(x, cos_sin(rotation_phase(offset, n))))
         p = bit_reverse(m, 8)
         for q in range(4):
@@ -152,9 +161,9 @@ def radix2_stage(points, stage):
         points[p], points[q] = butterfly(points[p], points[q], twiddle_phase(k), shift)
 
 
-def spectrum(buffer, offset, zero_head):
+def spectrum(buffer, tail, offset):
     """One frame transformed as the unit does it, natural carrier order."""
-    points = rotation_pass(buffer, offset, zero_head)
+    points = rotation_pass(buffer, tail, offset)
     for stage in range(2, 8):
         radix2_stage(points, stage)
     return points
@@ -184,18 +193,19 @@ def null_energy(spectra):
     return sum(re * re + im * im for spectrum_ in spectra for re, im in (spectrum_[k] for k in NULLS))
 
 
-def transform(buffers, offset, final, zero_head=False):
+def transform(buffers, tails, offset, final):
     """Run one transform.
 
-    buffers holds four lists of 256 (I, Q) pairs, offset is the trial
-    index 0..3 and final selects the final transform. zero_head, the
-    ingress flag of a strong tail, leaves out words 0 to 31 in a trial
-    transform. Returns the four banks as lists of 256 packed {Q, I} words
-    and the null energy (None for a final transform).
+    buffers holds four lists of 256 (I, Q) pairs and tails the four tail
+    stores of 32 (I, Q) pairs from ingress. offset is the trial index
+    0..3, or the chosen one in a final transform, and final selects the
+    final transform. Returns the four banks as lists of 256 packed {Q, I}
+    words and the null energy (None for a final transform).
     """
-    for buffer in buffers:
-        assert all(-32768 <= x <= 32767 for sample in buffer for x in sample)
-    spectra = [spectrum(buffer, offset, zero_head and not final) for buffer in buffers]
+    for frame in buffers + tails:
+        assert all(-32768 <= x <= 32767 for sample in frame for x in sample)
+    assert [len(tail) for tail in tails] == [TAIL_WORDS] * HYDROPHONES
+    spectra = [spectrum(buffer, tail, offset) for buffer, tail in zip(buffers, tails)]
     banks = [[0] * CARRIERS for _ in range(4)]
     for h in range(HYDROPHONES):
         for k in range(CARRIERS):
@@ -217,9 +227,9 @@ def spectra_from_banks(banks):
     return spectra
 
 
-def search(buffers, zero_head=False):
+def search(buffers, tails):
     """Null energy of every trial and the chosen offset, ties to the lowest."""
-    energies = [transform(buffers, offset, False, zero_head)[1] for offset in range(len(TRIAL_EIGHTHS))]
+    energies = [transform(buffers, tails, offset, False)[1] for offset in range(len(TRIAL_EIGHTHS))]
     best = min(range(len(energies)), key=lambda t: (energies[t], t))
     return best, energies
 

@@ -152,15 +152,20 @@ def clean_samples(block):
 
     block gives the data as "bits" (a hex string) or as a transmitter
     "seed", the offset in "eighths" of a carrier spacing and the starting
-    phase in units of pi. A "tail" sample, when given, fills beats 256 to
-    319 in place of zero.
+    phase in units of pi. "paths", when given, lists (delay, gain) pairs
+    applied before the offset. A "tail" sample, when given, fills beats
+    256 to 319 in place of zero.
     """
     if "bits" in block:
         spectrum = bit_spectrum(block["bits"])
     else:
         spectrum = Transmitter(block["seed"]).next_block()["spectrum"]
+    signal = modulate(spectrum)
+    if "paths" in block:
+        signal = [sum(gain * signal[n - delay] for delay, gain in block["paths"] if n >= delay)
+                  for n in range(len(signal))]
     samples = []
-    for n, value in enumerate(modulate(spectrum)):
+    for n, value in enumerate(signal):
         value *= cmath.exp(1j * math.pi * (block["phase"] + block["eighths"] * n / 1024.0))
         samples.append((round_away(value.real), round_away(value.imag)))
     if "tail" in block:
@@ -170,6 +175,7 @@ def clean_samples(block):
 
 CLEAN_BITS = "D0984610D12A7DA87840A6EAB07D57EDF4CD5EB9E064D58CE8C39EE12C2D9A47"
 CLEAN_LOW_BITS = "F1A4BD5EB569EA81BDA3953973F2CF045DA3AEEF58D996796F02730DA4D1F216"
+STRONG_TAIL_BITS = "44701A0DBA27A1627BF15F5E5F90BB9E4F007684B2C15197D5DAD2EEA0498B18"
 
 
 # ----------------------------------------------------------------------
@@ -207,15 +213,17 @@ CASE_LIST = [
      "blocks": [good(), good(), good()]},
 
     {"name": "offset38",
-     "text": "Four blocks at a constant offset of +3/8. The first block is added "
-             "without tail rotation, the later ones with it. SNR 25 dB.",
+     "text": "Four blocks at a constant offset of +3/8. Tail samples 288 to 319 of the "
+             "first block are added without rotation and those of the later ones with it. "
+             "SNR 25 dB.",
      "paths": moderate_paths(41), "offsets": 0.375, "snr_db": 25.0,
      "blocks": [good() for _ in range(4)], "trials": [3, 3, 3, 3]},
 
     {"name": "drift",
      "text": "Four blocks with the offset drifting +0.125, +0.16, +0.34, +0.375 and a "
-             "dominant path at delay 32. The tail of the third block (+0.34) is rotated "
-             "by the second block's choice (+1/8), 0.215 carrier short.",
+             "dominant path at delay 32, whose tail lies in samples 256 to 287. The second "
+             "block chooses +1/8, and each trial of the third block (+0.34) rotates that "
+             "tail for its own offset.",
      "paths": dominant32_paths(51), "offsets": [0.125, 0.16, 0.34, 0.375], "snr_db": 25.0,
      "blocks": [good() for _ in range(4)], "trials": [2, 2, 3, 3]},
 
@@ -258,16 +266,16 @@ CASE_LIST = [
     {"name": "quiet",
      "text": "Four blocks of receiver noise alone (channel gain 0), 54.5 dB below the "
              "nominal pilot level, about 2.7 LSB rms per component. The best two null "
-             "metrics are 20, 101, 4 and 183 counts apart, so the trial choice rests on "
+             "metrics are 40, 10, 256 and 219 counts apart, so the trial choice rests on "
              "the exact 40-bit comparison.",
      "paths": scaled(single_path(), 0.0), "offsets": 0.0, "snr_db": 54.5,
-     "blocks": [good() for _ in range(4)], "trials": [0, 0, 2, 0]},
+     "blocks": [good() for _ in range(4)], "trials": [2, 1, 2, 0]},
 
     {"name": "fade16",
      "text": "Two blocks through two equal paths 16 samples apart on every hydrophone, "
              "which put a null on carrier 16m + 8, the centre pilot of every cluster. "
-             "The pilot energy behind the neighbor ratios falls to about 1/70 and 1/900 "
-             "of the workload's, and the normal matrix is indefinite. "
+             "The pilot energy behind the neighbor ratios falls to about 1/860 and 1/900 "
+             "of the workload's, and the smallest pivots of the two blocks are 68 and 67. "
              "Offset -1/8, SNR 30 dB.",
      "paths": fade16_paths(), "offsets": -0.125, "snr_db": 30.0,
      "blocks": [good(), good()], "trials": [1, 1]},
@@ -284,11 +292,11 @@ CASE_LIST = [
     {"name": "clean_trials",
      "text": "Four clean blocks at offsets +1/8, -3/8, -1/8 and +3/8 exactly, with the same "
              "samples on every hydrophone and no channel or noise. Every tail is zero, so "
-             "the trial transforms read the full buffer. With words 0 to 63 left out of "
-             "every trial, each block chose the trial below its own, by 0.02 to 5 percent "
+             "each transform reads the head alone. A trial transform that left out words "
+             "0 to 63 would choose the trial below the block's own, by 0.02 to 5 percent "
              "of the null metric. The data of the first block come from a fixed bit string "
              "and those of the second from a bit search, because random data at -3/8 never "
-             "made that choice. The last two use transmitter seeds 341 and 141.",
+             "give that choice. The last two use transmitter seeds 341 and 141.",
      "clean": [{"bits": CLEAN_BITS, "eighths": 1, "phase": 0.3125},
                {"bits": CLEAN_LOW_BITS, "eighths": -3, "phase": 1.4375},
                {"seed": 341, "eighths": -1, "phase": 0.625},
@@ -297,11 +305,25 @@ CASE_LIST = [
 
     {"name": "full_tail",
      "text": "One clean block at -1/8 (transmitter seed 1) whose 64 tail beats are all "
-             "(-32768, -32768) on every hydrophone, the largest tail level. The tail sum "
-             "reaches 2^24, its top bit. The strong tail leaves words 0 to 31 out of the "
-             "search, which then chooses -1/8; over the full buffer it would choose -3/8.",
+             "(-32768, -32768) on every hydrophone. The tail is added unrotated to words 32 "
+             "to 63, and in every transform the rotated tail drives one part of each word "
+             "0 to 31 to full scale. The search chooses -1/8, 0.3 percent below +1/8.",
      "clean": [{"seed": 1, "eighths": -1, "phase": 0.25, "tail": (-32768, -32768)}],
      "blocks": [good()], "trials": [1]},
+
+    {"name": "strong_tail",
+     "text": "Two clean blocks at -1/8 with the data of a fixed bit string and the same "
+             "samples on every hydrophone. The first passes a flat channel. The second "
+             "passes a path of gain 0.5 at delay 0 and one of gain 1 at delay 16, whose "
+             "last 16 samples fill words 0 to 15 of the tail store. "
+             "Each trial rotates that tail for its own offset, and both blocks choose -1/8. "
+             "The null energies of the second block are 57,932,376, 588, 53,035,316 and "
+             "162,074,668. A trial transform that left out words 0 to 31 would choose +1/8 "
+             "in the second block.",
+     "clean": [{"bits": STRONG_TAIL_BITS, "eighths": -1, "phase": 0.0},
+               {"bits": STRONG_TAIL_BITS, "eighths": -1, "phase": 0.0,
+                "paths": [(0, 0.5), (16, 1.0)]}],
+     "blocks": [good(), good()], "trials": [1, 1]},
 ]
 
 

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------
 # ingress.py
-# Sample framing, tail rotation and overlap-add
+# Sample framing, tail store and overlap-add
 # ----------------------------------------------------------------------
 
-from carriers import BLOCK_SAMPLES, CARRIERS, HYDROPHONES
+from carriers import BLOCK_SAMPLES, CARRIERS, HYDROPHONES, TAIL_WORDS
 
 TAIL_ROTATION_SCALE = 181          # 1/sqrt(2) in units of 1/256
-TAIL_LEVEL_SHIFT = 5               # tail strong above 1/32 of the head level
+STORED_TAIL_END = CARRIERS + TAIL_WORDS
 LAST_HYDROPHONE = HYDROPHONES - 1
 
 # Rotation by exp(-j*2*pi*eps), eps = -3/8, -1/8, +1/8, +3/8, before the
@@ -27,10 +27,6 @@ def scale_tail(value):
     return (value * TAIL_ROTATION_SCALE + 128) >> 8
 
 
-def beat_level(i, q):
-    return abs(i) + abs(q)
-
-
 def rotate_tail(i, q, prev_offset, prev_valid):
     if not prev_valid:
         return i, q
@@ -47,10 +43,11 @@ def rotate_tail(i, q, prev_offset, prev_valid):
 class Ingress:
     """Beat-level model. push() takes one accepted beat and returns the
     events that it raises: 'error' and, at a hand-over, ('block', buffers,
-    tail_strong)."""
+    tails). Tail word i of a hydrophone is its sample 256 + i as received."""
 
     def __init__(self):
         self.buffers = [[(0, 0)] * CARRIERS for _ in range(HYDROPHONES)]
+        self.tails = [[(0, 0)] * TAIL_WORDS for _ in range(HYDROPHONES)]
         self.prev_offset = 0
         self.prev_valid = False
         self.reset()
@@ -69,16 +66,18 @@ class Ingress:
         self.state = "block"
         self.count = [0] * HYDROPHONES
         self.ended = [False] * HYDROPHONES
-        self.head_level = 0
-        self.tail_level = 0
+        self.tails = [[(0, 0)] * TAIL_WORDS for _ in range(HYDROPHONES)]
 
     def _store(self, tid, i, q):
         n = self.count[tid]
+
+        # Samples 256 to 287 are kept raw, because each transform rotates
+        # them for its own offset. The later ones take the last choice.
         if n < CARRIERS:
-            self.head_level += beat_level(i, q)
             self.buffers[tid][n] = (i, q)
+        elif n < STORED_TAIL_END:
+            self.tails[tid][n - CARRIERS] = (i, q)
         else:
-            self.tail_level += beat_level(i, q)
             word = n - CARRIERS
             rotated_i, rotated_q = rotate_tail(i, q, self.prev_offset, self.prev_valid)
             head_i, head_q = self.buffers[tid][word]
@@ -92,8 +91,7 @@ class Ingress:
             for word in range(self.count[tid], CARRIERS):
                 self.buffers[tid][word] = (0, 0)
         self.state = "idle"
-        tail_strong = (self.tail_level << TAIL_LEVEL_SHIFT) > self.head_level
-        return error, [list(buffer) for buffer in self.buffers], tail_strong
+        return error, [list(buffer) for buffer in self.buffers], [list(tail) for tail in self.tails]
 
     def closes_on(self, tid):
         """A beat of hydrophone 0 after its TLAST ends the open or discarded
@@ -106,8 +104,8 @@ class Ingress:
 
         if self.closes_on(tid):
             if self.state == "block":
-                _, buffers, tail_strong = self._hand_over()
-                events += ["error", ("block", buffers, tail_strong)]
+                _, buffers, tails = self._hand_over()
+                events += ["error", ("block", buffers, tails)]
             self.state = "idle"
 
         if self.state == "idle":
@@ -146,11 +144,11 @@ class Ingress:
             self.ended[tid] = True
 
         if block_end:
-            missing, buffers, tail_strong = self._hand_over()
+            missing, buffers, tails = self._hand_over()
             error = error or missing
             if error:
                 events.append("error")
-            events.append(("block", buffers, tail_strong))
+            events.append(("block", buffers, tails))
         elif error:
             events.append("error")
         return events
@@ -162,11 +160,12 @@ class Ingress:
 
 def run(beats, chosen_offsets=(), resets=()):
     """beats: list of (tid, last, i, q). chosen_offsets[k] is the offset that
-    the search picks for handed-over block k, which rotates the tails of the
-    next block. resets: beat positions before which a core reset occurs.
-    Returns the handed-over blocks, the ordered events ('error', position) and
-    ('done', block number), and the positions of the first and last beat of
-    every dropped block."""
+    the search picks for handed-over block k, which rotates tail samples 288
+    to 319 of the next block. resets: beat positions before which a core
+    reset occurs. Returns the handed-over blocks with their buffers and
+    tails, the ordered events ('error', position) and ('done', block
+    number), and the positions of the first and last beat of every dropped
+    block."""
     unit = Ingress()
     blocks = []
     events = []
@@ -198,7 +197,7 @@ def run(beats, chosen_offsets=(), resets=()):
             events.append(("done", len(blocks)))
             blocks.append({
                 "buffers": event[1],
-                "tail_strong": event[2],
+                "tails": event[2],
                 "prev_valid": unit.prev_valid,
                 "prev_offset": unit.prev_offset if unit.prev_valid else None,
             })

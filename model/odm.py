@@ -79,12 +79,12 @@ def signed16(value):
     return value - ((value & 0x8000) << 1)
 
 
-def demodulate_block(buffers, tail_strong, sequencer, reg_value, guard=False):
+def demodulate_block(buffers, tails, sequencer, reg_value, guard=False):
     """Search, final transform, estimate and solve for one handed-over block."""
-    energies = [fft.transform(buffers, trial, False, tail_strong)[1] for trial in range(len(TRIAL_EIGHTHS))]
+    energies = [fft.transform(buffers, tails, trial, False)[1] for trial in range(len(TRIAL_EIGHTHS))]
     offset = sequencer.block(energies)
 
-    banks, _ = fft.transform(buffers, offset, True)
+    banks, _ = fft.transform(buffers, tails, offset, True)
     spectra = fft.spectra_from_banks(banks)
     rows = estimator.estimate(spectra)
     solution = ldl.solve(rows["nm0"], rows["nm1"], reg_value, guard)
@@ -95,7 +95,7 @@ def demodulate_block(buffers, tail_strong, sequencer, reg_value, guard=False):
         symbols.append((signed16(word >> 32), signed16((word >> 16) & 0xFFFF), signed16(word & 0xFFFF)))
     # pivot before the 16-bit saturation, for the overflow cases
     unsaturated = [(step["ar"] - step["leak"]) >> ldl.AR_FRACTION for step in solution["trace"]]
-    return {"offset": offset, "null_energy": energies, "tail_strong": tail_strong, "spectra": spectra, "rows": rows,
+    return {"offset": offset, "null_energy": energies, "spectra": spectra, "rows": rows,
             "pivots": solution["pivot"], "unsaturated": unsaturated, "symbols": symbols,
             "guarded": solution["guarded"]}
 

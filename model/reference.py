@@ -7,7 +7,7 @@ import numpy as np
 
 from carriers import (BLOCK_SAMPLES, CARRIERS, HYDROPHONES, INNER_NULLS_ABOVE,
                       INNER_NULLS_BELOW, NULLS, OUTER_NULLS, PILOTS, TAIL_SAMPLES,
-                      TRIAL_EIGHTHS, pilot_sign)
+                      TAIL_WORDS, TRIAL_EIGHTHS, pilot_sign)
 from estimator import INTERP_TAPS, M_SHIFT
 
 TRIAL_OFFSETS = [eighths / 8.0 for eighths in TRIAL_EIGHTHS]
@@ -16,8 +16,6 @@ TRIAL_OFFSETS = [eighths / 8.0 for eighths in TRIAL_EIGHTHS]
 # the register value 0x40 becomes this regularization.
 REG_DEFAULT = 0x40 * 2.0 ** M_SHIFT
 PILOT_SIGNS = np.array([pilot_sign(i) for i in range(len(PILOTS))], dtype=float)
-ZEROED_HEAD = 32
-TAIL_LEVEL_RATIO = 32
 
 
 # ----------------------------------------------------------------------
@@ -84,44 +82,46 @@ def frame_blocks(beats):
 # Transforms
 # ----------------------------------------------------------------------
 
-def overlap_add(frames, prev_offset, tail_rotation=True):
-    """Fold each 64-sample tail onto the head, rotated by the last offset."""
+def overlap_add(frames, prev_offset, tail_rotation=True, trial_tail=True):
+    """Buffers and tails of one block.
+
+    Tail samples 256 to 287 are kept apart for the transforms when
+    trial_tail is set, and added to the head like samples 288 to 319
+    otherwise. The added samples are rotated by the last offset.
+    """
     rotation = 1.0
     if tail_rotation and prev_offset is not None:
         rotation = np.exp(-2j * np.pi * prev_offset)
+    kept = TAIL_WORDS if trial_tail else 0
     buffers = []
+    tails = []
     for frame in frames:
         samples = np.array(frame, dtype=complex)
         buffer = samples[:CARRIERS].copy()
-        buffer[:TAIL_SAMPLES] += rotation * samples[CARRIERS:]
+        buffer[kept:TAIL_SAMPLES] += rotation * samples[CARRIERS + kept:]
+        tail = np.zeros(TAIL_WORDS, dtype=complex)
+        tail[:kept] = samples[CARRIERS:CARRIERS + kept]
         buffers.append(buffer)
-    return buffers
+        tails.append(tail)
+    return buffers, tails
 
 
-def transform(buffer, eps, zero_head):
+def transform(buffer, tail, eps):
+    """Spectrum of a buffer with its tail rotated for eps and added."""
     n = np.arange(CARRIERS)
-    rotated = buffer * np.exp(-2j * np.pi * eps * n / CARRIERS)
-    if zero_head:
-        rotated = rotated.copy()
-        rotated[:ZEROED_HEAD] = 0
-    return np.fft.fft(rotated) / 16.0
+    samples = buffer.copy()
+    samples[:TAIL_WORDS] += np.exp(-2j * np.pi * eps) * tail
+    return np.fft.fft(samples * np.exp(-2j * np.pi * eps * n / CARRIERS)) / 16.0
 
 
 def null_metric(spectra):
     return sum(float(np.sum(np.abs(spectrum[NULLS]) ** 2)) for spectrum in spectra)
 
 
-def tail_strong(frames):
-    """Tail level above 1/32 of the head level, levels as |I| + |Q|."""
-    samples = np.array(frames, dtype=complex)
-    level = np.abs(samples.real) + np.abs(samples.imag)
-    return TAIL_LEVEL_RATIO * level[:, CARRIERS:].sum() > level[:, :CARRIERS].sum()
-
-
-def search(buffers, zero_head=True):
+def search(buffers, tails):
     metrics = []
     for eps in TRIAL_OFFSETS:
-        spectra = [transform(buffer, eps, zero_head) for buffer in buffers]
+        spectra = [transform(buffer, tail, eps) for buffer, tail in zip(buffers, tails)]
         metrics.append(null_metric(spectra))
     best = min(range(len(metrics)), key=lambda t: (metrics[t], t))
     return best, metrics
@@ -233,10 +233,10 @@ def pivots(matrix):
 class ReferenceDemodulator:
     """Same steps as the fixed-point chain, in double precision."""
 
-    def __init__(self, tail_rotation=True, zero_head="tail", taps=None, pre_rotate=True,
+    def __init__(self, tail_rotation=True, trial_tail=True, taps=None, pre_rotate=True,
                  reg=REG_DEFAULT):
         self.tail_rotation = tail_rotation
-        self.zero_head = zero_head
+        self.trial_tail = trial_tail
         self.taps = taps
         self.pre_rotate = pre_rotate
         self.reg = reg
@@ -244,15 +244,14 @@ class ReferenceDemodulator:
 
     def demodulate_frames(self, frames, trial=None):
         """Demodulate one block; trial, when given, overrides the search."""
-        buffers = overlap_add(frames, self.prev_offset, self.tail_rotation)
-        zero_head = tail_strong(frames) if self.zero_head == "tail" else self.zero_head
-        best, metrics = search(buffers, zero_head)
+        buffers, tails = overlap_add(frames, self.prev_offset, self.tail_rotation, self.trial_tail)
+        best, metrics = search(buffers, tails)
         if trial is not None:
             best = trial
         eps = TRIAL_OFFSETS[best]
         self.prev_offset = eps
 
-        spectra = [transform(buffer, eps, False) for buffer in buffers]
+        spectra = [transform(buffer, tail, eps) for buffer, tail in zip(buffers, tails)]
         result = estimate(spectra, self.taps, self.pre_rotate)
         matrix, z = normal_matrix(spectra, result, self.reg)
         symbols = np.linalg.solve(matrix, z)

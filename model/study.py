@@ -14,8 +14,8 @@ import numpy as np
 import estimator
 import fft
 import ingress
-from carriers import (CARRIERS, DATA, HYDROPHONES, OUTER_NULLS, PILOTS, TRIAL_EIGHTHS, carrier_kind,
-                      pilot_sign)
+from carriers import (CARRIERS, DATA, HYDROPHONES, OUTER_NULLS, PILOTS, TAIL_WORDS, TRIAL_EIGHTHS,
+                      carrier_kind, pilot_sign)
 from channel import Channel, random_paths
 from gen_cases import block_beats, clean_samples, dominant32_paths
 from odm import demodulate
@@ -120,21 +120,24 @@ CLEAR_MARGIN = 1.0 / 16
 def offset_search(trials=16):
     print("Study 3: offset search, drift +0.125 to +0.375 over %d blocks, dominant path at 32,"
           " SNR 25 dB, %d channels" % (len(DRIFT), trials))
-    print("  %-14s %-11s %14s %14s %16s" % ("tail rotation", "zero 0..31", "wrong (clear)",
-                                          "wrong (near)", "mean |residual|"))
+    print("  %-14s %-12s %14s %14s %16s" % ("tail rotation", "tail 256..287", "wrong (clear)",
+                                           "wrong (near)", "mean |residual|"))
     clear = [abs(eps - TRIAL_OFFSETS[nearest_trial(eps)]) <= CLEAR_MARGIN for eps in DRIFT]
     best = np.mean([abs(eps - TRIAL_OFFSETS[nearest_trial(eps)]) for eps in DRIFT])
 
+    received = []
+    for seed in range(trials):
+        channel = Channel(dominant32_paths(300 + seed), list(DRIFT), 25.0, seed)
+        transmitter = Transmitter(seed)
+        received.append([received_frames(channel, transmitter)[2] for _ in DRIFT])
+
     for tail_rotation in (True, False):
-        for zero_head in ("tail", True, False):
+        for trial_tail in (True, False):
             wrong_clear = wrong_near = 0
             residuals = []
-            for seed in range(trials):
-                channel = Channel(dominant32_paths(300 + seed), list(DRIFT), 25.0, seed)
-                transmitter = Transmitter(seed)
-                reference = ReferenceDemodulator(tail_rotation=tail_rotation, zero_head=zero_head)
-                for index, eps in enumerate(DRIFT):
-                    _, _, frames = received_frames(channel, transmitter)
+            for blocks in received:
+                reference = ReferenceDemodulator(tail_rotation=tail_rotation, trial_tail=trial_tail)
+                for index, (eps, frames) in enumerate(zip(DRIFT, blocks)):
                     result = reference.demodulate_frames(frames)
                     wrong = result["trial"] != nearest_trial(eps)
                     if clear[index]:
@@ -142,9 +145,8 @@ def offset_search(trials=16):
                     else:
                         wrong_near += wrong
                     residuals.append(abs(eps - TRIAL_OFFSETS[result["trial"]]))
-            print("  %-14s %-11s %9d/%-4d %9d/%-4d %16.3f"
-                  % ("yes" if tail_rotation else "no",
-                     {"tail": "strong tail", True: "always", False: "never"}[zero_head],
+            print("  %-14s %-13s %9d/%-4d %9d/%-4d %16.3f"
+                  % ("yes" if tail_rotation else "no", "per trial" if trial_tail else "last choice",
                      wrong_clear, trials * sum(clear), wrong_near,
                      trials * (len(DRIFT) - sum(clear)), np.mean(residuals)))
     print("  Clear blocks lie within 1/16 of a trial offset. The smallest possible mean")
@@ -199,7 +201,7 @@ def chain_quality(blocks=5):
         print("  %-5.0f %12.1f %12.1f %14.1f %10.4f %10.4f"
               % (snr_db, decibels(error_float / power), decibels(error_model / power),
                  decibels(error_between / power), errors_float / count, errors_model / count))
-    print("  The first block is left out, because it is added without tail rotation.")
+    print("  The first block is left out, because its samples 288 to 319 are added unrotated.")
     print()
 
 
@@ -248,21 +250,50 @@ def noise_bias(trials=4):
 # Study 6: offset search on clean blocks
 # ----------------------------------------------------------------------
 
-def clean_metrics(buffers, zero_head):
-    """Null metric of every trial, bit-exact, for four equal frames."""
-    assert all(buffer == buffers[0] for buffer in buffers)
-    return [HYDROPHONES * fft.null_energy([fft.spectrum(buffers[0], trial, zero_head)])
-            for trial in range(len(TRIAL_EIGHTHS))]
+SILENT_TAILS = [[(0, 0)] * TAIL_WORDS for _ in range(HYDROPHONES)]
+METRICS = ("per trial", "zeroed if strong")
+
+
+def null_metrics(buffers, tails):
+    """Null metric of every trial, bit-exact. Four equal frames are
+    transformed once and the metric taken four times over."""
+    if all(buffer == buffers[0] for buffer in buffers) and all(tail == tails[0] for tail in tails):
+        return [HYDROPHONES * fft.null_energy([fft.spectrum(buffers[0], tails[0], trial)])
+                for trial in range(len(TRIAL_EIGHTHS))]
+    return fft.search(buffers, tails)[1]
+
+
+def zeroed_metrics(frames, handed):
+    """Null metrics with the whole tail added for the last choice, and words
+    0 to 31 left out of every trial when 32 times the tail level |I| + |Q|
+    exceeds the head level. Returns the metrics and whether the tail is strong."""
+    head_level = sum(abs(i) + abs(q) for frame in frames for i, q in frame[:CARRIERS])
+    tail_level = sum(abs(i) + abs(q) for frame in frames for i, q in frame[CARRIERS:])
+    strong = 32 * tail_level > head_level
+    buffers = []
+    for buffer, tail in zip(handed["buffers"], handed["tails"]):
+        head = [(0, 0)] * TAIL_WORDS
+        if not strong:
+            head = []
+            for (head_i, head_q), (i, q) in zip(buffer, tail):
+                rotated_i, rotated_q = ingress.rotate_tail(i, q, handed["prev_offset"], handed["prev_valid"])
+                head.append((ingress.saturate16(head_i + rotated_i), ingress.saturate16(head_q + rotated_q)))
+        buffers.append(head + buffer[TAIL_WORDS:])
+    return null_metrics(buffers, SILENT_TAILS), strong
+
+
+def margin(metrics):
+    ranked = sorted(metrics)
+    return ranked[1] / ranked[0] if ranked[0] else math.inf
 
 
 def clean_search(blocks=500):
     print("Study 6: offset search on clean blocks, %d blocks at each trial offset, random QPSK and"
           " phase, flat channel, no noise, bit-exact model" % blocks)
-    print("  %-12s %7s %7s %7s %7s %11s %22s" % ("zero 0..31", "-3/8", "-1/8", "+1/8", "+3/8", "wrong",
+    print("  %-17s %7s %7s %7s %7s %11s %22s" % ("metric", "-3/8", "-1/8", "+1/8", "+3/8", "wrong",
                                                 "runner-up / chosen"))
-    settings = ("strong tail", "always", "never", "0..63 always")
-    wrong = {setting: [0] * len(TRIAL_EIGHTHS) for setting in settings}
-    smallest = {setting: math.inf for setting in settings}
+    wrong = {metric: [0] * len(TRIAL_EIGHTHS) for metric in METRICS}
+    smallest = {metric: math.inf for metric in METRICS}
     strong = 0
     rng = random.Random(600)
 
@@ -270,32 +301,93 @@ def clean_search(blocks=500):
         for number in range(blocks):
             block = {"seed": 6000 + blocks * trial + number, "eighths": eighths,
                      "phase": rng.uniform(0.0, 2.0)}
-            handed = ingress.run(block_beats(clean_samples(block)))["blocks"][0]
-            strong += handed["tail_strong"]
-
-            # the rule gives one of the other two settings, so each is run once
-            metrics = {zero_head: clean_metrics(handed["buffers"], zero_head) for zero_head in (True, False)}
-
-            # words 0 to 63 zeroed, the window that the rule replaced
-            head64 = [[(0, 0)] * 64 + buffer[64:] for buffer in handed["buffers"]]
-            metrics["64"] = clean_metrics(head64, False)
-            for setting, zero_head in zip(settings, (handed["tail_strong"], True, False, "64")):
-                ranked = sorted(metrics[zero_head])
-                chosen = choose_offset(metrics[zero_head])
-                wrong[setting][trial] += chosen != trial
-                smallest[setting] = min(smallest[setting], ranked[1] / ranked[0] if ranked[0] else math.inf)
+            frames = clean_samples(block)
+            handed = ingress.run(block_beats(frames))["blocks"][0]
+            zeroed, tail_strong = zeroed_metrics(frames, handed)
+            strong += tail_strong
+            for metric, metrics in zip(METRICS, (null_metrics(handed["buffers"], handed["tails"]), zeroed)):
+                wrong[metric][trial] += choose_offset(metrics) != trial
+                smallest[metric] = min(smallest[metric], margin(metrics))
 
     total = blocks * len(TRIAL_EIGHTHS)
-    for setting in settings:
-        print("  %-12s %7d %7d %7d %7d %6d/%-4d %22.6g"
-              % ((setting,) + tuple(wrong[setting]) + (sum(wrong[setting]), total, smallest[setting])))
+    for metric in METRICS:
+        print("  %-17s %7d %7d %7d %7d %6d/%-4d %22.6g"
+              % ((metric,) + tuple(wrong[metric]) + (sum(wrong[metric]), total, smallest[metric])))
     print("  %d of %d tails were strong. Every hydrophone carries the same samples, so one" % (strong, total))
     print("  frame per trial gives the null metric, four times over.")
     print()
 
 
+# ----------------------------------------------------------------------
+# Study 7: offset search on blocks with strong tails
+# ----------------------------------------------------------------------
+
+ECHO_DELAYS = (16, 32)
+ECHO_GAINS = (0.3, 0.4, 0.5)
+
+
+def echo_pair(rng, number, delay, gain, own_phase):
+    """Samples of a flat block and of a block through gain * x[n] + x[n - delay]
+    on the same trial, and that trial. With own_phase the delayed path takes
+    a phase of its own on every hydrophone."""
+    trial = rng.randrange(len(TRIAL_EIGHTHS))
+    flat = {"seed": 2 * number, "eighths": TRIAL_EIGHTHS[trial], "phase": rng.uniform(0.0, 2.0)}
+    echo = {"seed": 2 * number + 1, "eighths": TRIAL_EIGHTHS[trial], "phase": rng.uniform(0.0, 2.0)}
+    phases = [rng.uniform(-math.pi, math.pi) if own_phase else 0.0 for _ in range(HYDROPHONES)]
+    frames = [clean_samples(dict(echo, paths=[(0, gain), (delay, cmath.rect(1.0, phase))]))[0]
+              for phase in phases]
+    return clean_samples(flat), frames, trial
+
+
+def strong_tails(blocks=100):
+    print("Study 7: offset search on strong tails, %d blocks per row, each after a flat block on the"
+          " same trial, random QPSK, trial and phase, no noise, bit-exact model" % blocks)
+    print("  %-6s %-5s %-6s %20s %20s %10s" % ("delay", "gain", "phase", "wrong, per trial",
+                                               "wrong, zeroed", "strong"))
+    rng = random.Random(700)
+    number = 7000
+    total = {metric: 0 for metric in METRICS}
+    smallest = {metric: math.inf for metric in METRICS}
+    flat_wrong = 0
+
+    for delay in ECHO_DELAYS:
+        for gain in ECHO_GAINS:
+            for own_phase in (False, True):
+                wrong = {metric: 0 for metric in METRICS}
+                row = {metric: math.inf for metric in METRICS}
+                strong = 0
+                for _ in range(blocks):
+                    flat, frames, trial = echo_pair(rng, number, delay, gain, own_phase)
+                    number += 1
+                    first = ingress.run(block_beats(flat))["blocks"][0]
+                    chosen = choose_offset(null_metrics(first["buffers"], first["tails"]))
+                    flat_wrong += chosen != trial
+
+                    handed = ingress.run(block_beats(flat) + block_beats(frames), [chosen])["blocks"][1]
+                    zeroed, tail_strong = zeroed_metrics(frames, handed)
+                    strong += tail_strong
+                    for metric, metrics in zip(METRICS, (null_metrics(handed["buffers"], handed["tails"]),
+                                                         zeroed)):
+                        wrong[metric] += choose_offset(metrics) != trial
+                        row[metric] = min(row[metric], margin(metrics))
+                for metric in METRICS:
+                    total[metric] += wrong[metric]
+                    smallest[metric] = min(smallest[metric], row[metric])
+                print("  %-6d %-5.1f %-6s %6d/%-4d %8.4g %6d/%-4d %8.4g %5d/%-4d"
+                      % (delay, gain, "own" if own_phase else "same", wrong[METRICS[0]], blocks,
+                         row[METRICS[0]], wrong[METRICS[1]], blocks, row[METRICS[1]], strong, blocks))
+
+    count = blocks * len(ECHO_DELAYS) * len(ECHO_GAINS) * 2
+    for metric in METRICS:
+        print("  %-17s wrong %d/%d, smallest runner-up / chosen %.4g"
+              % (metric, total[metric], count, smallest[metric]))
+    print("  The flat blocks chose another trial %d times. Each row gives the wrong choices and" % flat_wrong)
+    print("  the smallest runner-up / chosen of both metrics, and the number of strong tails.")
+    print()
+
+
 STUDIES = {"1": interpolation_error, "2": neighbor_ratio_error, "3": offset_search,
-           "4": chain_quality, "5": noise_bias, "6": clean_search}
+           "4": chain_quality, "5": noise_bias, "6": clean_search, "7": strong_tails}
 
 
 def main():

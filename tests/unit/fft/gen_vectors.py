@@ -23,24 +23,45 @@ def clip16(x):
     return int(max(-32768, min(32767, round(x))))
 
 
-def ofdm_buffer(rng, eps, level):
-    """One received buffer: pilots, QPSK data, a two-path channel and an offset."""
+def ofdm_frame(rng, paths, eps, level):
+    """Buffer and tail store of one received block: pilots, QPSK data, the
+    (delay, gain) paths and an offset. The paths stay within 32 samples, so
+    samples 288 to 319 are zero and the buffer holds the head alone."""
     spectrum = np.zeros(carriers.CARRIERS, dtype=complex)
     for k in carriers.DATA:
         spectrum[k] = (rng.choice([-1, 1]) + 1j * rng.choice([-1, 1])) / np.sqrt(2)
     for i, k in enumerate(carriers.PILOTS):
         spectrum[k] = carriers.pilot_sign(i)
     time = np.fft.ifft(spectrum) * np.sqrt(carriers.CARRIERS)
-    delayed = 0.8 * time + 0.45 * np.exp(1j * rng.uniform(0, 2 * np.pi)) * np.roll(time, 17)
-    n = np.arange(carriers.CARRIERS)
-    received = delayed * np.exp(2j * np.pi * eps * n / carriers.CARRIERS) * level
+    received = np.zeros(carriers.BLOCK_SAMPLES, dtype=complex)
+    for delay, gain in paths:
+        assert delay <= carriers.TAIL_WORDS
+        received[delay:delay + carriers.CARRIERS] += gain * time
+    n = np.arange(carriers.BLOCK_SAMPLES)
+    received *= np.exp(2j * np.pi * eps * n / carriers.CARRIERS) * level
     received += rng.normal(scale=0.02 * level, size=received.shape)
-    return [(clip16(x.real), clip16(x.imag)) for x in received]
+    samples = [(clip16(x.real), clip16(x.imag)) for x in received]
+    return samples[:carriers.CARRIERS], samples[carriers.CARRIERS:carriers.CARRIERS + carriers.TAIL_WORDS]
 
 
-def uniform_buffer(rng, low, high):
+def ofdm_frames(rng, delay, gain, eps, level=3000.0):
+    """Four hydrophones with a direct path and one at delay, each with its own phase."""
+    frames = [ofdm_frame(rng, [(0, 1.0), (delay, gain * np.exp(1j * rng.uniform(0, 2 * np.pi)))], eps, level)
+              for _ in range(carriers.HYDROPHONES)]
+    return [buffer for buffer, _ in frames], [tail for _, tail in frames]
+
+
+def uniform_buffer(rng, low, high, length=carriers.CARRIERS):
     return [(int(rng.integers(low, high + 1)), int(rng.integers(low, high + 1)))
-            for _ in range(carriers.CARRIERS)]
+            for _ in range(length)]
+
+
+def uniform_tails(rng, low, high):
+    return [uniform_buffer(rng, low, high, carriers.TAIL_WORDS) for _ in range(carriers.HYDROPHONES)]
+
+
+def silent_tails():
+    return [[(0, 0)] * carriers.TAIL_WORDS for _ in range(carriers.HYDROPHONES)]
 
 
 def tone_buffer(carrier, amplitude):
@@ -57,8 +78,8 @@ def impulse_buffer(position, value):
     return buffer
 
 
-def head_buffer():
-    """Impulses on both sides of the zeroed head and in every quarter of the buffer."""
+def edge_buffer():
+    """Impulses on both sides of word 32 and in every quarter of the buffer."""
     buffer = [(0, 0)] * carriers.CARRIERS
     for position, value in ((0, 9000), (31, -7000), (32, 6000), (63, 5000), (64, -4000),
                             (95, 3000), (96, 2500), (128, -2000), (159, 1500), (192, 1200),
@@ -67,29 +88,41 @@ def head_buffer():
     return buffer
 
 
+def edge_tail():
+    tail = [(0, 0)] * carriers.TAIL_WORDS
+    for position, value in ((0, -8000), (1, 3), (16, 5000), (30, -2), (31, 7000)):
+        tail[position] = (value, clip16(value / 3))
+    return tail
+
+
 def cases():
-    """(name, offset, final, zero_head, buffers) of every case."""
+    """(name, offset, final, buffers, tails) of every case."""
     rng = np.random.default_rng(7)
-    uniform = [uniform_buffer(rng, -8192, 8192) for _ in range(4)]
-    two_paths = [ofdm_buffer(rng, 0.3, 3000.0) for _ in range(4)]
     return [
-        ("uniform random +-8192, trial", 0, False, False, uniform),
-        ("OFDM block, two paths, offset +0.3, trial", 3, False, False, two_paths),
-        ("uniform random +-16384, final", 1, True, True,
-         [uniform_buffer(rng, -16384, 16383) for _ in range(4)]),
-        ("full-scale random, saturating, trial", 2, False, True,
-         [uniform_buffer(rng, -32768, 32767) for _ in range(4)]),
-        ("full-scale tones and an impulse, saturating, final", 3, True, False,
+        ("uniform random +-8192, tails +-8192, trial", 0, False,
+         [uniform_buffer(rng, -8192, 8192) for _ in range(4)], uniform_tails(rng, -8192, 8192)),
+        ("OFDM block, paths at 0 and 17, offset +0.3, trial", 3, False,
+         *ofdm_frames(rng, 17, 0.56, 0.3)),
+        ("uniform random +-16384, tails +-16384, final", 1, True,
+         [uniform_buffer(rng, -16384, 16383) for _ in range(4)], uniform_tails(rng, -16384, 16383)),
+        ("full-scale random and tails, saturating, trial", 2, False,
+         [uniform_buffer(rng, -32768, 32767) for _ in range(4)], uniform_tails(rng, -32768, 32767)),
+        ("full-scale tones, impulse and tails, saturating, final", 3, True,
          [tone_buffer(37, 32767), tone_buffer(-100, 20000), impulse_buffer(5, 32767),
-          impulse_buffer(200, -32768)]),
-        ("OFDM block, offset -0.1, final", 0, True, False,
-         [ofdm_buffer(rng, -0.1, 3000.0) for _ in range(4)]),
-        ("small values +-3, rounding, trial", 1, False, True,
-         [uniform_buffer(rng, -3, 3) for _ in range(4)]),
-        ("uniform random +-8192, trial, head zeroed", 0, False, True, uniform),
-        ("OFDM block, two paths, offset +0.3, trial, head zeroed", 3, False, True, two_paths),
-        ("impulses around the head, trial", 2, False, False, [head_buffer()] * 4),
-        ("impulses around the head, trial, head zeroed", 2, False, True, [head_buffer()] * 4),
+          impulse_buffer(200, -32768)], uniform_tails(rng, -32768, 32767)),
+        ("OFDM block, paths at 0 and 16, offset -1/8, final", 1, True,
+         *ofdm_frames(rng, 16, 1.0, -0.125)),
+        ("small values and tails +-3, rounding, trial", 1, False,
+         [uniform_buffer(rng, -3, 3) for _ in range(4)], uniform_tails(rng, -3, 3)),
+        ("tails +-5 alone, rounding, final", 2, True,
+         [[(0, 0)] * carriers.CARRIERS for _ in range(4)], uniform_tails(rng, -5, 5)),
+        ("OFDM block, paths at 0 and 32, offset +3/8, trial", 3, False,
+         *ofdm_frames(rng, 32, 0.8, 0.375)),
+        ("OFDM block, strong path at 32, offset +0.34, final", 3, True,
+         *ofdm_frames(rng, 32, 2.0, 0.34, 1500.0)),
+        ("impulses at the tail's edge, trial", 2, False, [edge_buffer()] * 4, [edge_tail()] * 4),
+        ("full-scale tails on a zero buffer, final", 0, True,
+         [[(0, 0)] * carriers.CARRIERS for _ in range(4)], uniform_tails(rng, -32768, 32767)),
     ]
 
 
@@ -100,16 +133,19 @@ def word(value, bits):
 def main(folder):
     os.makedirs(folder, exist_ok=True)
     hb_lines = []
+    tail_lines = []
     bank_lines = []
     spectrum_lines = []
     param_lines = []
     text = []
 
-    for index, (name, offset, final, zero_head, buffers) in enumerate(cases()):
-        banks, energy = fft.transform(buffers, offset, final, zero_head)
+    for index, (name, offset, final, buffers, tails) in enumerate(cases()):
+        banks, energy = fft.transform(buffers, tails, offset, final)
         spectra = fft.spectra_from_banks(banks)
         for buffer in buffers:
             hb_lines.extend(word(fft.pack(x), 32) for x in buffer)
+        for tail in tails:
+            tail_lines.extend(word(fft.pack(x), 32) for x in tail)
         for bank in banks:
             bank_lines.extend(word(value, 32) for value in bank)
         for k in range(carriers.CARRIERS):
@@ -117,14 +153,15 @@ def main(folder):
             for h in reversed(range(carriers.HYDROPHONES)):
                 value = (value << 32) | fft.pack(spectra[h][k])
             spectrum_lines.append(word(value, 128))
-        param = (int(zero_head) << 45) | (int(final) << 44) | (offset << 40) | (energy or 0)
+        param = (int(final) << 44) | (offset << 40) | (energy or 0)
         param_lines.append(word(param, 48))
-        text.append("%-2d %-55s offset %d  %s  zero_head %d  null energy %s"
-                    % (index, name, offset, "final" if final else "trial", zero_head, energy))
+        text.append("%-2d %-55s offset %d  %s  null energy %s"
+                    % (index, name, offset, "final" if final else "trial", energy))
 
     files = {
         "count.mem": [word(len(param_lines), 8)],
         "hb.mem": hb_lines,
+        "tails.mem": tail_lines,
         "banks.mem": bank_lines,
         "spectra.mem": spectrum_lines,
         "params.mem": param_lines,
@@ -135,9 +172,10 @@ def main(folder):
             out.writelines(line + "\n" for line in lines)
     with open(os.path.join(folder, "case.txt"), "w") as out:
         out.write("FFT unit cases, generated by tests/unit/fft/gen_vectors.py.\n")
-        out.write("hb.mem holds four 256-sample buffers per case, banks.mem the four bank\n")
+        out.write("hb.mem holds four 256-sample buffers per case and tails.mem the four\n")
+        out.write("32-word tail stores, hydrophone 0 first. banks.mem holds the four bank\n")
         out.write("images, spectra.mem {h3, h2, h1, h0} per carrier and params.mem\n")
-        out.write("{zero_head, final, offset, null energy} in bits 45, 44, 41:40 and 39:0.\n\n")
+        out.write("{final, offset, null energy} in bits 44, 41:40 and 39:0, bit 45 zero.\n\n")
         out.writelines(line + "\n" for line in text)
     print("\n".join(text))
 

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import carriers  # noqa: E402
 import fft  # noqa: E402
+import ingress  # noqa: E402
 
 # limits in output LSBs, from the fixed-point analysis of the spec section
 TABLE_ERROR_LIMIT = 0.5
@@ -22,28 +23,30 @@ WORST_ERROR_LIMIT = 8.0
 RMS_ERROR_LIMIT = 1.5
 
 
-# the head is always 32 words, so a model with another length fails
-ZEROED_HEAD = 32
-
-# (final, zero_head) of every transform checked
-PASSES = ((False, False), (False, True), (True, False), (True, True))
+# the tail store is always 32 words
+TAIL_WORDS = 32
 
 
-def float_spectrum(buffer, offset, zero_head):
+def float_spectrum(buffer, tail, offset):
+    """Spectrum of the buffer with the tail added for the offset, exactly."""
     x = np.array([complex(re, im) for re, im in buffer])
     n = np.arange(carriers.CARRIERS)
     eps = carriers.TRIAL_EIGHTHS[offset] / 8.0
+    x[:TAIL_WORDS] += np.exp(-2j * np.pi * eps) * np.array([complex(re, im) for re, im in tail])
     x = x * np.exp(-2j * np.pi * eps * n / carriers.CARRIERS)
-    if zero_head:
-        x[:ZEROED_HEAD] = 0
     return np.fft.fft(x) / fft.SPECTRUM_DIVIDER
 
 
-def worst_error(buffers, offset, final, zero_head):
-    banks, _ = fft.transform(buffers, offset, final, zero_head)
-    reference = float_spectrum(buffers[0], offset, zero_head and not final)
+def worst_error(buffers, tails, offset, final):
+    banks, _ = fft.transform(buffers, tails, offset, final)
+    reference = float_spectrum(buffers[0], tails[0], offset)
     got = np.array([complex(re, im) for re, im in fft.spectra_from_banks(banks)[0]])
     return float(np.max(np.abs(got - reference)))
+
+
+def random_frames(rng, level, length):
+    return [[(int(rng.integers(-level, level + 1)), int(rng.integers(-level, level + 1)))
+             for _ in range(length)] for _ in range(4)]
 
 
 def main():
@@ -68,15 +71,15 @@ def main():
     squares = 0.0
     values = 0
     for level in (2000, 6000, 12000):
-        buffers = [[(int(rng.integers(-level, level + 1)), int(rng.integers(-level, level + 1)))
-                    for _ in range(carriers.CARRIERS)] for _ in range(4)]
+        buffers = random_frames(rng, level, carriers.CARRIERS)
+        tails = random_frames(rng, level, TAIL_WORDS)
         for offset in range(4):
-            for final, zero_head in PASSES:
-                banks, energy = fft.transform(buffers, offset, final, zero_head)
+            for final in (False, True):
+                banks, energy = fft.transform(buffers, tails, offset, final)
                 spectra = fft.spectra_from_banks(banks)
                 exact = 0.0
                 for h in range(4):
-                    reference = float_spectrum(buffers[h], offset, zero_head and not final)
+                    reference = float_spectrum(buffers[h], tails[h], offset)
                     got = np.array([complex(re, im) for re, im in spectra[h]])
                     error = np.abs(got - reference)
                     worst = max(worst, float(np.max(error)))
@@ -94,19 +97,26 @@ def main():
     # a bad model must be caught: drop the final shift and compare again
     saved = fft.SHIFT_STAGES
     fft.SHIFT_STAGES = (2, 4)
-    error = worst_error(buffers, 0, True, False)
+    error = worst_error(buffers, tails, 0, True)
     fft.SHIFT_STAGES = saved
     if error <= WORST_ERROR_LIMIT:
         print("error check missed a wrong scale")
         failures += 1
 
-    # and so must a model that leaves out 64 words
-    saved = fft.ZEROED_HEAD
-    fft.ZEROED_HEAD = 64
-    error = worst_error(buffers, 2, False, True)
-    fft.ZEROED_HEAD = saved
+    # and so must a model that rotates the tail for a neighboring offset
+    fft.rotate_tail = lambda i, q, offset, valid: ingress.rotate_tail(i, q, offset ^ 1, valid)
+    error = min(worst_error(buffers, tails, offset, final) for offset in range(4) for final in (False, True))
+    fft.rotate_tail = ingress.rotate_tail
     if error <= WORST_ERROR_LIMIT:
-        print("error check missed a wrong head length")
+        print("error check missed a wrong tail rotation")
+        failures += 1
+
+    # or one that leaves the tail out
+    silent = [[(0, 0)] * TAIL_WORDS for _ in range(4)]
+    banks, _ = fft.transform(buffers, silent, 1, False)
+    got = np.array([complex(re, im) for re, im in fft.spectra_from_banks(banks)[0]])
+    if np.max(np.abs(got - float_spectrum(buffers[0], tails[0], 1))) <= WORST_ERROR_LIMIT:
+        print("error check missed a missing tail")
         failures += 1
 
     print("MODEL PASS" if failures == 0 else "MODEL FAIL %d" % failures)

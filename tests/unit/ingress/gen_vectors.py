@@ -73,43 +73,21 @@ def sample_frame(tid, samples):
     return [(tid, n == len(samples) - 1, i, q) for n, (i, q) in enumerate(samples)]
 
 
-def level(samples):
-    return sum(ingress.beat_level(i, q) for i, q in samples)
-
-
-def tail_samples(total, rng):
-    """64 tail samples of mixed signs whose levels add up to total."""
-    samples = []
-    for n in range(64):
-        share = total // (64 - n)
-        part_i = rng.randint(max(0, share - 32767), min(share, 32767))
-        samples.append((part_i * rng.choice((-1, 1)), (share - part_i) * rng.choice((-1, 1))))
-        total -= share
-    return samples
-
-
 def small_heads(rng, limit=1000):
     return [[(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(256)]
             for _ in range(4)]
 
 
-def round_heads(rng):
-    """Small heads whose level is a multiple of 32."""
-    heads = small_heads(rng)
-    heads[0][0] = (0, 0)
-    missing = -sum(level(head) for head in heads) % 32
-    heads[0][0] = (-missing, 0)
-    return heads
+def quiet_block(rng):
+    """Interleaved block of small heads and zero tails."""
+    return interleave([sample_frame(tid, head + [(0, 0)] * 64) for tid, head in enumerate(small_heads(rng))])
 
 
-def level_block(rng, heads, tail_total, shuffle=False):
-    """Interleaved block of the given heads whose four tails add up to tail_total."""
-    frames = []
-    for tid in range(4):
-        share = tail_total // (4 - tid)
-        tail_total -= share
-        frames.append(sample_frame(tid, heads[tid] + tail_samples(share, rng)))
-    return interleave(frames, rng, shuffle)
+def full_scale_tails(rng):
+    """Tails at both rails, alternating between them and random at full scale."""
+    alternating = [(32767, -32768), (-32768, 32767)] * 32
+    return [[(-32768, -32768)] * 64, [(32767, 32767)] * 64, alternating,
+            [sample(rng, True) for _ in range(64)]]
 
 
 # ----------------------------------------------------------------------
@@ -188,30 +166,26 @@ def case_short_last(rng):
     return beats, interleaved(rng), [1, 3, 0, 2], "good, interleaved with 319 beats of hydrophone 3, good"
 
 
-def case_tail_level(rng):
-    heads = round_heads(rng)
-    threshold = sum(level(head) for head in heads) // 32
-    assert 32 * threshold == sum(level(head) for head in heads)
-    lower = [list(head) for head in heads]
-    i, q = lower[1][5]
-    assert i != 0
-    lower[1][5] = (i - 1 if i > 0 else i + 1, q)
+def case_tail_store(rng):
+    frames = [sample_frame(tid, head + tail) for tid, (head, tail)
+              in enumerate(zip(small_heads(rng), full_scale_tails(rng)))]
+    beats = interleave(frames)
+    beats += whole(rng, lengths=(256, 257, 272, 287))
+    beats += whole(rng, lengths=(288, 289, 305, 319))
 
-    full_head = [[(-32768, -32768)] * 256 for _ in range(4)]
-    full_tail = [sample_frame(tid, [(0, 0)] * 256 + [(-32768, -32768)] * 64) for tid in range(4)]
-    silent = [sample_frame(tid, [(0, 0)] * 320) for tid in range(4)]
+    repeated = whole(rng)
+    repeated.insert(960, (2, False, -32768, 32767))
+    beats += repeated
+    beats += interleaved(rng)
 
-    beats = level_block(rng, small_heads(rng, 4000), 0)
-    beats += level_block(rng, heads, threshold, shuffle=True)
-    beats += level_block(rng, lower, threshold)
-    beats += level_block(rng, full_head, 1 << 21)
-    beats += level_block(rng, full_head, (1 << 21) + 1, shuffle=True)
-    beats += interleave(full_tail)
-    beats += interleave(silent)
-    description = ("tail level against head level: zero tail, 32 x tail equal to the head level, "
-                   "the same with the head level 1 lower, full-scale heads at and 1 above the "
-                   "threshold, full-scale tails after a zero head, all zero")
-    return beats, [1, 2, 3, 0, 1, 2], [], description
+    reset = len(beats) + 4 * 290 + 1
+    beats += interleaved(rng)
+    beats += whole(rng, lengths=(260, 300, 256, 280))
+    description = ("tail store contents: full-scale tails, frames cut at 256, 257, 272 and 287 beats "
+                   "and at 288, 289, 305 and 319, a block dropped at a repeated beat after its tails "
+                   "followed by a good block, and a core reset in the tails followed by a block of "
+                   "short frames")
+    return beats, [1, 2, 3, 0, 2], [reset], description
 
 
 def case_tail_framing(rng):
@@ -220,23 +194,23 @@ def case_tail_framing(rng):
     beats = [beat for tid in range(4) for beat in sample_frame(tid, samples[tid])]
 
     beats += whole(rng, order=(1, 2, 3))
-    beats += level_block(rng, small_heads(rng), 0)
+    beats += quiet_block(rng)
 
     repeated = whole(rng)
     repeated.insert(640, (1, False, -32768, -32768))
     beats += repeated
-    beats += level_block(rng, small_heads(rng), 0)
+    beats += quiet_block(rng)
 
     beats += whole(rng, lengths=(320, 320, 320, 0))
-    beats += level_block(rng, small_heads(rng), 0)
+    beats += quiet_block(rng)
 
     reset = len(beats) + 1101
     beats += interleaved(rng)
-    beats += level_block(rng, small_heads(rng), 0)
-    description = ("levels of beats that do not count: a full-scale 321st beat after a zero tail, "
-                   "a block dropped whole, a block dropped at a repeated beat, a block closed "
-                   "by hydrophone 0 with hydrophone 3 missing and a core reset in a tail, each "
-                   "followed by a block with a zero tail")
+    beats += quiet_block(rng)
+    description = ("beats that must not reach the buffers or the tail store: a full-scale 321st beat "
+                   "after a zero tail, a block dropped whole, a block dropped at a repeated beat, a "
+                   "block closed by hydrophone 0 with hydrophone 3 missing and a core reset in a tail, "
+                   "each followed by a block with a zero tail")
     return beats, [0, 1, 2, 3, 0, 1], [reset], description
 
 
@@ -249,7 +223,7 @@ def check_intact(result, good, first_good):
     alone = []
     for tid, last, i, q in good:
         alone += unit.push(tid, last, i, q)
-    assert alone == [("block", block["buffers"], block["tail_strong"])], "good block after a fault differs"
+    assert alone == [("block", block["buffers"], block["tails"])], "good block after a fault differs"
     assert result["events"][-1][0] == "done"
     assert all(position <= first_good for kind, position in result["events"] if kind == "error")
 
@@ -261,8 +235,8 @@ def closing_case(build):
     return run
 
 
-# tail_strong of every block handed over, where the case is built for it
-TAILS = {"tail_level": [0, 0, 1, 0, 1, 1, 0], "tail_framing": [0, 0, 0, 1, 0, 0]}
+# non-zero tail words of every block handed over, where the case is built for it
+NONZERO_TAIL_WORDS = {"tail_store": [128, 48, 128, 128, 60], "tail_framing": [0, 0, 0, 96, 0, 0]}
 
 CASE_LIST = [
     ("interleaved", case_interleaved),
@@ -273,7 +247,7 @@ CASE_LIST = [
     ("random", case_random),
     ("unclosed", closing_case(case_unclosed)),
     ("short_last", closing_case(case_short_last)),
-    ("tail_level", case_tail_level),
+    ("tail_store", case_tail_store),
     ("tail_framing", case_tail_framing),
 ]
 
@@ -285,6 +259,14 @@ CASE_LIST = [
 def beat_word(beat):
     tid, last, i, q = beat
     return (int(last) << 36) | (tid << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def pack(i, q):
+    return "%08x" % (((q & 0xFFFF) << 16) | (i & 0xFFFF))
+
+
+def nonzero_tail_words(block):
+    return sum(word != (0, 0) for tail in block["tails"] for word in tail)
 
 
 def write_lines(path, lines):
@@ -304,17 +286,19 @@ def write_case(name, beats, offsets, resets, description):
         events.append(EVENT_ERROR if kind == "error" else EVENT_DONE)
 
     words = []
+    tail_words = []
     for block in result["blocks"]:
         for buffer in block["buffers"]:
-            for i, q in buffer:
-                words.append("%08x" % (((q & 0xFFFF) << 16) | (i & 0xFFFF)))
+            words.extend(pack(i, q) for i, q in buffer)
+        for tail in block["tails"]:
+            tail_words.extend(pack(i, q) for i, q in tail)
 
     write_lines(os.path.join(folder, "stream_in.mem"), ["%010x" % beat_word(b) for b in beats])
     write_lines(os.path.join(folder, "offsets.mem"), ["%x" % o for o in offsets] or ["0"])
     write_lines(os.path.join(folder, "resets.mem"), ["%08x" % r for r in resets] + ["ffffffff"])
     write_lines(os.path.join(folder, "events.mem"), ["%x" % e for e in events])
     write_lines(os.path.join(folder, "buffers.mem"), words)
-    write_lines(os.path.join(folder, "tails.mem"), ["%x" % block["tail_strong"] for block in result["blocks"]])
+    write_lines(os.path.join(folder, "tails.mem"), tail_words)
     write_lines(os.path.join(folder, "counts.mem"),
                 ["%x" % len(beats), "%x" % len(events), "%x" % len(result["blocks"]),
                  "%x" % len(offsets), "%x" % len(resets)])
@@ -324,8 +308,8 @@ def write_case(name, beats, offsets, resets, description):
         handle.write(description + ".\n")
         handle.write("%d beats, %d blocks handed over, %d framing errors, dropped beat ranges %s.\n" % (
             len(beats), len(result["blocks"]), events.count(EVENT_ERROR), result["dropped"]))
-        handle.write("tail_strong by block: %s.\n" % " ".join(str(int(block["tail_strong"]))
-                                                        for block in result["blocks"]))
+        handle.write("Non-zero tail words by block: %s.\n" % " ".join(str(nonzero_tail_words(block))
+                                                                  for block in result["blocks"]))
     return result
 
 
@@ -336,13 +320,12 @@ def main():
         result = write_case(name, beats, offsets, resets, description)
         if good:
             check_intact(result, *good[0])
-        if name in TAILS:
-            tails = [int(block["tail_strong"]) for block in result["blocks"]]
-            assert tails == TAILS[name], "%s: tail_strong %s, built for %s" % (name, tails, TAILS[name])
-        print("%-12s beats %5d  blocks %2d  errors %2d  tail_strong %s" % (
+        counts = [nonzero_tail_words(block) for block in result["blocks"]]
+        built = NONZERO_TAIL_WORDS.get(name, counts)
+        assert counts == built, "%s: tail words %s, built for %s" % (name, counts, built)
+        print("%-12s beats %5d  blocks %2d  errors %2d  tail words %s" % (
             name, len(beats), len(result["blocks"]),
-            sum(1 for kind, _ in result["events"] if kind == "error"),
-            "".join(str(int(block["tail_strong"])) for block in result["blocks"])))
+            sum(1 for kind, _ in result["events"] if kind == "error"), " ".join(str(count) for count in counts)))
 
 
 if __name__ == "__main__":
