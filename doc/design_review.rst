@@ -7,7 +7,7 @@ Clogher-ODM Design Review Findings
 
 The plan was reviewed by reading, against the requirements, before design work started, and a second
 reading of the plan added DR-15 to DR-18. The specification that followed changed the plan (section 4 of the
-specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. The power plan of the specification (section 16) was reviewed in the same way before its changes were taken as done, which added DR-33 to DR-36. DR-37 and DR-38 were found in the design by its own benches and model studies, and judged in the same way. Each finding below gives the failing case, its severity, the fix
+specification and DR-17) and was reviewed again in the same way, which added DR-19 to DR-31. DR-32 was found by the placement runs and judged in the same way. The power plan of the specification (section 16) was reviewed in the same way before its changes were taken as done, which added DR-33 to DR-36. DR-37 to DR-39 were found in the design by its own benches and model studies, and judged in the same way. DR-40 follows from the flip-flop count of the synthesis of the RTL with the tail store, read against the floorplan section of the specification. Each finding below gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that covers it. A finding is marked
 "not yet covered" until that test or run has been carried out on the design as it stands.
 
@@ -38,8 +38,9 @@ now in the specification (or the reason for none) and the test or run that cover
      - Overlap-add before the trial rotation leaves a tail sample 135 degrees off its head at an offset of
        3/8, which no trial rotation removes.
      - Serious
-     - Ingress rotates each tail sample by the previous block's offset before adding it. The first block
-       after a core reset is added unrotated.
+     - Ingress rotates tail samples 288 to 319 by the previous block's offset before adding them, and adds
+       them unrotated in the first block after a core reset. Samples 256 to 287 wait unrotated in the tail
+       store, and each transform rotates them by its own offset (DR-39).
      - Bench case offset38 and model study 3
    * - DR-4
      - The Newton step needs a subtraction between its two products, so the reciprocal is ready in cycle
@@ -130,9 +131,10 @@ now in the specification (or the reason for none) and the test or run that cover
        raises the null energy of the correct trial above that of the old one, so the search keeps 1/8 in
        every block.
      - Serious
-     - When the block's tail is strong (32 times its level ``|I| + |Q|`` above the head's), the four trial transforms replace buffer samples 0 to 31 by zero, and otherwise they read the full buffer. The final transform uses the full
-       buffer.
-     - Model study 3 (0 of 64 wrong choices against 25 of 64) and bench case drift
+     - A path within the stated spread of 32 samples puts its tail into samples 256 to 287. These are kept
+       unrotated in the tail store, and every transform adds them to words 0 to 31 rotated for its own
+       offset, so no trial sees a tail rotated for another one (DR-39).
+     - Model study 3 and bench case drift
    * - DR-18
      - The copy of one domain's reset, asserted asynchronously in the running domain, can clear an edge
        detector while a register samples its strobe (a partly loaded REG value), or cut an ERROR response.
@@ -264,6 +266,32 @@ now in the specification (or the reason for none) and the test or run that cover
        was larger than the difference between the right trial and its neighbor, so about 0.7% of clean
        blocks on a trial chose the neighbor (a block at +1/8 chose -1/8 with an EVM of -6.7 dB).
      - Serious
-     - Ingress flags a strong tail (32 times its ``|I| + |Q|`` above the head's), and only then do the trial
-       transforms zero samples 0 to 31. Other blocks are searched over the full buffer (sections 6.3 and 7.1).
-     - Bench case clean_trials (fails on the RTL before the fix), model study 6 and bench case drift
+     - Every transform reads the full buffer, with the tail store's samples 256 to 287 added to words 0 to 31
+       rotated for the transform's own offset (sections 6.3, 6.8 and 7.1, DR-39).
+     - Bench case clean_trials (fails on the RTL before the fix), model study 6 and bench cases drift and
+       strong_tail
+   * - DR-39
+     - Trial transforms that replaced words 0 to 31 by zero for a block with a strong tail searched a
+       224-sample window, whose leakage of every pilot and data carrier into the nulls decided the search on
+       clean blocks. Of two noise-free blocks at -1/8, the second, through y = 0.5 x[n] + x[n-16], chose
+       +1/8 with null energies of 163,750,488, 111,672,268, 100,971,848 and 144,786,968 for trials 0 to 3.
+       Over the full buffer with its tail rotated for -1/8 the same block gives 133,660,128, 588,
+       115,255,928 and 276,952,368.
+     - Serious
+     - Samples 256 to 287 of each hydrophone are kept unrotated in the tail store (``odm_tail_store``), and
+       every trial and the final transform read the full buffer and add them to words 0 to 31 rotated for
+       their own offset (sections 6.3, 6.8 and 7.1). Ingress has no strong-tail flag.
+     - Bench case strong_tail, which fails on the RTL before the fix (129 symbol mismatches, block 1 chooses
+       +1/8) and passes on the RTL with the tail store, and model study 7
+   * - DR-40
+     - The tail store adds 4,096 flip-flops, 42% of the 9,666 flip-flops and clock gates of route_18's
+       synthesis, and the synthesis of the RTL with the store has 13,999 flip-flops before scan. The
+       requirements set a starting utilization of 50% and a die of at most 3,900,000 um2. The netlist of
+       route_25 already fills 52.1% of the core, and its die of 3,897,494 um2 leaves the outline no room to
+       grow (targets table of "Clogher-ODM Acoustic OFDM Demodulator", and section 11.1 of the
+       specification), so the whole area of the store raises the starting utilization further above the
+       requirement.
+     - Serious
+     - None yet. The outline cannot grow, so the store's area must fit in it.
+     - ``make check-utilization`` on the synthesis of the RTL with the store, and the utilization of its
+       placement run. Not yet covered

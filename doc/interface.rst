@@ -409,11 +409,13 @@ and each hydrophone's frame ends with its ``s_axis_tlast``. Hydrophone 0
 starts every block and the ``s_axis_tlast`` of hydrophone 3 is its last
 beat. The hydrophones may arrive interleaved, with hydrophone 0 first at
 sample index 0 and hydrophone 3 last at index 319, or each whole in the
-order 0, 1, 2, 3. No other order is allowed. Interleaved arrival in the same
-order at every index is never stalled by the tail additions. When the order
-changes between indices, a tail beat that comes three cycles after its
-hydrophone's previous one is held for one cycle. When one hydrophone is sent
-whole, ``s_axis_tready`` can be low in every other cycle of its tail.
+order 0, 1, 2, 3. No other order is allowed. Within a block only tail
+samples 288 to 319 can hold the stream, because each is added to a buffered
+sample as it arrives. Interleaved arrival in the same order at every index
+is never held. When the order changes between indices, a beat of samples
+289 to 319 that comes three cycles after its hydrophone's previous one is
+held for one cycle. When one hydrophone is sent whole, ``s_axis_tready`` can
+be low in every other cycle while its samples 288 to 319 arrive.
 
 ``s_axis_tready`` is low while ``core_rst_n`` or the internal core reset is
 asserted, while ingress is not enabled by the sequencer (CTRL.ENABLE is 0

@@ -85,11 +85,16 @@ The block is built from the units below. Their sizes are given in section 3.1.
    * - ``odm_csr``
      - control and status registers in the core domain
    * - ``odm_ingress``
-     - sample stream, tail rotation, overlap-add, framing
+     - sample stream, framing, tail store writes, tail rotation and overlap-add
+   * - ``odm_tail_store``
+     - samples 256 to 287 of each hydrophone, unrotated, in four gated rings of flip-flops (section 6.8)
+   * - ``odm_tail_rotate``
+     - the ``(+-1 +-j)`` term of a tail sample, in ingress and in each FFT lane
    * - ``odm_sequencer``
      - block phases, buffer ownership, best-offset choice, unit clock enables
    * - ``odm_fft``
-     - two radix-2 lanes with a fused rotation and radix-4 pass, null energy, estimator service
+     - two radix-2 lanes with a fused tail addition, rotation and radix-4 pass, null energy, estimator
+       service
    * - ``odm_phase_rom``
      - sine and cosine table for twiddles and trial rotations
    * - ``odm_estimator``
@@ -113,8 +118,10 @@ The twiddle and rotation products use a table and a general multiplier. In the t
 document "High-level Intellectual Property Obfuscation via Decoy Constants" (section "Time-Multiplexed
 Constant Multiplication"), this is the multiplexed-constant (mux-mul) architecture. It was chosen because
 128 twiddles and 2,048 rotation phases are too many constants for a shared shift-and-add network to be
-smaller. The tail rotation in ingress multiplies by one of four constants (plus or minus one, plus or
-minus j, over the square root of two) and uses shift and add.
+smaller. The tail rotation multiplies by one of four constants (plus or minus one, plus or minus j, over
+the square root of two) and uses shift and add. Ingress rotates tail samples 288 to 319 by the previous
+block's offset. Samples 256 to 287 wait unrotated in the tail store, and each transform rotates them by
+its own offset before the trial rotation, so every trial is searched over the full buffer.
 
 3.1 Size
 --------
@@ -129,7 +136,8 @@ inserts and the floorplan removes. The flat netlist keeps no unit names, so the 
 taken from a synthesis of the same RTL with the flow's settings and every module boundary kept
 (``SYNTH_HIERARCHICAL=1``). Its total of 98,848 cells is 14.5% above the flat count, since synthesis
 cannot optimize across the kept boundaries. The shares are given in the following table, with buffers left
-out as above. The multipliers are the 18 x 18 Booth trees (``odm_mul``) of each unit.
+out as above. The multipliers are the 18 x 18 Booth trees (``odm_mul``) of each unit. That RTL has no tail
+store (section 6.8).
 
 .. list-table:: Synthesized size by unit
    :header-rows: 1
@@ -261,8 +269,9 @@ The spare budget counts 5,110 spare cells without their ties and diodes.
 
 The kit has no full-adder or half-adder cell, so every adder and multiplier is built from simple gates,
 and one multiplier takes 1,955 cells. The twelve multipliers alone take 23,460 cells, 24% of the total.
-About 9,600 flip-flops are needed, 3,790 of them in the estimator's windows and product registers
-(section 8.9). The block period of 18,000 cycles also needs two transform lanes (section 5.4), which
+The synthesis stage of the flow gives 13,999 flip-flops (``sg13g2_dfrbpq_1``) before scan for this RTL,
+4,096 of them in the tail store. The estimator's windows and product registers hold 3,790 (section 8.9).
+The block period of 18,000 cycles also needs two transform lanes (section 5.4), which
 doubles the lane logic and its multipliers.
 
 4 Memories
@@ -295,8 +304,9 @@ masks to all ones.
      - normal matrix, then the factors
 
 The spectra stay in the FFT banks after the final transform and the estimator reads them there. The
-hydrophone buffers are therefore free as soon as the final transform's first pass has read them, and the
-next block's ingress overlaps the rest of the final transform and the estimator.
+hydrophone buffers and the tail store, which is built from flip-flops (section 6.8), are therefore free as
+soon as the final transform's first pass has read them, and the next block's ingress overlaps the rest of
+the final transform and the estimator.
 
 .. include:: plan/schedule.rst
 

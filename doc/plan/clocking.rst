@@ -44,9 +44,12 @@ the block.
 
 Every clock gate of the RTL is an instance of ``odm_clock_gate``, which wraps the kit
 cell ``sg13g2_slgcp_1`` (latch on the low phase, ``GCLK`` = ``CLK`` AND the
-latched ``GATE`` OR ``SCE``). The top gates three unit clocks by activity, as
-the following table shows. The enables come from flip-flops of the sequencer
-on ``core_clk``.
+latched ``GATE`` OR ``SCE``). The top gates three unit clocks by activity, and
+the tail store gates each of its four rings, as the following table shows.
+The unit enables come from flip-flops of the sequencer on ``core_clk``. A
+ring's enable is the OR of its write strobe, a flip-flop of ingress, and its
+read shift, which the FFT decodes from its pass counter in the cycle of the
+shift (section 7.6).
 
 .. list-table:: Gated clocks
    :header-rows: 1
@@ -64,6 +67,9 @@ on ``core_clk``.
    * - ``ldl_clk``
      - ``ldl_clk_en``
      - Factorization and substitution
+   * - ring clock of hydrophone ``h``
+     - ``tail_we[h]`` OR ``tail_shift[h]``
+     - Ring ``h`` of the tail store, 1,024 flip-flops (section 6.8)
 
 ``scan_en`` drives ``SCE`` of every gate, so every flip-flop shifts in
 ``shift`` mode. The gated clocks are timed as part of ``core_clk``. The

@@ -14,22 +14,26 @@ A transform is started with a trial offset index ``t`` (0 to 3, for
 eps = -3/8, -1/8, +1/8 and +3/8 of a carrier spacing) and a pass kind. It
 runs three passes:
 
-1. The rotation pass reads each buffer once, one sample per cycle and lane,
+1. The rotation pass reads each buffer once, one sample per cycle and lane.
+   Sample ``n < 32`` first takes word ``n`` of its hydrophone's ring in
+   the tail store (sample ``256 + n``), rotated by ``exp(-j 2 pi eps)``
+   for the transform's own offset and added with saturation. The pass then
    multiplies sample ``n`` by ``exp(-j 2 pi eps n / 256)`` on the lane's
    complex multiplier and combines the first two radix-2 stages as a
-   radix-4 butterfly built from adders. In a trial transform with
-   ``zero_head`` set, the samples ``n = 0..31`` are replaced by zero and
-   not read.
+   radix-4 butterfly built from adders.
 2. Six radix-2 stages (stages 2 to 7) run in place in the banks. In each
    stage a lane transforms frame 0 and then frame 1, so the writes of one
    frame drain while the other frame is read.
 3. In a trial transform only, the null pass reads the 64 null carriers of
    all four spectra and sums ``I^2 + Q^2`` exactly into ``null_energy``.
 
-``zero_head`` is ingress's ``tail_strong`` (section 6.3). A tail that was
-rotated for another offset would sway the search, and a shortened window
-leaks every carrier into the nulls, so only a block with a strong tail has
-its words 0 to 31 left out.
+Every transform reads the full buffer. The tail within the stated delay
+spread of 32 samples lies in samples 256 to 287, which ingress keeps
+unrotated in the tail store (section 6.8). Each trial therefore adds that
+tail as it would be rotated if the trial's offset were right, and the final
+transform adds it for the chosen offset. Samples 288 to 319 are already in
+the buffer, rotated by ingress for the previous block's offset
+(section 6.3.2).
 
 After a final transform the four spectra stay in the banks in natural
 carrier order, where the estimator reads them. While the unit is idle it
@@ -39,10 +43,11 @@ also lends its eight multipliers and its bank read ports to the estimator.
 ---------
 
 The ports are listed below. All are synchronous to ``clk``. Every output
-except ``est_rd_data``, ``est_mul_p``, ``busy`` and the tied ``fb_a_we``
-and ``fb_a_wdata`` is driven by a flop. ``est_rd_data`` is a multiplexer
-after the SRAM wrapper registers, ``est_mul_p`` comes straight from the
-product registers and ``busy`` is a decode of the state register.
+except ``est_rd_data``, ``est_mul_p``, ``busy``, ``tail_shift`` and the
+tied ``fb_a_we`` and ``fb_a_wdata`` is driven by a flop. ``est_rd_data`` is
+a multiplexer after the SRAM wrapper registers, ``est_mul_p`` comes
+straight from the product registers, and ``busy`` and ``tail_shift`` are
+decodes of the state and count registers.
 
 =================== ===== ====== ================================================
 Port                Dir   Width  Description
@@ -52,7 +57,6 @@ Port                Dir   Width  Description
 ``start``           in    1      pulse, sampled only while ``busy`` is low
 ``final_pass``      in    1      final transform when 1, trial when 0
 ``offset``          in    2      trial offset index ``t``, sampled with ``start``
-``zero_head``       in    1      strong tail from ingress, sampled with ``start``
 ``busy``            out   1      high from the cycle after ``start`` up to and including ``done``
 ``src_done``        out   1      pulse, every buffer read of the transform is complete
 ``done``            out   1      pulse, last cycle of ``busy``
@@ -61,6 +65,8 @@ Port                Dir   Width  Description
 ``hb_en``           out   4      buffer read enables, buffer ``i`` in bit ``i``
 ``hb_addr``         out   32     buffer addresses, buffer ``i`` in bits ``8i+7:8i``
 ``hb_rdata``        in    128    buffer read data, ``{Q, I}`` each
+``tail_shift``      out   4      tail store read shift, ring ``i`` in bit ``i``
+``tail_word``       in    128    tail store output words, ring ``i`` in bits ``32i+31:32i``
 ``fb_a_*``          out   --     port A of the four banks, reads only (``fb_a_we`` = 0)
 ``fb_a_rdata``      in    128    port A read data
 ``fb_b_*``          out   --     port B of the four banks, writes and frame 1 reads
@@ -75,8 +81,8 @@ Port                Dir   Width  Description
 ``est_mul_carry``   out   336    eight 42-bit carry vectors of the products
 =================== ===== ====== ================================================
 
-A second ``start`` while ``busy`` is high is ignored. The buffers may be
-written by ingress from the cycle after ``src_done``.
+A second ``start`` while ``busy`` is high is ignored. The buffers and the
+tail store may be written by ingress from the cycle after ``src_done``.
 
 7.3 Bank Map
 ------------
@@ -110,7 +116,8 @@ output. Rounding is ``round(x, n) = floor((x + 2^(n-1)) / 2^n)``, an
 arithmetic shift after adding half an LSB, so ties go towards plus
 infinity. ``sat16`` clamps to -32,768 to 32,767.
 
-The table below gives the quantities of one frame. ``x`` is a buffer sample,
+The table below gives the quantities of one frame. ``w`` is a word of the
+frame's ring in the tail store, ``x`` a sample after the tail addition,
 ``(c, s)`` the cosine and sine from the phase table, ``A`` and ``B`` the
 points ``p`` and ``q = p + 2^stage`` of a butterfly, ``fl(v)`` is
 ``floor(v / 4096)``, and each complex quantity is given per component.
@@ -118,7 +125,10 @@ points ``p`` and ``q = p + 2^stage`` of a butterfly, ``fl(v)`` is
 ============= ======== ==================================================================
 Quantity      Bits     Definition
 ============= ======== ==================================================================
-x             16 + 16  buffer sample ``{Q, I}``, zero for ``n < 32`` in a trial with ``zero_head``
+w             16 + 16  tail store word ``n`` ``{Q, I}`` (sample ``256 + n``), ``n < 32``
+y             18 + 18  ``(+-1 +-j)`` term ``u`` of ``w`` for offset ``t`` (table of section 6.3.2)
+e             17 + 17  ``floor((181 y + 128) / 256)``
+x             16 + 16  buffer word ``n``, and ``sat16(word + e)`` for ``n < 32``
 (c, s)        18 + 18  phase table, 1.0 = 65,536
 r             22 + 22  ``(fl(xI c) - fl(xQ s), fl(xI s) + fl(xQ c))``, 1 = 1/16 LSB
 acc(q)        24 + 24  ``16 + sum_i r_i (-j)^(q i)``, i = 0..3, sample ``n = m + 64 i``
@@ -182,9 +192,9 @@ in clock edges after its issue cycle, as follows.
 ===== ==============================================================================
 Edge  Action
 ===== ==============================================================================
-1     request registers (``hb_*`` or ``fb_a_*``), phase table fold
+1     bank request registers (``fb_a_*``), phase table fold
 2     SRAM samples the request, phase table entry
-3     SRAM wrapper register, phase table sign, operand controls of each lane
+3     SRAM wrapper register or sample register, phase table sign, operand controls
 4     operand registers of the multipliers
 5     products
 6     complex sum ``r`` or ``t``, butterfly base
@@ -193,13 +203,36 @@ Edge  Action
 9     butterfly write in the bank
 ===== ==============================================================================
 
-Each lane registers its own copy of the operand controls at edge 3,
-because the lanes are placed at opposite edges of the die and one shared
-copy could not reach both operand selects within the period. The
-carry-in of the second butterfly level (the subtract flag of the right
-operand) is registered in each lane in the same way, reset and kept, since
-flat synthesis merged the two lanes' plain copies into one register that
-drove both lanes (run route_07, -0.095 ns into lane 1).
+The rotation pass reads the hydrophone buffers one cycle ahead of its
+issue, so that each lane can add the tail term in a stage of its own before
+the operand registers. The request for the first sample is registered at
+the edge that samples ``start``. The sample path is given in the following
+table, in the same edges.
+
+===== ==============================================================================
+Edge  Action
+===== ==============================================================================
+0     buffer request registers (``hb_en``, ``hb_addr``)
+1     SRAM samples the request, ring shifted (``tail_shift``), tail term ``y``
+2     SRAM wrapper register, scaled tail term ``e``, frame select of each lane
+3     sample register ``x``, the buffer word plus ``e`` saturated to 16 bits
+4     operand registers of the multipliers
+===== ==============================================================================
+
+``tail_shift`` is decoded in the issue cycle of word ``n < 32`` of a frame
+(step 0 of groups 0 to 31) and shifts the ring of that frame's hydrophone,
+rings 0 and 2 for frame 0 and rings 1 and 3 for frame 1. The lane takes the
+ring's output word in the same cycle. Every other sample gets a zero tail
+term. The words of a frame are issued in the order 0 to 31, which is the
+order of the ring.
+
+Each lane registers its own copy of the operand controls at edge 3 and of
+the frame select at edge 2, because the lanes are placed at opposite edges
+of the die and one shared copy could not reach both operand selects within
+the period. The carry-in of the second butterfly level (the subtract flag
+of the right operand) is registered in each lane in the same way, reset and
+kept, since flat synthesis merged the two lanes' plain copies into one
+register that drove both lanes (run route_07, -0.095 ns into lane 1).
 
 A radix-4 group has its outputs 0 and 2 summed at edge 8, clipped at
 edge 9 and written at edge 10 of its fourth sample, and its outputs 1 and 3
@@ -244,27 +277,33 @@ can be made on each service. Requests while ``busy`` is high are ignored.
 7.8 Memory Use
 --------------
 
-A trial transform reads 224 samples of each buffer when ``zero_head`` is
-set and all 256 otherwise, as the final transform does. In each radix-2 stage every bank is read 256 times on port A and
-written 256 times on port B. The rotation pass writes every bank 256 times,
-two writes per bank in every four cycles. The null pass reads each bank 32
-times on each port. ``hb`` is never written by the unit.
+Every transform reads all 256 samples of each buffer and shifts each ring
+of the tail store 32 times. In each radix-2 stage every bank is read 256
+times on port A and written 256 times on port B. The rotation pass writes
+every bank 256 times, two writes per bank in every four cycles. The null
+pass reads each bank 32 times on each port. ``hb`` and the tail store are
+never written by the unit.
 
 7.9 Accuracy
 ------------
 
-The model was compared with ``numpy.fft.fft / 16`` of the rotated (and, for
-trials with ``zero_head``, head-zeroed) buffer for uniform random buffers of up to 12,000 per
-component, which do not saturate, over all four offsets and both pass
-kinds. The error magnitude is given below in output LSBs.
+The model check (``tests/unit/fft/test_model.py``) compares the model with
+``numpy.fft.fft / 16`` of the rotated buffer, to which the tail is added
+exactly as ``exp(-j 2 pi eps)`` times the tail word, for uniform random
+buffers and tails of up to 12,000 per component, which do not saturate,
+over all four offsets and both pass kinds. The check fails above the
+limits below, in output LSBs. It must also reject a model that rotates the
+tail for a neighboring offset and one that leaves the tail out.
 
 ================================ ========
-Figure                           Value
+Figure                           Limit
 ================================ ========
-RMS error, complex magnitude     1.40
-Worst error, complex magnitude   6.20
-Worst phase table error          0.499
+RMS error, complex magnitude     1.5
+Worst error, complex magnitude   8.0
+Worst phase table error          0.5
 ================================ ========
+
+The worst phase table error is 0.499 LSB.
 
 7.10 Verification
 -----------------
@@ -276,24 +315,41 @@ reads every carrier back through ``est_rd_*``, and checks 250 sets of
 multiplier operands including the extreme values. It also checks the cycle
 counts of section 7.6, that no bank address is read and written in one
 cycle, that port A is never written, that no buffer is read after
-``src_done`` and that a second ``start`` while busy is ignored. The cases
-in ``tests/cases/unit_fft`` are generated from the model by
-``gen_vectors.py`` in the same folder.
+``src_done`` and that a second ``start`` while busy is ignored. The bench
+loads the tail store of each case through an ``odm_tail_store`` and checks
+that every pass shifts each ring exactly 32 times, that it leaves every
+ring as loaded, and that no ring is shifted while the unit is idle. The
+cases in ``tests/cases/unit_fft`` are generated from the model by
+``gen_vectors.py`` in the same folder, with 128 tail words a case in
+``tails.mem``. Bit 45 of ``params.mem`` is unused.
 
 ================ ====== ====== ===============================================
 Case             Offset Kind   Content
 ================ ====== ====== ===============================================
-0                0      trial  uniform random, up to 8,192
-1                3      trial  pilot and data carriers, two paths, offset +0.3
-2                1      final  uniform random, up to 16,384
-3                2      trial  full-scale uniform random, saturating
-4                3      final  full-scale tones and impulses, saturating
-5                0      final  pilot and data carriers, offset -0.1
-6                1      trial  values up to 3, rounding
+0                0      trial  uniform random buffers and tails, up to 8,192
+1                3      trial  pilot and data carriers, paths at 0 and 17,
+                               offset +0.3
+2                1      final  uniform random buffers and tails, up to 16,384
+3                2      trial  full-scale uniform random buffers and tails,
+                               saturating
+4                3      final  full-scale tones, impulses and tails,
+                               saturating
+5                1      final  pilot and data carriers, paths at 0 and 16,
+                               offset -1/8
+6                1      trial  buffers and tails up to 3, rounding
+7                2      final  tails up to 5 on a zero buffer, rounding
+8                3      trial  pilot and data carriers, paths at 0 and 32,
+                               offset +3/8
+9                3      final  pilot and data carriers, strong path at 32,
+                               offset +0.34
+10               2      trial  impulses on both sides of word 32 and in the
+                               tail
+11               0      final  full-scale tails on a zero buffer
 ================ ====== ====== ===============================================
 
-``run.sh`` also runs the model check ``test_model.py`` and a run with one
-expected bank word changed, which must fail.
+``run.sh`` also runs the model check ``test_model.py`` and two runs that
+must fail, one with an expected bank word changed and one with a loaded
+tail word changed.
 
 7.11 Implementation
 -------------------
@@ -302,6 +358,8 @@ The unit was synthesized flat with Yosys (``synth -booth``) on the
 slow-corner library (1.08 V, 125 C) and timed in OpenROAD after fanout
 buffering and gate sizing, without wires and with 3 % setup uncertainty.
 The SRAMs lie outside the unit. The results are estimates until placement.
+They were taken on lanes without the tail term and the sample register,
+and the unit has not been synthesized alone with them.
 
 =========================================== ============ ============
 Figure                                      ``abc -D``   Flow script

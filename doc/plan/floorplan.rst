@@ -44,6 +44,10 @@ SRAMs it fills 1.926 mm2, or 50.6% of the core (``make check-utilization``).
 A core of 2 x 1.926 = 3.853 mm2 at 2 to 1 would be 2,776 x 1,388 um, within
 one percent of the present core in each direction, so the outline is kept.
 
+The tail store (section 6.8) adds 4,096 flip-flops to that netlist, and the
+synthesis of this RTL holds 13,999 flip-flops before scan. Its starting
+utilization has not been measured against the outline.
+
 11.2 SRAM Strips
 ----------------
 

@@ -93,7 +93,7 @@ not split by unit.
      - 2.24
 
 Every buffer of the tree is the library's largest, at about seven sinks a
-leaf. Only the three unit clocks of section 10.2 are gated.
+leaf. In release 1.0 only the three unit clocks of section 10.2 are gated.
 
 16.2 Unit Activity
 ------------------
@@ -133,6 +133,10 @@ unit to do. Of the 316 of ``fft_clk``, 312 fall in the estimator phase.
 Within a unit, most registers with a load enable take a new value in only
 a few percent of the unit's cycles, while their clock pins toggle in every
 one of them (section 16.3).
+
+The four rings of the tail store (section 6.8) have clock gates of their
+own. A ring is clocked only for its 32 writes in a block and its 32 shifts
+in each transform, and its enable duty has not been measured.
 
 16.3 Plan by Group
 ------------------
@@ -220,6 +224,11 @@ clock pins and their leaf buffers and adds 209 clock gates.
      - 63,086 nJ
      - 48,520 nJ
      - -23.1%
+
+The budget holds release 1.0's flip-flops. The 4,096 flip-flops of the
+tail store and their four clock gates, and the tail term and sample
+registers of the lanes, are not in it, and their power has not been
+measured.
 
 The goal of 50,400 nJ is 106.87 mW over the run, so the plan leaves 3.7% of
 margin. The goal rests on the tree giving at least 23.2 mW with the spare

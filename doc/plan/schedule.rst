@@ -21,8 +21,9 @@ A block passes through the following phases:
    at once, and the best energy register is loaded one cycle later from
    ``null_energy``, which the transform holds until its next null pass.
 3. The final transform runs with the chosen offset. At its ``fft_src_done``
-   the buffers go back to ingress, ``prev_offset`` takes the chosen offset
-   and ``prev_valid`` is set, so ingress can receive the next block.
+   the buffers and the tail store go back to ingress, ``prev_offset`` takes
+   the chosen offset and ``prev_valid`` is set, so ingress can receive the
+   next block.
 4. At the final ``fft_done`` the estimator starts as soon as the
    normal-matrix memories hold no matrix, which is when the internal flag
    ``nm_full`` is low. ``nm_full`` is set with ``est_start`` and cleared
@@ -133,10 +134,8 @@ Ingress of block ``k+1`` starts when the final transform of block ``k``
 has read the buffers, at ``src_done`` 515 cycles after its start. The final
 transform then runs for 1,544 cycles more and the estimator for 4,609, so
 ingress has about 6,150 cycles before the engine could take the next block.
-It needs 1,286 cycles when the hydrophones come in a fixed order at every
-sample index, 1,328 in the random orders of the unit testbench and 1,538
-when each hydrophone arrives whole. A source that delivers a block within
-that window never lengthens the period.
+Ingress itself needs the cycles of section 6.4. A source that delivers a
+block within that window never lengthens the period.
 
 The factorization of block ``k`` starts 3 cycles after its ``est_done`` and
 runs for 3,341 cycles to its last ``sym_valid``. It holds the memories
@@ -183,8 +182,9 @@ any unit reports busy. It does not see a block that ingress is still
 receiving.
 
 Reset clears every phase, both ownership flags, ``prev_valid`` and
-``offset_valid``. The first block after a reset is then added with
-unrotated tails.
+``offset_valid``. Ingress then adds tail samples 288 to 319 of the first
+block after a reset unrotated. Its samples 256 to 287 are rotated by each
+transform as in every block, since they do not depend on ``prev_offset``.
 
 5.8 Implementation
 ------------------
@@ -209,5 +209,6 @@ chosen offset against ``model/sequencer.py`` over 40 searches with ties and
 extreme energies, buffer and memory ownership, that no ``est_start``
 comes while a matrix waits for the solver (also with the symbol stream held
 for 3,000 cycles after ``nm_free``), the clock enables, that
-``prev_offset`` stays constant while ingress receives, the overlap of
-ingress with the estimator, ENABLE cleared, and a reset inside a block.
+``prev_offset`` stays constant while ingress receives (it rotates tail
+samples 288 to 319), the overlap of ingress with the estimator, ENABLE
+cleared, and a reset inside a block.

@@ -136,21 +136,25 @@ design. The review findings are those of the design review.
    * - ``+test=workload +case=workload``
      - Four blocks back to back, hydrophones interleaved, both streams never stalled. Prints ``FIGURE block_cycles``
      - Block period, activity for power
-   * - ``+test=cases +case=basic,delay32,residual``
-     - Single path, delay spread of 32 samples, residual offset of 1/8
-     - DR-1, DR-15, DR-2
+   * - ``+test=cases +case=basic,delay32,residual,clean_trials,strong_tail``
+     - Single path, delay spread of 32 samples, residual offset of 1/8. Four clean blocks, one on each trial
+       offset. Two clean blocks at -1/8, the second with a path at delay 16 whose tail fills words 0 to 15
+       of the tail store
+     - DR-1, DR-15, DR-2, DR-38, DR-39
    * - ``+test=cases +case=offset38,quiet``
-     - Four blocks at an offset of 3/8, tail rotation from the second block. Four blocks of noise alone, whose
-       trial choices hang on the exact null-energy sums
+     - Four blocks at an offset of 3/8, rotation of tail samples 288 to 319 from the second block. Four
+       blocks of noise alone, whose trial choices hang on the exact null-energy sums
      - DR-3, null-energy arithmetic
    * - ``+test=cases +case=drift,reg``
-     - Offset drifting from 1/8 to 3/8 with a path at delay 32, chosen offsets read back. REG written before
-       the blocks and during two factorizations
+     - Offset drifting from 1/8 to 3/8 with a path at delay 32, whose tail each trial rotates for its own
+       offset, chosen offsets read back. REG written before the blocks and during two factorizations
      - DR-17, DR-25
-   * - ``+test=cases +case=whole,hot,illcond,fade16``
+   * - ``+test=cases +case=whole,hot,illcond,fade16,full_tail``
      - Hydrophones sent whole, input 8 dB above nominal. Indefinite normal matrix whose pivot subtraction
-       overflows both ways. Centre pilots faded, so the low bits of the neighbor-ratio sums reach the symbols
-     - Sample stream rules, DR-7, ratio arithmetic
+       overflows both ways. Centre pilots faded, so the low bits of the neighbor-ratio sums reach the
+       symbols. Full-scale tail beats, whose rotated part drives words 0 to 31 to full scale in every
+       transform
+     - Sample stream rules, DR-7, ratio arithmetic, tail saturation
    * - ``+test=cases +case=framing,framing_tlast``
      - 319 and 321 beats, a missing TLAST, a block opened by hydrophone 1, each followed by a good block
      - DR-9, DR-16
@@ -275,9 +279,11 @@ from its first block.
 13.5 Results
 ------------
 
-The results on the current design are given in the following table. The
-times are simulation CPU times of the Verilator build, 17.4 s for all
-runs together.
+The twelve runs pass on this RTL under Verilator, with the results in the
+following table. The times are simulation CPU times of the Verilator build
+of commit 577422c, 17.4 s for all runs together, in which the second and
+fifth runs held only the cases marked. They have not been measured on this
+RTL.
 
 .. list-table:: Results
    :header-rows: 1
@@ -289,8 +295,8 @@ runs together.
    * - ``workload``
      - 0.89
      - Pass, ``block_cycles`` 15,197
-   * - ``cases basic,delay32,residual``
-     - 1.48
+   * - ``cases basic,delay32,residual,clean_trials,strong_tail``
+     - 1.48 (first three)
      - Pass
    * - ``cases offset38,quiet``
      - 1.76
@@ -298,8 +304,8 @@ runs together.
    * - ``cases drift,reg``
      - 1.81
      - Pass
-   * - ``cases whole,hot,illcond,fade16``
-     - 1.88
+   * - ``cases whole,hot,illcond,fade16,full_tail``
+     - 1.88 (first four)
      - Pass
    * - ``cases framing,framing_tlast``
      - 2.37
@@ -326,8 +332,9 @@ runs together.
 ``block_cycles`` is counted from the first accepted beat of one block to
 the first accepted beat of the next. The largest period from the second to
 the third block onwards is printed, since the first period has no earlier
-block to wait for. All runs together reach 98.4 % of the RTL lines and
-97.3 % of its branches.
+block to wait for. The runs of commit 011c25e together reached 98.4 % of
+the RTL lines and 97.3 % of its branches. Coverage has not been measured on
+this RTL.
 
 13.6 Limits
 -----------
@@ -354,6 +361,9 @@ are checked only in part.
   and the guard bench checks how the bit is set, cleared and reset
   (section 15.5).
 - SRAM timing follows the kit's functional models without delays.
+- The BUSY reference allows 256 cycles of padding, while a frame of ``L``
+  beats takes ``288 - L`` (section 6.5). No frame of the runs that compare
+  BUSY is shorter than 319 beats, so none is padded.
 
 13.7 Surviving Mutants
 ----------------------
