@@ -117,7 +117,7 @@ Case            Blocks Channel                              Offset           SNR
 basic           1      one path per hydrophone              +1/8             none     2
 workload        4      4 paths up to 20 samples             +0.14            25       2 2 2 2
 delay32         2      paths at 0 and 32, 5 in all          -1/8             30       1 1
-residual        3      4 paths up to 20 samples             0                30       1 1 1
+residual        3      4 paths up to 20 samples             0                30       1 1 2
 offset38        4      4 paths up to 20 samples             +3/8             25       3 3 3 3
 drift           4      dominant path at 32                  +0.125 to +0.375 25       2 2 3 3
 whole           2      4 paths, hydrophones whole           -3/8             25       0 0
@@ -125,9 +125,11 @@ framing         4      319 beats, good, 321 beats, good     +1/8             25 
 framing_tlast   4      no TLAST, good, wrong first, good    -1/8             25       1 1 (dropped) 1
 hot             2      4 paths, 8 dB above nominal          -1/8             30       1 1
 illcond         2      4 paths up to 20 samples             +1               30       3 3
-quiet           4      gain 0, receiver noise only          0                54.5     0 0 2 0
+quiet           4      gain 0, receiver noise only          0                54.5     2 1 2 0
 fade16          2      two equal paths 16 samples apart     -1/8             30       1 1
 clean_trials    4      same samples, no channel             each trial       none     2 0 1 3
+full_tail       1      flat, tail beats at full scale       -1/8             none     1
+strong_tail     2      flat, then 0.5 at 0 and 1 at 16      -1/8             none     1 1
 =============== ====== ==================================== ================ ======== ==================
 
 The cases cover the following points.
@@ -139,12 +141,12 @@ The cases cover the following points.
 * ``residual`` sits at a residual offset of 1/8 from the two nearest trials,
   so the neighbor gains carry the leakage. Either neighboring trial is
   right.
-* ``offset38`` keeps an offset of 3/8. The first block is added without tail
-  rotation (135 degrees of tail error), the later ones with it.
+* ``offset38`` keeps an offset of 3/8. The first block adds its samples 288
+  to 319 without rotation, the later ones rotated by the previous choice.
 * ``drift`` moves the offset from trial 2 to trial 3 under a dominant path at
-  delay 32. The third block's tail (+0.34) is rotated by the second block's
-  choice (+1/8), 0.215 carrier short, and the search must still pick
-  trial 3.
+  delay 32, whose tail lies in samples 256 to 287. Every trial rotates that
+  tail for its own offset, so the search must pick trial 3 in the third
+  block although the second block chose trial 2.
 * ``framing`` and ``framing_tlast`` send each framing fault followed by a
   good block. The short, long and unterminated blocks are handed over with
   the framing error set. The block that opens with the wrong hydrophone is
@@ -157,17 +159,27 @@ The cases cover the following points.
   indefinite and the pivot subtraction overflows in both directions, so the
   saturation must keep the sign of each wrapped pivot.
 * ``quiet`` holds receiver noise alone, about 2.7 LSB rms per component.
-  The best two null metrics of its blocks are 20, 101, 4 and 183 counts
+  The best two null metrics of its blocks are 40, 10, 256 and 219 counts
   apart, so the trial choice rests on the exact null-energy sum.
 * ``fade16`` puts a null on carrier 16m + 8, the centre pilot of every
   cluster, so the pilot energy behind the neighbor ratios falls to about
   1/70 and 1/900 of the workload's, and the low bits of the ratio sums
   reach the symbols.
 * ``clean_trials`` sends four clean blocks with zero tails, one on each
-  trial offset, the same samples on every hydrophone. Each chose the trial
-  below the right one when every trial transform zeroed samples 0 to 63.
-  The first is built from the carrier map of section 2 and a fixed bit
-  string, at +1/8. The data of the block at -3/8 come from a bit search.
+  trial offset, the same samples on every hydrophone. A search that zeroes
+  samples 0 to 63 in every trial transform chooses the trial below the
+  right one in each. The first is built from the carrier map of section 2
+  and a fixed bit string, at +1/8. The data of the block at -3/8 come from
+  a bit search.
+* ``full_tail`` drives one part of every word 0 to 31 to full scale in
+  every transform, through the saturation of the sample stage.
+* ``strong_tail`` sends a flat block and then a block through a direct path
+  of 0.5 and a path of 1 at delay 16, both at -1/8 with the data of a fixed
+  bit string. The second block's tail is stronger than 1/32 of its head. A
+  search that zeroes samples 0 to 31 for such a block chooses +1/8 (null
+  energies 163,750,488, 111,672,268, 100,971,848 and 144,786,968), and the
+  search over the full buffer gives 57,932,376, 588, 53,035,316 and
+  162,074,668.
 
 Every case folder holds the files below. Each ``.mem`` file starts with a
 ``//`` comment line saying that it is generated, which ``$readmemh`` skips.
@@ -186,7 +198,7 @@ File                Content
 ------------
 
 The studies are run by ``python3 model/study.py N`` (all when no number is
-given). Each takes less than 20 s, but study 6 about 4 minutes. The figures below are their output.
+given). All seven take about 4 minutes 20 s. The figures below are their output.
 
 12.6.1 Direct-gain interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,30 +256,27 @@ The offset drifts over six blocks (+0.125, +0.17, +0.22, +0.27, +0.32,
 channels. A block is clear when its offset lies within 1/16 of a trial.
 Command ``python3 model/study.py 3``.
 
-============== ============ ============= ============ ===============
-Tail rotation  Zero 0..31   Wrong, clear  Wrong, near  Mean residual
-============== ============ ============= ============ ===============
-yes            strong tail  0/64          6/32         0.053
-yes            always       0/64          6/32         0.053
-yes            never        25/64         16/32        0.103
-no             strong tail  0/64          6/32         0.053
-no             always       0/64          6/32         0.053
-no             never        27/64         16/32        0.109
-============== ============ ============= ============ ===============
+============== ============== ============= ============ ===============
+Tail rotation  Tail 256..287  Wrong, clear  Wrong, near  Mean residual
+============== ============== ============= ============ ===============
+yes            per trial      0/64          0/32         0.050
+yes            last choice    25/64         16/32        0.103
+no             per trial      0/64          0/32         0.050
+no             last choice    27/64         16/32        0.109
+============== ============== ============= ============ ===============
 
-The smallest possible mean residual is 0.050. Without the zeroed head the
-search tends to stay on the offset whose rotation was applied to the tail,
-and misses about 40 % of the clear blocks. The dominant path at delay 32
-makes every tail of this study strong, so the rule zeroes samples 0 to 31
-in every block, and the metric then does not depend on the tail rotation.
-A block near the midpoint between trials can go either way.
+The tail rotation column applies to samples 288 to 319. The smallest
+possible mean residual is 0.050. With samples 256 to 287 rotated for each
+trial the search makes no wrong choice. With them rotated by the last
+choice, as samples 288 to 319 are, it tends to stay on the offset of that
+rotation and misses about 40 % of the clear blocks.
 
 12.6.4 Bit-exact chain against the reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Five blocks through four paths of up to 20 samples at an offset of +0.14
 are demodulated by ``odm.demodulate`` and by the reference. The first block
-is left out, because its tail is added without rotation. EVM is relative to
+is left out, because its samples 288 to 319 are added without rotation. EVM is relative to
 the transmitted data symbols, and SER counts QPSK decision errors over 512
 symbols. Command ``python3 model/study.py 4``.
 
@@ -319,19 +328,50 @@ flat channel without noise through the bit-exact search. Command
 ``python3 model/study.py 6``.
 
 =================== ======== =========================
-Zero 0..31          Wrong    Runner-up over chosen
+Metric              Wrong    Runner-up over chosen
 =================== ======== =========================
-strong tail         0/2000   125,284
-always              0/2000   1.126
-never               0/2000   125,284
-0..63 always        6/2000   1.005
+per trial           0/2000   125,284
+zeroed if strong    0/2000   125,284
 =================== ======== =========================
 
-No tail of these blocks is strong, so the rule reads the full buffer, and
-the runner-up's null energy is at least 125,000 times the chosen one's.
-With samples 0 to 31 zeroed in every block the margin falls to 12.6 %. The
-last row zeroes samples 0 to 63 in every block, the window that the rule
-replaced (DR-38), and six blocks then choose the trial below the right one.
+No tail of these blocks is strong, so both metrics read the full buffer,
+and the runner-up's null energy is at least 125,000 times the chosen
+one's. The second row is the search that zeroes samples 0 to 31 of a
+block whose tail level exceeds 1/32 of its head level.
+
+12.6.7 Offset search on strong tails
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block follows a flat block on the same trial, so samples 288 to 319
+are rotated right, and passes ``g x[n] + x[n - d]`` without noise, with
+random data, trial and phase. In the rows marked own each hydrophone has a
+phase of its own on each path. The table gives the wrong choices out of
+100 blocks and the smallest runner-up over chosen, for the search of the
+design and for the search that zeroes samples 0 to 31 of a strong tail.
+Every tail of the study is strong. Command ``python3 model/study.py 7``.
+
+===== ===== ====== ========= ============ ========= ============
+Delay Gain  Phase  Wrong     Runner-up    Wrong,    Runner-up,
+                                          zeroed    zeroed
+===== ===== ====== ========= ============ ========= ============
+16    0.3   same   0/100     79,300       0/100     1.082
+16    0.3   own    0/100     149,500      0/100     1.113
+16    0.4   same   0/100     65,130       0/100     1.027
+16    0.4   own    0/100     138,900      0/100     1.091
+16    0.5   same   0/100     62,540       1/100     1.003
+16    0.5   own    0/100     86,210       0/100     1.001
+32    0.3   same   0/100     175,700      0/100     1.348
+32    0.3   own    0/100     147,400      0/100     1.320
+32    0.4   same   0/100     200,300      0/100     1.479
+32    0.4   own    0/100     171,000      0/100     1.280
+32    0.5   same   0/100     204,600      0/100     1.310
+32    0.5   own    0/100     181,000      0/100     1.327
+===== ===== ====== ========= ============ ========= ============
+
+The search of the design chooses right in all 1,200 blocks, with the
+runner-up at least 62,000 times the chosen trial's energy. The zeroed
+search chooses wrong once, and its margin falls to 0.1 %. The flat blocks
+chose right in every pair.
 
 12.7 Limits
 -----------
@@ -339,8 +379,8 @@ replaced (DR-38), and six blocks then choose the trial below the right one.
 The model covers good and malformed streams with ENABLE set, no reset after
 the first beat and REG at its reset value. Backpressure on either stream
 changes only the timing. A REG write changes the symbols of the blocks
-whose solve starts after it, and a core reset makes the next block's tail
-unrotated, so a testbench that does either must not compare the blocks
+whose solve starts after it, and a core reset makes the next block add
+its samples 288 to 319 unrotated, so a testbench that does either must not compare the blocks
 affected against these vectors. The channel has integer path delays and a
 pure carrier offset. Time compression by Doppler, fractional delays and
 impulsive noise are not modelled.

@@ -81,9 +81,9 @@ The cases with a pivot of zero or below are written to ``tests/cases`` by
 takes the input of a case of section 12.5, with the same seed, and is
 demodulated with the guard and the REG value given below. ``a1_zero``,
 ``a1_negative`` and ``a1_saturate`` hold the first block of their source.
-``a1_illcond`` and ``a1_fade16`` hold every block of it, at the REG value
-with which the A0 testbench runs the source, and replace it in the bench
-of A1 (section 15.5). Besides the files of section 12.5, each folder holds
+``a1_illcond``, ``a1_fade16`` and ``a1_full_tail`` hold every block of it,
+at the REG value with which the A0 testbench runs the source, and one with
+a guarded carrier replaces its source in the bench of A1 (section 15.5). Besides the files of section 12.5, each folder holds
 ``guard.mem``, which gives REG and then the number of guarded carriers of
 each block. The generator fails when the first guarded carrier, its pivot
 or its subtraction differ from the values in the table. For a case that
@@ -91,28 +91,28 @@ holds every block, it also fails when the input beats differ from the
 source's ``stream_in.mem``, when the symbols without the guard differ from
 the source's ``symbols_out.mem``, or when the guard changes no symbol.
 
-=============== ======== ======== ========= ======== ============ =========
-Case            Source   REG      Carrier   Pivot    Subtraction  Guarded
-=============== ======== ======== ========= ======== ============ =========
-a1_zero         fade16   5,402    239       0        0            49
-a1_negative     fade16   64       253       -4,088   -4,088       254
-a1_saturate     illcond  64       186       -32,768  -388,099     187
-a1_illcond      illcond  64       186       -32,768  -388,099     187 136
-a1_fade16       fade16   64       253       -4,088   -4,088       254 0
-=============== ======== ======== ========= ======== ============ =========
+=============== ========== ======== ========= ======== ============ =========
+Case            Source     REG      Carrier   Pivot    Subtraction  Guarded
+=============== ========== ======== ========= ======== ============ =========
+a1_zero         full_tail  32,767   254       0        0            118
+a1_negative     illcond    64       179       -32,409  -32,409      180
+a1_saturate     illcond    32       179       -32,768  -33,631      180
+a1_illcond      illcond    64       179       -32,409  -32,409      180 136
+a1_fade16       fade16     64       none                            0 0
+a1_full_tail    full_tail  64       254       -32,703  -32,703      255
+=============== ========== ======== ========= ======== ============ =========
 
 The carrier, pivot and subtraction columns belong to the first guarded
 carrier of block 0, and the guarded column gives the count of each block.
-In ``a1_zero`` no carrier before 239 is guarded, so its exact zero is the
-same in A0, and the REG value was found by a search over REG with the
-model. ``a1_negative`` and ``a1_saturate`` end with the pivot of carrier 0
-at -32,768, which the pivot register holds after the block.
+In ``a1_zero`` the zero is the first pivot of the block that is not
+positive, so it is the same in A0, and the REG value was found with the
+model. In ``a1_saturate`` the pivot subtraction of carrier 179 is below
+-32,768, and the saturated pivot keeps its sign.
 
-The first block of ``a1_illcond`` and ``a1_fade16`` gives the symbols of
-``a1_saturate`` and ``a1_negative``. The second block of ``a1_illcond`` is
-guarded from carrier 135 (pivot -8,247) down. The second block of
-``a1_fade16`` has no pivot of zero or below, so its symbols are those of
-``fade16``.
+The first block of ``a1_illcond`` gives the symbols of ``a1_negative``, and
+its second block is guarded from carrier 135 down. No pivot of either block
+of ``a1_fade16`` is zero or below, so its symbols are those of ``fade16``,
+and the case shows that the guard stays idle on a block that A0 solves.
 
 15.5 Verification
 -----------------
@@ -121,9 +121,10 @@ guarded from carrier 135 (pivot -8,247) down. The second block of
 patch applied, the benches, the cases and the model) and writes
 ``build/a1/design.json``. Its bench is the A0 testbench with the patch
 ``eco/a1_tb.patch``, with the twelve runs of section 13.4. The A0 vectors
-of ``illcond`` and ``fade16`` hold pivots below zero, so
-``eco/a1_design.py`` puts ``a1_illcond`` and ``a1_fade16`` in their place,
-and the run becomes ``+test=cases +case=whole,hot,a1_illcond,a1_fade16``.
+of ``illcond`` and ``full_tail`` hold pivots of zero and below, so
+``eco/a1_design.py`` puts ``a1_illcond`` and ``a1_full_tail`` in their
+place, and the run becomes
+``+test=cases +case=whole,hot,a1_illcond,fade16,a1_full_tail``.
 It fails when a case to be replaced has no A1 folder. The testbench reads
 every case from ``tests/cases/NAME`` under the project root, as in A0.
 
