@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=cases +case=basic,delay32,residual,clean_trials,strong_tail",
-      "+test=cases +case=offset38,quiet",
+      "+test=cases +case=offset38,quiet,near_tie",
       "+test=cases +case=drift,reg",
       "+test=cases +case=whole,hot,illcond,fade16,full_tail",
       "+test=cases +case=framing,framing_tlast",

@@ -324,6 +324,16 @@ CASE_LIST = [
                {"bits": STRONG_TAIL_BITS, "eighths": -1, "phase": 0.0,
                 "paths": [(0, 0.5), (16, 1.0)]}],
      "blocks": [good(), good()], "trials": [1, 1]},
+
+    {"name": "near_tie",
+     "text": "Three blocks of receiver noise alone (channel gain 0), 62 dB below the "
+             "nominal pilot level. The best two null metrics of the blocks are 3, 81 and "
+             "5 counts apart. In the first and third blocks that is less than twice the "
+             "weight of bit 3 of the null-energy sum, so the choice rests on its lowest "
+             "bits. The case has a seed of its own, taken "
+             "for those near ties.",
+     "paths": scaled(single_path(), 0.0), "offsets": 0.0, "snr_db": 62.0, "seed": 16,
+     "blocks": [good() for _ in range(3)], "trials": [3, 0, 0]},
 ]
 
 
@@ -498,7 +508,8 @@ def main():
     for number, case in enumerate(CASE_LIST):
         if args.names and case["name"] not in args.names:
             continue
-        counts, blocks, problems = write_case(case, args.seed + 100 * number, args.reg)
+        seed = case.get("seed", args.seed + 100 * number)
+        counts, blocks, problems = write_case(case, seed, args.reg)
         offsets = " ".join("-" if block["dropped"] else str(block["offset"]) for block in blocks)
         print("%-14s beats %5d  symbols %4d  blocks %d  sticky %d  trials %s"
               % (case["name"], counts[0], counts[1], counts[2], counts[3], offsets))
