@@ -376,14 +376,13 @@ survivors below were each simulated as a hand-made copy of the RTL in all
 twelve runs, with every port traced at every clock edge. That is
 simulation evidence, not a proof.
 
-The draw of this commit's RTL (release runs of route_25, commit f5829bd)
-catches 28 of 30 mutants of the whole design and 15 of 20 of the control
-logic. Its survivors are the table's ack synchronizer, estimator row,
-estimator write, solver window, FFT read mask and hb1 rows, and one more:
-``u_fft.null_carry[3]`` inverted in the null-energy sum (``rtl/odm_fft.sv``,
-the low 20 bits of ``null_low``). It was not simulated by hand, and no
-case yet catches it; it stands as a weakness of the bench until a case
-whose trial choice rests on that bit of the null sum is added.
+The draw of the RTL with the tail store (``signoff run --only
+mutants,coverage`` of commit 5cc4161) catches 29 of 30 mutants of the whole
+design and 15 of 20 of the control logic. Its survivors are the table's ack
+synchronizer, estimator row, estimator write, solver window, solver start
+and FFT read mask rows. The case ``near_tie`` catches
+``u_fft.null_carry[3]`` inverted in the null-energy sum, which survived the
+draw before it: its third block chooses another trial with the mutant.
 
 .. table:: Surviving mutants
 
