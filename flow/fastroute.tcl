@@ -5,10 +5,10 @@
 
 set_routing_layers -signal Metal2-Metal5
 
-# Metal2 carries most pin access, so it is derated hardest. The
-# horizontal layers give one track more per cell than before the tail
-# store, whose area left band C's east side one horizontal track short
-# (9 cells of overflow at x = 2,040 um).
+# Metal2 carries most pin access, so it is derated hardest. These values
+# set the placer's congestion estimate only (flow/route.tcl sets the
+# router's); Metal3 and Metal5 are derated a little less since the tail
+# store, so that the estimate does not spread band C's east side.
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
