@@ -292,6 +292,8 @@ now in the specification (or the reason for none) and the test or run that cover
        specification), so the whole area of the store raises the starting utilization further above the
        requirement.
      - Serious
-     - None yet. The outline cannot grow, so the store's area must fit in it.
-     - ``make check-utilization`` on the synthesis of the RTL with the store, and the utilization of its
-       placement run. Not yet covered
+     - None. The outline is frozen, so the store's area is placed in it, with the placement density target
+       raised to 0.72 (runs route_26 and route_27). The starting utilization stays open in ``tb/pending``.
+     - ``make check-utilization`` on the synthesis of the RTL with the store reads 58.3%, outside 50 +/- 5%.
+       The floorplan check of route_27 passed, with 72.8% of the core and cells filling 65.9% of the free
+       area

@@ -81,6 +81,9 @@ lists each run.
    route_25    sign-off     -0.095    -0.299     0.036       n/a         0      n/a            route_25.rst (base flow)
    route_25    release      -0.027    -0.044     0.071       n/a         0      1.789 (67.2%)  route_25.rst, route_25.png (A0)
    route_25    release      -0.027    -0.044     0.072       n/a         0      1.789 (67.2%)  route_25.rst (A1)
+   route_26    clock tree   -0.167    -0.481     n/a         n/a         n/a    n/a            route_26.rst (DPL-0036)
+   route_27    global rt.   -0.856    n/a        n/a         9           n/a    2.001 (72.8%)  route_26.rst (GRT-0116)
+   route_28    global rt.   -0.403    -3.766     0.097       1           n/a    n/a            route_26.rst (GRT-0116)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

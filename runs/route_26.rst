@@ -1,0 +1,68 @@
+.. ----------------------------------------------------------------------
+.. route_26.rst
+.. First layouts with the tail store
+.. ----------------------------------------------------------------------
+
+==========================================
+Runs route_26 to route_29: the Tail Store
+==========================================
+
+The search over the full buffer keeps tail samples 256 to 287 of each
+hydrophone in a store of 4,096 flip-flops (section 6.8 of the
+specification). These runs are ``make NUM_CORES=8 finish`` of that RTL
+from an empty build folder, each restarted at the stage whose inputs
+changed.
+
+1 Size of the Store
+===================
+
+The synthesized netlist has 13,999 flip-flops (route_18's held 9,666
+flip-flops and clock gates), and ``make check-utilization`` reads::
+
+    FAIL  start_utilization  58.3% of the core (98736 cells 1449765 um2,
+          SRAMs 769382 um2, core 3806647 um2), target 50 +/- 5%
+
+The outline is frozen, so the placer fills 64.7% of the core outside the
+SRAMs and their keep-outs
+(``GPL-0019``), and the store's area stays open (DR-40, ``tb/pending``).
+
+2 route_26: Clock-Tree Legalization
+===================================
+
+At the placement density of 0.65 the placer packed the pocket between
+``hb3``, ``fb2`` and the north-east corner to 95% (77,366 of 81,255 um2,
+65,193 of it ring flops with their tie cells), and the legalizer after the
+tree could not place five flops of ring 3::
+
+    [INFO DPL-0035]  u_tail_store.g_ring\[3\].ring\[686\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+Every flop of the kit has a reset pin, so each of the store's flops had a
+tie cell. The rings now take the core reset, which removes 4,096 cells,
+and the density target is 0.72, about seven points above the placer's
+utilization (commit 523ba7f).
+
+3 route_27 and route_28: Global Route
+=====================================
+
+route_27 placed with a worst setup slack of -0.049 ns (TNS -0.109 ns)
+and passed all 17 items of ``check_floorplan.tcl`` (72.8% of the core with
+the SRAMs, cells filling 65.9% of the free area, 14,725 scan flops in 16
+chains). After the tree and its hold repair (2,728 hold buffers) setup
+stood at -0.856 ns. Global routing ended with 9 cells of horizontal
+overflow (1 on Metal3, 8 on Metal5), all in a column at x = 2,037 to
+2,066 um, y = 187 to 432 um, on the east side of band C (``GRT-0116``).
+
+route_28 lowered the placer's Metal3 and Metal5 derating
+(``flow/fastroute.tcl``). Its tree ended at -0.403 ns (TNS -3.766 ns,
+hold +0.097 ns), and global routing at 1 cell of overflow on Metal3 in
+the same column, because the router's own derating (``flow/route.tcl``)
+had not changed::
+
+    Metal3          726479        475712           65.48%             1 /  0 /  1
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+route_29 gives the router Metal3 at 0.20 and Metal5 at 0.05 (from 0.25
+and 0.10). Editing ``flow/fastroute.tcl``, which the floorplan stage
+reads, cleared the placement of route_28 as well, so route_29 starts
+again from the floorplan with the same placement inputs.
