@@ -6,11 +6,12 @@
 # The floorplan stores the derating of flow/fastroute.tcl, which the placer
 # uses for its congestion estimate. The router gets more of Metal3 and
 # Metal5, because at those values route_02 ended with 125 units of
-# horizontal overflow spread over band B. With the tail store, 0.25 and
-# 0.10 left one cell at x = 2,040 um in band C one horizontal track short
-# (GRT-0116), so the router gets a little more of both.
+# horizontal overflow spread over band B. With the tail store, one cell at
+# x = 2,040 um in band C stayed one horizontal track short at 0.25 and
+# 0.10 (GRT-0116), and again after the repair at 0.20 and 0.05
+# (GRT-0232), so the router gets a little more of both.
 set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
