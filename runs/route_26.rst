@@ -64,5 +64,18 @@ had not changed::
 
 route_29 gives the router Metal3 at 0.20 and Metal5 at 0.05 (from 0.25
 and 0.10). Editing ``flow/fastroute.tcl``, which the floorplan stage
-reads, cleared the placement of route_28 as well, so route_29 starts
-again from the floorplan with the same placement inputs.
+reads, cleared the placement of route_28 as well, so route_29 started
+again from the floorplan with the same placement inputs. Global routing
+then ended without overflow, and the repair at global route read::
+
+    final |  2 |  85 |  40 |  0 |  57 | +0.0% | -0.112 | -175.1 | -0.8 | 20 |
+          u_fft.g_lane\[1\].u_lane.tail_re\[15\]$_SDFF_PN0_/D
+
+with hold met after the hold repair. The incremental route after the
+repair left the same cell one track short (capacity 26, usage 27,
+``GRT-0232``). The cell lies beside the TopMetal1 strap pair at
+x = 2,046 um, whose via stacks take tracks of the layers below, on the
+east side of band C where the estimator's column meets the solver.
+
+route_30 gives the router Metal3 at 0.15 and restarts at global route
+from route_29's tree.
