@@ -85,6 +85,7 @@ lists each run.
    route_27    global rt.   -0.856    n/a        n/a         9           n/a    2.001 (72.8%)  route_26.rst (GRT-0116)
    route_28    global rt.   -0.403    -3.766     0.097       1           n/a    n/a            route_26.rst (GRT-0116)
    route_29    global rt.   -0.112    n/a        met         1           n/a    n/a            route_26.rst (GRT-0232)
+   route_30    det. route   -30.321   -616.6     -0.293      0           0      n/a            route_26.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

@@ -79,3 +79,23 @@ east side of band C where the estimator's column meets the solver.
 
 route_30 gives the router Metal3 at 0.15 and restarts at global route
 from route_29's tree.
+
+4 route_30: Detailed Route
+==========================
+
+Global routing ended without overflow, also after the repair. The repair
+at global route stopped at -0.341 ns (``u_estimator.level1[3][35]``,
+``RSZ-0062``), against -0.112 ns in route_29, and needed 3 more hold
+buffers. After the repair hook (``flow/grt_repair.tcl``) the flow's report
+read a worst setup slack of -30.534 ns and a worst hold slack of
+-0.216 ns on the global-route estimate. The path behind that figure was
+not read before this record was written, so it is an open question
+whether it is a real path or a net without an estimate. Detailed routing
+ended with 0 violations after 3,560 s at 8 threads, with 8,540,977 um of
+wire, and the antenna repair then found 49 violations and routed again.
+
+The routed database read -30.321 ns of setup and -0.293 ns of hold on the
+flow's estimate after the route stage (TNS -616.6 ns). The repair after
+routing, on the flow's own extraction, was still running when this record
+was written, so no extracted or sign-off figure of this RTL exists yet,
+and the path behind -30 ns is the first thing to read in the next run.
