@@ -161,18 +161,16 @@ write is pending, so a late write of a dropped block cannot overwrite the
 new block.
 
 The unit testbench measured the cycle counts below, from the first
-accepted beat to ``block_done``, on the RTL of commit 8e21100, in which all
-64 tail beats took the read-modify-write. The fixed interleaved order never
-stalls on either RTL. The other two counts have not been measured on this
-RTL, where only beats 288 to 319 can be held.
+accepted beat to ``block_done``, with the source valid in every cycle. The
+random order is that of the three blocks of the case ``shuffled``.
 
-==================================== ========
+==================================== ==============
 Arrival                              Cycles
-==================================== ========
+==================================== ==============
 interleaved 0, 1, 2, 3               1,286
-interleaved, random order per index  1,328
-each hydrophone whole, 0 to 3        1,538
-==================================== ========
+interleaved, random order per index  1,304 to 1,312
+each hydrophone whole, 0 to 3        1,406
+==================================== ==============
 
 6.5 Framing
 -----------
@@ -300,7 +298,8 @@ one expected tail word changed.
 The tail store holds samples 256 to 287 of every hydrophone, as received,
 from ingress to the transforms. It is placed between ingress and the FFT
 unit on ``core_clk`` and contains one ring of 32 words of 32 bits
-(``{Q, I}``) per hydrophone, 4,096 flip-flops in all, without reset. Each ring has
+(``{Q, I}``) per hydrophone, 4,096 flip-flops in all. The core reset
+clears them only to save a tie cell on each flip-flop. Each ring has
 its own ``odm_clock_gate``, enabled by the ring's write or read shift, with
 ``scan_en`` as its test enable, so a ring is clocked only when it moves.
 
@@ -325,8 +324,8 @@ Port               Dir   Width Description
 
 Ingress writes exactly 32 words to each ring for every handed-over block
 (section 6.3.1). The words of a dropped block, and any words left by a core
-reset, are pushed out by the next block's writes, which is why the rings
-need no reset. The FFT unit shifts each ring exactly 32 times in every
+reset, are pushed out by the next block's writes, so the function needs no
+reset of the rings. The FFT unit shifts each ring exactly 32 times in every
 transform, one shift as it issues each of words 0 to 31 of the ring's frame
 (section 7.6). This leaves the ring as it was for the next transform. A
 ring is never written and shifted in the same cycle, because ingress writes
