@@ -45,8 +45,10 @@ A core of 2 x 1.926 = 3.853 mm2 at 2 to 1 would be 2,776 x 1,388 um, within
 one percent of the present core in each direction, so the outline is kept.
 
 The tail store (section 6.8) adds 4,096 flip-flops to that netlist, and the
-synthesis of this RTL holds 13,999 flip-flops before scan. Its starting
-utilization has not been measured against the outline.
+synthesis of this RTL holds 13,999 flip-flops before scan. Its 98,736 cells
+fill 58.3% of the core with the SRAMs (``make check-utilization``), outside
+the 50% +/- 5% of the outline's derivation, and the outline is kept
+(DR-40).
 
 11.2 SRAM Strips
 ----------------
