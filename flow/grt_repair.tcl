@@ -12,6 +12,21 @@
 source [file join [file dirname [file normalize [info script]]] rebuffer_strings.tcl]
 source [file join [file dirname [file normalize [info script]]] diode_fanout.tcl]
 
+# Cells that the repairs moved across an edge bank go back to their
+# side, and setup is repaired again by sizing, which the tool does not
+# legalize by itself
+global_route -start_incremental
+if {[restore_bank_sides] > 0} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  global_route -start_incremental
+  repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+  detailed_placement
+}
+global_route -end_incremental
+
 if {[remove_rebuffer_strings] > 0} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
@@ -31,6 +46,14 @@ global_route -start_incremental
 if {[split_diode_nets $::env(NET_MAX_FANOUT)] > 0} {
   detailed_placement
   check_placement -verbose
+}
+global_route -end_incremental
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+
+# The antenna repair legalizes inside the tool too
+global_route -start_incremental
+if {[restore_bank_sides] > 0} {
+  detailed_placement
 }
 global_route -end_incremental
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # route.tcl
-# Routing capacity, legalization limit and spare flops released
+# Routing capacity, legalization limits and spare flops released
 # ----------------------------------------------------------------------
 
 # The floorplan stores the derating of flow/fastroute.tcl, which the placer
@@ -15,14 +15,13 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
-# Legalization in this stage may move a cell up to 100 rows (378 um) by default,
-# which is farther than an FFT bank is tall (157 um with its keep-outs).
-# In route_30 the repairs filled band B beside fb3's pins, and the
-# legalizer put adder cells of the estimator under fb3, where their nets
-# ran round the bank (up to 0.56 pF) and setup missed by 26 ns once
-# routed. The vertical limit here, 110 um (29 rows), keeps every cell
-# on its side of a bank. The flow calls detailed_placement without
-# arguments, so the command is wrapped.
+# The flow's own legalization may move a cell up to 100 rows (378 um),
+# farther than an FFT bank is tall (flow/bank_sides.tcl). Its calls are
+# limited to 110 um (29 rows) vertically, so a cell stays on its side of
+# a bank; the flow calls detailed_placement without arguments, so the
+# command is wrapped. The repairs legalize inside the tool as well, which
+# no limit reaches, so the side of every cell is recorded here and
+# restored after them (flow/grt_repair.tcl).
 if {[info commands ::flow_detailed_placement] eq ""} {
   rename ::detailed_placement ::flow_detailed_placement
   proc ::detailed_placement {args} {
@@ -32,6 +31,8 @@ if {[info commands ::flow_detailed_placement] eq ""} {
     ::flow_detailed_placement {*}$args
   }
 }
+source [file join [file dirname [file normalize [info script]]] bank_sides.tcl]
+record_bank_sides
 
 # Spare cells are fixed in place from the tree on. A spare flop sits in a
 # scan chain, so the repairs here may size it up, and fixed it then stood

@@ -27,7 +27,7 @@ STAGES = [
            "flow/spares.tcl", "flow/scan_chains.tcl", "flow/place_repair.tcl", "flow/rebuffer_strings.tcl"], ["3_*"]),
     ("4", ["flow/spares_fixed.tcl", "flow/cts.tcl", "flow/sram_clock.tcl", "flow/spare_clocks.tcl", "flow/clock_sinks.tcl", "flow/clock_fanout.tcl",
            "flow/link_hold.tcl"], ["4_*"]),
-    ("5", ["flow/route.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl"],
+    ("5", ["flow/route.tcl", "flow/bank_sides.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl"],
      ["5_1_*", "route.guide", "5_2_route.*", "5_route_drc.rpt*"]),
     ("5_3", ["flow/electrical_size.tcl", "flow/tie_cells.tcl", "flow/weak_drivers.tcl", "flow/eco_size.tcl", "flow/extract.tcl"],
      ["5_2_route_size*", "5_2_size_drc.rpt", "5_3_*", "5_route.*", "congestion_size.rpt"]),
