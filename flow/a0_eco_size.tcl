@@ -86,6 +86,10 @@ repair_timing -setup -skip_gate_cloning -skip_buffer_removal \
 repair_timing -hold -skip_buffer_removal \
   -hold_margin $hold_margin_ns -verbose
 size_electrical_drivers
+
+# The hold repair legalizes by itself and may move a cell across an edge
+# bank (flow/bank_sides.tcl)
+restore_bank_sides
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -10,10 +10,11 @@
 # farther than a bank with its keep-outs is tall (157 um), and in route_30
 # and route_31 they put adder cells of the estimator from band B under
 # fb3. Their nets then ran round the bank (up to 0.56 pF) and setup
-# missed by over 26 ns once routed. The side of every cell within a
-# bank's span is therefore recorded before the repairs, and a cell that
-# has crossed is put back where it stood. A new cell goes to the side
-# where most of its pins within the bank's span lie.
+# missed by over 26 ns once routed. Placement leaves some gates across a
+# bank from their pins as well. Such gates are moved first, then the side
+# of every cell within a bank's span is recorded before the repairs, and
+# a cell that has crossed is put back where it stood. A new cell goes to
+# the side where most of its pins within the bank's span lie.
 
 # Keep-out boxes of the banks that touch the west or east core edge
 proc edge_bank_boxes {} {
@@ -114,12 +115,71 @@ proc bank_pin_slots {inst column {fanout_limit 16}} {
   return $counts
 }
 
-# Crossed cells back to their recorded place, and a new cell across the
-# next bank, at the same distance from it, when most of its pins in the
-# column lie there; the caller legalizes
+# The cell across the next bank, at the same distance from it, when most
+# of its pins in the column lie there
+proc move_to_pin_side {inst column slot} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  set counts [bank_pin_slots $inst $column]
+  set here [lindex $counts $slot]
+  if {$slot > 0 && [lindex $counts [expr {$slot - 1}]] > $here} {
+    lassign [lindex $column [expr {$slot - 1}]] x0 y0 x1 y1
+    $inst setLocation $x [expr {max($y0 - ($y - $y1) - $height, [$core yMin])}]
+    return 1
+  }
+  if {$slot < [llength $column] && [lindex $counts [expr {$slot + 1}]] > $here} {
+    lassign [lindex $column $slot] x0 y0 x1 y1
+    $inst setLocation $x [expr {min($y1 + ($y0 - $y - $height), [$core yMax] - $height)}]
+    return 1
+  }
+  return 0
+}
+
+# Gates and buffers that placement left across a bank from most of their
+# pins. Flip-flops and clock cells stay by their clock leaves.
+proc move_bank_crossers {{passes 3}} {
+  set block [ord::get_db_block]
+  set ::bank_boxes [edge_bank_boxes]
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED" ||
+          [$inst isDoNotTouch]} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clocked 1
+          break
+        }
+      }
+      if {$clocked} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set column [bank_column $x]
+      if {$column ne {}} {
+        incr moved [move_to_pin_side $inst $column [bank_slot $column $y]]
+      }
+    }
+    utl::info FLW 963 "Edge banks, pass $pass: $moved gates and buffers moved to their pins' side."
+    incr total $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Crossed cells back to their recorded place, and new cells to their
+# pins' side; the caller legalizes
 proc restore_bank_sides {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set restored 0
   set mirrored 0
   foreach inst [$block getInsts] {
@@ -134,30 +194,14 @@ proc restore_bank_sides {} {
     }
     set slot [bank_slot $column $y]
     set name [$inst getName]
-
     if {[dict exists $::bank_start $name]} {
       lassign [dict get $::bank_start $name] start_x start_y
       if {[bank_column $start_x] eq $column && [bank_slot $column $start_y] != $slot} {
         $inst setLocation $start_x $start_y
         incr restored
       }
-      continue
-    }
-
-    set counts [bank_pin_slots $inst $column]
-    set here [lindex $counts $slot]
-    set height [$master getHeight]
-    set target {}
-    if {$slot > 0 && [lindex $counts [expr {$slot - 1}]] > $here} {
-      lassign [lindex $column [expr {$slot - 1}]] x0 y0 x1 y1
-      set target [expr {max($y0 - ($y - $y1) - $height, [$core yMin])}]
-    } elseif {$slot < [llength $column] && [lindex $counts [expr {$slot + 1}]] > $here} {
-      lassign [lindex $column $slot] x0 y0 x1 y1
-      set target [expr {min($y1 + ($y0 - $y - $height), [$core yMax] - $height)}]
-    }
-    if {$target ne {}} {
-      $inst setLocation $x $target
-      incr mirrored
+    } else {
+      incr mirrored [move_to_pin_side $inst $column $slot]
     }
   }
   utl::info FLW 962 "Edge banks: $restored cells put back on their side, $mirrored new cells moved to their pins' side."

@@ -13,8 +13,8 @@ source [file join [file dirname [file normalize [info script]]] rebuffer_strings
 source [file join [file dirname [file normalize [info script]]] diode_fanout.tcl]
 
 # Cells that the repairs moved across an edge bank go back to their
-# side, and setup is repaired again by sizing, which the tool does not
-# legalize by itself
+# side, and setup is repaired again, which the tool does not legalize by
+# itself (the hold repair does)
 global_route -start_incremental
 if {[restore_bank_sides] > 0} {
   detailed_placement
@@ -22,7 +22,7 @@ if {[restore_bank_sides] > 0} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   global_route -start_incremental
-  repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+  repair_timing_helper -setup -skip_gate_cloning
   detailed_placement
 }
 global_route -end_incremental

@@ -32,6 +32,9 @@ if {[info commands ::flow_detailed_placement] eq ""} {
   }
 }
 source [file join [file dirname [file normalize [info script]]] bank_sides.tcl]
+if {[move_bank_crossers] > 0} {
+  detailed_placement
+}
 record_bank_sides
 
 # Spare cells are fixed in place from the tree on. A spare flop sits in a
