@@ -85,7 +85,10 @@ lists each run.
    route_27    global rt.   -0.856    n/a        n/a         9           n/a    2.001 (72.8%)  route_26.rst (GRT-0116)
    route_28    global rt.   -0.403    -3.766     0.097       1           n/a    n/a            route_26.rst (GRT-0116)
    route_29    global rt.   -0.112    n/a        met         1           n/a    n/a            route_26.rst (GRT-0232)
-   route_30    det. route   -30.321   -616.6     -0.293      0           0      n/a            route_26.rst (stopped)
+   route_30    det. route   -26.562   n/a        n/a         0           0      n/a            route_26.rst (stopped; extracted)
+   route_31    global rt.   -34.222   -433.5     -0.200      0           n/a    n/a            route_26.rst (stopped)
+   route_32    global rt.   -1.479    -11.33     -0.200      0           n/a    n/a            route_26.rst (stopped)
+   route_33    global rt.   -0.838    -6.248     -0.020      0           n/a    n/a            route_26.rst
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in

@@ -88,14 +88,119 @@ at global route stopped at -0.341 ns (``u_estimator.level1[3][35]``,
 ``RSZ-0062``), against -0.112 ns in route_29, and needed 3 more hold
 buffers. After the repair hook (``flow/grt_repair.tcl``) the flow's report
 read a worst setup slack of -30.534 ns and a worst hold slack of
--0.216 ns on the global-route estimate. The path behind that figure was
-not read before this record was written, so it is an open question
-whether it is a real path or a net without an estimate. Detailed routing
-ended with 0 violations after 3,560 s at 8 threads, with 8,540,977 um of
-wire, and the antenna repair then found 49 violations and routed again.
+-0.216 ns on the global-route estimate. Detailed routing ended with 0
+violations after 3,560 s at 8 threads, with 8,540,977 um of wire, and the
+antenna repair then found 49 violations and routed again. The routed
+database read -30.321 ns of setup on the flow's estimate. Its repair after
+routing was stopped, because the figure is real.
 
-The routed database read -30.321 ns of setup and -0.293 ns of hold on the
-flow's estimate after the route stage (TNS -616.6 ns). The repair after
-routing, on the flow's own extraction, was still running when this record
-was written, so no extracted or sign-off figure of this RTL exists yet,
-and the path behind -30 ns is the first thing to read in the next run.
+The routed database was extracted with the kit's rules and read back at
+the slow corner (an OpenSTA session outside the flow, the flow's SDC):
+WNS -26.562 ns, and 157 nets above 0.3 pF, the largest 0.561 pF. The
+worst path runs from ``u_estimator.product_sum[1][133]`` through the
+adder of ``u_estimator.g_level1[3]``::
+
+     2    0.544    3.404    2.517    8.134 ^ _258897_/Y (sg13g2_inv_1)
+     2    0.510    5.317    5.376   14.027 v _258902_/Y (sg13g2_nand2_1)
+     2    0.490    6.268    4.754   21.086 ^ _259935_/X (sg13g2_xor2_1)
+
+The driver of the first net stands at (2,767.7, 627.5) um in band B and
+one of its loads at (2,767.2, 381.8) um in band C, under fb3. Its global
+route runs west along Metal5 to x = 1,930 um, round the inner end of fb3,
+and back east, because no signal can cross the bank on Metal1 to Metal4.
+A fresh global route of the same placement read -17.818 ns, and with
+``-critical_nets_percentage 30`` -15.413 ns, so the route follows from the
+placement and not from the router's congestion iterations.
+
+The adder cells were not under fb3 after placement or after the tree.
+``_258878_``, on the path of the fresh route, stood at y = 619.9 um in
+``3_place.odb`` and 604.8 um in ``4_cts.odb``, and at 389.3 um after the
+global-route stage. The legalizer after the repairs of that stage moves a
+cell up to 100 rows (378 um) by default, farther than a bank with its
+keep-outs is tall (157 um), and the repairs had filled band B next to
+fb3's pins. After the tree, 149 nets already joined band C and band B
+under fb3 alone, most of them placement-repair buffers, fanout trees and
+spare scan nets, 60 of them between logic gates.
+
+5 route_31: Legalization Limited
+================================
+
+route_31 (commit f1c6323) limits the flow's own calls of
+``detailed_placement`` in the global-route stage to 110 um vertically and
+starts at global route from route_30's tree. The repair at global route
+ended at -0.116 ns (``u_fft.g_lane[1].u_lane.tail_re[15]``), but the hook
+read -34.222 ns again, and the run was stopped before detailed routing.
+The tool legalizes by itself inside ``repair_design`` and inside the hold
+repair, with its default reach::
+
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    Total cells:                  131669
+
+A fresh global route of route_31's database read -12.958 ns on a path of
+the same adder. Against ``4_cts.odb``, ``_258623_`` had moved from
+y = 616.1 um to 385.6 um and ``u_estimator.g_level1[3].u_add/_219_`` from
+589.7 um to 408.2 um, both under fb3. Of the 60,182 cells in the columns
+of the edge banks, 23 had crossed a bank and 16 new cells stood across a
+bank from most of their pins.
+
+A variant that also mirrored cells across an edge bank after global
+placement and after the design repair moved only 16 and 5 cells there,
+and was stopped at global route once route_31 had shown that the
+crossings come from the repairs of the global-route stage.
+
+route_32 (commit a01939b) records the side of every cell in an edge
+bank's column at the start of the global-route stage
+(``flow/bank_sides.tcl``). The hook puts a crossed cell back where it
+stood and a new cell across the next bank when most of its pins in the
+column lie there, legalizes within 110 um, and repairs setup again by
+sizing. It does the same after its antenna repair.
+
+6 route_32: Cells Kept on Their Side
+====================================
+
+The hook put 23 cells back and moved 16 new cells, and read::
+
+    [INFO FLW-0962] Edge banks: 23 cells put back on their side, 16 new cells moved to their pins' side.
+    worst slack max -4.360
+    final |  1 |  61 |  35 |  0 |  31 | +0.0% | -1.197 | -201.2 | -7.3 | 25 | u_estimator.level1\[3\]\[32\]$_DFF_P_/D
+    worst slack max -1.479
+    tns max -11.325
+
+The repair after the restore only sized cells. A fresh global route of
+the result read -1.026 ns (TNS -5.690 ns). The worst paths still run
+through the adder of ``u_estimator.g_level1[3]``, whose gates lie between
+x = 2,589 and 2,766 um in band B, and some of them (``u_add/_400_`` and
+``u_add/_410_`` at y = 401 and 405 um, the buffer ``place36787`` at
+y = 412 um) under fb3, where placement had left them. The run was stopped
+before detailed routing.
+
+route_33 (commit e28d6ee) first moves every gate and buffer of an edge
+bank's column to the side of most of its pins, flip-flops and clock cells
+left by their clock leaves (70 cells at route_31's tree, in two passes),
+and lets the repair after the restore buffer as well as size.
+
+7 route_33: Global Route
+========================
+
+The stage moved 70 gates and buffers to their pins' side before routing,
+put no cell back after the stock repairs and moved 7 new cells, then 2
+and 4 after its antenna repair. The flow's estimates after the hook's
+steps read::
+
+    worst slack max -2.435      after the restore
+    final | ... | -0.224 | ... | u_estimator.level1\[3\]\[36\]$_DFF_P_/D
+    worst slack max -1.064      after the rebuffer strings, routed again in full
+    final | ... | -0.526 | ... | u_estimator.level1\[3\]\[32\]$_DFF_P_/D
+    worst slack max -0.838      worst slack min -0.020      tns max -6.248
+
+A fresh global route of the stage's database, in a session of its own,
+read -0.160 ns (TNS -0.740 ns) on the same adder, whose gates now all
+stand in band B, so the run went on to detailed routing.
+
+=====================  =========  =========  =========  =========
+Figure                 route_30   route_31   route_32   route_33
+=====================  =========  =========  =========  =========
+hook, worst setup (ns) -30.534    -34.222    -1.479     -0.838
+fresh route (ns)       -17.818    -12.958    -1.026     -0.160
+cells put back         n/a        n/a        23         0
+=====================  =========  =========  =========  =========
