@@ -33,7 +33,7 @@ ORFS = $(STAGES) check $(WORK_HOME) && $(MAKE) --no-print-directory -C $(FLOW_HO
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place check-floorplan timing early cts clock-power route finish views views-a0 views-a1 signoff own-checks a1-own-checks
-.PHONY: enable-bench
+.PHONY: enable-bench enable-bench-final
 .PHONY: clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------
@@ -111,12 +111,19 @@ ENABLE_BENCH_WORK ?= build/enable_bench
 enable-bench:
 	tests/bench/run_extra.sh signoff/clogher_odm.toml design.json odm_enable_tb $(ENABLE_BENCH_WORK)
 
+# The same runs on A0's final netlist
+enable-bench-final:
+	$(call need,$(A0_FINAL_RESULTS)/6_final.v)
+	tests/bench/run_extra.sh signoff/clogher_odm.toml design.json odm_enable_tb \
+	  build/enable_bench_final $(A0_FINAL_RESULTS)/6_final.v
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
 # A1's own checks: its pivot stage with the guard, the front-end XOR
-# against A0, the spare note and the guard bench. A1's stage must meet
+# against A0, the spare note, the guard bench and the enable bench on
+# A1's final netlist. A1's stage must meet
 # setup with the guard in it, so its reserve is zero; the 3 ns of A0 was
 # kept for it. The guard bench runs here because a release counts only
 # the design's own bench, and a full sign-off runs the guard bench only
@@ -128,6 +135,7 @@ a1-own-checks:
 	  FINAL_DEF=$(A1_RESULTS)/6_final.def CHECKS_WORK=$(CURDIR)/build/own_a1
 	$(MAKE) --no-print-directory a1-xor a1-spares
 	$(MAKE) --no-print-directory a1-guard
+	$(MAKE) --no-print-directory a1-enable-bench-final
 
 # Both revisions are built, signed off and checked, and the target fails
 # when any step fails. A0's sign-off run (its decks take hours) goes on

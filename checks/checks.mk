@@ -23,7 +23,7 @@ need = @for file in $(1); do test -f $$file || { echo "FAIL  $@  no $$file"; exi
 .PHONY: own-checks check-scan check-reset check-tm2 check-pivot check-rc-split check-final-floorplan check-utilization
 
 # Run with make -k to see every verdict
-own-checks: check-scan check-reset check-tm2 check-pivot check-rc-split check-final-floorplan check-utilization
+own-checks: check-scan check-reset check-tm2 check-pivot check-rc-split check-final-floorplan check-utilization enable-bench-final
 
 # ======================================================================
 # Gate-level simulations

@@ -10,7 +10,7 @@ A1_SYNTH_WORK    := $(CURDIR)/$(A1_DIR)/flow
 A1_SYNTH_RESULTS := $(A1_SYNTH_WORK)/results/ihp-sg13g2/clogher_odm/a1
 A1_CONFIG        := signoff/clogher_odm_a1.toml
 
-.PHONY: a1-source a1-synth a1-bench a1-guard a1-enable-bench
+.PHONY: a1-source a1-synth a1-bench a1-guard a1-enable-bench a1-enable-bench-final
 
 # ----------------------------------------------------------------------
 # Patched source tree and design description
@@ -67,3 +67,9 @@ a1-guard: a1-source
 
 a1-enable-bench: a1-source
 	tests/bench/run_extra.sh $(A1_CONFIG) $(A1_DIR)/design.json odm_enable_tb $(A1_DIR)/enable_bench
+
+# The same runs on A1's final netlist
+a1-enable-bench-final: a1-source
+	$(call need,$(A1_RESULTS)/6_final.v)
+	tests/bench/run_extra.sh $(A1_CONFIG) $(A1_DIR)/design.json odm_enable_tb \
+	  $(A1_DIR)/enable_bench_final $(A1_RESULTS)/6_final.v

@@ -4,8 +4,8 @@
 # Verilator runs of one extra bench
 # ----------------------------------------------------------------------
 
-usage="usage: run_extra.sh CONFIG DESIGN TOP WORK"
-if [ $# -ne 4 ]; then
+usage="usage: run_extra.sh CONFIG DESIGN TOP WORK [NETLIST]"
+if [ $# -ne 4 ] && [ $# -ne 5 ]; then
   echo "FAIL  extra_bench  $usage"
   exit 1
 fi
@@ -13,9 +13,10 @@ config=$1
 design=$2
 top=$3
 work=$4
+netlist=${5:-}
 
 mkdir -p "$work" || { echo "FAIL  $top  cannot create $work"; exit 1; }
-rm -f "$work"/run.*.log "$work/files.txt" "$work/runs.txt" "$work/period.txt"
+rm -f "$work"/run.*.log "$work/files.txt" "$work/bench_files.txt" "$work/runs.txt" "$work/period.txt" "$work/cells.v"
 
 # Bench files and runs from the configuration, RTL and period from the design
 python3 - "$config" "$design" "$top" "$work" <<'EOF' || { echo "FAIL  $top  no usable extra bench $top in $config or design $design"; exit 1; }
@@ -32,6 +33,8 @@ if not bench.get("files") or not bench.get("plusargs"):
     sys.exit("%s: extra bench %s lists no files or no plusargs" % (config, top))
 with open(work + "/files.txt", "w") as handle:
     handle.write("\n".join(description["files"] + bench["files"]) + "\n")
+with open(work + "/bench_files.txt", "w") as handle:
+    handle.write("\n".join(bench["files"]) + "\n")
 with open(work + "/runs.txt", "w") as handle:
     handle.write("\n".join(bench["plusargs"]) + "\n")
 with open(work + "/period.txt", "w") as handle:
@@ -42,12 +45,23 @@ while read -r file; do
   [ -f "$file" ] || { echo "FAIL  $top  missing source $file"; exit 1; }
 done < "$work/files.txt"
 period_ns=$(cat "$work/period.txt")
+models=$(dirname "$(head -1 "$work/files.txt")")/../tb/models/sg13g2_slgcp_1.v
+
+# Gate netlist in place of the RTL
+# The cells are modelled from the slow Liberty by Yosys, without delays.
+# The clock gate has no function there and keeps its own model.
+if [ -n "$netlist" ]; then
+  [ -s "$netlist" ] || { echo "FAIL  $top  missing netlist $netlist"; exit 1; }
+  liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $liberty; delete sg13g2_slgcp_1; write_verilog -noattr $work/cells.v" \
+    || { echo "FAIL  $top  no cell models from $liberty, see $work/cells.log"; exit 1; }
+  { echo "$work/cells.v"; echo "$netlist"; cat "$work/bench_files.txt"; } > "$work/files.txt"
+fi
 
 # Build
 # The SRAM models come from the PDK, the clock-gate cell model from the
 # tb folder beside the first RTL file.
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=$(dirname "$(head -1 "$work/files.txt")")/../tb/models/sg13g2_slgcp_1.v
 command -v verilator >/dev/null || { echo "FAIL  $top  verilator is not installed"; exit 1; }
 timeout 900 verilator --binary --timing --timescale 1ns/1ps -j 3 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
