@@ -90,6 +90,7 @@ lists each run.
    route_32    global rt.   -1.479    -11.33     -0.200      0           n/a    n/a            route_26.rst (stopped)
    route_33    global rt.   -0.838    -6.248     -0.020      0           n/a    n/a            route_26.rst
    route_34    global rt.   -0.838    -6.248     -0.020      0           n/a    n/a            route_34.rst
+   route_34    det. route   -1.719    -264.9     -0.011      0           0      n/a            route_34.rst (repair unfinished)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
