@@ -147,10 +147,11 @@ its own grid lands on the block's straps. The SRAMs inside keep a hard ring of 1
 7 Open Items
 ============
 
-Both revisions are signed off as release 1.0 (commit 87e5e1d): the release runs of A0 and A1 ended in
-SIGNOFF PASS on the build of run route_17. The views of both revisions were written by that run's ``make
-signoff``. The open items stand in the README's status section, which names the run and commit of each
-figure, and in ``tb/pending``. The block carries no metal or active density fill (only filler
+Release 1.0 (commit 87e5e1d) is the last release whose two revisions are signed off. Their release runs
+ended in SIGNOFF PASS on the build of run route_17, whose ``make signoff`` wrote the views of both. The
+present RTL mends the faults of release 1.0 in the handling of CTRL.ENABLE (DR-37) and in the offset
+search (DR-38, DR-39), and no layout of it has yet been finished or signed off. The open items stand in
+the README's status section, which names the run and commit of each figure, and in ``tb/pending``. The block carries no metal or active density fill (only filler
 cells), and its sign-off leaves out the kit's density rules. Run once by hand on A0's GDS, the kit's
 density deck found every metal and Activ below its minimum (Activ 34.2%, Metal1 30.2%, Metal2 15.3%,
 Metal3 24.9%, Metal4 13.1%, Metal5 17.5%, TopMetal1 12.0%), so the chip's fill must cover the block's

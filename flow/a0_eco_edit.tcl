@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
 }
 
 source $flow_dir/fastroute.tcl
-source $flow_dir/route.tcl
+source $flow_dir/routed_settings.tcl
 source $flow_dir/guides.tcl
 set live_guide $results_dir/6_0_start.guide
 live_guides $start_guide $live_guide

@@ -65,7 +65,7 @@ foreach net [$block getNets] {
 }
 
 source $flow_dir/fastroute.tcl
-source $flow_dir/route.tcl
+source $flow_dir/routed_settings.tcl
 source $flow_dir/guides.tcl
 source $flow_dir/electrical_size.tcl
 set guides $results_dir/6_0_final_start.guide

@@ -70,7 +70,7 @@ foreach net [$block getNets] {
 }
 
 source $flow_dir/fastroute.tcl
-source $flow_dir/route.tcl
+source $flow_dir/routed_settings.tcl
 source $flow_dir/guides.tcl
 source $flow_dir/diode_fanout.tcl
 source $flow_dir/electrical_size.tcl

@@ -352,7 +352,7 @@ close $handle
 # The router needs the layers and capacities of the flow, and A0's
 # global routes, so that the new routes are laid against A0's congestion.
 source $flow_dir/fastroute.tcl
-source $flow_dir/route.tcl
+source $flow_dir/routed_settings.tcl
 source $flow_dir/guides.tcl
 set live_guide $results_dir/a0_live.guide
 live_guides $start_guide $live_guide

@@ -91,6 +91,10 @@ lists each run.
    route_33    global rt.   -0.838    -6.248     -0.020      0           n/a    n/a            route_26.rst
    route_34    global rt.   -0.838    -6.248     -0.020      0           n/a    n/a            route_34.rst
    route_34    det. route   -1.719    -264.9     -0.011      0           0      n/a            route_34.rst (repair unfinished)
+   route_35    global rt.   -0.838    -6.248     -0.020      0           n/a    n/a            route_35.rst (lost in det. route)
+   route_36    global rt.   -4.228    -37.71     -0.053      0           n/a    n/a            route_35.rst (stopped)
+   route_37    det. route   -1.522    -29.56     0.015       0           0      n/a            route_37.rst (extracted)
+   route_37    repair       -0.809    n/a        n/a         n/a         711    n/a            route_37.rst (stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -175,6 +179,11 @@ route_25 is commit 426ec93's base flow, rebuilt from an empty build and
 listed with the sign-off command's figures on its final database (slack,
 clocks, parasitics and electrical only), then the A0 ECO of the next
 commit and A1 built from it, each listed with its release run's figures.
+route_35 to route_37 are the flow of commit 903c63e with 14 threads from
+the global route on; route_36 added a pass that moved split adders across
+the banks and was stopped after its global route, and route_37 lists its
+detailed route on the flow's own extraction and its first repair after
+routing, whose detailed route was stopped at 711 violations.
 
 RTL Freeze
 ==========
