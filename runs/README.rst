@@ -95,6 +95,7 @@ lists each run.
    route_36    global rt.   -4.228    -37.71     -0.053      0           n/a    n/a            route_35.rst (stopped)
    route_37    det. route   -1.522    -29.56     0.015       0           0      n/a            route_37.rst (extracted)
    route_37    repair       -0.809    n/a        n/a         n/a         711    n/a            route_37.rst (stopped)
+   route_37    repair       -0.809    n/a        n/a         n/a         574    n/a            route_37.rst (mended; stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -183,7 +184,8 @@ route_35 to route_37 are the flow of commit 903c63e with 14 threads from
 the global route on; route_36 added a pass that moved split adders across
 the banks and was stopped after its global route, and route_37 lists its
 detailed route on the flow's own extraction and its first repair after
-routing, whose detailed route was stopped at 711 violations.
+routing, whose detailed route was stopped at 711 violations, and the
+repair of this commit's flow, stopped at 574.
 
 RTL Freeze
 ==========

@@ -38,19 +38,19 @@ The repair sized 234 cells and swapped 178 pins, to -0.809 ns at 19
 endpoints (endpoint TNS -3.8 ns), the worst still
 ``u_estimator.level1[3][32]``. It then routed 3,608 touched nets again,
 and the detailed route did not settle: 13,079 violations after its
-first pass, 887 after the sixth, and 711 after the fourteenth, each late
-pass 10 to 20 minutes long on one thread. It was stopped there.
+first pass, 887 after six passes and 711 after thirteen, each late pass
+10 to 20 minutes long on one thread. It was stopped there.
 
 A copy of the stage on the same database, with the detailed route cut
-after six passes, gave 788 markers, every one a short, 723 of them on
-Metal4 and 714 with VDD, VSS or the SRAM itself, inside or at the ends of
-``fb3``, ``fb2`` and ``fb0``::
+after six passes, gave 887 markers: 788 shorts, 95 metal spacing and
+4 cut spacing, 777 of them on Metal4, 773 with VDD or VSS and 53 with an
+SRAM, inside or at the ends of ``fb3``, ``fb2`` and ``fb0``::
 
     violation type: Short
         srcs: inst:fb3.u_macro net:net1873
         bbox = (2700.9850, 508.9400) - (2701.0800, 517.1200) on Layer Metal4
 
-The nets were ones that now crossed a bank. ``place37446`` had stood at
+Several of the nets with the most markers now crossed a bank. ``place37446`` had stood at
 (2,185, 1,176) um beside its driver above ``fb2`` and was at (2,185,
 929) um below it after the repair; ``place37478`` crossed ``fb0`` and
 ``place43783`` and ``place40852`` crossed ``fb3`` in the same way. The
@@ -77,23 +77,33 @@ drivers and any buffer across a bank from its driver. Both files are
 inputs of the repair stage (``flow/stages.py``), so the global and
 detailed route were kept. With the first mend alone the repair again
 reached -0.809 ns, moved 29 buffers, routed 3,505 nets again and came to
-577 violations after the fifth pass, still slowing down, so it was
+577 violations after five passes, still slowing down, so it was
 stopped and the stage started again with both.
 
-The stage with both mends had not ended when this record was written.
+With both mends the repair reached -0.809 ns again, moved 27 buffers
+and routed 3,503 nets again, but its detailed route did not settle
+either: 11,168 violations after the first pass, 663 after five passes
+and 574 after ten, each late pass again several minutes long. It
+was stopped there, so the two mends are not enough. Of the 48 signal nets
+in the probe's markers, 18 are tie nets, most of them of
+``fb3``'s mask and test inputs, whose ties the repair had moved from
+where the first route had joined them (the tie pass moved 2,712 ties in
+this stage). That the tie moves cause the rest is reasoned from the
+probe and was not tested. The next run keeps the routed ties in place
+or routes the touched nets with guides kept off the SRAMs.
 
 The table below gives the figures of route_37.
 
 .. table:: route_37
 
-   =====================  ===========  ==========  ============
-   Figure                 global rt.   det. route  first repair
-   =====================  ===========  ==========  ============
-   worst setup (ns)       -0.838       -1.522      -0.809
-   TNS (ns)               -6.248       -29.555     n/a
-   worst hold (ns)        -0.020       +0.015      n/a
-   violations             n/a          0           711
-   =====================  ===========  ==========  ============
+   =====================  ===========  ==========  ============  ============
+   Figure                 global rt.   det. route  first repair  both mends
+   =====================  ===========  ==========  ============  ============
+   worst setup (ns)       -0.838       -1.522      -0.809        -0.809
+   TNS (ns)               -6.248       -29.555     n/a           n/a
+   worst hold (ns)        -0.020       +0.015      n/a           n/a
+   violations             n/a          0           711           574
+   =====================  ===========  ==========  ============  ============
 
 The detailed-route figures are the flow's own extraction, with its
 slow-corner scale of 1.12. Not run on this database: the A0 ECO, A1 and
