@@ -63,7 +63,12 @@ global_route -start_incremental
 # The router's antenna repair may have put a net over the fanout limit
 set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 
-move_ties_to_loads $::env(ECO_TIE_DISTANCE_UM)
+set over_limit [dict create]
+foreach net [electrical_violator_nets] {
+  dict set over_limit [[sta::sta_to_db_net $net] getName] 1
+}
+utl::info FLW 912 "Nets over a slew or capacitance limit before the repair: [dict size $over_limit]."
+move_ties_to_loads $::env(ECO_TIE_DISTANCE_UM) $over_limit
 
 # Buffer removal merges nets, which the incremental route cannot follow
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \

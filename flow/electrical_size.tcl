@@ -26,12 +26,13 @@ proc next_drive_cell {master} {
   return ""
 }
 
-proc size_electrical_drivers {} {
+# Timing nets over a slew or capacitance limit
+proc electrical_violator_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -no_line_splits
   set text [sta::redirect_string_end]
 
-  set drivers [dict create]
+  set nets [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin_name]} {
       continue
@@ -41,9 +42,16 @@ proc size_electrical_drivers {} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
+    if {$net ne ""} {
+      dict set nets $net 1
     }
+  }
+  return [dict keys $nets]
+}
+
+proc size_electrical_drivers {} {
+  set drivers [dict create]
+  foreach net [electrical_violator_nets] {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
     }

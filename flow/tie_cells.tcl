@@ -11,7 +11,11 @@
 # Each tie with a single load over the distance is put at that load, or
 # just outside the macro edge that holds the pin, and the legalizer then
 # takes it to the nearest free site.
-proc move_ties_to_loads {max_distance_um} {
+#
+# On a routed database only the ties of nets named in over_limit (a dict)
+# move, because every moved tie's net is routed again, mostly into the
+# crowded SRAM pin edges.
+proc move_ties_to_loads {max_distance_um {over_limit all}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set limit  [expr {round($max_distance_um * $dbu)}]
@@ -33,6 +37,9 @@ proc move_ties_to_loads {max_distance_um} {
       continue
     }
     set net [$output getNet]
+    if {$over_limit ne "all" && ![dict exists $over_limit [$net getName]]} {
+      continue
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm ne $output} {
