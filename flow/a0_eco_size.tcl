@@ -162,9 +162,11 @@ write_guides $results_dir/route.guide
 
 set route_args [list -output_drc $reports_dir/eco_size_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+# The diode nets take the incremental route's congestion allowance, or
+# their guides are marked congested and the router refuses them (DRT-0352)
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr antenna_rounds
 }

@@ -232,8 +232,8 @@ and again after the detailed route. After detailed routing the design is
 extracted in a session of its own, gates on the worst fifth of the failing
 setup endpoints are sized and like pins swapped with a margin of 0.1 ns,
 the driver of every net over its slew or capacitance limit takes the next
-drive strength, every tie cell with one load over 20 um away is moved to
-that load, and a buffer that is the only load of a single-strength gate
+drive strength, every tie cell with one load over 20 um away whose net is
+over a slew or capacitance limit is moved to that load, and a buffer that is the only load of a single-strength gate
 on a failing path is moved to the gate. Cells on the nets that the
 global-route hook made are held, because those nets have no guide. Only
 the nets of the changed cells are routed again before fill, and the
