@@ -55,6 +55,14 @@ source $flow_dir/electrical_size.tcl
 source $flow_dir/tie_cells.tcl
 source $flow_dir/weak_drivers.tcl
 source $flow_dir/guides.tcl
+
+# The kept guides count as used, so with the stage's adjustments the
+# incremental route found the estimator's region full and sent a touched
+# net of three pins 100 um apart round fb3 (0.5 pF). It gets the full
+# layer capacity, and the detailed route sees the real wires.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
 set guides $::env(RESULTS_DIR)/5_2_route_size.guide
 live_guides $::env(RESULTS_DIR)/route.guide $guides
 read_guides $guides
@@ -62,6 +70,9 @@ global_route -start_incremental
 
 # The router's antenna repair may have put a net over the fanout limit
 set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
+
+source $flow_dir/crossing_nets.tcl
+set crossing_held [hold_bank_crossing_nets]
 
 set over_limit [dict create]
 foreach net [electrical_violator_nets] {
@@ -91,6 +102,9 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst $crossing_held {
+  $inst setDoNotTouch 0
+}
 
 # Only buffers may be added, and nothing removed
 set added 0

@@ -30,7 +30,7 @@ STAGES = [
     ("5", ["flow/route.tcl", "flow/bank_sides.tcl", "flow/guides.tcl", "flow/grt_repair.tcl", "flow/diode_fanout.tcl"],
      ["5_1_*", "route.guide", "5_2_route.*", "5_route_drc.rpt*"]),
     ("5_3", ["flow/electrical_size.tcl", "flow/tie_cells.tcl", "flow/weak_drivers.tcl", "flow/eco_size.tcl", "flow/extract.tcl",
-           "flow/routed_settings.tcl"],
+           "flow/routed_settings.tcl", "flow/crossing_nets.tcl"],
      ["5_2_route_size*", "5_2_size_drc.rpt", "5_3_*", "5_route.*", "congestion_size.rpt"]),
     ("6", [], ["6_*"]),
     # The A0 ECO on the base flow's final database (make a0-eco), in the
