@@ -36,11 +36,11 @@ A0_ORFS    = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=a0,$(ECO_ORFS))
 # stage's results, and every later one's, when its inputs' content
 # changes, so a change to the repair keeps the edit.
 a0-eco: finish
-	$(call need,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/route.guide)
+	$(call need,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_3_route.guide)
 	$(STAGES) check $(WORK_HOME)
 	test -f $(ECO_RESULTS)/6_0_edit.odb || \
 	  env ECO_START_ODB=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc \
-	    ECO_START_SPEF=$(RESULTS)/6_final.spef ECO_START_GUIDES=$(RESULTS)/route.guide \
+	    ECO_START_SPEF=$(RESULTS)/6_final.spef ECO_START_GUIDES=$(RESULTS)/5_3_route.guide \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/a0_eco_edit.tcl RUN_LOG_NAME_STEM=6_0_edit
 	$(STAGES) record $(WORK_HOME)
 	test -f $(ECO_RESULTS)/6_1_fill.odb || \

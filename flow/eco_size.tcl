@@ -170,6 +170,10 @@ while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   incr antenna_rounds
 }
 
+# The A0 ECO starts from these guides, since route.guide holds the first
+# route of every net that this stage routed again
+write_guides $::env(RESULTS_DIR)/5_3_route.guide
+
 # Every net with a driver and a load carries a wire
 set unrouted {}
 foreach net [$block getNets] {
