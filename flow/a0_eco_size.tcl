@@ -81,7 +81,10 @@ global_route -start_incremental
 
 set split_buffers [split_diode_nets $::env(NET_MAX_FANOUT)]
 
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal \
+# Rebuffering builds each net's tree from the kept guides, and some of
+# them no longer reach every pin of a net that an earlier repair resized
+# (RSZ-0074), so setup is repaired by sizing and pin swaps only
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_TNS_END_PERCENT) -verbose
 repair_timing -hold -skip_buffer_removal \
   -hold_margin $hold_margin_ns -verbose

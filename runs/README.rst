@@ -96,6 +96,8 @@ lists each run.
    route_37    det. route   -1.522    -29.56     0.015       0           0      n/a            route_37.rst (extracted)
    route_37    repair       -0.809    n/a        n/a         n/a         711    n/a            route_37.rst (stopped)
    route_37    repair       -0.809    n/a        n/a         n/a         574    n/a            route_37.rst (mended; stopped)
+   route_38    det. route   -1.559    -30.99     0.007       0           0      n/a            route_38.rst (extracted)
+   route_38    repair       -2.502    -26.21     -0.039      n/a         0      n/a            route_38.rst (try 6, extracted)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -185,7 +187,10 @@ the global route on; route_36 added a pass that moved split adders across
 the banks and was stopped after its global route, and route_37 lists its
 detailed route on the flow's own extraction and its first repair after
 routing, whose detailed route was stopped at 711 violations, and the
-repair of this commit's flow, stopped at 574.
+repair of commit fced33c, stopped at 574. route_38 is the flow of commit
+73ce3b8 from an empty build on a new machine, listed after its detailed
+route and after the repair of commit d6edb75, both read on an extraction
+of the database in a session of its own with the flow's scale of 1.12.
 
 RTL Freeze
 ==========

@@ -301,7 +301,8 @@ database in a flow variant of their own:
   ``sg13g2_buf_16``. It also routes the three spare tie nets again that
   route_23's extraction split;
 * ``flow/a0_eco_size.tcl`` extracts the edit, repairs setup (margin
-  0.1 ns) and hold (margin 0.08 ns) on the extracted wires, sizes up any
+  0.1 ns) by sizing and pin swaps and hold (margin 0.08 ns) with
+  buffers on the extracted wires, sizes up any
   driver over a slew or load limit, and routes the touched nets again;
 * ``flow/a0_eco_final.tcl`` runs twice, each time on the sign-off
   command's own parasitics of the stage before (slow corner for setup,

@@ -235,9 +235,12 @@ the driver of every net over its slew or capacitance limit takes the next
 drive strength, every tie cell with one load over 20 um away whose net is
 over a slew or capacitance limit is moved to that load, and a buffer that is the only load of a single-strength gate
 on a failing path is moved to the gate. Cells on the nets that the
-global-route hook made are held, because those nets have no guide. Only
-the nets of the changed cells are routed again before fill, and the
-stage fails on any net left without a wire (``flow/eco_size.tcl``). It is
+global-route hook made are held, because those nets have no guide, and so
+are the cells of every net whose pins lie on both sides of an edge bank.
+Only the nets of the changed cells are routed again before fill, with the
+full layer capacity in the incremental global route, and the stage fails
+on any net left without a wire (``flow/eco_size.tcl``). Its guides are
+written for the A0 ECO, which starts from them. It is
 a stage of its own, so a change to it keeps the detailed route. The following table lists
 the commands that CI runs and their time with 6 threads.
 
