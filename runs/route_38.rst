@@ -46,8 +46,8 @@ The table below lists the runs of the stage.
                                                           estimated; 1,079 nets routed again, 0
                                                           violations after five passes; 3 antenna
                                                           nets, 5 diodes, then DRT-0352
-   2       0c13c08   ``repair_antennas -allow_congestion``  as try 1, then the antenna round routed
-                                                          clean: 0 violations, 0 antenna
+   2       0c13c08   antenna rounds with                  as try 1, then the antenna round routed
+                     ``-allow_congestion``                clean: 0 violations, 0 antenna
                                                           violations, 18.5 min
    3       (trial)   guides of every touched net that     142 nets; 207 violations after 13 passes,
                      leaves its pins' box by 20 um        stopped
