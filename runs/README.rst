@@ -98,6 +98,7 @@ lists each run.
    route_37    repair       -0.809    n/a        n/a         n/a         574    n/a            route_37.rst (mended; stopped)
    route_38    det. route   -1.559    -30.99     0.007       0           0      n/a            route_38.rst (extracted)
    route_38    repair       -2.502    -26.21     -0.039      n/a         0      n/a            route_38.rst (try 6, extracted)
+   route_38    A0 round 1   -1.455    -16.13     0.064       n/a         0      n/a            route_38.rst (sign-off; last round stopped)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
@@ -190,7 +191,9 @@ routing, whose detailed route was stopped at 711 violations, and the
 repair of commit fced33c, stopped at 574. route_38 is the flow of commit
 73ce3b8 from an empty build on a new machine, listed after its detailed
 route and after the repair of commit d6edb75, both read on an extraction
-of the database in a session of its own with the flow's scale of 1.12.
+of the database in a session of its own with the flow's scale of 1.12,
+and after the A0 ECO's first repair round with the sign-off command's
+figures; the ECO's last round stopped on DPL-0036.
 
 RTL Freeze
 ==========

@@ -11,7 +11,8 @@ route_38 is the flow of commit 73ce3b8 from an empty build folder on a
 new machine: ``make NUM_CORES=8 cts``, then ``make NUM_CORES=14 finish``.
 The repair after routing (stage 5_3) was then mended three times and run
 again from the saved detailed route, each time with the commit named
-below. Its last state is commit d6edb75.
+below, and the A0 ECO ran on its last state (commit cc8fb16) with the
+sizing stage of commit 1bbce30.
 
 1 Global and Detailed Route
 ===========================
@@ -168,22 +169,52 @@ sign-off command's parasitics the result read::
 
     worst slack max -1.842      worst slack min 0.045       tns max -19.673
 
-The two last rounds of the ECO (``flow/a0_eco_final.tcl``), A1's
-metal-only ECO and the release runs had not ended when this record was
-written. Not checked on any database of this run: spares, energy, IR
-drop, LVS, DRC, the netlist benches and the front-end XOR.
+The first repair round on the command's parasitics (variant ``a0_r1``,
+margin 0.05 ns) resized 50 cells and routed 374 nets again with no
+violation. The command then read that database with
+``--only slack,clocks,electrical,parasitics`` (output ``build/sig_a0r1``)::
+
+    OPEN  electrical   11 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 3 pins over; worst _230403_/A 2.546 ns
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+               u_estimator.g_level1[3].u_add/_557_/Y 385.4 fF (at most 300)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -1.4549 ns, u_estimator.product_sum[1][136]
+               to u_estimator.level1[3][32]; 40 of 29474 endpoints miss, by 16.13 ns in all
+    FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row clogher_odm:clocks
+
+Hold was +0.064 ns, and the port skew met its limit, so the clocks row
+was taken out of the pending list. The enable bench passed its 8 runs on
+this database's netlist (``tests/bench/run_extra.sh`` with the netlist,
+8.6 s a run at most).
+
+The last round (variant ``a0``, margin 0.1 ns) read -1.455 ns and
++0.064 ns on those parasitics and estimated -0.803 ns after its sizing,
+but legalization, with every unchanged cell held, found no site for two
+of the resized flip-flops::
+
+    [INFO DPL-0035]  u_fft.g_lane\[1\].u_lane.g_mul\[2\].u_mul.p_sum\[31\]$_DFF_P_
+    [INFO DPL-0035]  u_estimator.product_sum\[1\]\[142\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+A0 therefore has no final database in this run. A1's metal-only ECO and
+the release runs did not run. Not checked on any database of this run:
+spares, energy, IR drop, LVS, DRC, the front-end XOR, and the top-level
+bench with the cases ``clean_trials`` and ``strong_tail`` on a netlist.
 
 .. table:: route_38
 
-   =====================  ==========  =============  ==========  ============
-   Figure                 det. route  repair (base)  ECO edit    ECO sizing
-   =====================  ==========  =============  ==========  ============
-   worst setup (ns)       -1.559      -2.502         -2.531      -1.842
-   TNS (ns)               -30.990     -26.207        -26.807     -19.673
-   worst hold (ns)        +0.007      -0.039         -0.192      +0.045
-   violations             0           0              0           0
-   =====================  ==========  =============  ==========  ============
+   =====================  ==========  =============  ==========  ============  ============
+   Figure                 det. route  repair (base)  ECO edit    ECO sizing    ECO round 1
+   =====================  ==========  =============  ==========  ============  ============
+   worst setup (ns)       -1.559      -2.502         -2.531      -1.842        -1.455
+   TNS (ns)               -30.990     -26.207        -26.807     -19.673       -16.134
+   worst hold (ns)        +0.007      -0.039         -0.192      +0.045        +0.064
+   violations             0           0              0           0             0
+   =====================  ==========  =============  ==========  ============  ============
 
 The first three columns are the flow's own extraction with its scale of
-1.12 at the slow corner, the last the sign-off command's parasitics. On
-the base database the command itself read -2.502 ns and +0.006 ns.
+1.12 at the slow corner, the last two the sign-off command's parasitics.
+On the base database the command itself read -2.502 ns and +0.006 ns.
