@@ -200,7 +200,10 @@ of the resized flip-flops::
     [ERROR DPL-0036] Detailed placement failed.
 
 A0 therefore has no final database in this run. A1's metal-only ECO and
-the release runs did not run. Not checked on any database of this run:
+the release runs did not run. The round has to give a resized flip-flop
+that finds no site its old size back and legalize again. The setup miss
+itself stays with the placement of the adder's cone across ``fb3``, which
+only a new placement can move, about 1.5 hours to GDS on this machine. Not checked on any database of this run:
 spares, energy, IR drop, LVS, DRC, the front-end XOR, and the top-level
 bench with the cases ``clean_trials`` and ``strong_tail`` on a netlist.
 
