@@ -186,9 +186,13 @@ violation. The command then read that database with
           fail pending/*: nothing fails under the pending row clogher_odm:clocks
 
 Hold was +0.064 ns, and the port skew met its limit, so the clocks row
-was taken out of the pending list. The enable bench passed its 8 runs on
-this database's netlist (``tests/bench/run_extra.sh`` with the netlist,
-8.6 s a run at most).
+was taken out of the pending list. On this database's netlist the
+enable bench passed its 8 runs (``tests/bench/run_extra.sh`` with the
+netlist, 8.6 s a run at most), and the command's netlist bench
+(``--only gatesim``, output ``build/sig_gatesim``) passed 24 of 24
+items, every run of the top-level bench on the synthesized and this
+netlist from three random starts and from all ones, the run with the
+cases ``clean_trials`` and ``strong_tail`` among them.
 
 The last round (variant ``a0``, margin 0.1 ns) read -1.455 ns and
 +0.064 ns on those parasitics and estimated -0.803 ns after its sizing,
@@ -204,8 +208,7 @@ the release runs did not run. The round has to give a resized flip-flop
 that finds no site its old size back and legalize again. The setup miss
 itself stays with the placement of the adder's cone across ``fb3``, which
 only a new placement can move, about 1.5 hours to GDS on this machine. Not checked on any database of this run:
-spares, energy, IR drop, LVS, DRC, the front-end XOR, and the top-level
-bench with the cases ``clean_trials`` and ``strong_tail`` on a netlist.
+spares, energy, IR drop, LVS, DRC and the front-end XOR.
 
 .. table:: route_38
 
