@@ -97,7 +97,27 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+# A resized register can find no site within the legalization limit
+# among the held cells (DPL-0036 in route_38's last round), so the
+# resized registers then get their old masters back and the cells are
+# legalized again.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 939 "A0 ECO: legalization failed ($message), resized registers get their old masters back."
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set master [lindex [dict get $before $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  utl::info FLW 985 "A0 ECO: $restored registers restored to their old masters."
+  detailed_placement
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

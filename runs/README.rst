@@ -99,6 +99,9 @@ lists each run.
    route_38    det. route   -1.559    -30.99     0.007       0           0      n/a            route_38.rst (extracted)
    route_38    repair       -2.502    -26.21     -0.039      n/a         0      n/a            route_38.rst (try 6, extracted)
    route_38    A0 round 1   -1.455    -16.13     0.064       n/a         0      n/a            route_38.rst (sign-off; last round stopped)
+   route_39    det. route   -1.627    -31.41     0.000       0           0      n/a            route_39.rst (extracted)
+   route_39    ECO sizing   -3.882    -35.50     0.018       n/a         0      n/a            route_39.rst (sign-off parasitics)
+   route_39    A0 round 1   -3.436    -35.21     0.056       n/a         0      n/a            route_39.rst (sign-off parasitics; round 2 unfinished)
    ==========  ===========  ========  =========  ==========  ==========  =====  =============  ================================
 
 Area is the design area with the SRAMs, with its share of the core in
