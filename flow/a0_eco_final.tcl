@@ -68,6 +68,13 @@ source $flow_dir/fastroute.tcl
 source $flow_dir/routed_settings.tcl
 source $flow_dir/guides.tcl
 source $flow_dir/electrical_size.tcl
+# The kept guides count as used, so with the routing stage's adjustments
+# the incremental route sent a resized driver's net round fb3 (route_39:
+# 0.045 to 0.487 pF); it gets the full layer capacity, as in the repair
+# after routing.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
 set guides $results_dir/6_0_final_start.guide
 live_guides $start_dir/route.guide $guides
 read_guides $guides
